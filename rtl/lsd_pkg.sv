@@ -67,4 +67,47 @@ package lsd_pkg;
   localparam logic [2:0] REC_FRAG = 3'd4;
   localparam logic [2:0] REC_END = 3'd5;
 
+  // frame configuration, copied from the shadow registers at each start of frame
+  typedef struct packed {
+    logic [10:0] low;
+    logic [10:0] high;
+    logic [10:0] floor;
+    logic [2:0] tolerance;
+    logic [7:0] tau;
+    logic [13:0] nmin;
+    logic [9:0] lmin;
+    logic [12:0] height;
+    logic [9:0] owned;
+    logic [12:0] width;
+    logic [7:0] tag;
+  } frame_cfg_t;
+
+  // tracker to record transmitter
+  typedef struct packed {
+    logic [2:0] kind;
+    logic [ROW_BITS-1:0] row;
+    logic first_tracked;
+    logic [BIN_BITS-1:0] first_bin;
+    logic [ENTRY_BITS-1:0] first_entry;
+    logic last_tracked;
+    logic [BIN_BITS-1:0] last_bin;
+    logic [ENTRY_BITS-1:0] last_entry;
+    logic [ENTRY_BITS-1:0] entry;
+    logic [COL_BITS-1:0] xmin;
+    logic [COL_BITS-1:0] xmax;
+    logic [ROW_BITS-1:0] ymin;
+    logic [ROW_BITS-1:0] ymax;
+    logic [COUNT_BITS-1:0] count;
+    logic [BIN_BITS-1:0] bin;
+    logic [1:0] touch;
+    logic [SX_BITS-1:0] sx;
+    logic [SY_BITS-1:0] sy;
+    logic [SXX_BITS-1:0] sxx;
+    logic [SXY_BITS-1:0] sxy;
+    logic [SYY_BITS-1:0] syy;
+    logic frame_end;
+    logic short_frame;
+    logic overflow;
+  } track_req_t;
+
 endpackage

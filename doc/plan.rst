@@ -1,0 +1,187 @@
+Alonissos-LSD plan
+==================
+
+Alonissos-LSD is the line segment detector of the vision processor. It takes 8-bit luma frames of up to 4,096 pixels a row
+as six column stripes, finds edges with a smoothed Sobel gradient, non-maximum suppression and single-pass hysteresis,
+grows line segments row by row in a table of fit sums, and sends one 128-bit record for each segment that passes the
+collinearity and length tests. The function at the ports is specified in the Alonissos-LSD interface specification. This
+document gives the structure, clocking, floorplan and budgets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - macros
+   * - partition
+     - lsd_stripe
+     - u_stripe0 to u_stripe5
+     - six fakeram_256x64 row buffers, four fakeram7_64x256 banks
+   * - top
+     - lsd_top
+     - one
+     - the six partitions
+
+The partition is hardened once and placed six times without parameter overrides. Pixels per clock and stripe,
+``PIXELS_PER_CLOCK`` in ``lsd_pkg``, is 2. The throughput goal of 11.64 pixels a clock cannot be met at 1, so 2 is the only
+value that meets the specification.
+
+Data flow
+---------
+
+Partition. A beat of two pixels enters ``stripe_rx``, which counts columns and rows and copies the configuration into the
+frame's settings at the start of a frame. ``smooth3``, ``sobel``, ``grad_orient``, ``nms`` and ``hysteresis`` each look one
+row up and down through a row buffer, so edge row y is produced while input row y + 4 streams in. Only owned columns reach
+the tracker. The tracker joins each edge pixel to an entry of the segment table, and each bank's update unit adds the
+pixel to the entry's fit sums. At the end of each row ``seg_close`` sweeps the entries that no pixel extended, ``closure``
+tests them, and ``frag_tx`` sends the records.
+
+Top. ``pix_ingress`` splits the West stream into six lanes through 8-beat skid FIFOs and decodes configuration beats.
+``seg_order`` takes the partitions' records row by row in two passes, ``frag_merge`` pairs boundary contacts and joins the
+pieces of segments that cross stripes, and ``seg_egress`` carries the records to clk_noc through a 16-entry asynchronous
+FIFO.
+
+Row buffers
+~~~~~~~~~~~
+
+Each row buffer is a single-port 256 x 64 SRAM holding one row stream of 16 bits a column, four columns a word, so 1,024
+received columns fit. With two pixels a clock a word covers two beats: the even beat reads the word and the odd beat
+writes the word before it. Read data is registered in the cycle after the read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - content of each column
+   * - u_rb_raw
+     - raw pixels of rows y − 1 and y − 2
+   * - u_rb_smooth
+     - smoothed pixels of two rows
+   * - u_rb_grad0, u_rb_grad1
+     - magnitude and bin of two gradient rows
+   * - u_rb_edge
+     - hysteresis state of the previous rows
+   * - u_rb_seg
+     - entry, tracked bit and bin of the previous row's labels
+
+Segment table
+~~~~~~~~~~~~~
+
+Entry e lies in bank e[1:0] at word e[7:2]. Each bank has an update unit beside its pins that takes small commands
+(entry, column, row, kind) from the tracker, forms the products and writes the entry back, so the 256-bit buses stay
+between a bank and its own unit. The read-modify-write forwards the sums of an entry still in its pipeline, and
+consecutive updates of one entry are combined before the read, so each single-port bank sees at most one access a cycle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty, setup and hold
+     - logic
+   * - clk_core
+     - 714 ps at SS, 0.63 V, 100 C
+     - 20 ps, 8 ps
+     - everything but the NoC side of the output FIFO
+   * - clk_noc
+     - 1,000 ps, asynchronous to clk_core
+     - 30 ps, 8 ps
+     - read side of the output FIFO and the East port
+
+In mode ``func`` scan_en and scan_mode are 0 by case analysis. In mode ``shift`` both clocks run at 10 ns, scan_mode is 1
+by case analysis and scan_en is a timed input.
+
+Each reset passes ``lsd_reset_sync``: two synchronizer stages and a distribution register, with no asynchronous reset on
+any flop, because the ASAP7 scan flops have none. The partitions' rst_n is a registered copy of the core reset, and each
+partition registers it once more. The only paths between the clocks are the output FIFO's Gray pointers and the flush
+request and acknowledge, each through ``lsd_sync``; their delay is bounded by the period of clk_core.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ICG cells behind ``lsd_clock_gate`` with SE tied to scan_en. Each unit with an idle state has a root gate
+whose enable comes from a flop clocked from the gate's own input net and computed one cycle ahead, so the enable path runs
+from an early clock to an early clock and settles ahead of the whole tree.
+
+Scan
+~~~~
+
+Scan is full. Flops are swapped for SDFH cells after the floorplan and stitched by location after global placement. SDFH
+has QN only, so the chains invert. Each partition has 8 chains and the top has its own chains on each clock, at most
+1,600 flops a chain. No chain mixes clocks or ends on a synchronizer's first stage. The top's scan ports carry the
+partitions' chains directly.
+
+Floorplan
+---------
+
+Both levels are synthesized and placed at the slow corner. Utilization is cell, tap and macro area over core area, at
+placement before the clock tree.
+
+The plan's first figures are below. The final figures, derived from the first synthesis, are in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - first value
+   * - macro area of a partition
+     - 6 × 16.72 × 42.0 + 4 × 33.25 × 46.8
+     - 10,438 um²
+   * - partition core
+     - (cells + macros) / 0.62
+     - about 168 × 168 um
+   * - plain channel between partitions
+     - at most 12 um
+     - 10 um
+   * - die width
+     - 3 × partition width + 2 × 10 + 2 × 4 edge
+     - 532 um
+   * - spine after the strip change
+     - about 620 signals at 20 tracks per um on M4 and M6, plus rows for the top's cells
+     - at least 45 um
+   * - spine before, S_A
+     - S_B + 0.06 H
+     - 74.5 um
+   * - die height H
+     - 2 × partition height + S_A + 8, a multiple of 13.5 um so that 0.06 H is a whole number of 0.27 um rows
+     - 418.5 um
+   * - strip given away
+     - 0.06 H
+     - 25.11 um (93 rows)
+
+The north row holds u_stripe0 to u_stripe2 and the south row u_stripe3 to u_stripe5, west to east. North-row partitions
+are placed R0 with their pins on the south edge, and south-row partitions are the same abstract placed MX, so their pins
+face north in the same x order. The spine runs west to east: the ingress at the west end beside the pixel pins, the merge
+and order units over the eastern channel, and the egress with the clk_noc logic at the east end beside the record pins.
+West and east pins lie in the southern part of the spine band, so they stay where they are after the strip change.
+
+Inside a partition (R0 view, pins on the south edge), the four banks stand as a 2 × 2 group at the east edge, with their
+pin edges facing a 30 um centre channel that holds the update units. The six row buffers stand in two columns of three at
+the west edge, with a pin channel between the columns. The pixel and configuration pins lie on the west part of the south
+edge, clock, reset and scan in the middle, and the record and status pins on the east part.
+
+Power
+-----
+
+Partition grid: M1 rails with M2 followpins, M5 and M6 straps, and block pins on M6. Top grid: M7 straps over the
+partitions landing on their M6 pins, and an M8 and M9 mesh. The static IR limit of 2.5% per rail is shared between the
+levels because their drops add: 1.0% in the partition, fed at its M6 pins, and 1.5% at the top, fed at bump sites on M9.
+IR analysis uses 1.6 mW per fakeram_256x64 and 3.0 mW per fakeram7_64x256. SLVT cells are at most 25% of the cells at each
+level, with LVT and RVT for the rest.
+
+Strip change
+------------
+
+After sign-off, revision B gives the north 0.06 H of the outline to the accelerator tile to the north. The partitions'
+netlists, layouts and pins and the top's RTL are frozen. The north-row partitions move down by 0.06 H whole, the south row
+stays, and the spine loses 0.06 H. The top is re-placed and re-routed from its revision A netlist by an ECO script with its
+own sign-off configuration. West, east and south pins keep their exact positions, and north pins keep their order and x
+positions on the new edge.
