@@ -1,0 +1,45 @@
+include = "signoff/lsd_stripe.limits.toml"
+design = "designs/lsd_stripe.json"
+
+[files]
+synth = "build/flow/lsd_stripe/synth.v"
+def = "build/flow/lsd_stripe/final.def"
+gds = "build/flow/lsd_stripe/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lsd_stripe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsd_stripe.shift.sdc"]
+
+# every data port has its register at the partition edge on both levels
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
