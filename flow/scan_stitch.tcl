@@ -1,0 +1,85 @@
+source flow/settings/$::env(FLOW_DESIGN).tcl
+source flow/libraries.tcl
+read_db $flow_dir/4_1_global.odb
+read_sdc $sdc_func
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set link_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+
+# the net on a pin, made if the pin is open
+proc pin_net {block inst pin label} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $label]
+    $iterm connect $net
+  }
+  return $net
+}
+
+foreach {clock first count} $scan_chains {
+  set flops {}
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+  set total [llength $flops]
+  if {$total > $count * $max_chain_length} {
+    error "scan stitch: $total flops on $clock need more than $count chains of $max_chain_length"
+  }
+
+  # slices by x with equal counts; each chain runs up the west half of its slice and down the east half
+  set flops [lsort -integer -index 1 $flops]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set slice [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set half [expr {[llength $slice] / 2}]
+    set up [lsort -integer -index 2 [lrange $slice 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 2 [lrange $slice $half end]]
+    set order [lmap entry [concat $up $down] { lindex $entry 0 }]
+
+    # a synchronizer's first stage is followed by its own second stage, so that no chain ends on it
+    foreach {first_stage second_stage} $synchronizer_stages {
+      foreach inst $order {
+        set name [$inst getName]
+        if {![string match *$first_stage* $name]} continue
+        set partner [$block findInst [string map [list $first_stage $second_stage] $name]]
+        if {$partner eq "NULL"} continue
+        set rest [lsearch -all -inline -not -exact $order $partner]
+        set at [lsearch -exact $rest $inst]
+        set order [linsert $rest [expr {$at + 1}] $partner]
+      }
+    }
+
+    # scan_in to the first SI, each QN to the next SI, the last QN through a buffer to scan_out
+    set index [expr {$first + $chain}]
+    set source [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set position 0
+    foreach inst $order {
+      [$inst findITerm SI] connect $source
+      set source [pin_net $block $inst QN scan_link_${index}_$position]
+      incr position
+    }
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set old [$port getNet]
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        $iterm disconnect
+        if {[string match TIE* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
+      }
+    }
+    set buffer [odb::dbInst_create $block $link_buffer scan_out_buffer_$index]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $old
+    $buffer setLocation [[$port getBBox] xMin] [[$port getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    puts "scan chain $index on $clock: [llength $order] flops"
+  }
+}
+
+global_connect
+write_db $flow_dir/4_2_stitch.odb
+write_def $flow_dir/4_2_stitch.def

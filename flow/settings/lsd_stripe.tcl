@@ -1,0 +1,40 @@
+set design lsd_stripe
+set flow_dir $::env(FLOW_DIR)
+
+# floorplan
+set utilization 0.62
+set site asap7sc7p5t
+set row_height 0.27
+set width_step 0.432
+set height_step 2.16
+set macro_halo 2.0
+set tap_distance 25
+set bank_channel 30.0
+set buffer_channel 10.0
+set buffer_gap 2.16
+set row_buffer_order {rb_raw rb_smooth rb_grad0 rb_grad1 rb_edge rb_seg}
+
+# pins on the south edge, as shares of the width
+set pin_groups {
+  {pix_* cfg_* stripe_id*} 0.05 0.40
+  {clk_core rst_n scan_*} 0.45 0.55
+  {frag_* stat_*} 0.60 0.95
+}
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# constraints
+set sdc_func constraints/lsd_stripe.func.sdc
+
+# scan: clock, first chain, chains
+set scan_chains {clk_core 0 8}
+set max_chain_length 1600
+set synchronizer_stages {}
+
+# placement
+set place_density 0.70
+set dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}

@@ -1,0 +1,39 @@
+set design lsd_top
+set flow_dir $::env(FLOW_DIR)
+set partition_dir [expr {[info exists ::env(PARTITION_DIR)] ? $::env(PARTITION_DIR) : "[file dirname $flow_dir]/lsd_stripe"}]
+
+# floorplan: six partitions in two rows with the spine between
+set site asap7sc7p5t
+set channel 10.0
+set edge 4.0
+set spine 74.5
+set height_step 13.5
+set strip_share 0.06
+set spine_after_strip 45.0
+set macro_halo 2.0
+set tap_distance 25
+
+# pins: west and east in the band of the spine that the strip change keeps, north over the north-row
+# channels, south under the south-row channels
+set pin_margin 2.0
+set south_west_pins {clk_core rst_core_n scan_en scan_mode}
+set south_east_pins {clk_noc rst_noc_n}
+set scan_ports 59
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# constraints
+set sdc_func constraints/lsd_top.func.sdc
+
+# scan: clock, first chain, chains; the partitions' chains 0 to 47 pass straight through
+set scan_chains {clk_core 48 10 clk_noc 58 1}
+set max_chain_length 1600
+set synchronizer_stages {sync_stage1 sync_stage2 {rst_sync_n[0]} {rst_sync_n[1]}}
+
+# placement
+set place_density 0.60
+set dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
