@@ -60,3 +60,8 @@ set_input_delay {*}$noc -max 360 [get_ports {scan_in[58]}]
 set_input_delay {*}$noc -min 0 [get_ports {scan_in[58]}]
 set_output_delay {*}$noc -max 360 [get_ports {scan_out[58]}]
 set_output_delay {*}$noc -min 0 [get_ports {scan_out[58]}]
+
+# scan data is not used in func: scan_en is 0, so SI is never selected and scan_out carries no defined
+# value; the chains cross the die from the north row to the south pins and are timed in shift instead
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
