@@ -45,3 +45,14 @@ scheme = "other"
 from = ["rst_core_n", "rst_noc_n"]
 modes = ["shift"]
 reason = "in shift the synchronizer stages are scan flops; the reset is held inactive by the tester"
+
+# output FIFO between clk_core and clk_noc
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.write_gray", "u_egress.read_gray", "u_egress.flush_request", "u_egress.flush_need", "u_egress.flush_ack"]
+reason = "Gray pointers of the output FIFO and the flush request and acknowledge, each through a two-stage lsd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress.storage"]
+reason = "FIFO words, read on clk_noc only at entries that the synchronized write pointer has passed"
