@@ -1,0 +1,414 @@
+module closure #(
+  parameter int COUNT_BITS = 14,
+  parameter int SX_BITS = 26,
+  parameter int SY_BITS = 26,
+  parameter int SXX_BITS = 38,
+  parameter int SXY_BITS = 38,
+  parameter int SYY_BITS = 38,
+  parameter int SIDE_BITS = 1,
+  // cycles from in_valid to out_valid: at least 9, and each cycle above 9 adds an output stage
+  parameter int CLOSURE_LATENCY = 9
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+
+  // one test a cycle, never stalled. The sums are exact, in any one origin with no negative coordinate;
+  // with a saturated count they may have wrapped, and the test fails. in_wake is 1 in the cycle before
+  // each in_valid and opens the clock gate (tie it to 1 where no such warning exists).
+  input  logic in_wake,
+  input  logic in_valid,
+  input  logic [COUNT_BITS-1:0] in_count,
+  input  logic [SX_BITS-1:0] in_sx,
+  input  logic [SY_BITS-1:0] in_sy,
+  input  logic [SXX_BITS-1:0] in_sxx,
+  input  logic [SXY_BITS-1:0] in_sxy,
+  input  logic [SYY_BITS-1:0] in_syy,
+  input  logic [7:0] in_tau,
+  input  logic [COUNT_BITS-1:0] in_nmin,
+  input  logic [9:0] in_lmin,
+  input  logic [SIDE_BITS-1:0] in_side,
+
+  // result and sideband of each test, CLOSURE_LATENCY cycles after it
+  output logic out_valid,
+  output logic out_pass,
+  output logic out_cxy_negative,
+  output logic [SIDE_BITS-1:0] out_side
+);
+
+  localparam int STAGES = 9;
+  localparam int EXTRA_STAGES = CLOSURE_LATENCY - STAGES;
+
+  // operand splits
+  localparam int S1_BITS = SX_BITS > SY_BITS ? SX_BITS : SY_BITS;
+  localparam int S2_MAX = SXX_BITS > SXY_BITS ? SXX_BITS : SXY_BITS;
+  localparam int S2_BITS = S2_MAX > SYY_BITS ? S2_MAX : SYY_BITS;
+  localparam int COUNT_LO = (COUNT_BITS + 1) / 2;
+  localparam int COUNT_HI = COUNT_BITS - COUNT_LO;
+  localparam int S2_LO = (S2_BITS + 1) / 2;
+  localparam int MOMENT_PART_BITS = COUNT_LO + S2_LO;
+  localparam int PIECE_BITS = (S1_BITS + 3) / 4;
+  localparam int SQUARE_PART_BITS = PIECE_BITS + S1_BITS;
+
+  // exact scatter terms, signed
+  localparam int C_PRODUCT = COUNT_BITS + S2_BITS > 2 * S1_BITS ? COUNT_BITS + S2_BITS : 2 * S1_BITS;
+  localparam int C_BITS = C_PRODUCT + 1;
+  localparam int NORM_BITS = 15;
+
+  // length test: 12 (Cxx + Cyy) - (LMIN n)^2, signed
+  localparam int LMIN_BITS = 10;
+  localparam int LN_BITS = LMIN_BITS + COUNT_BITS;
+  localparam int LN_PIECE_BITS = (LN_BITS + 3) / 4;
+  localparam int LN_PART_BITS = LN_PIECE_BITS + LN_BITS;
+  localparam int LONG_BITS = C_BITS + 5;
+
+  // collinearity test: TAU T^2 - 1024 D, signed
+  localparam int TRACE_BITS = NORM_BITS + 1;
+  localparam int SQUARE_BITS = 2 * TRACE_BITS;
+  localparam int MARGIN_BITS = SQUARE_BITS + 10;
+
+  localparam int WIDE = LONG_BITS > MARGIN_BITS ? LONG_BITS : MARGIN_BITS;
+
+  typedef logic [1:0][WIDE-1:0] pair_t;
+
+  function automatic int width_of(input int value);
+    int width;
+    width = 0;
+    while ((1 << width) <= value) begin
+      width++;
+    end
+    return width;
+  endfunction
+
+  // carry-save adder, modulo 2^WIDE
+  function automatic pair_t compress(input logic [WIDE-1:0] a, input logic [WIDE-1:0] b, input logic [WIDE-1:0] c);
+    pair_t result;
+    result[0] = a ^ b ^ c;
+    result[1] = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  localparam int SHIFT_BITS = width_of(C_BITS - 1 - NORM_BITS);
+
+  // nine rows to two in four carry-save levels
+  function automatic pair_t reduce9(input logic [8:0][WIDE-1:0] rows);
+    logic [5:0][WIDE-1:0] level1;
+    logic [3:0][WIDE-1:0] level2;
+    logic [2:0][WIDE-1:0] level3;
+    level1[1:0] = compress(rows[0], rows[1], rows[2]);
+    level1[3:2] = compress(rows[3], rows[4], rows[5]);
+    level1[5:4] = compress(rows[6], rows[7], rows[8]);
+    level2[1:0] = compress(level1[0], level1[1], level1[2]);
+    level2[3:2] = compress(level1[3], level1[4], level1[5]);
+    level3[1:0] = compress(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    return compress(level3[0], level3[1], level3[2]);
+  endfunction
+
+  // clock gate
+  logic [CLOSURE_LATENCY:1] valid;
+  logic gate_enable;
+  logic gated_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gate_enable <= 1'b0;
+    end else begin
+      gate_enable <= in_wake | in_valid | (|valid[CLOSURE_LATENCY-2:1]);
+    end
+  end
+
+  lsd_clock_gate u_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // valid and sideband
+  logic [SIDE_BITS-1:0] side [1:CLOSURE_LATENCY];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[CLOSURE_LATENCY-1:1], in_valid};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    side[1] <= in_side;
+    for (int s = 2; s <= CLOSURE_LATENCY; s++) begin
+      side[s] <= side[s-1];
+    end
+  end
+
+  // stage 1: partial products
+  logic [COUNT_LO-1:0] count_lo;
+  logic [COUNT_HI-1:0] count_hi;
+  logic [2:0][S2_BITS-1:0] moment_in;
+  logic [2:0][S1_BITS-1:0] left_in;
+  logic [2:0][S1_BITS-1:0] right_in;
+  logic [3:0][PIECE_BITS-1:0] left_piece [3];
+  logic [MOMENT_PART_BITS-1:0] moment_part_1 [3][4];
+  logic [SQUARE_PART_BITS-1:0] square_part_1 [3][4];
+  logic [LMIN_BITS+COUNT_LO-1:0] ln_part_1 [2];
+  logic count_ok_1;
+  logic [7:0] tau_1;
+
+  assign count_lo = in_count[COUNT_LO-1:0];
+  assign count_hi = in_count[COUNT_BITS-1:COUNT_LO];
+  assign moment_in[0] = S2_BITS'(in_sxx);
+  assign moment_in[1] = S2_BITS'(in_syy);
+  assign moment_in[2] = S2_BITS'(in_sxy);
+  assign left_in[0] = S1_BITS'(in_sx);
+  assign left_in[1] = S1_BITS'(in_sy);
+  assign left_in[2] = S1_BITS'(in_sx);
+  assign right_in[0] = S1_BITS'(in_sx);
+  assign right_in[1] = S1_BITS'(in_sy);
+  assign right_in[2] = S1_BITS'(in_sy);
+
+  for (genvar t = 0; t < 3; t++) begin : g_piece
+    assign left_piece[t] = (4 * PIECE_BITS)'(left_in[t]);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int t = 0; t < 3; t++) begin
+      moment_part_1[t][0] <= count_lo * moment_in[t][S2_LO-1:0];
+      moment_part_1[t][1] <= count_lo * moment_in[t][S2_BITS-1:S2_LO];
+      moment_part_1[t][2] <= count_hi * moment_in[t][S2_LO-1:0];
+      moment_part_1[t][3] <= count_hi * moment_in[t][S2_BITS-1:S2_LO];
+      for (int i = 0; i < 4; i++) begin
+        square_part_1[t][i] <= left_piece[t][i] * right_in[t];
+      end
+    end
+    ln_part_1[0] <= in_lmin * count_lo;
+    ln_part_1[1] <= in_lmin * count_hi;
+    count_ok_1 <= (in_count >= in_nmin) & (in_count != '1);
+    tau_1 <= in_tau;
+  end
+
+  // stage 2: n S2 - S1 S1 to carry-save form
+  logic [C_BITS-1:0] c_sum_2 [3];
+  logic [C_BITS-1:0] c_carry_2 [3];
+  logic [LN_BITS-1:0] ln_2;
+  logic count_ok_2;
+  logic [7:0] tau_2;
+  pair_t c_pair [3];
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      logic [8:0][WIDE-1:0] rows;
+      rows[0] = WIDE'(moment_part_1[t][0]);
+      rows[1] = WIDE'(moment_part_1[t][1]) << S2_LO;
+      rows[2] = WIDE'(moment_part_1[t][2]) << COUNT_LO;
+      rows[3] = WIDE'(moment_part_1[t][3]) << (COUNT_LO + S2_LO);
+      for (int i = 0; i < 4; i++) begin
+        rows[4+i] = ~(WIDE'(square_part_1[t][i]) << (PIECE_BITS * i));
+      end
+      rows[8] = WIDE'(4);
+      c_pair[t] = reduce9(rows);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int t = 0; t < 3; t++) begin
+      c_sum_2[t] <= c_pair[t][0][C_BITS-1:0];
+      c_carry_2[t] <= c_pair[t][1][C_BITS-1:0];
+    end
+    ln_2 <= LN_BITS'(ln_part_1[0]) + (LN_BITS'(ln_part_1[1]) << COUNT_LO);
+    count_ok_2 <= count_ok_1;
+    tau_2 <= tau_1;
+  end
+
+  // stage 3: Cxx, Cyy, Cxy and the pieces of (LMIN n)^2
+  logic [C_BITS-1:0] c_3 [3];
+  logic [3:0][LN_PIECE_BITS-1:0] ln_piece;
+  logic [LN_PART_BITS-1:0] ln_square_part_3 [4];
+  logic count_ok_3;
+  logic [7:0] tau_3;
+
+  assign ln_piece = (4 * LN_PIECE_BITS)'(ln_2);
+
+  always_ff @(posedge gated_clk) begin
+    for (int t = 0; t < 3; t++) begin
+      c_3[t] <= c_sum_2[t] + c_carry_2[t];
+    end
+    for (int i = 0; i < 4; i++) begin
+      ln_square_part_3[i] <= ln_piece[i] * ln_2;
+    end
+    count_ok_3 <= count_ok_2;
+    tau_3 <= tau_2;
+  end
+
+  // stage 4: shared exponent and the length test to carry-save form
+  logic [C_BITS-2:0] c_max_bits;
+  logic [SHIFT_BITS-1:0] shift;
+  logic [C_BITS-1:0] c_4 [3];
+  logic [SHIFT_BITS-1:0] shift_4;
+  logic [LONG_BITS-1:0] long_sum_4;
+  logic [LONG_BITS-1:0] long_carry_4;
+  logic count_ok_4;
+  logic [7:0] tau_4;
+  pair_t long_pair;
+
+  // Cxx and Cyy are not negative, so the bit length of the larger one is that of their OR
+  assign c_max_bits = c_3[0][C_BITS-2:0] | c_3[1][C_BITS-2:0];
+
+  always_comb begin
+    shift = '0;
+    for (int j = NORM_BITS; j < C_BITS - 1; j++) begin
+      if (c_max_bits[j]) begin
+        shift = SHIFT_BITS'(j - NORM_BITS + 1);
+      end
+    end
+  end
+
+  always_comb begin
+    logic [8:0][WIDE-1:0] rows;
+    rows[0] = WIDE'(signed'(c_3[0])) << 3;
+    rows[1] = WIDE'(signed'(c_3[0])) << 2;
+    rows[2] = WIDE'(signed'(c_3[1])) << 3;
+    rows[3] = WIDE'(signed'(c_3[1])) << 2;
+    for (int i = 0; i < 4; i++) begin
+      rows[4+i] = ~(WIDE'(ln_square_part_3[i]) << (LN_PIECE_BITS * i));
+    end
+    rows[8] = WIDE'(4);
+    long_pair = reduce9(rows);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    c_4 <= c_3;
+    shift_4 <= shift;
+    long_sum_4 <= long_pair[0][LONG_BITS-1:0];
+    long_carry_4 <= long_pair[1][LONG_BITS-1:0];
+    count_ok_4 <= count_ok_3;
+    tau_4 <= tau_3;
+  end
+
+  // stage 5: normalize; trace and |cxy|; length test
+  logic [NORM_BITS-1:0] cxx_norm;
+  logic [NORM_BITS-1:0] cyy_norm;
+  logic [NORM_BITS:0] cxy_norm;
+  logic [LONG_BITS-1:0] long_total;
+  logic [NORM_BITS-1:0] cxx_5;
+  logic [NORM_BITS-1:0] cyy_5;
+  logic [NORM_BITS:0] cxy_magnitude_5;
+  logic [TRACE_BITS-1:0] trace_5;
+  logic qualified_5;
+  logic negative_5;
+  logic [7:0] tau_5;
+
+  assign cxx_norm = NORM_BITS'(c_4[0] >> shift_4);
+  assign cyy_norm = NORM_BITS'(c_4[1] >> shift_4);
+  assign cxy_norm = (NORM_BITS + 1)'(signed'(c_4[2]) >>> shift_4);
+  assign long_total = long_sum_4 + long_carry_4;
+
+  always_ff @(posedge gated_clk) begin
+    cxx_5 <= cxx_norm;
+    cyy_5 <= cyy_norm;
+    cxy_magnitude_5 <= cxy_norm[NORM_BITS] ? -cxy_norm : cxy_norm;
+    trace_5 <= TRACE_BITS'(cxx_norm) + TRACE_BITS'(cyy_norm);
+    qualified_5 <= count_ok_4 & ~long_total[LONG_BITS-1];
+    negative_5 <= c_4[2][C_BITS-1];
+    tau_5 <= tau_4;
+  end
+
+  // stage 6: pieces of cxx cyy, cxy^2 and T^2
+  localparam int HALF_BITS = TRACE_BITS / 2;
+
+  logic [NORM_BITS+HALF_BITS-1:0] product_part_6 [2];
+  logic [TRACE_BITS+HALF_BITS-1:0] cross_part_6 [2];
+  logic [TRACE_BITS+HALF_BITS-1:0] trace_part_6 [2];
+  logic qualified_6;
+  logic negative_6;
+  logic [7:0] tau_6;
+
+  always_ff @(posedge gated_clk) begin
+    product_part_6[0] <= cxx_5 * cyy_5[HALF_BITS-1:0];
+    product_part_6[1] <= cxx_5 * cyy_5[NORM_BITS-1:HALF_BITS];
+    cross_part_6[0] <= cxy_magnitude_5 * cxy_magnitude_5[HALF_BITS-1:0];
+    cross_part_6[1] <= cxy_magnitude_5 * cxy_magnitude_5[TRACE_BITS-1:HALF_BITS];
+    trace_part_6[0] <= trace_5 * trace_5[HALF_BITS-1:0];
+    trace_part_6[1] <= trace_5 * trace_5[TRACE_BITS-1:HALF_BITS];
+    qualified_6 <= qualified_5;
+    negative_6 <= negative_5;
+    tau_6 <= tau_5;
+  end
+
+  // stage 7: D and T^2
+  logic [SQUARE_BITS-1:0] determinant_7;
+  logic [SQUARE_BITS-1:0] trace_square_7;
+  logic qualified_7;
+  logic negative_7;
+  logic [7:0] tau_7;
+
+  always_ff @(posedge gated_clk) begin
+    determinant_7 <= SQUARE_BITS'(product_part_6[0]) + (SQUARE_BITS'(product_part_6[1]) << HALF_BITS)
+                   - SQUARE_BITS'(cross_part_6[0]) - (SQUARE_BITS'(cross_part_6[1]) << HALF_BITS);
+    trace_square_7 <= SQUARE_BITS'(trace_part_6[0]) + (SQUARE_BITS'(trace_part_6[1]) << HALF_BITS);
+    qualified_7 <= qualified_6;
+    negative_7 <= negative_6;
+    tau_7 <= tau_6;
+  end
+
+  // stage 8: TAU T^2 - 1024 D to carry-save form
+  logic [MARGIN_BITS-1:0] margin_sum_8;
+  logic [MARGIN_BITS-1:0] margin_carry_8;
+  logic qualified_8;
+  logic negative_8;
+  pair_t margin_pair;
+
+  always_comb begin
+    logic [9:0][WIDE-1:0] rows;
+    logic [8:0][WIDE-1:0] merged;
+    for (int i = 0; i < 8; i++) begin
+      rows[i] = tau_7[i] ? WIDE'(trace_square_7) << i : '0;
+    end
+    rows[8] = ~(WIDE'(signed'(determinant_7)) << 10);
+    rows[9] = WIDE'(1);
+    merged[8:7] = compress(rows[7], rows[8], rows[9]);
+    merged[6:0] = rows[6:0];
+    margin_pair = reduce9(merged);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    margin_sum_8 <= margin_pair[0][MARGIN_BITS-1:0];
+    margin_carry_8 <= margin_pair[1][MARGIN_BITS-1:0];
+    qualified_8 <= qualified_7;
+    negative_8 <= negative_7;
+  end
+
+  // stage 9: collinearity and the result
+  logic [MARGIN_BITS-1:0] margin_total;
+  logic pass_9;
+  logic negative_9;
+
+  assign margin_total = margin_sum_8 + margin_carry_8;
+
+  always_ff @(posedge gated_clk) begin
+    pass_9 <= qualified_8 & ~margin_total[MARGIN_BITS-1];
+    negative_9 <= negative_8;
+  end
+
+  // output stages above the pipeline's own
+  logic [1:0] result [STAGES:CLOSURE_LATENCY];
+
+  assign result[STAGES] = {pass_9, negative_9};
+
+  for (genvar s = STAGES + 1; s <= CLOSURE_LATENCY; s++) begin : g_extra
+    always_ff @(posedge gated_clk) begin
+      result[s] <= result[s-1];
+    end
+  end
+
+  assign out_valid = valid[CLOSURE_LATENCY];
+  assign out_pass = result[CLOSURE_LATENCY][1];
+  assign out_cxy_negative = result[CLOSURE_LATENCY][0];
+  assign out_side = side[CLOSURE_LATENCY];
+
+  // the gate must be open for every test that enters
+  gate_open : assert property (@(posedge clk) rst | ~in_valid | gate_enable);
+  latency_bound : assert property (@(posedge clk) EXTRA_STAGES >= 0);
+
+endmodule
