@@ -88,6 +88,8 @@ class Tracker:
         self.overflow = False
         self.records = []
         self.events = []
+        self.closed = []
+        self.row_number = 0
 
     def touch_bits(self, i):
         return (1 if i == 0 else 0) | (2 if i == self.width - 1 else 0)
@@ -105,6 +107,8 @@ class Tracker:
             if label is None or circular_difference(bin_, label.bin) > self.config.tolerance:
                 continue
             entry = self.resolve(label)
+            if entry != label.entry:
+                self.events.append(("redirect", self.row_number, i, label.entry, entry))
             if entry not in found:
                 found.append(entry)
         return found
@@ -148,6 +152,7 @@ class Tracker:
         return Label(entry, bin_)
 
     def close_record(self, y, entry_number, entry):
+        self.closed.append((y, entry_number, entry))
         if entry.touch:
             piece = Piece(entry_number, entry.xmin, entry.xmax, entry.ymin, entry.ymax, entry.count, entry.bin,
                           entry.sx, entry.sy, entry.sxx, entry.sxy, entry.syy)
@@ -164,6 +169,7 @@ class Tracker:
     def row(self, y, edges, bins, last):
         """Track row y from its edge flags and bins over the owned columns."""
         current = [None] * self.width
+        self.row_number = y
         self.absorbed = []
         self.extended = set()
         for i in range(self.width):

@@ -1,0 +1,505 @@
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+from . import draw
+from .apron import check_frame
+from .casefiles import write_case
+from .config import CONFIG, MALFORMED, PIXEL, SOF, FrameConfig, config_tdata, irq_write
+from .stimulus import config_beats, frame_beats, mix, setup_beats
+from .patterns import summary
+from .top import run
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+BEAT_AND_RECORD_LIMIT = 60000
+CASES = {}
+CHECKS = {}
+
+
+def case(function):
+    CASES[function.__name__] = function
+    return function
+
+
+def check(name):
+    def register(function):
+        CHECKS[name] = function
+        return function
+    return register
+
+
+class Random:
+    """Reproducible draws from the fixed integer hash."""
+
+    def __init__(self, seed):
+        self.seed = seed
+        self.count = 0
+
+    def next(self):
+        self.count += 1
+        return mix(self.seed, self.count)
+
+    def integers(self, low, high):
+        return low + self.next() % (high - low)
+
+    def uniform(self, low, high):
+        return low + (high - low) * self.next() / 2 ** 32
+
+    def choice(self, values):
+        return values[self.next() % len(values)]
+
+
+class Stream:
+    def __init__(self, config):
+        self.beats = setup_beats(config)
+
+    def configure(self, config):
+        self.beats += setup_beats(config, irq=False)
+
+    def frame(self, image, config, rows=None, seed=1):
+        self.beats += frame_beats(image, config, seed=seed, rows=rows)
+
+
+def scene(config, rows, seed):
+    """Lines at many angles over a textured background, across the whole frame width."""
+    width = config.width
+    image = draw.canvas(rows, width, level=90, seed=seed, amplitude=2)
+    rng = Random(seed)
+    for _ in range(width // 60):
+        x0 = int(rng.integers(0, width))
+        y0 = int(rng.integers(-rows, 2 * rows))
+        angle = float(rng.uniform(0, np.pi))
+        length = float(rng.uniform(20, 300))
+        x1 = x0 + length * np.cos(angle)
+        y1 = y0 + length * np.sin(angle)
+        draw.stroke(image, x0, y0, x1, y1, rng.choice([-50, -35, 40, 60]), width=float(rng.uniform(1.5, 4)))
+    # rough patches give short segments and open many entries
+    for _ in range(width // 400):
+        x0 = int(rng.integers(0, width - 60))
+        patch = draw.texture(rows, 60, seed + 17, 24)
+        image[:, x0:x0 + 60] += patch
+    return draw.clip8(image)
+
+
+@case
+def workload():
+    config = FrameConfig(owned=682, width=4092, height=40, tag=0x31)
+    stream = Stream(config)
+    stream.frame(scene(config, 40, 11), config)
+    second = FrameConfig(owned=682, width=4092, height=40, tag=0x32)
+    stream.configure(second)
+    stream.frame(scene(second, 40, 12), second, seed=2)
+    return stream.beats, """
+Two frames of a scene of lines at many angles over a textured background at full width (W = 682,
+FW = 4,092), 40 rows each, tags 0x31 and 0x32. Used for the throughput figures with pix_tvalid held high.
+"""
+
+
+@case
+def r4_r5():
+    w = 232
+    config = FrameConfig(owned=w, width=6 * w, height=120, tag=0x45)
+    image = draw.canvas(120, 6 * w, level=90, seed=45, amplitude=1)
+
+    # the line from (10, 101) to (209, 100) as the top of a band, and its mirror x' = 2W + 9 - x in stripe 1
+    left = draw.canvas(120, w, level=90, seed=46, amplitude=1)
+    for x in range(10, 210):
+        top = 102 if x < 110 else 101
+        left[top - 1, x] += 30
+        left[top:top + 8, x] += 60
+        left[top + 8, x] += 30
+    image[:, :w] = left
+    image[:, w + 10:2 * w + 10] = left[:, ::-1]
+
+    # a weak run across boundary 1 whose strong pixel is stripe 1's last owned column
+    centre = 2 * w - 2
+    image[39, centre - 30:centre + 30] += 10
+    image[40:46, centre - 30:centre + 30] += 20
+    image[46, centre - 30:centre + 30] += 10
+    image[39, centre] += 15
+    image[40:46, centre] += 30
+    image[46, centre] += 15
+
+    stream = Stream(config)
+    stream.frame(draw.clip8(image), config)
+    return stream.beats, """
+The line from (10, 101) to (209, 100) in stripe 0, drawn as the top edge of a band, and its mirror
+image x' = 473 - x in stripe 1 (W = 232). Each gives one segment record; the endpoints are mirrored
+((10, 101)-(209, 100) against (264, 100)-(463, 101), less the column the smoothing trims at each end).
+The counts differ by one pixel at the step, because NMS groups the odd bins unevenly (bin 3 compares
+diagonally, its mirror bin 5 vertically). A weak horizontal run crosses boundary 1 at row 39 with a
+strong pixel at stripe 1's last owned column, so stripe 2's first owned column is an edge only through
+its apron (single-pass hysteresis).
+"""
+
+
+def v_valley(image, boundary, row, bottom_x, top_row, right_end, delta):
+    """A bright region below a V-shaped edge: the left arm crosses the boundary column at row."""
+    slope = 1 / 8
+    bottom_row = row + (bottom_x - boundary) * slope
+    right_top_x = bottom_x + (bottom_row - top_row) / slope
+
+    def top_of(xs):
+        left_arm = row + (xs - boundary) * slope
+        right_arm = bottom_row - (xs - bottom_x) * slope
+        edge = np.where(xs <= bottom_x, left_arm, np.maximum(right_arm, top_row))
+        return np.maximum(edge, 5.0)
+
+    def inside(xs, ys):
+        cover = np.clip(ys - top_of(xs) + 0.5, 0.0, 1.0) * np.clip(top_of(xs) + 10 - ys + 0.5, 0.0, 1.0)
+        return cover * (xs >= boundary - 60) * (xs <= right_end)
+
+    draw.region(image, inside, delta)
+    return right_top_x
+
+
+@case
+def r2_alias():
+    w = 128
+    config = FrameConfig(owned=w, width=6 * w, height=64, tag=0x22)
+    image = draw.canvas(64, 6 * w, level=90, seed=22, amplitude=1)
+
+    # two-pixel-thick step from a noise-free symmetric step that fades out at both ends; the darker pixel
+    # above it leaves one gap in the first edge row
+    xs = np.arange(20, 111)
+    fade = np.clip((xs - 20) / 12, 0, 1) * np.clip((110 - xs) / 12, 0, 1)
+    image[8:34, 20:111] = 90
+    image[20:34, 20:111] += np.round(60 * fade).astype(np.int64)
+    image[19, 60] -= 10
+
+    # rough patches: the tracker meets chains of merges within one row there
+    image[34:60, 150:230] += draw.texture(26, 80, 221, 30)
+    image[34:60, 560:640] += draw.texture(26, 80, 222, 30)
+
+    # a V whose left arm crosses boundary 1 at row 12; its entry in stripe 2 is absorbed at the bottom of
+    # the V by the right arm, which started higher
+    v_valley(image, 2 * w, 12, 2 * w + 40, 6, 2 * w + 120, 60)
+
+    stream = Stream(config)
+    stream.frame(draw.clip8(image), config)
+    return stream.beats, """
+Stale alias lookups and merge chains (W = 128, H = 64). A noise-free two-pixel-thick step edge at
+rows 19 and 20, columns 20 to 109, has one gap at (60, 19), so row 19 opens two entries that row 20
+merges at the gap; the later pixels of row 20 reach the absorbed entry through their upper neighbours.
+Two rough patches give chains of two and three merges in one row. A V-shaped edge crosses boundary 1
+at row 12: its entry in stripe 2 is linked across the boundary and later absorbed at the bottom of the
+V by the older right arm, which sends a merge record that renames the linked piece.
+"""
+
+
+@case
+def r3_slopes():
+    w = 128
+    config = FrameConfig(owned=w, width=6 * w, height=100, tag=0x33)
+    image = draw.canvas(100, 6 * w, level=90, seed=33, amplitude=2)
+    for k, slope in enumerate((1 / 2, 1 / 4, 1 / 8, 1 / 16)):
+        length = min(36 / slope, 300)
+        x0 = 20 + 190 * k
+        # rising to the right
+        draw.band(image, x0, 48, x0 + length * 0.5, 48 - slope * length * 0.5, 60, thickness=5)
+        # falling to the right
+        draw.band(image, x0, 56, x0 + length * 0.5, 56 + slope * length * 0.5, 60, thickness=5)
+    stream = Stream(config)
+    stream.frame(draw.clip8(image), config)
+    return stream.beats, """
+Lines rising and falling to the right at slopes 1/2, 1/4, 1/8 and 1/16, drawn as the antialiased top
+edges of bands (W = 128, H = 100). Shallow lines merge a newly opened entry into the entry above in
+most rows, and several cross stripe boundaries. The records carry the sums' results.
+"""
+
+
+@case
+def r7_frames():
+    w = 64
+    first = FrameConfig(owned=w, width=6 * w, height=24, tag=0x11, lmin=10)
+    second = FrameConfig(owned=w, width=6 * w, height=24, tag=0x22, lmin=13)
+    third = FrameConfig(owned=w, width=6 * w, height=24, tag=0x33, lmin=10)
+    image = draw.canvas(24, 6 * w, level=90, seed=7, amplitude=2)
+    # a segment on the last tracked row (19 = H - 5), and a short one that only LMIN = 10 passes
+    draw.band(image, 70, 19, 100, 19, 60, thickness=3)
+    draw.band(image, 150, 9, 163, 9, 60, thickness=3)
+    draw.band(image, 300, 12, 330, 17, -50, thickness=4)
+    image = draw.clip8(image)
+
+    stream = Stream(first)
+    stream.frame(image, first)
+    stream.configure(second)
+    stream.frame(image, second, seed=2)
+    stream.configure(third)
+    stream.frame(image, third, seed=3)
+    return stream.beats, """
+Three frames of one image (W = 64, H = 24). The second frame's configuration beats follow the first
+frame's last beat at once, with a new tag and LMIN = 13, and its SOF follows them: the first frame must
+finish under its own tag and LMIN = 10. A segment lies on the last tracked row (19), and a 12-pixel one
+passes LMIN = 10 only. The third frame is followed by an idle stream and must end by its height alone.
+"""
+
+
+@case
+def r8_ramp():
+    ramp = FrameConfig(owned=8, width=48, height=2100, tag=0x81, floor=4, low=4, high=8)
+    ys, xs = np.mgrid[0:2100, 0:48]
+    ramp_image = 40 + 4 * xs
+
+    step = FrameConfig(owned=4, width=24, height=4096, tag=0x82)
+    step_image = draw.canvas(4096, 24, level=80, seed=8, amplitude=1)
+    step_image[:, 10:] += 60
+
+    stream = Stream(ramp)
+    stream.frame(ramp_image, ramp)
+    stream.configure(step)
+    stream.frame(draw.clip8(step_image), step, seed=2)
+    return stream.beats, """
+Saturation. A horizontal ramp (4 per column) over a 48-column frame of 2,100 rows with FLOOR = 4,
+T_LOW = 4 and T_HIGH = 8 makes every valid pixel an edge of bin 0, so each stripe (W = 8) holds one
+entry of more than 16,383 pixels: the count saturates, the sums wrap, and the joined group fails,
+leaving only the empty end-of-frame record. Then a vertical step edge over 4,096 rows (W = 4, step
+between frame columns 9 and 10, inside stripe 2) must pass as one segment of about 8,000 pixels.
+"""
+
+
+@case
+def reset_base():
+    w = 64
+    stream = None
+    for k, tag in enumerate((0x51, 0x52, 0x53)):
+        config = FrameConfig(owned=w, width=6 * w, height=40, tag=tag)
+        if stream is None:
+            stream = Stream(config)
+        else:
+            stream.configure(config)
+        stream.frame(scene_dense(config, 40, 50 + k), config, seed=k + 1)
+    return stream.beats, """
+Three frames (W = 64, H = 40, tags 0x51 to 0x53), each with many short lines, so that every frame sends
+more records than the output FIFO holds. The reset runs resend the stream from a frame's SOF.
+"""
+
+
+def scene_dense(config, rows, seed):
+    rng = Random(seed)
+    image = draw.canvas(rows, config.width, level=90, seed=seed, amplitude=2)
+    for _ in range(config.width // 12):
+        x0 = rng.integers(0, config.width)
+        y0 = rng.integers(4, rows - 4)
+        angle = rng.uniform(0, np.pi)
+        length = rng.uniform(10, 30)
+        draw.stroke(image, x0, y0, x0 + length * np.cos(angle), y0 + length * np.sin(angle),
+                    rng.choice([-50, 50]), width=2.5)
+    return draw.clip8(image)
+
+
+@case
+def r1_hatch():
+    config = FrameConfig(owned=682, width=4092, height=48, tag=0x18)
+    image = draw.canvas(48, 4092, level=100, seed=18, amplitude=2)
+    draw.region(image, lambda xs, ys: 1.0 - np.clip(np.abs(((xs - ys) % 8) - 4) - 1.0, 0.0, 1.0), -50)
+    stream = Stream(config)
+    stream.frame(draw.clip8(image), config)
+    return stream.beats, """
+A 45-degree hatch every 8 pixels over the full width (W = 682, FW = 4,092, H = 48): dark stripes about
+three pixels wide along x - y = 8k, each giving two edges that cross stripe boundaries. Many pieces wait
+in the pending store at once; the record path must never wait for a later row.
+"""
+
+
+@case
+def r1_boundary():
+    w = 16
+    rows = 2100
+    config = FrameConfig(owned=w, width=6 * w, height=rows, tag=0x19)
+    image = draw.canvas(rows, 6 * w, level=90, seed=19, amplitude=1)
+
+    # a line ending on stripe 0's last owned column (15) at row 20 with nothing beyond: the top edge of a
+    # region that fades in x and fades out downwards too slowly to give edges
+    xs = np.arange(6 * w)
+    fade_x = np.clip(xs / 6, 0, 1) * np.clip((23 - xs) / 18, 0, 1)
+    ys = np.arange(rows)
+    fade_y = (ys >= 21) * np.clip((100 - ys) / 40, 0, 1)
+    image += np.round(60 * np.outer(fade_y, fade_x)).astype(np.int64)
+
+    # short segments in stripes 1, 4 and 5 that close in the rows after it
+    for k in range(36):
+        stripe = (1, 4, 5)[k % 3]
+        top = 24 + 4 * (k // 3)
+        image[top:top + 2, stripe * w + 2:stripe * w + 14] -= 50
+
+    # a line across boundary 2 at row 40 that turns down in stripe 3 and runs to the last row, so its
+    # partner closes some 2,050 rows later
+    corner_x = 3 * w + 8
+    radius = 6.0
+
+    def inside(xs, ys):
+        cx = corner_x - radius
+        cy = 41 + radius
+        in_corner = (xs > cx) & (ys < cy)
+        distance = np.where(in_corner, radius - np.hypot(xs - cx, ys - cy), np.minimum(corner_x - xs, ys - 41))
+        fade = np.clip((xs - (2 * w - 4)) / 12.0, 0.0, 1.0)
+        return np.clip(distance + 0.5, 0.0, 1.0) * fade
+
+    draw.region(image, inside, 60)
+    stream = Stream(config)
+    stream.frame(draw.clip8(image), config)
+    return stream.beats, """
+Boundary fragments on narrow stripes (W = 16, H = 2,100). A line ends on stripe 0's last owned column
+at row 20 with no partner (a lone fragment, tested at the top); the segments of 36 short bars close in
+the rows after it and must not wait for it. A
+line crosses boundary 2 at row 40 and turns down along frame column 56 in stripe 3 to the last row, so
+the group of its two pieces completes about 2,050 rows after the stripe 2 piece closed.
+"""
+
+
+@case
+def errors():
+    w = 600
+    config = FrameConfig(owned=w, width=6 * w, height=12, tag=0xE1)
+    image = draw.canvas(12, 6 * w, level=90, seed=91, amplitude=0)
+    # a grating of period 4 in stripes 1 and 2: about 300 entries open in each
+    grating = ((np.arange(6 * w) % 4) < 2) * 60
+    image[:, w + 10:3 * w - 10] += grating[w + 10:3 * w - 10]
+    draw.band(image, 3 * w + 100, 6, 3 * w + 160, 6, 60, thickness=3)
+    image = draw.clip8(image)
+
+    stream = Stream(config)
+    beats = frame_beats(image, config)
+    per_row = config.beats_per_row
+    # a malformed beat inside the frame
+    beats.insert(3 * per_row + 5, (0x1234, MALFORMED, 0))
+    stream.beats += beats
+    # a pixel beat with no frame open
+    stream.beats.append((0x55, PIXEL, 0))
+
+    # second frame: pix_tlast missing on row 2's last beat and set on a beat in the middle of row 3,
+    # then cut short after 9 rows and half a row
+    second = FrameConfig(owned=w, width=6 * w, height=12, tag=0xE2)
+    stream.configure(second)
+    beats = frame_beats(image, second, seed=2)
+    tdata, tuser, _ = beats[3 * per_row - 1]
+    beats[3 * per_row - 1] = (tdata, tuser, 0)
+    tdata, tuser, _ = beats[3 * per_row + 7]
+    beats[3 * per_row + 7] = (tdata, tuser, 1)
+    stream.beats += beats[:9 * per_row + per_row // 2]
+
+    # third frame ends the short one
+    third = FrameConfig(owned=w, width=6 * w, height=12, tag=0xE3)
+    stream.configure(third)
+    stream.frame(image, third, seed=3)
+    return stream.beats, """
+Errors (W = 600, H = 12). The first frame has a grating of period 4 in stripes 1 and 2, which opens
+more than 256 entries in each, so both partitions leave pixels untracked (table overflow counted twice),
+and a malformed beat (pix_tuser = 2'b11) inside it. A pixel beat follows with no frame open. The second
+frame misses pix_tlast on row 2's last beat, carries it on a beat in the middle of row 3, and is cut
+after 9 rows and half a row by the third frame's SOF (short frame). Malformed beats and short frames:
+5 in all.
+"""
+
+
+# what each case is drawn to reach, checked on every generation
+
+@check("r4_r5")
+def _(block):
+    frame = block.frames[0]
+    w = frame.config.owned
+    edges1, _ = frame.edges[1]
+    edges2, _ = frame.edges[2]
+    assert edges1[39, w - 1] and edges2[39, 0], "the weak run does not cross boundary 1 at row 39"
+    lines = [s for s in frame.output if s.count > 150 and s.bin in (3, 4)]
+    first, mirror = lines
+    assert {(s.x0, s.y0, s.x1, s.y1) for s in (first, mirror)} == {(11, 101, 208, 100), (265, 100, 462, 101)}
+    assert abs(first.count - mirror.count) <= 1
+
+
+@check("r2_alias")
+def _(block):
+    counts = summary(block)
+    tracker = block.frames[0].trackers[0]
+    gap_merges = [e for e in tracker.events if e[0] == "merge" and e[1] == 20]
+    stale = [e for e in tracker.events if e[0] == "redirect" and e[1] == 20]
+    assert gap_merges and stale, "the step edge does not merge at its gap"
+    assert counts["chain2"] >= 1 and counts["chain3"] >= 1, counts
+    assert counts["renamed_pieces"] >= 1, counts
+
+
+@check("r3_slopes")
+def _(block):
+    assert summary(block)["merges"] >= 50
+    assert len(block.output) >= 12
+
+
+@check("r7_frames")
+def _(block):
+    tags = [f.config.tag for f in block.frames]
+    assert tags == [0x11, 0x22, 0x33]
+    short = [[s for s in f.output if s.count == 12] for f in block.frames]
+    assert short[0] and not short[1] and short[2], "LMIN does not follow its frame"
+    assert all(any(max(s.y0, s.y1) == 19 for s in f.output) for f in block.frames)
+
+
+@check("r8_ramp")
+def _(block):
+    ramp, step = block.frames
+    fragments = [r for t in ramp.trackers for r in t.records if r[0] >> 125 == 4]
+    assert all((r[0] >> 47) & 0x3FFF == 16383 for r in fragments[1:5]), "middle stripes do not saturate"
+    assert ramp.output[0].empty
+    assert len(step.output) == 1 and step.output[0].count > 4000
+
+
+@check("r1_hatch")
+def _(block):
+    counts = summary(block)
+    assert counts["groups"] >= 30 and counts["merged_out"] >= 20, counts
+
+
+@check("r1_boundary")
+def _(block):
+    output = block.frames[0].output
+    lone = [k for k, s in enumerate(output) if s.stripe == 0 and not s.merged and max(s.x0, s.x1) == 15]
+    assert lone and len(output) - lone[0] - 1 > 16, "no lone fragment followed by more than 16 records"
+    assert any(s.merged and abs(s.y1 - s.y0) >= 2000 for s in output)
+
+
+@check("errors")
+def _(block):
+    first = block.frames[0]
+    assert first.trackers[1].overflow and first.trackers[2].overflow
+    assert block.frames[1].short and block.frames[1].output[-1].short
+    assert block.status >> 28 == 5
+
+
+@check("reset_base")
+def _(block):
+    assert all(len(f.output) > 16 for f in block.frames)
+
+
+def generate(name, folder):
+    beats, description = CASES[name]()
+    block = run(beats)
+    for index, frame in enumerate(block.frames):
+        mismatches = check_frame(frame)
+        if mismatches:
+            raise AssertionError(f"{name}: frame {index}: striped edge map differs at {mismatches[:5]}")
+    if name in CHECKS:
+        CHECKS[name](block)
+    size = len(beats) + len(block.output)
+    if size > BEAT_AND_RECORD_LIMIT:
+        raise AssertionError(f"{name}: {size} beats and records, over {BEAT_AND_RECORD_LIMIT}")
+    write_case(folder / name, beats, block, description)
+    return block, len(beats)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.gen_cases", description="Write the test cases.")
+    parser.add_argument("names", nargs="*", help=f"cases to write (default: all of {', '.join(CASES)})")
+    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    args = parser.parse_args(argv)
+    for name in args.names or CASES:
+        block, beats = generate(name, args.out)
+        frames = len(block.frames)
+        print(f"{name:12s} {beats:6d} beats {len(block.output):5d} records {frames} frames "
+              f"status {block.status:08x} irq {block.irq}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
