@@ -22,4 +22,5 @@ layout = FLOW_DESIGN=$(1) FLOW_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FL
 
 # $(call picture,DEF,PNG)
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
-	PICTURE_LEFS="$(3)" $(PICTURE_TOOL) -exit -no_splash flow/picture.tcl > $(2).log 2>&1 || (tail -20 $(2).log; exit 1)
+	PICTURE_LEFS="$(3)" $(PICTURE_TOOL) -exit -no_splash flow/picture.tcl > $(BUILD)/$(notdir $(2)).log 2>&1 \
+	|| (tail -20 $(BUILD)/$(notdir $(2)).log; exit 1)
