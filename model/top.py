@@ -48,7 +48,11 @@ def process_frame(frame):
     frame.edges = []
     frame.trackers = []
     for s in range(STRIPES):
-        edges, bins = stripe_edges(frame.windows[s], config, s)
+        if frame.complete_rows:
+            edges, bins = stripe_edges(frame.windows[s], config, s)
+        else:
+            edges = np.zeros((0, config.owned), dtype=bool)
+            bins = np.zeros((0, config.owned), dtype=np.int32)
         frame.edges.append((edges, bins))
         frame.trackers.append(track_frame(edges, bins, config, s, frame.complete_rows, frame.short))
     streams = [[beat for record in t.records for beat in record] for t in frame.trackers]
