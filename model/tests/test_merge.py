@@ -84,3 +84,16 @@ def test_store_overflow_counts_links():
     assert kinds.count("complete") == 32
     lone = [s for s in output if not s.merged]
     assert all(s.stripe in (0, 1) for s in lone)
+
+
+def test_previous_row_contact_follows_a_merge_record():
+    # stripe 0: A touches the last owned column at row 10 and is absorbed into the older V at row 11;
+    # stripe 1 starts at column 0 in row 11, so the link L(10) with R(11) must name V, not A
+    v = [(28, y) for y in range(5, 12)]
+    a = [(30, 10), (31, 10), (29, 11)]
+    stripes = {0: v + a, 1: [(i, 11) for i in range(0, 6)]}
+    config = FrameConfig(owned=32, height=30, width=192, tau=255, lmin=1)
+    output, merge, trackers = frame_output(stripes, 32, 30, config)
+    assert [e for e in trackers[0].events if e[0] == "merge"] == [("merge", 11, 1, 0)]
+    assert merge.log[0] == ("new", 0, (0, 0), (1, 0))
+    assert len(output) == 1 and output[0].merged and output[0].count == 7 + 3 + 6
