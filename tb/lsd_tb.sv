@@ -342,6 +342,8 @@ module lsd_tb;
   task automatic wait_records(input int count);
     while (!(check_mode == CHECK_NORMAL && !seek_pending && !window_active && !core_restart && ep >= count))
       @(posedge clk_core);
+    if (sp >= beat_count)
+      fail($sformatf("the stimulus ended before record %0d, where a reset was to come in mid-traffic", count));
   endtask
 
   function automatic int random_offset_ps(input int low, input int high);
@@ -423,9 +425,9 @@ module lsd_tb;
   endtask
 
   task automatic run_reset_core();
-    int percent [MAX_RESETS] = '{30, 55, 75, 45};
-    logic fill [MAX_RESETS] = '{1'b0, 1'b1, 1'b0, 1'b1};
-    int cycles [MAX_RESETS] = '{4, 9, 6, 5};
+    int percent [MAX_RESETS] = '{5, 40, 70, 50};
+    logic fill [MAX_RESETS] = '{1'b1, 1'b0, 1'b0, 1'b0};
+    int cycles [MAX_RESETS] = '{9, 4, 6, 5};
     for (int r = 0; r < resets && !failed; r++)
       core_reset(r, percent[r], fill[r], cycles[r]);
     if (failed)
@@ -470,29 +472,31 @@ module lsd_tb;
   endtask
 
   task automatic run_reset_noc();
-    int percent [MAX_RESETS] = '{25, 60, 50, 80};
-    logic fill [MAX_RESETS] = '{1'b0, 1'b1, 1'b0, 1'b0};
-    int cycles [MAX_RESETS] = '{5, 12, 160, 4};
-    int pass_of [MAX_RESETS] = '{0, 0, 1, 1};
+    int percent [MAX_RESETS] = '{5, 40, 75, 50};
+    logic fill [MAX_RESETS] = '{1'b1, 1'b0, 1'b0, 1'b0};
+    int cycles [MAX_RESETS] = '{12, 5, 160, 4};
+    int pass_of [MAX_RESETS] = '{0, 1, 1, 2};
     int pass;
-    int passes;
     pass = 0;
-    passes = 1;
     for (int r = 0; r < resets && !failed; r++) begin
       while (pass < pass_of[r] && !failed) begin
-        wait_pass_complete();
-        wait_idle();
-        check_drops();
-        soft_resend();
+        resend_when_idle();
         pass++;
-        passes++;
       end
       noc_reset(r, percent[r], fill[r], cycles[r]);
     end
     if (failed)
       return;
+    resend_when_idle();
     wait_pass_complete();
-    finish_run(1'b1, passes);
+    finish_run(1'b1, pass + 2);
+  endtask
+
+  task automatic resend_when_idle();
+    wait_pass_complete();
+    wait_idle();
+    check_drops();
+    soft_resend();
   endtask
 
   // dropped-record counter against the records lost at the east port
@@ -629,7 +633,7 @@ module lsd_tb;
     if (core_restart) begin
       core_restart = 1'b0;
       window_active = 1'b1;
-      sof_gate = 1'b1;
+      sof_gate = pass_number > 0;
       resend_pending = 1'b1;
       flush_quiet = 0;
       gap_left = 0;
