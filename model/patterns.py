@@ -1,4 +1,3 @@
-"""Counts of the tracker and merge situations that the cases are drawn to reach."""
 from collections import Counter
 
 
