@@ -55,7 +55,12 @@ foreach {clock first count} $scan_chains {
 
     # scan_in to the first SI, each QN to the next SI, the last QN through a buffer to scan_out
     set index [expr {$first + $chain}]
-    set source [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set source [$scan_in getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block [$scan_in getName]]
+      $scan_in connect $source
+    }
     set position 0
     foreach inst $order {
       [$inst findITerm SI] connect $source
@@ -64,16 +69,25 @@ foreach {clock first count} $scan_chains {
     }
     set port [$block findBTerm "scan_out\[$index\]"]
     set old [$port getNet]
+    $port disconnect
     foreach iterm [$old getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        $iterm disconnect
-        if {[string match TIE* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
       }
     }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+    set net [$block findNet [$port getName]]
+    if {$net ne "NULL"} {
+      set net [odb::dbNet_create $block scan_out_net_$index]
+    } else {
+      set net [odb::dbNet_create $block [$port getName]]
+    }
+    $port connect $net
     set buffer [odb::dbInst_create $block $link_buffer scan_out_buffer_$index]
     [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $old
+    [$buffer findITerm Y] connect $net
     $buffer setLocation [[$port getBBox] xMin] [[$port getBBox] yMin]
     $buffer setPlacementStatus PLACED
     puts "scan chain $index on $clock: [llength $order] flops"

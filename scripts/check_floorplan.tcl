@@ -43,6 +43,10 @@ if {$level eq "lsd_stripe"} {
   set used [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
   judge utilization [expr {$utilization == 0.62 && $used >= 0.60 && $used <= 0.68}] \
     [format "outline set at %.0f%%, %.1f%% at placement, allowed 60 to 68%%" [expr {100 * $utilization}] [expr {100 * $used}]]
+} elseif {![llength $macros]} {
+  judge outline 0 "no partition is placed"
+  puts "CHECK $level: [expr {$checks - $failures}] passed, $failures failed"
+  exit 1
 } else {
   set partition [[lindex $macros 0] getMaster]
   set width [um [$partition getWidth]]
