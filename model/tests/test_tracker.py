@@ -119,7 +119,9 @@ def test_chain_of_three_merges_in_one_row():
     assert merges == [("merge", 19, 3, 2), ("merge", 19, 2, 1), ("merge", 19, 1, 0)]
     assert track_until(pixels, 19, width=40).alias[:4] == [0, 0, 0, 0]
     segment = of_kind(t, SEGMENT)
-    assert len(segment) == 0 or segment[0]["count"] == 9 + 6 + 3 + 17
+    # Cxy < 0: the record runs from (xmin, ymax) to (xmax, ymin)
+    assert segment == [{"kind": SEGMENT, "row": 20, "x0": 5, "y0": 19, "x1": 24, "y1": 16, "count": 9 + 6 + 3 + 17,
+                        "bin": 4}]
     closes = [e for e in t.events if e[0] == "close"]
     assert [e[2] for e in closes] == [0]
     # the absorbed entries go back to the free list at the end of the next row, in ascending order
