@@ -115,7 +115,7 @@ module lsd_tb;
       failed = 1'b1;
       $display("[%0.3f ns] lsd_tb: %s", $realtime, message);
       $display("BENCH FAIL");
-      $finish;
+      $fatal(1, "lsd_tb failed");
     end
   endtask
 
@@ -128,7 +128,7 @@ module lsd_tb;
   int sp = 0;
   int pass_number = 0;
   longint core_cycle = 0;
-  logic [15:0] core_pins = '1;
+  logic [11:0] core_pins = '1;
   logic core_restart = 1'b1;
   logic soft_restart = 1'b0;
   logic window_active = 1'b0;
@@ -153,7 +153,7 @@ module lsd_tb;
   // record checker state
   int ep = 0;
   int check_mode = CHECK_NORMAL;
-  logic [15:0] noc_pins = '1;
+  logic [3:0] noc_pins = '1;
   logic noc_up = 1'b0;
   logic east_open = 1'b0;
   logic prev_pending = 1'b0;
@@ -589,7 +589,7 @@ module lsd_tb;
     last_core_edge = $realtime;
     in_reset = !(&core_pins[10:3]);
     release_edge = !core_pins[11] && (&core_pins[10:0]);
-    core_pins <= {core_pins[14:0], rst_core_n};
+    core_pins <= {core_pins[10:0], rst_core_n};
     handshake = (pix_tvalid === 1'b1) && (pix_tready === 1'b1);
     hold = 1'b0;
 
@@ -765,7 +765,7 @@ module lsd_tb;
     last_noc_edge = $realtime;
     in_reset = !noc_pins[3];
     exempt = !rst_noc_n || !(&noc_pins[3:0]);
-    noc_pins <= {noc_pins[14:0], rst_noc_n};
+    noc_pins <= {noc_pins[2:0], rst_noc_n};
     got = {seg_tlast, seg_tdata};
 
     if (in_reset) begin
