@@ -155,7 +155,7 @@ Configuration registers
      - HEIGHT, OWNED
      - 2160, 640
      - frame
-     - frame height H (1 to 4,096); stripe owned width W (even, 2 to 1,016)
+     - frame height H (9 to 4,096); stripe owned width W (even, 2 to 1,016)
    * - 0x06
      - 12:0, 23:16
      - WIDTH, TAG
@@ -169,7 +169,7 @@ Configuration registers
      - immediate
      - interrupt enables; write 1 to clear an interrupt; write 1 to clear the error counters
 
-Bits not listed are ignored. IRQ_CLEAR and COUNT_CLEAR are actions, not stored bits. An interrupt or counter event in the
+Bits not listed are ignored. HEIGHT and OWNED outside their ranges are not supported. IRQ_CLEAR and COUNT_CLEAR are actions, not stored bits. An interrupt or counter event in the
 same cycle as a clear wins over the clear.
 
 Edge detection
@@ -200,9 +200,24 @@ Orientation, 16 bins of 22.5 degrees over the full circle, with y growing downwa
   Gx ≥ 0, Gy ≥ 0: bin = k          Gx < 0, Gy ≥ 0: bin = 8 − k
   Gx < 0, Gy < 0: bin = 8 + k      Gx ≥ 0, Gy < 0: bin = (16 − k) mod 16
 
-Non-maximum suppression. The direction d = (bin mod 8) >> 1 selects the two neighbours along the gradient: d = 0 gives
-(c−1, y) and (c+1, y); d = 1 gives (c−1, y−1) and (c+1, y+1); d = 2 gives (c, y−1) and (c, y+1); d = 3 gives (c+1, y−1) and
-(c−1, y+1). The output is n(c, y) = m(c, y) when m(c, y) > 0 and m(c, y) is at least the magnitude m of both neighbours,
+Non-maximum suppression. The bin selects the two neighbours along the gradient:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bin mod 8
+     - neighbours
+   * - 0, 1, 7
+     - (c−1, y) and (c+1, y)
+   * - 2
+     - (c−1, y−1) and (c+1, y+1)
+   * - 3, 4, 5
+     - (c, y−1) and (c, y+1)
+   * - 6
+     - (c+1, y−1) and (c−1, y+1)
+
+Bins on a tie between two directions (22.5 and 67.5 degrees from an axis) take the axis, so a mirrored image gives mirrored
+edges. The output is n(c, y) = m(c, y) when m(c, y) > 0 and m(c, y) is at least the magnitude m of both neighbours,
 else 0.
 
 Hysteresis, single pass. A position is strong when n > T_HIGH and weak when n > T_LOW. It is an edge when it is strong,
@@ -264,7 +279,7 @@ Decision. Take the resolved entries of the aligned neighbours in priority order 
 - Two or more: the first two, A and B, are merged, and the pixel joins the survivor. The survivor is the one whose first
   pixel comes first in raster order, by (ymin, xfirst); the other is absorbed. A third distinct entry is ignored.
 
-Joining sets the touch bits for columns 0 and W − 1.
+Opening and joining set the touch bits for columns 0 and W − 1.
 
 Merge. The survivor takes count = min(16,383, count_s + count_a), each sum added (wrapping), the union of the boxes and the
 OR of the touch bits; its bin and xfirst stay. Every alias that pointed to the absorbed entry, the absorbed entry's own
@@ -279,14 +294,16 @@ End of row y. After the last pixel of row y:
 
 1. The entries closed at the end of row y − 1 and the entries absorbed during row y − 1 are appended to the free list in
    ascending entry order. Each appended entry's alias points to itself again.
-2. The entries closing now, C_y, are the open entries that no pixel of row y joined, opened or merged into. In the last
+2. The entries closing now, C_y, are the open entries that no pixel of row y joined, opened or merged into. In the final
    row of a frame, C_y is every open entry.
 3. The row record of row y is sent, then one closing record for each entry of C_y in ascending order, then the row's end
    record.
 
 The free list holds entries 0, 1, .., 255 in that order when a frame starts, and the alias table maps every entry to
-itself. A frame's rows are rows 0 to H − 5 (rows 0 to 3 have no edges but are rows all the same), or, for a short frame
-with R complete rows, rows 0 to R − 5. A frame with no rows sends only its end record.
+itself. A frame's pixel rows are rows 0 to H − 5 (rows 0 to 3 have no edges but are rows all the same), or, for a short
+frame with R complete rows, rows 0 to R − 5. They are followed by the final row F = H − 4 (R − 4 for a short frame; 0 when
+that is negative), which has no pixels and closes every open entry. The final row is needed because a partition learns
+that a short frame has ended only when the next start of frame arrives.
 
 Closure test
 ------------
@@ -335,13 +352,16 @@ listed are 0.
        46:43 bin; 42:19 Sx; 18:0 Sy bits 18:0. Beat 1: 127:121 Sy bits 25:19; 120:87 Sxx; 86:51 Sxy; 50:13 Syy
    * - 5, end
      - 1
-     - 124:113 row; 2 overflow in this frame; 1 short frame; 0 end of frame
+     - 124:113 row; 2 a pixel of this frame was left untracked so far; 1 short frame (final row only); 0 end of frame
+       (final row only)
 
-Entries in row records are resolved through the alias table at the end of the row, so they name open entries. A closing
+Entries in row records are resolved through the alias table at the end of the row, so they name open entries. A contact
+that is not tracked has bin and entry 0. A closing
 entry with touch = 0 is tested, sent as a segment record if it passes and dropped if it fails. A closing entry with
 touch ≠ 0 is a fragment and is sent with its sums, in stripe coordinates. A merge record is sent during the row of the
-merge, before that row's row record. Merge records may come before or after closing records of the previous row; every
-other order in the stream is as listed under End of row.
+merge, before that row's row record. Merge records of row y may come before or after the closing and end records of row
+y − 1: the result at the top is the same either way, because an entry that closes at the end of row y − 1 takes part in
+no merge of row y. Every other order in the stream is as listed under End of row.
 
 Status. stat_busy is 1 from the acceptance of a frame's SOF until its end record has been taken. stat_overflow is the
 frame's overflow flag, cleared when a frame starts. stat_frame_done is a one-cycle pulse when a frame's end record is
@@ -367,13 +387,18 @@ group. A piece in no group joins its partner's group. Pieces in two groups join 
 closed sums then include the other's. When a link needs a new group or a new open piece and the store has none, the link
 is not made and the merge-store overflow counter counts it.
 
-Merge records. A merge record (s, absorbed a, survivor v) renames piece (s, a) to (s, v). When (s, v) is in another group,
-the two groups join as above; when it is in the same group, (s, a) leaves it.
+Merge records. A merge record (s, absorbed a, survivor v) renames piece (s, a) to (s, v), in the groups and in the stored
+contacts of the previous row. When (s, v) is in another group, the two groups join as above; when it is in the same group,
+(s, a) leaves it.
 
 Closing pieces. A fragment record of a piece in a group adds the piece's sums, converted to frame coordinates, to the
-group's closed sums, adds its box, adds its count (saturating at 16,383) and removes the piece. The group's bin is the bin
-of its first closed piece. A group with no open piece left is complete. A fragment record of a piece in no group is tested
+group's closed sums, adds its box, adds its count (saturating at 16,383) and removes the piece. The group's bin and first
+stripe are those of its first closed piece in the order in which records are taken (closing row, stripe, entry); when
+groups join, the one whose first closed piece came earlier gives them. A group with no open piece left is complete. A fragment record of a piece in no group is tested
 alone, and sent in place if it passes.
+
+Capacity. Dense diagonal texture can hold more groups open than the store has: a 45-degree hatch every 8 pixels keeps
+about 85 groups open at each boundary. Links beyond the store are counted, and their pieces leave as separate segments.
 
 Frame coordinates. With X = s·W for stripe s: Sx' = Sx + n·X, Sxx' = Sxx + 2X·Sx + n·X², Sxy' = Sxy + X·Sy, and Sy, Syy as
 they are; x' = x + X for box columns. The top's sums have 26, 26, 38, 38 and 38 bits.
@@ -407,7 +432,7 @@ seg_tdata carries one record a beat:
    * - 79
      - aborted frame
    * - 80
-     - short frame
+     - short frame (on the frame's last record only)
    * - 127:81
      - 0
 

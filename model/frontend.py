@@ -45,7 +45,10 @@ def orientation(gx, gy):
     return bin_.astype(np.int32)
 
 
-# neighbours along the gradient for d = (bin mod 8) >> 1, as (dy, dx)
+# neighbours along the gradient for each direction d, as (dy, dx)
+# bin mod 8 to direction: ties at 22.5 and 67.5 degrees go to the axis, so mirrored images give mirrored edges
+NMS_DIRECTION = np.array([0, 0, 1, 2, 2, 2, 3, 0])
+
 NMS_NEIGHBOURS = (
     ((0, -1), (0, 1)),
     ((-1, -1), (1, 1)),
@@ -55,7 +58,7 @@ NMS_NEIGHBOURS = (
 
 
 def suppress(m, bins):
-    d = (bins % 8) >> 1
+    d = NMS_DIRECTION[bins % 8]
     n = np.zeros_like(m)
     for direction, ((dy0, dx0), (dy1, dx1)) in enumerate(NMS_NEIGHBOURS):
         keep = (d == direction) & (m > 0) & (m >= _at(m, dy0, dx0)) & (m >= _at(m, dy1, dx1))

@@ -1,6 +1,8 @@
 from collections import deque
 from dataclasses import dataclass
 
+import numpy as np
+
 from .closure import closure_test, endpoints
 from .config import COUNT_MAX, ENTRIES
 from .records import (Contact, Piece, end_record, fragment_record, merge_record, row_record,
@@ -199,12 +201,11 @@ class Tracker:
 def track_frame(edges, bins, config, stripe, rows, short):
     """Record stream of one stripe for one frame; rows is the number of complete rows received."""
     tracker = Tracker(config, stripe)
-    last_row = rows - 5
-    if last_row < 0:
-        tracker.records.append(end_record(0, False, short, True))
-        return tracker
-    for y in range(last_row + 1):
-        last = y == last_row
-        tracker.row(y, edges[y], bins[y], last)
-        tracker.records.append(end_record(y, tracker.overflow, short and last, last))
+    final_row = max(rows - 4, 0)
+    for y in range(final_row):
+        tracker.row(y, edges[y], bins[y], False)
+        tracker.records.append(end_record(y, tracker.overflow, False, False))
+    empty = np.zeros(tracker.width, dtype=np.int32)
+    tracker.row(final_row, empty, empty, True)
+    tracker.records.append(end_record(final_row, tracker.overflow, short, True))
     return tracker

@@ -46,12 +46,12 @@ def test_sobel_and_floor():
     assert magnitude(gx, gy, 41)[2, 2] == 0
 
 
-# bins per direction d = (bin mod 8) >> 1 and the neighbour pair it compares
+# bins and the neighbour pair each compares; 1, 7, 9 and 15 go to the horizontal axis, 3, 5, 11 and 13 to the vertical
 NMS_CASES = [
-    (0, (2, 1), (2, 3)), (9, (2, 1), (2, 3)),
-    (2, (1, 1), (3, 3)), (11, (1, 1), (3, 3)),
-    (4, (1, 2), (3, 2)), (13, (1, 2), (3, 2)),
-    (6, (1, 3), (3, 1)), (15, (1, 3), (3, 1)),
+    (0, (2, 1), (2, 3)), (9, (2, 1), (2, 3)), (7, (2, 1), (2, 3)), (15, (2, 1), (2, 3)),
+    (2, (1, 1), (3, 3)), (10, (1, 1), (3, 3)),
+    (4, (1, 2), (3, 2)), (13, (1, 2), (3, 2)), (3, (1, 2), (3, 2)), (11, (1, 2), (3, 2)),
+    (6, (1, 3), (3, 1)), (14, (1, 3), (3, 1)),
 ]
 
 

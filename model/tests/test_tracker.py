@@ -151,7 +151,7 @@ def test_table_overflow_and_touch():
     untracked = [e for e in t.events if e[0] == "untracked"]
     assert len(untracked) == 44 and untracked[0] == ("untracked", 4, 256)
     ends = of_kind(t, END)
-    assert [e["overflow"] for e in ends] == [False] * 4 + [True] * 4
+    assert [e["overflow"] for e in ends] == [False] * 4 + [True] * 5
     assert ends[-1]["frame_end"]
     # the pixel at owned column 0 makes a fragment; the one at column 299 is untracked
     fragments = of_kind(t, FRAGMENT)
@@ -173,4 +173,5 @@ def test_record_order_of_a_row():
 
 def test_frame_without_rows():
     t = track([], rows=4)
-    assert decoded(t) == [{"kind": END, "row": 0, "overflow": False, "short": False, "frame_end": True}]
+    assert [r["kind"] for r in decoded(t)] == [ROW, END]
+    assert decoded(t)[1] == {"kind": END, "row": 0, "overflow": False, "short": False, "frame_end": True}
