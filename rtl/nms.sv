@@ -161,6 +161,7 @@ module nms (
   end
 
   // suppression of beat k when beat k+1 is in w; window[i] is column 2k-1+i
+  // Bins on a tie between two directions take the axis, so a mirrored image gives mirrored edges.
   assign window[0] = {w2_upper_column[32:22], 4'd0, w2_upper_column[21:0]};
   assign window[1] = w1_column[COLUMN_BITS-1:0];
   assign window[2] = w1_column[2*COLUMN_BITS-1:COLUMN_BITS];
@@ -174,22 +175,22 @@ module nms (
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      case (column_bin[k+1][2:1])
-        2'd0: begin
-          first[k] = column_middle[k];
-          second[k] = column_middle[k+2];
-        end
-        2'd1: begin
+      case (column_bin[k+1][2:0])
+        3'd2: begin
           first[k] = column_top[k];
           second[k] = column_bottom[k+2];
         end
-        2'd2: begin
+        3'd3, 3'd4, 3'd5: begin
           first[k] = column_top[k+1];
           second[k] = column_bottom[k+1];
         end
-        default: begin
+        3'd6: begin
           first[k] = column_top[k+2];
           second[k] = column_bottom[k];
+        end
+        default: begin
+          first[k] = column_middle[k];
+          second[k] = column_middle[k+2];
         end
       endcase
       keep[k] = (column_middle[k+1] != 11'd0) & (column_middle[k+1] >= first[k]) & (column_middle[k+1] >= second[k]);
