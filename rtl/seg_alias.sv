@@ -1,0 +1,52 @@
+module seg_alias
+  import lsd_pkg::*;
+  import track_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  // frame start: every entry maps to itself
+  input  logic init,
+
+  // merges of the pair that left the loop last cycle
+  input  merge_cast_t cast,
+
+  // entries returned to the free list map to themselves again
+  input  logic release_valid,
+  input  logic [ENTRIES-1:0] release_entries,
+
+  // first read level: the quarter of the table that holds each label, as after this cycle's merges
+  input  logic [ENTRY_BITS-1:0] read_label [2],
+  output logic [ENTRY_BITS-1:0] read_quarter [2][4]
+);
+
+  logic [ENTRY_BITS-1:0] alias_table [ENTRIES];
+  logic [ENTRY_BITS-1:0] alias_next [ENTRIES];
+
+  // parallel re-pointing
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      alias_next[k] = follow_entry(alias_table[k], cast);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (rst || init || (release_valid && release_entries[k])) begin
+        alias_table[k] <= ENTRY_BITS'(k);
+      end else begin
+        alias_table[k] <= alias_next[k];
+      end
+    end
+  end
+
+  // 64-way select inside each quarter; the tracker picks the quarter a cycle later
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        read_quarter[p][q] = alias_next[{q[1:0], read_label[p][5:0]}];
+      end
+    end
+  end
+
+endmodule

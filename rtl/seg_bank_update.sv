@@ -1,0 +1,376 @@
+module seg_bank_update
+  import lsd_pkg::*;
+  import track_pkg::*;
+#(
+  parameter logic [1:0] BANK = 2'd0
+) (
+  input  logic clk,
+  input  logic rst,
+
+  // tracker commands, up to two a cycle, in order
+  input  logic [1:0] command_valid,
+  input  bank_cmd_t command [2],
+  output logic command_space,
+
+  // side commands: a close read, or the arrival of merged sums held in the slot's sums register
+  input  logic side_valid,
+  input  bank_cmd_t side_command,
+  input  seg_entry_t slot_sums [MERGE_SLOTS],
+
+  // bank port
+  output logic ram_enable,
+  output logic ram_write,
+  output logic [5:0] ram_address,
+  output logic [255:0] ram_write_data,
+  input  logic [255:0] ram_read_data,
+
+  // entry read for the row-end sweep
+  output logic close_valid,
+  output seg_entry_t close_entry,
+  input  logic close_taken,
+
+  // sums of an absorbed entry on their way to the survivor
+  output logic transfer_valid,
+  output logic [ENTRY_BITS-1:0] transfer_dest,
+  output logic [SLOT_BITS-1:0] transfer_slot,
+  output seg_entry_t transfer_sums,
+  input  logic transfer_taken,
+
+  // merges completed here: absorbed sums renamed in place, or arrived sums taken in
+  output logic [MERGE_SLOTS-1:0] merge_done,
+
+  output logic busy
+);
+
+  // side commands never wait for room: one close read and one arrival per merge slot
+  localparam int DEPTH = 12;
+  localparam int RESERVE = 1 + MERGE_SLOTS;
+
+  typedef struct packed {
+    logic valid;
+    logic [1:0] kind;
+    logic [ENTRY_BITS-1:0] entry;
+    logic open;
+    logic [ENTRY_BITS-1:0] dest;
+    logic [SLOT_BITS-1:0] slot;
+    seg_entry_t sums;
+  } bank_op_t;
+
+  // command queue, head at slot 0
+  bank_cmd_t queue [DEPTH];
+  bank_cmd_t queue_next [DEPTH];
+  logic [3:0] queue_count;
+  logic [3:0] queue_base;
+  logic pop;
+  logic [1:0] pushes;
+
+  // product stages
+  logic product_valid;
+  bank_cmd_t product_command;
+  seg_entry_t product_sums;
+  logic [15:0] xx_low;
+  logic [13:0] xx_high;
+  logic [16:0] xy_low;
+  logic [16:0] xy_high;
+  logic [17:0] yy_low;
+  logic [17:0] yy_high;
+
+  bank_op_t delta;
+  bank_op_t pending;
+  bank_op_t issue_op;
+
+  // read-modify-write stages
+  bank_op_t rmw1;
+  bank_op_t rmw2;
+  bank_op_t rmw3;
+  bank_op_t rmw4;
+  logic [255:0] read_word;
+  seg_entry_t base;
+  seg_entry_t result;
+  seg_entry_t result3;
+  seg_entry_t result4;
+
+  // queue push and pop
+  always_comb begin
+    queue_base = queue_count - {3'd0, pop};
+    for (int k = 0; k < DEPTH; k++) begin
+      if (pop && k < DEPTH - 1) begin
+        queue_next[k] = queue[k + 1];
+      end else begin
+        queue_next[k] = queue[k];
+      end
+    end
+    pushes = 2'd0;
+    if (side_valid) begin
+      queue_next[queue_base] = side_command;
+      pushes = 2'd1;
+    end
+    if (command_valid[0]) begin
+      queue_next[queue_base + {2'd0, pushes}] = command[0];
+      pushes = pushes + 2'd1;
+    end
+    if (command_valid[1]) begin
+      queue_next[queue_base + {2'd0, pushes}] = command[1];
+      pushes = pushes + 2'd1;
+    end
+  end
+
+  assign command_space = queue_count <= 4'(DEPTH - 2 - RESERVE);
+
+  always_ff @(posedge clk) begin
+    queue <= queue_next;
+    if (rst) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_base + {2'd0, pushes};
+    end
+  end
+
+  // stage flow
+  logic delta_free;
+  logic product_move;
+  logic take_delta;
+
+  assign delta_free = !delta.valid || take_delta;
+  assign product_move = product_valid && delta_free;
+  assign pop = queue_count != '0 && (!product_valid || product_move);
+
+  // partial products of x*x, x*y and y*y; a pair adds column x+1
+  logic [COL_BITS:0] head_mx;
+
+  always_comb begin
+    head_mx = queue[0].pair ? {queue[0].x, 1'b1} : {1'b0, queue[0].x};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_valid <= 1'b0;
+    end else if (pop) begin
+      product_valid <= 1'b1;
+    end else if (product_move) begin
+      product_valid <= 1'b0;
+    end
+    if (pop) begin
+      product_command <= queue[0];
+      product_sums <= slot_sums[queue[0].slot];
+      xx_low <= queue[0].x * queue[0].x[5:0];
+      xx_high <= queue[0].x * queue[0].x[9:6];
+      xy_low <= head_mx * queue[0].y[5:0];
+      xy_high <= head_mx * queue[0].y[11:6];
+      yy_low <= queue[0].y * queue[0].y[5:0];
+      yy_high <= queue[0].y * queue[0].y[11:6];
+    end
+  end
+
+  // pixel sums: a pair holds columns x and x+1 of one row
+  seg_entry_t pixel_sums;
+  logic [20:0] xx_sum;
+  logic [22:0] xy_sum;
+  logic [23:0] yy_sum;
+
+  always_comb begin
+    xx_sum = {1'b0, xx_high, 6'd0} + {5'd0, xx_low} + (product_command.pair ? {11'd0, product_command.x} : 21'd0);
+    xy_sum = {xy_high, 6'd0} + {6'd0, xy_low};
+    yy_sum = {yy_high, 6'd0} + {6'd0, yy_low};
+    pixel_sums = '0;
+    pixel_sums.xmin = product_command.x;
+    pixel_sums.xmax = product_command.x + {9'd0, product_command.pair};
+    pixel_sums.ymin = product_command.y;
+    pixel_sums.ymax = product_command.y;
+    pixel_sums.count = product_command.pair ? 14'd2 : 14'd1;
+    pixel_sums.bin = product_command.bin;
+    pixel_sums.xfirst = product_command.x;
+    pixel_sums.touch = product_command.touch;
+    if (product_command.pair) begin
+      pixel_sums.sx = SX_BITS'({product_command.x, 1'b1});
+      pixel_sums.sy = SY_BITS'({product_command.y, 1'b0});
+      pixel_sums.sxx = SXX_BITS'({xx_sum, 1'b1});
+      pixel_sums.syy = SYY_BITS'({yy_sum, 1'b0});
+    end else begin
+      pixel_sums.sx = SX_BITS'(product_command.x);
+      pixel_sums.sy = SY_BITS'(product_command.y);
+      pixel_sums.sxx = SXX_BITS'(xx_sum);
+      pixel_sums.syy = SYY_BITS'(yy_sum);
+    end
+    pixel_sums.sxy = SXY_BITS'(xy_sum);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      delta.valid <= 1'b0;
+    end else if (product_move) begin
+      delta.valid <= 1'b1;
+    end else if (take_delta) begin
+      delta.valid <= 1'b0;
+    end
+    if (product_move) begin
+      delta.kind <= product_command.kind;
+      delta.entry <= product_command.entry;
+      delta.open <= product_command.kind == CMD_PIXEL && product_command.open;
+      delta.dest <= product_command.dest;
+      delta.slot <= product_command.slot;
+      delta.sums <= (product_command.kind == CMD_ADD) ? product_sums : pixel_sums;
+    end
+  end
+
+  // combiner: one pending operation; updates of its entry are added into it before the bank is read
+  logic pending_sums;
+  logic delta_sums;
+  logic combine;
+  logic rename;
+  logic rename_here;
+  logic rename_out;
+  logic transfer_room;
+  logic close_room;
+  logic read_free;
+  logic pending_reads;
+  logic issue;
+
+  assign pending_sums = pending.kind == CMD_PIXEL || pending.kind == CMD_ADD;
+  assign delta_sums = delta.kind == CMD_PIXEL || delta.kind == CMD_ADD;
+  assign combine = delta.valid && pending.valid && pending_sums && delta_sums && pending.entry == delta.entry;
+  assign rename = delta.valid && delta.kind == CMD_MERGE && pending.valid && pending_sums && pending.open
+                  && pending.entry == delta.entry;
+  assign transfer_room = !transfer_valid && !(rmw1.valid && rmw1.kind == CMD_MERGE)
+                         && !(rmw2.valid && rmw2.kind == CMD_MERGE);
+  assign close_room = !close_valid && !(rmw1.valid && rmw1.kind == CMD_CLOSE) && !(rmw2.valid && rmw2.kind == CMD_CLOSE);
+  assign rename_here = rename && delta.dest[1:0] == BANK;
+  assign rename_out = rename && delta.dest[1:0] != BANK && transfer_room;
+
+  // a single-port bank: no read in the cycle of a write
+  assign pending_reads = !(pending_sums && pending.open);
+  assign read_free = !(rmw3.valid && rmw3.kind != CMD_MERGE && rmw3.kind != CMD_CLOSE);
+  assign issue = pending.valid && !combine && !rename && (!pending_reads || read_free)
+                 && (pending.kind != CMD_MERGE || transfer_room) && (pending.kind != CMD_CLOSE || close_room);
+  assign take_delta = delta.valid && (combine || rename_here || rename_out || !pending.valid || issue);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending.valid <= 1'b0;
+    end else if (combine) begin
+      pending.sums <= combine_sums(pending.sums, delta.sums);
+    end else if (rename_here) begin
+      pending.entry <= delta.dest;
+      pending.open <= 1'b0;
+    end else if (rename_out) begin
+      pending.valid <= 1'b0;
+    end else if (!pending.valid || issue) begin
+      pending <= delta;
+      pending.valid <= delta.valid;
+    end
+  end
+
+  always_comb begin
+    merge_done = '0;
+    if (rename_here) begin
+      merge_done[delta.slot] = 1'b1;
+    end
+    if (pop && queue[0].kind == CMD_ADD) begin
+      merge_done[queue[0].slot] = 1'b1;
+    end
+  end
+
+  // read-modify-write pipeline: read, register the read data, add, write
+  always_comb begin
+    issue_op = pending;
+    issue_op.valid = issue;
+  end
+
+  always_ff @(posedge clk) begin
+    rmw1 <= issue_op;
+    rmw2 <= rmw1;
+    rmw3 <= rmw2;
+    rmw4 <= rmw3;
+    read_word <= ram_read_data;
+    result3 <= result;
+    result4 <= result3;
+    if (rst) begin
+      rmw1.valid <= 1'b0;
+      rmw2.valid <= 1'b0;
+      rmw3.valid <= 1'b0;
+      rmw4.valid <= 1'b0;
+    end
+  end
+
+  // the two newer operations still hold the sums that the bank does not have yet
+  always_comb begin
+    if (rmw3.valid && rmw3.entry == rmw2.entry) begin
+      base = result3;
+    end else if (rmw4.valid && rmw4.entry == rmw2.entry) begin
+      base = result4;
+    end else begin
+      base = read_word;
+    end
+    if (rmw2.kind == CMD_MERGE || rmw2.kind == CMD_CLOSE) begin
+      result = base;
+    end else if (rmw2.open) begin
+      result = rmw2.sums;
+    end else begin
+      result = combine_sums(base, rmw2.sums);
+    end
+  end
+
+  logic write_now;
+
+  assign write_now = rmw3.valid && rmw3.kind != CMD_MERGE && rmw3.kind != CMD_CLOSE;
+  assign ram_enable = write_now || (issue && pending_reads);
+  assign ram_write = write_now;
+  assign ram_address = write_now ? rmw3.entry[7:2] : pending.entry[7:2];
+  assign ram_write_data = result3;
+
+  // results of reads
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_valid <= 1'b0;
+      transfer_valid <= 1'b0;
+    end else begin
+      if (rmw2.valid && rmw2.kind == CMD_CLOSE) begin
+        close_valid <= 1'b1;
+      end else if (close_taken) begin
+        close_valid <= 1'b0;
+      end
+      if ((rmw2.valid && rmw2.kind == CMD_MERGE) || rename_out) begin
+        transfer_valid <= 1'b1;
+      end else if (transfer_taken) begin
+        transfer_valid <= 1'b0;
+      end
+    end
+    if (rmw2.valid && rmw2.kind == CMD_CLOSE) begin
+      close_entry <= result;
+    end
+    if (rmw2.valid && rmw2.kind == CMD_MERGE) begin
+      transfer_dest <= rmw2.dest;
+      transfer_slot <= rmw2.slot;
+      transfer_sums <= result;
+    end else if (rename_out) begin
+      transfer_dest <= delta.dest;
+      transfer_slot <= delta.slot;
+      transfer_sums <= pending.sums;
+    end
+  end
+
+  assign busy = queue_count != '0 || product_valid || delta.valid || pending.valid || rmw1.valid || rmw2.valid
+                || rmw3.valid || close_valid || transfer_valid;
+
+  // queue never overflows: the tracker keeps RESERVE slots free for side commands
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (5'(queue_count) + 5'(pushes) - 5'(pop) <= 5'(DEPTH));
+    end
+  end
+
+  // the bank sees no read in a write cycle
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(write_now && issue && pending_reads));
+    end
+  end
+
+  // an entry is opened only after everything queued for it before has been read out
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(combine && delta.open));
+    end
+  end
+
+endmodule

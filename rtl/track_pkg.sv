@@ -1,0 +1,160 @@
+package track_pkg;
+
+  import lsd_pkg::*;
+
+  // first-pixel position of an entry, {ymin, xfirst}: the smaller key is the older entry
+  localparam int KEY_BITS = ROW_BITS + COL_BITS;
+
+  // merges whose sums are still on their way to the survivor
+  localparam int MERGE_SLOTS = 4;
+  localparam int SLOT_BITS = 2;
+
+  // segment table entry, one 256-bit bank word
+  typedef struct packed {
+    logic [23:0] spare;
+    logic [COL_BITS-1:0] xmin;
+    logic [COL_BITS-1:0] xmax;
+    logic [ROW_BITS-1:0] ymin;
+    logic [ROW_BITS-1:0] ymax;
+    logic [COUNT_BITS-1:0] count;
+    logic [BIN_BITS-1:0] bin;
+    logic [COL_BITS-1:0] xfirst;
+    logic [1:0] touch;
+    logic [SX_BITS-1:0] sx;
+    logic [SY_BITS-1:0] sy;
+    logic [SXX_BITS-1:0] sxx;
+    logic [SXY_BITS-1:0] sxy;
+    logic [SYY_BITS-1:0] syy;
+  } seg_entry_t;
+
+  // bank command kinds
+  localparam logic [1:0] CMD_PIXEL = 2'd0;
+  localparam logic [1:0] CMD_MERGE = 2'd1;
+  localparam logic [1:0] CMD_CLOSE = 2'd2;
+  localparam logic [1:0] CMD_ADD = 2'd3;
+
+  // command to a bank update unit
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [ENTRY_BITS-1:0] entry;
+    logic open;
+    logic pair;
+    logic [COL_BITS-1:0] x;
+    logic [ROW_BITS-1:0] y;
+    logic [BIN_BITS-1:0] bin;
+    logic [1:0] touch;
+    logic [ENTRY_BITS-1:0] dest;
+    logic [SLOT_BITS-1:0] slot;
+  } bank_cmd_t;
+
+  // label of one column in u_rb_seg
+  typedef struct packed {
+    logic tracked;
+    logic [BIN_BITS-1:0] bin;
+    logic [ENTRY_BITS-1:0] entry;
+  } seg_label_t;
+
+  // tracker events toward the request stream, in order
+  typedef struct packed {
+    logic row_event;
+    logic [ROW_BITS-1:0] row;
+    logic [ENTRY_BITS-1:0] absorbed;
+    logic [ENTRY_BITS-1:0] survivor;
+    seg_label_t first;
+    seg_label_t last;
+  } track_event_t;
+
+  // one beat of the edge stream as it moves down the tracker
+  typedef struct packed {
+    logic marker;
+    logic short_frame;
+    logic [ROW_BITS-1:0] row;
+    logic [COL_BITS-1:0] col;
+    logic row_last;
+    logic [1:0] edges;
+    logic [2*BIN_BITS-1:0] pixel_bins;
+  } beat_t;
+
+  // an upper neighbour: label resolved to an open entry, with that entry's key
+  typedef struct packed {
+    logic tracked;
+    logic [BIN_BITS-1:0] bin;
+    logic [ENTRY_BITS-1:0] entry;
+    logic [KEY_BITS-1:0] key;
+  } upper_t;
+
+  // outcome for one pixel
+  typedef struct packed {
+    logic tracked;
+    logic opened;
+    logic [ENTRY_BITS-1:0] entry;
+    logic [KEY_BITS-1:0] key;
+    logic merged;
+    logic [ENTRY_BITS-1:0] absorbed;
+  } pixel_result_t;
+
+  // merges made by one pair of pixels, survivors already carried through the second merge
+  typedef struct packed {
+    logic valid0;
+    logic [ENTRY_BITS-1:0] absorbed0;
+    logic [ENTRY_BITS-1:0] target0;
+    logic [KEY_BITS-1:0] key0;
+    logic valid1;
+    logic [ENTRY_BITS-1:0] absorbed1;
+    logic [ENTRY_BITS-1:0] target1;
+    logic [KEY_BITS-1:0] key1;
+  } merge_cast_t;
+
+  function automatic logic [ENTRY_BITS-1:0] follow_entry(input logic [ENTRY_BITS-1:0] entry, input merge_cast_t cast);
+    if (cast.valid0 && entry == cast.absorbed0) begin
+      return cast.target0;
+    end
+    if (cast.valid1 && entry == cast.absorbed1) begin
+      return cast.target1;
+    end
+    return entry;
+  endfunction
+
+  function automatic logic [KEY_BITS-1:0] follow_key(input logic [ENTRY_BITS-1:0] entry, input logic [KEY_BITS-1:0] key,
+                                                     input merge_cast_t cast);
+    if (cast.valid0 && entry == cast.absorbed0) begin
+      return cast.key0;
+    end
+    if (cast.valid1 && entry == cast.absorbed1) begin
+      return cast.key1;
+    end
+    return key;
+  endfunction
+
+  function automatic logic aligned(input logic [BIN_BITS-1:0] a, input logic [BIN_BITS-1:0] b, input logic [2:0] tolerance);
+    logic [BIN_BITS-1:0] up;
+    logic [BIN_BITS-1:0] down;
+    logic [BIN_BITS-1:0] near;
+    up = a - b;
+    down = b - a;
+    near = (up < down) ? up : down;
+    return near <= {1'b0, tolerance};
+  endfunction
+
+  // merge of two partial sums of one entry; the first keeps its bin and first column
+  function automatic seg_entry_t combine_sums(input seg_entry_t a, input seg_entry_t b);
+    seg_entry_t r;
+    logic [COUNT_BITS:0] count;
+    r = a;
+    count = {1'b0, a.count} + {1'b0, b.count};
+    r.count = count[COUNT_BITS] ? COUNT_BITS'(COUNT_MAX) : count[COUNT_BITS-1:0];
+    r.xmin = (b.xmin < a.xmin) ? b.xmin : a.xmin;
+    r.xmax = (b.xmax > a.xmax) ? b.xmax : a.xmax;
+    r.ymin = (b.ymin < a.ymin) ? b.ymin : a.ymin;
+    r.ymax = (b.ymax > a.ymax) ? b.ymax : a.ymax;
+    r.touch = a.touch | b.touch;
+    r.sx = a.sx + b.sx;
+    r.sy = a.sy + b.sy;
+    r.sxx = a.sxx + b.sxx;
+    r.sxy = a.sxy + b.sxy;
+    r.syy = a.syy + b.syy;
+    r.spare = '0;
+    return r;
+  endfunction
+
+endpackage

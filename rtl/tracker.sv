@@ -1,0 +1,871 @@
+module tracker
+  import lsd_pkg::*;
+  import track_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  frame_cfg_t frame_cfg,
+
+  // edge stream
+  input  logic edge_valid,
+  output logic edge_ready,
+  input  logic [1:0] edge_flag,
+  input  logic [7:0] edge_bin,
+  input  logic [COL_BITS-1:0] edge_col,
+  input  logic [ROW_BITS-1:0] edge_row,
+  input  logic edge_row_last,
+  input  logic edge_end,
+  input  logic edge_short,
+
+  // labels of the previous row, u_rb_seg
+  output logic label_enable,
+  output logic label_write,
+  output logic [7:0] label_address,
+  output logic [63:0] label_write_data,
+  input  logic [63:0] label_read_data,
+
+  // segment table
+  output logic [1:0] command_valid,
+  output bank_cmd_t command [2],
+  input  logic command_space,
+  input  logic [MERGE_SLOTS-1:0] merge_done,
+  output logic [MERGE_SLOTS-1:0] slot_busy,
+
+  // row-end sweep and request order
+  output logic job_start,
+  output logic [ENTRIES-1:0] job_entries,
+  output logic [ROW_BITS-1:0] job_row,
+  output logic job_frame_end,
+  output logic job_short,
+  output logic job_overflow,
+  output logic job_after_row,
+  input  logic sweep_idle,
+  output logic [1:0] event_valid,
+  output track_event_t event_data [2],
+  input  logic event_space,
+
+  output logic frame_overflow,
+  output logic busy
+);
+
+  // stage registers
+
+  logic s0_valid;
+  beat_t s0_beat;
+  logic s1_valid;
+  beat_t s1_beat;
+  logic s1_read;
+  logic a1_valid;
+  beat_t a1_beat;
+  seg_label_t a1_label [2];
+  logic [ENTRY_BITS-1:0] a1_quarter [2][4];
+  logic a2_valid;
+  beat_t a2_beat;
+  seg_label_t a2_label [2];
+  logic k1_valid;
+  beat_t k1_beat;
+  seg_label_t k1_label [2];
+  logic [KEY_BITS-1:0] k1_quarter [2][4];
+  logic k1_override [2];
+  logic [KEY_BITS-1:0] k1_override_key [2];
+  logic k2_valid;
+  beat_t k2_beat;
+  upper_t k2_upper [2];
+  logic l_valid;
+  beat_t l_beat;
+  upper_t l_upper [2];
+
+  merge_cast_t cast;
+
+  // labels on their way into u_rb_seg
+  typedef struct packed {
+    logic [7:0] address;
+    logic [63:0] data;
+    logic [ROW_BITS-1:0] row;
+    logic last;
+  } label_write_t;
+
+  label_write_t write_queue [2];
+  logic [1:0] write_count;
+
+  // control of the loop stage
+
+  logic fire;
+  logic row_end_step;
+  logic frame_end_step;
+  logic frame_init;
+  logic l_free;
+  logic k2_move;
+  logic k1_move;
+  logic a2_move;
+  logic a1_move;
+  logic s1_move;
+  logic s0_move;
+  logic post_accept;
+
+  assign k2_move = k2_valid && l_free;
+  assign k1_move = k1_valid && (!k2_valid || k2_move);
+  assign a2_move = a2_valid && (!k1_valid || k1_move);
+  assign a1_move = a1_valid && (!a2_valid || a2_move);
+  assign s1_move = s1_valid && (!a1_valid || a1_move);
+
+  // input stage
+
+  logic frame_open;
+  logic overflow;
+  logic overflow_clear;
+  logic s0_reads;
+  logic labels_ready;
+  logic [ROW_BITS-1:0] written_row;
+  logic written_any;
+  logic written_full;
+  logic [8:0] written_words;
+
+  assign s0_reads = !s0_beat.marker && s0_beat.row != '0 && s0_beat.col[1:0] == 2'd0;
+
+  // the previous row's word must be in u_rb_seg before it is read
+  assign labels_ready = written_any
+                        && ((written_row == s0_beat.row)
+                            || (written_row == s0_beat.row - 12'd1
+                                && (written_full || written_words > {1'b0, s0_beat.col[9:2]})));
+
+  assign s0_move = s0_valid && (!s1_valid || s1_move) && (!s0_reads || labels_ready);
+  assign edge_ready = !s0_valid || s0_move;
+  assign overflow_clear = edge_valid && edge_ready && !frame_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s0_valid <= 1'b0;
+      frame_open <= 1'b0;
+    end else begin
+      if (edge_valid && edge_ready) begin
+        s0_valid <= 1'b1;
+        frame_open <= !edge_end;
+      end else if (s0_move) begin
+        s0_valid <= 1'b0;
+      end
+    end
+    if (edge_valid && edge_ready) begin
+      s0_beat.marker <= edge_end;
+      s0_beat.short_frame <= edge_short;
+      s0_beat.row <= edge_row;
+      s0_beat.col <= edge_col;
+      s0_beat.row_last <= edge_row_last;
+      s0_beat.edges <= edge_end ? 2'b00 : edge_flag;
+      s0_beat.pixel_bins <= edge_bin;
+    end
+  end
+
+  // upper labels from u_rb_seg: columns col and col + 1 of the previous row
+
+  logic [63:0] label_word;
+  logic [63:0] label_hold;
+  seg_label_t raw_label [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else if (s0_move) begin
+      s1_valid <= 1'b1;
+    end else if (s1_move) begin
+      s1_valid <= 1'b0;
+    end
+    if (s0_move) begin
+      s1_beat <= s0_beat;
+      s1_read <= s0_reads;
+    end else begin
+      s1_read <= 1'b0;
+    end
+    if (s1_read) begin
+      label_hold <= label_read_data;
+    end
+  end
+
+  // the word arrives in the cycle after the read; the odd half is used by the next pair
+  always_comb begin
+    label_word = s1_read ? label_read_data : label_hold;
+    for (int k = 0; k < 2; k++) begin
+      raw_label[k] = label_word[(s1_beat.col[1] ? 32 : 0) + 16 * k +: 13];
+      if (s1_beat.row == '0 || s1_beat.marker) begin
+        raw_label[k] = '0;
+      end
+    end
+  end
+
+  // alias lookup in two steps; held labels are looked up again so that every merge is seen
+
+  logic [ENTRY_BITS-1:0] alias_label [2];
+  logic [ENTRY_BITS-1:0] alias_quarter [2][4];
+  logic alias_release_valid;
+  logic [ENTRIES-1:0] alias_release;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      alias_label[k] = s1_move ? raw_label[k].entry : a1_label[k].entry;
+    end
+  end
+
+  seg_alias u_alias (
+    .clk(clk),
+    .rst(rst),
+    .init(frame_init),
+    .cast(cast),
+    .release_valid(alias_release_valid),
+    .release_entries(alias_release),
+    .read_label(alias_label),
+    .read_quarter(alias_quarter)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a1_valid <= 1'b0;
+    end else if (s1_move) begin
+      a1_valid <= 1'b1;
+    end else if (a1_move) begin
+      a1_valid <= 1'b0;
+    end
+    if (s1_move) begin
+      a1_beat <= s1_beat;
+      a1_label <= raw_label;
+    end
+    a1_quarter <= alias_quarter;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a2_valid <= 1'b0;
+    end else if (a1_move) begin
+      a2_valid <= 1'b1;
+    end else if (a2_move) begin
+      a2_valid <= 1'b0;
+    end
+    if (a1_move) begin
+      a2_beat <= a1_beat;
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (a1_move) begin
+        a2_label[k].tracked <= a1_label[k].tracked;
+        a2_label[k].bin <= a1_label[k].bin;
+        a2_label[k].entry <= follow_entry(a1_quarter[k][a1_label[k].entry[7:6]], cast);
+      end else begin
+        a2_label[k].entry <= follow_entry(a2_label[k].entry, cast);
+      end
+    end
+  end
+
+  // key lookup: first pixel of each resolved entry
+
+  logic [KEY_BITS-1:0] key_table [ENTRIES];
+  seg_label_t key_source [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      key_source[k] = a2_move ? a2_label[k] : k1_label[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      k1_valid <= 1'b0;
+    end else if (a2_move) begin
+      k1_valid <= 1'b1;
+    end else if (k1_move) begin
+      k1_valid <= 1'b0;
+    end
+    if (a2_move) begin
+      k1_beat <= a2_beat;
+    end
+    for (int k = 0; k < 2; k++) begin
+      k1_label[k] <= key_source[k];
+      k1_label[k].entry <= follow_entry(key_source[k].entry, cast);
+      k1_override[k] <= follow_entry(key_source[k].entry, cast) != key_source[k].entry;
+      k1_override_key[k] <= follow_key(key_source[k].entry, '0, cast);
+      for (int q = 0; q < 4; q++) begin
+        k1_quarter[k][q] <= key_table[{q[1:0], key_source[k].entry[5:0]}];
+      end
+    end
+  end
+
+  logic [KEY_BITS-1:0] k1_key [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      k1_key[k] = k1_override[k] ? k1_override_key[k] : k1_quarter[k][k1_label[k].entry[7:6]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      k2_valid <= 1'b0;
+    end else if (k1_move) begin
+      k2_valid <= 1'b1;
+    end else if (k2_move) begin
+      k2_valid <= 1'b0;
+    end
+    if (k1_move) begin
+      k2_beat <= k1_beat;
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (k1_move) begin
+        k2_upper[k].tracked <= k1_label[k].tracked;
+        k2_upper[k].bin <= k1_label[k].bin;
+        k2_upper[k].entry <= follow_entry(k1_label[k].entry, cast);
+        k2_upper[k].key <= follow_key(k1_label[k].entry, k1_key[k], cast);
+      end else begin
+        k2_upper[k].entry <= follow_entry(k2_upper[k].entry, cast);
+        k2_upper[k].key <= follow_key(k2_upper[k].entry, k2_upper[k].key, cast);
+      end
+    end
+  end
+
+  // loop stage: one pair a cycle
+
+  logic left_tracked;
+  logic [BIN_BITS-1:0] left_bin;
+  logic [ENTRY_BITS-1:0] left_entry;
+  logic [KEY_BITS-1:0] left_key;
+  upper_t previous_upper;
+  upper_t window [4];
+  pixel_result_t result0;
+  pixel_result_t result1;
+  merge_cast_t cast_next;
+  logic [1:0] take;
+
+  logic [ENTRY_BITS-1:0] head0;
+  logic [ENTRY_BITS-1:0] head1;
+  logic [1:0] available;
+  logic view_ready;
+  logic append_done;
+  logic [ENTRIES-1:0] release_next;
+
+  assign window[0] = previous_upper;
+  assign window[1] = l_upper[0];
+  assign window[2] = l_upper[1];
+  assign window[3] = k2_upper[0];
+
+  track_pair u_pair (
+    .tolerance(frame_cfg.tolerance),
+    .beat(l_beat),
+    .left_tracked(left_tracked),
+    .left_bin(left_bin),
+    .left_entry(left_entry),
+    .left_key(left_key),
+    .upper(window),
+    .cast(cast),
+    .head0(head0),
+    .head1(head1),
+    .available(available),
+    .result0(result0),
+    .result1(result1),
+    .cast_out(cast_next),
+    .take(take)
+  );
+
+  seg_free_list u_free (
+    .clk(clk),
+    .rst(rst),
+    .init(frame_init),
+    .head0(head0),
+    .head1(head1),
+    .available(available),
+    .view_ready(view_ready),
+    .take(fire ? take : 2'd0),
+    .row_end(row_end_step),
+    .next_release(release_next),
+    .append_done(append_done),
+    .release_valid(alias_release_valid),
+    .release_entries(alias_release)
+  );
+
+  // rows and frame ends
+  logic row_active;
+  logic [ROW_BITS-1:0] active_row;
+  logic frame_wait;
+  logic need_row_end;
+  logic label_space;
+
+  assign need_row_end = l_valid && row_active && (l_beat.marker || l_beat.col == '0);
+
+  assign fire = l_valid && !l_beat.marker && !need_row_end && !frame_wait && (l_beat.row_last || k2_valid)
+                && post_accept && view_ready && event_space && label_space;
+
+  logic post_valid;
+
+  assign row_end_step = need_row_end && !frame_wait && !post_valid && sweep_idle && append_done && event_space;
+  assign frame_end_step = l_valid && l_beat.marker && !row_active && !frame_wait && !post_valid && sweep_idle;
+  assign frame_init = frame_wait && sweep_idle && write_count == '0;
+  assign l_free = !l_valid || fire || frame_init;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l_valid <= 1'b0;
+    end else if (k2_move) begin
+      l_valid <= 1'b1;
+    end else if (fire || frame_init) begin
+      l_valid <= 1'b0;
+    end
+    if (k2_move) begin
+      l_beat <= k2_beat;
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (k2_move) begin
+        l_upper[k].tracked <= k2_upper[k].tracked;
+        l_upper[k].bin <= k2_upper[k].bin;
+        l_upper[k].entry <= follow_entry(k2_upper[k].entry, cast);
+        l_upper[k].key <= follow_key(k2_upper[k].entry, k2_upper[k].key, cast);
+      end else begin
+        l_upper[k].entry <= follow_entry(l_upper[k].entry, cast);
+        l_upper[k].key <= follow_key(l_upper[k].entry, l_upper[k].key, cast);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      left_tracked <= result1.tracked;
+      left_bin <= l_beat.pixel_bins[2*BIN_BITS-1:BIN_BITS];
+      left_entry <= result1.entry;
+      left_key <= result1.key;
+      previous_upper.tracked <= l_upper[1].tracked;
+      previous_upper.bin <= l_upper[1].bin;
+      previous_upper.entry <= follow_entry(l_upper[1].entry, cast);
+      previous_upper.key <= follow_key(l_upper[1].entry, l_upper[1].key, cast);
+    end else begin
+      previous_upper.entry <= follow_entry(previous_upper.entry, cast);
+      previous_upper.key <= follow_key(previous_upper.entry, previous_upper.key, cast);
+    end
+    if (rst) begin
+      cast <= '0;
+    end else if (fire) begin
+      cast <= cast_next;
+    end else begin
+      cast <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_active <= 1'b0;
+      frame_wait <= 1'b0;
+    end else begin
+      if (fire && l_beat.col == '0) begin
+        row_active <= 1'b1;
+      end else if (row_end_step) begin
+        row_active <= 1'b0;
+      end
+      if ((row_end_step && l_beat.marker) || frame_end_step) begin
+        frame_wait <= 1'b1;
+      end else if (frame_init) begin
+        frame_wait <= 1'b0;
+      end
+    end
+    if (fire && l_beat.col == '0) begin
+      active_row <= l_beat.row;
+    end
+  end
+
+  // post stage: table commands, vectors, labels and events of the pair
+
+  logic post_first;
+  beat_t post_beat;
+  pixel_result_t post0;
+  pixel_result_t post1;
+  bank_cmd_t post_command [4];
+  logic [3:0] post_pending;
+  logic post_finish;
+
+  logic [ENTRIES-1:0] open_set;
+  logic [ENTRIES-1:0] extended;
+  logic [ENTRIES-1:0] absorbed;
+  logic [ENTRIES-1:0] touched;
+
+  // commands of the pair in order; one command for both pixels when they update one entry
+  bank_cmd_t fire_command [4];
+  logic [3:0] fire_pending;
+  logic pair_same;
+  logic [1:0] touch0;
+  logic [1:0] touch1;
+
+  assign touch0 = {1'b0, l_beat.col == '0};
+  assign touch1 = {l_beat.row_last, 1'b0};
+
+  always_comb begin
+    pair_same = result0.tracked && result1.tracked && result0.entry == result1.entry;
+    for (int k = 0; k < 4; k++) begin
+      fire_command[k] = '0;
+      fire_command[k].y = l_beat.row;
+    end
+    fire_command[0].kind = CMD_MERGE;
+    fire_command[0].entry = result0.absorbed;
+    fire_command[0].dest = cast_next.target0;
+    fire_command[1].kind = CMD_PIXEL;
+    fire_command[1].entry = result0.entry;
+    fire_command[1].open = result0.opened;
+    fire_command[1].pair = pair_same;
+    fire_command[1].x = l_beat.col;
+    fire_command[1].bin = l_beat.pixel_bins[BIN_BITS-1:0];
+    fire_command[1].touch = pair_same ? (touch0 | touch1) : touch0;
+    fire_command[2].kind = CMD_MERGE;
+    fire_command[2].entry = result1.absorbed;
+    fire_command[2].dest = result1.entry;
+    fire_command[3].kind = CMD_PIXEL;
+    fire_command[3].entry = result1.entry;
+    fire_command[3].open = result1.opened;
+    fire_command[3].x = l_beat.col + 10'd1;
+    fire_command[3].bin = l_beat.pixel_bins[2*BIN_BITS-1:BIN_BITS];
+    fire_command[3].touch = touch1;
+    fire_pending = {result1.tracked && !pair_same, result1.merged, result0.tracked, result0.merged};
+  end
+
+  // merge slots: sums of an absorbed entry on their way to the survivor
+  logic [ENTRY_BITS-1:0] slot_dest [MERGE_SLOTS];
+  logic [MERGE_SLOTS-1:0] slot_taken;
+  logic [3:0] issue_mask;
+  logic [1:0] issue_count;
+
+  always_comb begin
+    logic [MERGE_SLOTS-1:0] free_slots;
+    logic stop;
+    logic blocked;
+    logic found;
+    logic [SLOT_BITS-1:0] slot;
+    blocked = 1'b0;
+    found = 1'b0;
+    slot = '0;
+    issue_mask = '0;
+    issue_count = '0;
+    slot_taken = '0;
+    free_slots = ~slot_busy;
+    stop = !post_valid || !command_space;
+    command_valid = '0;
+    for (int k = 0; k < 2; k++) begin
+      command[k] = post_command[0];
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (post_pending[c] && !stop && issue_count != 2'd2) begin
+        if (post_command[c].kind == CMD_MERGE) begin
+          blocked = 1'b0;
+          for (int s = 0; s < MERGE_SLOTS; s++) begin
+            if (slot_busy[s] && slot_dest[s] == post_command[c].entry) begin
+              blocked = 1'b1;
+            end
+          end
+          found = 1'b0;
+          slot = '0;
+          for (int s = MERGE_SLOTS - 1; s >= 0; s--) begin
+            if (free_slots[s]) begin
+              found = 1'b1;
+              slot = SLOT_BITS'(s);
+            end
+          end
+          if (blocked || !found) begin
+            stop = 1'b1;
+          end else begin
+            free_slots[slot] = 1'b0;
+            slot_taken[slot] = 1'b1;
+            command[issue_count[0]] = post_command[c];
+            command[issue_count[0]].slot = slot;
+            command_valid[issue_count[0]] = 1'b1;
+            issue_mask[c] = 1'b1;
+            issue_count = issue_count + 2'd1;
+          end
+        end else begin
+          command[issue_count[0]] = post_command[c];
+          command_valid[issue_count[0]] = 1'b1;
+          issue_mask[c] = 1'b1;
+          issue_count = issue_count + 2'd1;
+        end
+      end
+    end
+    post_finish = post_valid && (post_pending & ~issue_mask) == '0;
+  end
+
+  assign post_accept = !post_valid || post_finish;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_busy <= '0;
+    end else begin
+      slot_busy <= (slot_busy & ~merge_done) | slot_taken;
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (command_valid[k] && command[k].kind == CMD_MERGE) begin
+        slot_dest[command[k].slot] <= command[k].dest;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      post_valid <= 1'b0;
+      post_first <= 1'b0;
+    end else begin
+      post_first <= fire;
+      if (fire) begin
+        post_valid <= 1'b1;
+      end else if (post_finish) begin
+        post_valid <= 1'b0;
+      end
+    end
+    if (fire) begin
+      post_beat <= l_beat;
+      post0 <= result0;
+      post1 <= result1;
+      post_command <= fire_command;
+      post_pending <= fire_pending;
+    end else begin
+      post_pending <= post_pending & ~issue_mask;
+    end
+  end
+
+  // entry sets, applied in pixel order
+  logic [ENTRIES-1:0] open_next;
+  logic [ENTRIES-1:0] extended_next;
+  logic [ENTRIES-1:0] absorbed_next;
+  logic [ENTRIES-1:0] touched_next;
+  logic [ENTRIES-1:0] touched_mid;
+  logic merge_touch0;
+  logic merge_touch1;
+  logic [1:0] post_touch0;
+  logic [1:0] post_touch1;
+  logic [ENTRIES-1:0] closing;
+
+  assign post_touch0 = {1'b0, post_beat.col == '0};
+  assign post_touch1 = {post_beat.row_last, 1'b0};
+
+  always_comb begin
+    open_next = open_set;
+    extended_next = extended;
+    absorbed_next = absorbed;
+    touched_mid = touched;
+    merge_touch0 = post0.merged && touched[post0.absorbed];
+    if (post0.merged) begin
+      open_next[post0.absorbed] = 1'b0;
+      absorbed_next[post0.absorbed] = 1'b1;
+      extended_next[post0.absorbed] = 1'b0;
+      touched_mid[post0.entry] = touched[post0.entry] | touched[post0.absorbed];
+    end
+    if (post0.tracked) begin
+      extended_next[post0.entry] = 1'b1;
+      if (post0.opened) begin
+        open_next[post0.entry] = 1'b1;
+        touched_mid[post0.entry] = post_touch0 != '0;
+      end else begin
+        touched_mid[post0.entry] = touched_mid[post0.entry] | (post_touch0 != '0);
+      end
+    end
+    touched_next = touched_mid;
+    merge_touch1 = post1.merged && touched_mid[post1.absorbed];
+    if (post1.merged) begin
+      open_next[post1.absorbed] = 1'b0;
+      absorbed_next[post1.absorbed] = 1'b1;
+      extended_next[post1.absorbed] = 1'b0;
+      touched_next[post1.entry] = touched_mid[post1.entry] | touched_mid[post1.absorbed];
+    end
+    if (post1.tracked) begin
+      extended_next[post1.entry] = 1'b1;
+      if (post1.opened) begin
+        open_next[post1.entry] = 1'b1;
+        touched_next[post1.entry] = post_touch1 != '0;
+      end else begin
+        touched_next[post1.entry] = touched_next[post1.entry] | (post_touch1 != '0);
+      end
+    end
+  end
+
+  assign closing = l_beat.marker ? open_set : (open_set & ~extended);
+  assign release_next = closing | absorbed;
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_init) begin
+      open_set <= '0;
+      extended <= '0;
+      absorbed <= '0;
+      touched <= '0;
+    end else if (post_first) begin
+      open_set <= open_next;
+      extended <= extended_next;
+      absorbed <= absorbed_next;
+      touched <= touched_next;
+    end else if (row_end_step) begin
+      open_set <= open_set & ~closing;
+      extended <= '0;
+      absorbed <= '0;
+    end
+  end
+
+  // first pixel of each opened entry
+  always_ff @(posedge clk) begin
+    if (post_first && post0.opened) begin
+      key_table[post0.entry] <= post0.key;
+    end
+    if (post_first && post1.opened) begin
+      key_table[post1.entry] <= post1.key;
+    end
+  end
+
+  // overflow: an edge pixel left untracked
+  always_ff @(posedge clk) begin
+    if (rst || overflow_clear) begin
+      overflow <= 1'b0;
+    end else if (post_first && ((post_beat.edges[0] && !post0.tracked) || (post_beat.edges[1] && !post1.tracked))) begin
+      overflow <= 1'b1;
+    end
+  end
+
+  assign frame_overflow = overflow;
+
+  // contacts of the row record: the first column follows every later merge of the row
+  seg_label_t first_label;
+  seg_label_t last_label;
+
+  always_ff @(posedge clk) begin
+    if (post_first && post_beat.col == '0) begin
+      first_label.tracked <= post0.tracked;
+      first_label.bin <= post0.tracked ? post_beat.pixel_bins[BIN_BITS-1:0] : '0;
+      first_label.entry <= post0.tracked ? follow_entry(post0.entry, cast) : '0;
+    end else if (first_label.tracked) begin
+      first_label.entry <= follow_entry(first_label.entry, cast);
+    end
+    if (post_first && post_beat.row_last) begin
+      last_label.tracked <= post1.tracked;
+      last_label.bin <= post1.tracked ? post_beat.pixel_bins[2*BIN_BITS-1:BIN_BITS] : '0;
+      last_label.entry <= post1.tracked ? post1.entry : '0;
+    end
+  end
+
+  // events: merges of entries that touched a boundary column, and the row record
+  always_comb begin
+    event_valid = '0;
+    for (int k = 0; k < 2; k++) begin
+      event_data[k] = '0;
+    end
+    if (row_end_step) begin
+      event_valid[0] = 1'b1;
+      event_data[0].row_event = 1'b1;
+      event_data[0].row = active_row;
+      event_data[0].first = first_label;
+      event_data[0].last = last_label;
+    end else if (post_first) begin
+      event_valid = {merge_touch1, merge_touch0};
+      event_data[0].row = post_beat.row;
+      event_data[0].absorbed = post0.absorbed;
+      event_data[0].survivor = post0.entry;
+      event_data[1].row = post_beat.row;
+      event_data[1].absorbed = post1.absorbed;
+      event_data[1].survivor = post1.entry;
+      if (!merge_touch0) begin
+        event_data[0] = event_data[1];
+        event_valid = {1'b0, merge_touch1};
+      end
+    end
+  end
+
+  // sweep of the closing entries
+  always_comb begin
+    job_start = row_end_step || frame_end_step;
+    job_entries = row_end_step ? closing : '0;
+    job_row = row_end_step ? active_row : '0;
+    job_frame_end = l_beat.marker;
+    job_short = l_beat.marker && l_beat.short_frame;
+    job_overflow = row_end_step && overflow;
+    job_after_row = row_end_step;
+  end
+
+  // labels of this row into u_rb_seg, four columns a word
+
+  logic [31:0] half_word;
+  logic push_word;
+  label_write_t word_in;
+  logic [15:0] label0;
+  logic [15:0] label1;
+  logic write_now;
+
+  always_comb begin
+    label0 = '0;
+    label1 = '0;
+    if (post0.tracked) begin
+      label0 = {3'd0, 1'b1, post_beat.pixel_bins[BIN_BITS-1:0], post0.entry};
+    end
+    if (post1.tracked) begin
+      label1 = {3'd0, 1'b1, post_beat.pixel_bins[2*BIN_BITS-1:BIN_BITS], post1.entry};
+    end
+    push_word = post_first && (post_beat.col[1] || post_beat.row_last);
+    word_in.address = post_beat.col[9:2];
+    word_in.row = post_beat.row;
+    word_in.last = post_beat.row_last;
+    word_in.data = post_beat.col[1] ? {label1, label0, half_word} : {32'd0, label1, label0};
+  end
+
+  // a fired pair pushes its word a cycle later, so room is counted with the push in flight
+  assign label_space = write_count == '0 || (write_count == 2'd1 && !push_word);
+  assign write_now = write_count != '0 && !(s0_move && s0_reads);
+
+  always_ff @(posedge clk) begin
+    if (post_first && !post_beat.col[1]) begin
+      half_word <= {label1, label0};
+    end
+    if (rst) begin
+      write_count <= '0;
+    end else begin
+      write_count <= write_count + 2'(push_word) - 2'(write_now);
+    end
+    if (write_now) begin
+      write_queue[0] <= write_queue[1];
+    end
+    if (push_word) begin
+      write_queue[(write_now ? write_count - 2'd1 : write_count) == 2'd0 ? 0 : 1] <= word_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_init) begin
+      written_any <= 1'b0;
+      written_full <= 1'b0;
+    end else if (write_now) begin
+      written_any <= 1'b1;
+      written_full <= write_queue[0].last;
+      written_row <= write_queue[0].row;
+      written_words <= {1'b0, write_queue[0].address} + 9'd1;
+    end
+  end
+
+  assign label_enable = (s0_move && s0_reads) || write_now;
+  assign label_write = !(s0_move && s0_reads);
+  assign label_address = (s0_move && s0_reads) ? s0_beat.col[9:2] : write_queue[0].address;
+  assign label_write_data = write_queue[0].data;
+
+  assign busy = s0_valid || s1_valid || a1_valid || a2_valid || k1_valid || k2_valid || l_valid || post_valid
+                || post_first || write_count != '0 || !append_done || frame_wait || cast.valid0 || cast.valid1;
+
+  // no merge names an entry that is not open, and no update goes to an entry that is not open
+  logic [ENTRIES-1:0] open_mid;
+
+  always_comb begin
+    open_mid = open_set;
+    if (post0.merged) begin
+      open_mid[post0.absorbed] = 1'b0;
+    end
+    if (post0.opened) begin
+      open_mid[post0.entry] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && post_first) begin
+      if (post0.merged) begin
+        assert (open_set[post0.absorbed] && open_set[post0.entry]);
+      end
+      if (post0.tracked) begin
+        assert (open_set[post0.entry] != post0.opened);
+      end
+      if (post1.merged) begin
+        assert (open_mid[post1.absorbed] && open_mid[post1.entry]);
+      end
+      if (post1.tracked) begin
+        assert (open_mid[post1.entry] != post1.opened);
+      end
+    end
+  end
+
+endmodule
