@@ -58,6 +58,7 @@ module stripe_rx
   logic pad_beat;
   logic emission_done;
   logic step_pending;
+  logic frame_start;
   logic [12:0] column_base;
 
   logic accept;
@@ -153,10 +154,22 @@ module stripe_rx
       frame_short <= 1'b0;
       emission_done <= 1'b0;
       step_pending <= 1'b0;
+      frame_start <= 1'b0;
     end else begin
       step_pending <= step_request;
+      frame_start <= take_sof;
       if (emit_last) begin
         emission_done <= 1'b1;
+      end
+
+      // The row end compare of the second beat still sees the last frame's constants, which are 4 or more
+      // (0 after reset), so it cannot match column 1.
+      if (frame_start) begin
+        real_last_beat <= frame_cfg.owned[9:1] + 9'd3;
+        row_last_beat <= frame_cfg.owned[9:1] + 9'd3 + {8'd0, frame_cfg.owned[1]};
+        owned_last_beat <= frame_cfg.owned[9:1] + 9'd1;
+        pad_beat <= frame_cfg.owned[1];
+        last_row <= signed'({1'b0, frame_cfg.height}) - 14'sd5;
       end
 
       case (state)
@@ -166,11 +179,6 @@ module stripe_rx
             frame_cfg <= shadow_next;
             column <= 9'd1;
             row <= '0;
-            real_last_beat <= shadow_next.owned[9:1] + 9'd3;
-            row_last_beat <= shadow_next.owned[9:1] + 9'd3 + {8'd0, shadow_next.owned[1]};
-            owned_last_beat <= shadow_next.owned[9:1] + 9'd1;
-            pad_beat <= shadow_next.owned[1];
-            last_row <= signed'({1'b0, shadow_next.height}) - 14'sd5;
             frame_short <= 1'b0;
             emission_done <= 1'b0;
           end
