@@ -45,10 +45,6 @@ module closure #(
   localparam int S2_BITS = S2_MAX > SYY_BITS ? S2_MAX : SYY_BITS;
   localparam int COUNT_LO = (COUNT_BITS + 1) / 2;
   localparam int COUNT_HI = COUNT_BITS - COUNT_LO;
-  localparam int S2_LO = (S2_BITS + 1) / 2;
-  localparam int MOMENT_PART_BITS = COUNT_LO + S2_LO;
-  localparam int PIECE_BITS = (S1_BITS + 3) / 4;
-  localparam int SQUARE_PART_BITS = PIECE_BITS + S1_BITS;
 
   // exact scatter terms, signed
   localparam int C_PRODUCT = COUNT_BITS + S2_BITS > 2 * S1_BITS ? COUNT_BITS + S2_BITS : 2 * S1_BITS;
@@ -58,8 +54,7 @@ module closure #(
   // length test: 12 (Cxx + Cyy) - (LMIN n)^2, signed
   localparam int LMIN_BITS = 10;
   localparam int LN_BITS = LMIN_BITS + COUNT_BITS;
-  localparam int LN_PIECE_BITS = (LN_BITS + 3) / 4;
-  localparam int LN_PART_BITS = LN_PIECE_BITS + LN_BITS;
+  localparam int LN_QUARTER = (LN_BITS + 3) / 4;
   localparam int LONG_BITS = C_BITS + 5;
 
   // collinearity test: TAU T^2 - 1024 D, signed
@@ -143,102 +138,128 @@ module closure #(
     end
   end
 
-  // stage 1: partial products
+  // stages 1 to 3: Cxx, Cyy and Cxy as n M - A B, from halves of n and M and quarters of A.
+  // A square takes quarter k times {A above quarter k, 0, quarter k}, which counts each cross term once, doubled.
   logic [COUNT_LO-1:0] count_lo;
   logic [COUNT_HI-1:0] count_hi;
-  logic [2:0][S2_BITS-1:0] moment_in;
-  logic [2:0][S1_BITS-1:0] left_in;
-  logic [2:0][S1_BITS-1:0] right_in;
-  logic [3:0][PIECE_BITS-1:0] left_piece [3];
-  logic [MOMENT_PART_BITS-1:0] moment_part_1 [3][4];
-  logic [SQUARE_PART_BITS-1:0] square_part_1 [3][4];
-  logic [LMIN_BITS+COUNT_LO-1:0] ln_part_1 [2];
-  logic count_ok_1;
-  logic [7:0] tau_1;
+  logic [C_BITS-1:0] c_3 [3];
 
   assign count_lo = in_count[COUNT_LO-1:0];
   assign count_hi = in_count[COUNT_BITS-1:COUNT_LO];
-  assign moment_in[0] = S2_BITS'(in_sxx);
-  assign moment_in[1] = S2_BITS'(in_syy);
-  assign moment_in[2] = S2_BITS'(in_sxy);
-  assign left_in[0] = S1_BITS'(in_sx);
-  assign left_in[1] = S1_BITS'(in_sy);
-  assign left_in[2] = S1_BITS'(in_sx);
-  assign right_in[0] = S1_BITS'(in_sx);
-  assign right_in[1] = S1_BITS'(in_sy);
-  assign right_in[2] = S1_BITS'(in_sy);
 
-  for (genvar t = 0; t < 3; t++) begin : g_piece
-    assign left_piece[t] = (4 * PIECE_BITS)'(left_in[t]);
+  for (genvar t = 0; t < 3; t++) begin : g_scatter
+    localparam int M_BITS = t == 0 ? SXX_BITS : t == 1 ? SYY_BITS : SXY_BITS;
+    localparam int M_LO = (M_BITS + 1) / 2;
+    localparam int A_BITS = t == 1 ? SY_BITS : SX_BITS;
+    localparam int QUARTER = (A_BITS + 3) / 4;
+    localparam bit SQUARE = t != 2;
+
+    logic [M_BITS-1:0] moment;
+    logic [A_BITS-1:0] first;
+    logic [COUNT_LO+M_LO-1:0] moment_part_1 [4];
+    logic [8:0][WIDE-1:0] rows;
+    pair_t pair;
+    logic [C_BITS-1:0] sum_2;
+    logic [C_BITS-1:0] carry_2;
+    logic [C_BITS-1:0] total_3;
+
+    assign moment = t == 0 ? M_BITS'(in_sxx) : t == 1 ? M_BITS'(in_syy) : M_BITS'(in_sxy);
+    assign first = t == 1 ? A_BITS'(in_sy) : A_BITS'(in_sx);
+
+    always_ff @(posedge gated_clk) begin
+      moment_part_1[0] <= count_lo * moment[M_LO-1:0];
+      moment_part_1[1] <= count_lo * moment[M_BITS-1:M_LO];
+      moment_part_1[2] <= count_hi * moment[M_LO-1:0];
+      moment_part_1[3] <= count_hi * moment[M_BITS-1:M_LO];
+    end
+
+    assign rows[0] = WIDE'(moment_part_1[0]);
+    assign rows[1] = WIDE'(moment_part_1[1]) << M_LO;
+    assign rows[2] = WIDE'(moment_part_1[2]) << COUNT_LO;
+    assign rows[3] = WIDE'(moment_part_1[3]) << (COUNT_LO + M_LO);
+    assign rows[8] = WIDE'(4);
+
+    for (genvar k = 0; k < 4; k++) begin : g_quarter
+      localparam int PIECE_BITS = k < 3 ? QUARTER : A_BITS - 3 * QUARTER;
+      localparam int OTHER_BITS = !SQUARE ? SY_BITS : k < 3 ? A_BITS - QUARTER * k + 1 : PIECE_BITS;
+      localparam int ROW_SHIFT = SQUARE ? 2 * QUARTER * k : QUARTER * k;
+
+      logic [PIECE_BITS-1:0] piece;
+      logic [OTHER_BITS-1:0] other;
+      logic [PIECE_BITS+OTHER_BITS-1:0] part_1;
+
+      assign piece = first[QUARTER*k +: PIECE_BITS];
+
+      if (!SQUARE) begin : g_cross
+        assign other = in_sy;
+      end else if (k < 3) begin : g_square
+        assign other = {first[A_BITS-1:QUARTER*(k+1)], 1'b0, piece};
+      end else begin : g_top
+        assign other = piece;
+      end
+
+      always_ff @(posedge gated_clk) begin
+        part_1 <= piece * other;
+      end
+
+      assign rows[4+k] = ~(WIDE'(part_1) << ROW_SHIFT);
+    end
+
+    assign pair = reduce9(rows);
+
+    always_ff @(posedge gated_clk) begin
+      sum_2 <= pair[0][C_BITS-1:0];
+      carry_2 <= pair[1][C_BITS-1:0];
+      total_3 <= sum_2 + carry_2;
+    end
+
+    assign c_3[t] = total_3;
   end
 
+  // length test operands: LMIN n in stage 2, the quarters of its square in stage 3
+  logic [LMIN_BITS+COUNT_LO-1:0] ln_part_1 [2];
+  logic [LN_BITS-1:0] ln_2;
+  logic count_ok_1;
+  logic count_ok_2;
+  logic count_ok_3;
+  logic [7:0] tau_1;
+  logic [7:0] tau_2;
+  logic [7:0] tau_3;
+  logic [8:0][WIDE-1:0] long_rows;
+
   always_ff @(posedge gated_clk) begin
-    for (int t = 0; t < 3; t++) begin
-      moment_part_1[t][0] <= count_lo * moment_in[t][S2_LO-1:0];
-      moment_part_1[t][1] <= count_lo * moment_in[t][S2_BITS-1:S2_LO];
-      moment_part_1[t][2] <= count_hi * moment_in[t][S2_LO-1:0];
-      moment_part_1[t][3] <= count_hi * moment_in[t][S2_BITS-1:S2_LO];
-      for (int i = 0; i < 4; i++) begin
-        square_part_1[t][i] <= left_piece[t][i] * right_in[t];
-      end
-    end
     ln_part_1[0] <= in_lmin * count_lo;
     ln_part_1[1] <= in_lmin * count_hi;
     count_ok_1 <= (in_count >= in_nmin) & (in_count != '1);
     tau_1 <= in_tau;
-  end
-
-  // stage 2: n S2 - S1 S1 to carry-save form
-  logic [C_BITS-1:0] c_sum_2 [3];
-  logic [C_BITS-1:0] c_carry_2 [3];
-  logic [LN_BITS-1:0] ln_2;
-  logic count_ok_2;
-  logic [7:0] tau_2;
-  pair_t c_pair [3];
-
-  always_comb begin
-    for (int t = 0; t < 3; t++) begin
-      logic [8:0][WIDE-1:0] rows;
-      rows[0] = WIDE'(moment_part_1[t][0]);
-      rows[1] = WIDE'(moment_part_1[t][1]) << S2_LO;
-      rows[2] = WIDE'(moment_part_1[t][2]) << COUNT_LO;
-      rows[3] = WIDE'(moment_part_1[t][3]) << (COUNT_LO + S2_LO);
-      for (int i = 0; i < 4; i++) begin
-        rows[4+i] = ~(WIDE'(square_part_1[t][i]) << (PIECE_BITS * i));
-      end
-      rows[8] = WIDE'(4);
-      c_pair[t] = reduce9(rows);
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    for (int t = 0; t < 3; t++) begin
-      c_sum_2[t] <= c_pair[t][0][C_BITS-1:0];
-      c_carry_2[t] <= c_pair[t][1][C_BITS-1:0];
-    end
     ln_2 <= LN_BITS'(ln_part_1[0]) + (LN_BITS'(ln_part_1[1]) << COUNT_LO);
     count_ok_2 <= count_ok_1;
     tau_2 <= tau_1;
-  end
-
-  // stage 3: Cxx, Cyy, Cxy and the pieces of (LMIN n)^2
-  logic [C_BITS-1:0] c_3 [3];
-  logic [3:0][LN_PIECE_BITS-1:0] ln_piece;
-  logic [LN_PART_BITS-1:0] ln_square_part_3 [4];
-  logic count_ok_3;
-  logic [7:0] tau_3;
-
-  assign ln_piece = (4 * LN_PIECE_BITS)'(ln_2);
-
-  always_ff @(posedge gated_clk) begin
-    for (int t = 0; t < 3; t++) begin
-      c_3[t] <= c_sum_2[t] + c_carry_2[t];
-    end
-    for (int i = 0; i < 4; i++) begin
-      ln_square_part_3[i] <= ln_piece[i] * ln_2;
-    end
     count_ok_3 <= count_ok_2;
     tau_3 <= tau_2;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_length_quarter
+    localparam int PIECE_BITS = k < 3 ? LN_QUARTER : LN_BITS - 3 * LN_QUARTER;
+    localparam int OTHER_BITS = k < 3 ? LN_BITS - LN_QUARTER * k + 1 : PIECE_BITS;
+
+    logic [PIECE_BITS-1:0] piece;
+    logic [OTHER_BITS-1:0] other;
+    logic [PIECE_BITS+OTHER_BITS-1:0] part_3;
+
+    assign piece = ln_2[LN_QUARTER*k +: PIECE_BITS];
+
+    if (k < 3) begin : g_square
+      assign other = {ln_2[LN_BITS-1:LN_QUARTER*(k+1)], 1'b0, piece};
+    end else begin : g_top
+      assign other = piece;
+    end
+
+    always_ff @(posedge gated_clk) begin
+      part_3 <= piece * other;
+    end
+
+    assign long_rows[4+k] = ~(WIDE'(part_3) << (2 * LN_QUARTER * k));
   end
 
   // stage 4: shared exponent and the length test to carry-save form
@@ -264,18 +285,12 @@ module closure #(
     end
   end
 
-  always_comb begin
-    logic [8:0][WIDE-1:0] rows;
-    rows[0] = WIDE'(signed'(c_3[0])) << 3;
-    rows[1] = WIDE'(signed'(c_3[0])) << 2;
-    rows[2] = WIDE'(signed'(c_3[1])) << 3;
-    rows[3] = WIDE'(signed'(c_3[1])) << 2;
-    for (int i = 0; i < 4; i++) begin
-      rows[4+i] = ~(WIDE'(ln_square_part_3[i]) << (LN_PIECE_BITS * i));
-    end
-    rows[8] = WIDE'(4);
-    long_pair = reduce9(rows);
-  end
+  assign long_rows[0] = WIDE'(signed'(c_3[0])) << 3;
+  assign long_rows[1] = WIDE'(signed'(c_3[0])) << 2;
+  assign long_rows[2] = WIDE'(signed'(c_3[1])) << 3;
+  assign long_rows[3] = WIDE'(signed'(c_3[1])) << 2;
+  assign long_rows[8] = WIDE'(4);
+  assign long_pair = reduce9(long_rows);
 
   always_ff @(posedge gated_clk) begin
     c_4 <= c_3;
@@ -314,12 +329,14 @@ module closure #(
     tau_5 <= tau_4;
   end
 
-  // stage 6: pieces of cxx cyy, cxy^2 and T^2
+  // stage 6: halves of cxx cyy, cxy^2 and T^2, the squares as low {high, 0, low} + high high
   localparam int HALF_BITS = TRACE_BITS / 2;
 
   logic [NORM_BITS+HALF_BITS-1:0] product_part_6 [2];
-  logic [TRACE_BITS+HALF_BITS-1:0] cross_part_6 [2];
-  logic [TRACE_BITS+HALF_BITS-1:0] trace_part_6 [2];
+  logic [TRACE_BITS+HALF_BITS:0] cross_low_6;
+  logic [TRACE_BITS-1:0] cross_high_6;
+  logic [TRACE_BITS+HALF_BITS:0] trace_low_6;
+  logic [TRACE_BITS-1:0] trace_high_6;
   logic qualified_6;
   logic negative_6;
   logic [7:0] tau_6;
@@ -327,10 +344,11 @@ module closure #(
   always_ff @(posedge gated_clk) begin
     product_part_6[0] <= cxx_5 * cyy_5[HALF_BITS-1:0];
     product_part_6[1] <= cxx_5 * cyy_5[NORM_BITS-1:HALF_BITS];
-    cross_part_6[0] <= cxy_magnitude_5 * cxy_magnitude_5[HALF_BITS-1:0];
-    cross_part_6[1] <= cxy_magnitude_5 * cxy_magnitude_5[TRACE_BITS-1:HALF_BITS];
-    trace_part_6[0] <= trace_5 * trace_5[HALF_BITS-1:0];
-    trace_part_6[1] <= trace_5 * trace_5[TRACE_BITS-1:HALF_BITS];
+    cross_low_6 <= cxy_magnitude_5[HALF_BITS-1:0]
+                 * {cxy_magnitude_5[TRACE_BITS-1:HALF_BITS], 1'b0, cxy_magnitude_5[HALF_BITS-1:0]};
+    cross_high_6 <= cxy_magnitude_5[TRACE_BITS-1:HALF_BITS] * cxy_magnitude_5[TRACE_BITS-1:HALF_BITS];
+    trace_low_6 <= trace_5[HALF_BITS-1:0] * {trace_5[TRACE_BITS-1:HALF_BITS], 1'b0, trace_5[HALF_BITS-1:0]};
+    trace_high_6 <= trace_5[TRACE_BITS-1:HALF_BITS] * trace_5[TRACE_BITS-1:HALF_BITS];
     qualified_6 <= qualified_5;
     negative_6 <= negative_5;
     tau_6 <= tau_5;
@@ -345,8 +363,8 @@ module closure #(
 
   always_ff @(posedge gated_clk) begin
     determinant_7 <= SQUARE_BITS'(product_part_6[0]) + (SQUARE_BITS'(product_part_6[1]) << HALF_BITS)
-                   - SQUARE_BITS'(cross_part_6[0]) - (SQUARE_BITS'(cross_part_6[1]) << HALF_BITS);
-    trace_square_7 <= SQUARE_BITS'(trace_part_6[0]) + (SQUARE_BITS'(trace_part_6[1]) << HALF_BITS);
+                   - SQUARE_BITS'(cross_low_6) - (SQUARE_BITS'(cross_high_6) << TRACE_BITS);
+    trace_square_7 <= SQUARE_BITS'(trace_low_6) + (SQUARE_BITS'(trace_high_6) << TRACE_BITS);
     qualified_7 <= qualified_6;
     negative_7 <= negative_6;
     tau_7 <= tau_6;
