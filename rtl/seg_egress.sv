@@ -1,0 +1,275 @@
+module seg_egress (
+  // write side, clk_core
+  input  logic clk_core,
+  input  logic rst_core,
+  input  logic write_valid,
+  input  logic [128:0] write_data,
+  output logic write_ready,
+  output logic write_dropped,
+  output logic flush_active,
+
+  // read side and East port, clk_noc
+  input  logic clk_noc,
+  input  logic rst_noc,
+  output logic [127:0] seg_tdata,
+  output logic seg_tlast,
+  output logic seg_tvalid,
+  input  logic seg_tready
+);
+
+  localparam int DEPTH = 16;
+  localparam int PTR_BITS = 5;
+  localparam int SETTLE_CYCLES = 4;
+  localparam int CLEAR_CYCLES = 2;
+
+  // end-of-frame record flagged aborted, tag 0
+  localparam logic [127:0] ABORT_RECORD = (128'd1 << 79) | (128'd1 << 78);
+
+  typedef enum logic [2:0] {
+    WRITE_START,
+    WRITE_REQUEST,
+    WRITE_SETTLE,
+    WRITE_RELEASE,
+    WRITE_RUN
+  } write_state_t;
+
+  typedef enum logic [2:0] {
+    READ_HOLD,
+    READ_RUN,
+    READ_DRAIN,
+    READ_ABORT,
+    READ_CLEAR,
+    READ_ACK
+  } read_state_t;
+
+  logic [128:0] storage [DEPTH];
+
+  // write side
+  write_state_t write_state;
+  logic flush_request;
+  logic drop_mode;
+  logic [PTR_BITS-1:0] write_pointer;
+  logic [PTR_BITS-1:0] write_gray;
+  logic [PTR_BITS-1:0] read_gray_core;
+  logic flush_ack_core;
+  logic flush_need_core;
+  logic [2:0] settle_count;
+  logic fifo_full;
+  logic write_enable;
+  logic [PTR_BITS-1:0] write_pointer_next;
+
+  // read side
+  read_state_t read_state;
+  logic flush_ack;
+  logic flush_need;
+  logic [PTR_BITS-1:0] read_pointer;
+  logic [PTR_BITS-1:0] read_gray;
+  logic [PTR_BITS-1:0] write_gray_noc;
+  logic flush_request_noc;
+  logic frame_open;
+  logic [1:0] clear_count;
+  logic fifo_empty;
+  logic beat_taken;
+  logic load_beat;
+  logic [PTR_BITS-1:0] read_pointer_next;
+
+  // crossings
+  lsd_sync #(.WIDTH(PTR_BITS)) u_sync_read_gray (
+    .clk(clk_core),
+    .rst(rst_core),
+    .async_in(read_gray),
+    .sync_out(read_gray_core)
+  );
+
+  lsd_sync #(.WIDTH(2)) u_sync_flush_status (
+    .clk(clk_core),
+    .rst(rst_core),
+    .async_in({flush_need, flush_ack}),
+    .sync_out({flush_need_core, flush_ack_core})
+  );
+
+  lsd_sync #(.WIDTH(PTR_BITS)) u_sync_write_gray (
+    .clk(clk_noc),
+    .rst(rst_noc),
+    .async_in(write_gray),
+    .sync_out(write_gray_noc)
+  );
+
+  lsd_sync #(.WIDTH(1)) u_sync_flush_request (
+    .clk(clk_noc),
+    .rst(rst_noc),
+    .async_in(flush_request),
+    .sync_out(flush_request_noc)
+  );
+
+  // write side flush handshake: a core reset raises the request at once and keeps the write pointer, which clears
+  // only after the read side has stopped and acknowledged
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      write_state <= WRITE_REQUEST;
+      flush_request <= 1'b1;
+      drop_mode <= 1'b0;
+      settle_count <= '0;
+    end else begin
+      case (write_state)
+        WRITE_START: begin
+          if (!flush_ack_core) begin
+            flush_request <= 1'b1;
+            write_state <= WRITE_REQUEST;
+          end
+        end
+        WRITE_REQUEST: begin
+          if (flush_ack_core) begin
+            settle_count <= 3'(SETTLE_CYCLES);
+            write_state <= WRITE_SETTLE;
+          end
+        end
+        WRITE_SETTLE: begin
+          if (settle_count == 3'd0) begin
+            flush_request <= 1'b0;
+            write_state <= WRITE_RELEASE;
+          end else begin
+            settle_count <= settle_count - 3'd1;
+          end
+        end
+        WRITE_RELEASE: begin
+          if (!flush_ack_core) begin
+            drop_mode <= 1'b0;
+            write_state <= WRITE_RUN;
+          end
+        end
+        default: begin
+          if (flush_need_core) begin
+            drop_mode <= 1'b1;
+            write_state <= WRITE_START;
+          end
+        end
+      endcase
+    end
+  end
+
+  // write pointer: kept through a core reset, cleared only once the read side has stopped and acknowledged
+  assign fifo_full = write_gray == {~read_gray_core[PTR_BITS-1:PTR_BITS-2], read_gray_core[PTR_BITS-3:0]};
+  assign write_enable = write_valid && (write_state == WRITE_RUN) && !fifo_full;
+  assign write_pointer_next = write_pointer + 5'd1;
+
+  always_ff @(posedge clk_core) begin
+    if (write_state == WRITE_REQUEST && flush_ack_core) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else if (write_enable) begin
+      write_pointer <= write_pointer_next;
+      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (write_enable) begin
+      storage[write_pointer[PTR_BITS-2:0]] <= write_data;
+    end
+  end
+
+  assign write_ready = (write_state == WRITE_RUN) ? !fifo_full : drop_mode;
+  assign write_dropped = write_valid && (write_state != WRITE_RUN) && drop_mode;
+  assign flush_active = write_state != WRITE_RUN;
+
+  // read side flush handshake
+  always_ff @(posedge clk_noc) begin
+    if (rst_noc) begin
+      read_state <= READ_HOLD;
+      flush_ack <= 1'b0;
+      flush_need <= 1'b1;
+      clear_count <= '0;
+    end else begin
+      case (read_state)
+        READ_HOLD: begin
+          if (flush_request_noc) begin
+            flush_need <= 1'b0;
+            clear_count <= 2'(CLEAR_CYCLES);
+            read_state <= READ_CLEAR;
+          end
+        end
+        READ_RUN: begin
+          if (flush_request_noc) begin
+            read_state <= READ_DRAIN;
+          end
+        end
+        READ_DRAIN: begin
+          if (!seg_tvalid || seg_tready) begin
+            if (frame_open && !(seg_tvalid && seg_tlast)) begin
+              read_state <= READ_ABORT;
+            end else begin
+              clear_count <= 2'(CLEAR_CYCLES);
+              read_state <= READ_CLEAR;
+            end
+          end
+        end
+        READ_ABORT: begin
+          if (seg_tready) begin
+            clear_count <= 2'(CLEAR_CYCLES);
+            read_state <= READ_CLEAR;
+          end
+        end
+        READ_CLEAR: begin
+          if (clear_count == 2'd0) begin
+            flush_ack <= 1'b1;
+            read_state <= READ_ACK;
+          end else begin
+            clear_count <= clear_count - 2'd1;
+          end
+        end
+        default: begin
+          if (!flush_request_noc) begin
+            flush_ack <= 1'b0;
+            read_state <= READ_RUN;
+          end
+        end
+      endcase
+    end
+  end
+
+  // read pointer: never reset, cleared while the write side waits for the acknowledge
+  assign fifo_empty = read_gray == write_gray_noc;
+  assign beat_taken = seg_tvalid && seg_tready;
+  assign load_beat = (read_state == READ_RUN) && !flush_request_noc && !fifo_empty && (!seg_tvalid || seg_tready);
+  assign read_pointer_next = read_pointer + 5'd1;
+
+  always_ff @(posedge clk_noc) begin
+    if (read_state == READ_CLEAR) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+    end else if (load_beat) begin
+      read_pointer <= read_pointer_next;
+      read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+    end
+  end
+
+  // East port
+  always_ff @(posedge clk_noc) begin
+    if (rst_noc) begin
+      seg_tvalid <= 1'b0;
+      seg_tdata <= '0;
+      seg_tlast <= 1'b0;
+    end else if (load_beat) begin
+      seg_tvalid <= 1'b1;
+      seg_tdata <= storage[read_pointer[PTR_BITS-2:0]][127:0];
+      seg_tlast <= storage[read_pointer[PTR_BITS-2:0]][128];
+    end else if (read_state == READ_DRAIN && (!seg_tvalid || seg_tready) && frame_open && !(seg_tvalid && seg_tlast)) begin
+      seg_tvalid <= 1'b1;
+      seg_tdata <= ABORT_RECORD;
+      seg_tlast <= 1'b1;
+    end else if (beat_taken) begin
+      seg_tvalid <= 1'b0;
+    end
+  end
+
+  // a frame is open on the East port from a beat without last until a beat with last
+  always_ff @(posedge clk_noc) begin
+    if (rst_noc) begin
+      frame_open <= 1'b0;
+    end else if (beat_taken) begin
+      frame_open <= !seg_tlast;
+    end
+  end
+
+endmodule
