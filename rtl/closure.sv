@@ -13,9 +13,9 @@ module closure #(
   input  logic rst,
   input  logic scan_en,
 
-  // one test a cycle, never stalled. The sums are exact, in any one origin with no negative coordinate;
-  // with a saturated count they may have wrapped, and the test fails. in_wake is 1 in the cycle before
-  // each in_valid and opens the clock gate (tie it to 1 where no such warning exists).
+  // one test a cycle, never stalled; the sums are exact, in any one origin with no negative coordinate, and
+  // may have wrapped only with a saturated count, which fails. in_wake is 1 in the cycle before each in_valid
+  // and opens the clock gate; tie it to 1 where nothing gives that warning.
   input  logic in_wake,
   input  logic in_valid,
   input  logic [COUNT_BITS-1:0] in_count,
@@ -138,8 +138,8 @@ module closure #(
     end
   end
 
-  // stages 1 to 3: Cxx, Cyy and Cxy as n M - A B, from halves of n and M and quarters of A.
-  // A square takes quarter k times {A above quarter k, 0, quarter k}, which counts each cross term once, doubled.
+  // stages 1 to 3: Cxx, Cyy and Cxy as n M - A B, from halves of n and M and quarters of A; a square takes
+  // quarter k times {A above quarter k, 0, quarter k}, which counts each cross term once, doubled
   logic [COUNT_LO-1:0] count_lo;
   logic [COUNT_HI-1:0] count_hi;
   logic [C_BITS-1:0] c_3 [3];
@@ -273,7 +273,7 @@ module closure #(
   logic [7:0] tau_4;
   pair_t long_pair;
 
-  // Cxx and Cyy are not negative, so the bit length of the larger one is that of their OR
+  // Cxx and Cyy are never negative, so the bit length of the larger one is that of their OR
   assign c_max_bits = c_3[0][C_BITS-2:0] | c_3[1][C_BITS-2:0];
 
   always_comb begin

@@ -24,7 +24,7 @@ module frag_tx
 
   localparam int DEPTH = 8;
   localparam int POINTER_BITS = 3;
-  localparam int COUNT_BITS_FIFO = POINTER_BITS + 1;
+  localparam int FILL_BITS = POINTER_BITS + 1;
   localparam int OFFSET_BITS = 13;
 
   // beat fifo: a segment waits in it for its closure result
@@ -36,8 +36,8 @@ module frag_tx
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] second_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [COUNT_BITS_FIFO-1:0] count;
-  logic [COUNT_BITS_FIFO-1:0] count_next;
+  logic [FILL_BITS-1:0] count;
+  logic [FILL_BITS-1:0] count_next;
 
   logic gate_enable;
   logic gated_clk;
@@ -71,8 +71,8 @@ module frag_tx
   logic result_negative;
   logic [POINTER_BITS-1:0] result_slot;
 
-  // root clock gate: the datapath moves only on a request or with beats in the fifo.
-  // A request waits one cycle while the gate opens, so req_ready carries the enable.
+  // root clock gate: the datapath moves only on a request or with beats in the fifo; a request waits one
+  // cycle while the gate opens, so req_ready carries the enable
   always_ff @(posedge clk) begin
     if (rst) begin
       gate_enable <= 1'b0;
@@ -92,7 +92,7 @@ module frag_tx
   assign closing = req.kind == REC_SEG;
   assign fragment = closing & (req.touch != 2'b00);
   assign test_request = closing & (req.touch == 2'b00);
-  assign req_ready = gate_enable & (count <= COUNT_BITS_FIFO'(DEPTH - 2));
+  assign req_ready = gate_enable & (count <= FILL_BITS'(DEPTH - 2));
   assign accept = req_valid & req_ready;
   assign push_count = accept ? (fragment ? 2'd2 : 2'd1) : 2'd0;
 
@@ -170,7 +170,7 @@ module frag_tx
   assign frag_valid = head_present & (~head_tested | (resolved[read_pointer] & passed[read_pointer]));
   assign drop = head_present & head_tested & resolved[read_pointer] & ~passed[read_pointer];
   assign pop = drop | (frag_valid & frag_ready);
-  assign count_next = count + COUNT_BITS_FIFO'(push_count) - COUNT_BITS_FIFO'(pop);
+  assign count_next = count + FILL_BITS'(push_count) - FILL_BITS'(pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -272,7 +272,7 @@ module frag_tx
     end
   end
 
-  fifo_bound : assert property (@(posedge clk) rst | (count_next <= COUNT_BITS_FIFO'(DEPTH)));
+  fifo_bound : assert property (@(posedge clk) rst | (count_next <= FILL_BITS'(DEPTH)));
   result_expected : assert property (@(posedge clk) rst | ~result_valid | (tested[result_slot] & ~resolved[result_slot]));
   request_kind : assert property (@(posedge clk) rst | ~req_valid
     | (req.kind == REC_ROW) | (req.kind == REC_MERGE) | (req.kind == REC_SEG) | (req.kind == REC_END));
