@@ -74,6 +74,7 @@ module tracker
   logic l_valid;
   beat_t l_beat;
   upper_t l_upper [2];
+  logic [3:0] l_near0;
 
   merge_cast_t cast;
 
@@ -346,8 +347,8 @@ module tracker
   track_pair u_pair (
     .tolerance(frame_cfg.tolerance),
     .beat(l_beat),
+    .near0(l_near0),
     .left_tracked(left_tracked),
-    .left_bin(left_bin),
     .left_entry(left_entry),
     .left_key(left_key),
     .upper(window),
@@ -396,6 +397,22 @@ module tracker
   assign frame_init = frame_wait && sweep_idle && write_count == '0;
   assign l_free = !l_valid || fire || frame_init;
 
+  // bin tests of pixel 0, made as the pair enters the loop stage
+  logic [BIN_BITS-1:0] k2_bin0;
+  logic [BIN_BITS-1:0] prior_bin1;
+  logic [BIN_BITS-1:0] prior_upper_bin;
+  logic [3:0] k2_near0;
+
+  always_comb begin
+    k2_bin0 = k2_beat.pixel_bins[BIN_BITS-1:0];
+    prior_bin1 = fire ? l_beat.pixel_bins[2*BIN_BITS-1:BIN_BITS] : left_bin;
+    prior_upper_bin = fire ? l_upper[1].bin : previous_upper.bin;
+    k2_near0[0] = aligned(k2_bin0, prior_bin1, frame_cfg.tolerance);
+    k2_near0[1] = aligned(k2_bin0, prior_upper_bin, frame_cfg.tolerance);
+    k2_near0[2] = aligned(k2_bin0, k2_upper[0].bin, frame_cfg.tolerance);
+    k2_near0[3] = aligned(k2_bin0, k2_upper[1].bin, frame_cfg.tolerance);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       l_valid <= 1'b0;
@@ -406,6 +423,7 @@ module tracker
     end
     if (k2_move) begin
       l_beat <= k2_beat;
+      l_near0 <= k2_near0;
     end
     for (int k = 0; k < 2; k++) begin
       if (k2_move) begin
