@@ -829,6 +829,13 @@ module lsd_tb;
     end
   end
 
+  function automatic string where_expected(input logic [128:0] got);
+    for (int j = 0; j < record_count; j++)
+      if (expected[j][128:0] === got)
+        return $sformatf("the record got is expected record %0d", j);
+    return "the record got is no expected record";
+  endfunction
+
   task automatic check_record(input logic [128:0] got);
     int found;
     if (seek_pending) begin
@@ -855,9 +862,9 @@ module lsd_tb;
       return;
     end
     if (got !== expected[ep][128:0]) begin
-      fail($sformatf("record %0d of case %s (pass %0d) differs:\n  expected %s\n  got      %s", ep, case_name,
+      fail($sformatf("record %0d of case %s (pass %0d) differs:\n  expected %s\n  got      %s\n  %s", ep, case_name,
                      pass_number, record_text(expected[ep][127:0], expected[ep][128]),
-                     record_text(got[127:0], got[128])));
+                     record_text(got[127:0], got[128]), where_expected(got)));
       return;
     end
     ep++;
@@ -882,8 +889,9 @@ module lsd_tb;
       ep++;
       continuation++;
     end else if (ep < record_count)
-      fail($sformatf("stale or wrong record after the core reset: expected record %0d or the aborted end of frame\n  expected %s\n  got      %s",
-                     ep, record_text(expected[ep][127:0], expected[ep][128]), record_text(got[127:0], got[128])));
+      fail($sformatf("stale or wrong record after the core reset: expected record %0d or the aborted end of frame\n  expected %s\n  got      %s\n  %s",
+                     ep, record_text(expected[ep][127:0], expected[ep][128]), record_text(got[127:0], got[128]),
+                     where_expected(got)));
     else
       fail($sformatf("record after the core reset beyond the last expected one: got %s",
                      record_text(got[127:0], got[128])));
