@@ -47,7 +47,7 @@ module seg_free_list
   logic [2:0] room;
   logic [1:0] moved;
   logic [ENTRY_BITS-1:0] head_next [HEAD_SLOTS];
-  logic [ENTRY_BITS-1:0] shifted [HEAD_SLOTS + 2];
+  logic [ENTRY_BITS-1:0] shifted [HEAD_SLOTS];
 
   assign refill0 = fifo[read_pointer];
   assign refill1 = fifo[read_pointer + 8'd1];
@@ -62,14 +62,11 @@ module seg_free_list
     end else begin
       moved = 2'd2;
     end
-    for (int k = 0; k < HEAD_SLOTS + 2; k++) begin
-      shifted[k] = refill1;
-    end
-    for (int k = 0; k < HEAD_SLOTS; k++) begin
-      if (k + int'(take) < HEAD_SLOTS) begin
-        shifted[k] = head[k + int'(take)];
-      end
-    end
+    case (take)
+      2'd1: shifted = '{head[1], head[2], head[3], refill1};
+      2'd2: shifted = '{head[2], head[3], refill1, refill1};
+      default: shifted = head;
+    endcase
     for (int k = 0; k < HEAD_SLOTS; k++) begin
       if (k == int'(kept)) begin
         head_next[k] = refill0;

@@ -102,13 +102,15 @@ module tracker
   logic a1_move;
   logic s1_move;
   logic s0_move;
-  logic post_accept;
+  logic command_room;
+  logic [3:0] pushes;
 
+  // a stage moves up when any stage above it is empty or the loop takes its pair
   assign k2_move = k2_valid && l_free;
-  assign k1_move = k1_valid && (!k2_valid || k2_move);
-  assign a2_move = a2_valid && (!k1_valid || k1_move);
-  assign a1_move = a1_valid && (!a2_valid || a2_move);
-  assign s1_move = s1_valid && (!a1_valid || a1_move);
+  assign k1_move = k1_valid && (!k2_valid || l_free);
+  assign a2_move = a2_valid && (!k1_valid || !k2_valid || l_free);
+  assign a1_move = a1_valid && (!a2_valid || !k1_valid || !k2_valid || l_free);
+  assign s1_move = s1_valid && (!a1_valid || !a2_valid || !k1_valid || !k2_valid || l_free);
 
   // input stage
 
@@ -131,29 +133,46 @@ module tracker
                                 && (written_full || written_words > {1'b0, s0_beat.col[9:2]})));
 
   assign s0_move = s0_valid && (!s1_valid || s1_move) && (!s0_reads || labels_ready);
-  assign edge_ready = !s0_valid || s0_move;
-  assign overflow_clear = edge_valid && edge_ready && !frame_open;
+
+  // two-beat input buffer, so that edge_ready comes straight from a register
+  beat_t in_beat [2];
+  beat_t edge_beat;
+  logic [1:0] in_count;
+  logic in_push;
+
+  assign edge_ready = in_count != 2'd2;
+  assign in_push = edge_valid && edge_ready;
+  assign overflow_clear = in_push && !frame_open;
+  assign s0_valid = in_count != '0;
+  assign s0_beat = in_beat[0];
+
+  always_comb begin
+    edge_beat.marker = edge_end;
+    edge_beat.short_frame = edge_short;
+    edge_beat.row = edge_row;
+    edge_beat.col = edge_col;
+    edge_beat.row_last = edge_row_last;
+    edge_beat.edges = edge_end ? 2'b00 : edge_flag;
+    edge_beat.pixel_bins = edge_bin;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s0_valid <= 1'b0;
+      in_count <= '0;
       frame_open <= 1'b0;
     end else begin
-      if (edge_valid && edge_ready) begin
-        s0_valid <= 1'b1;
+      in_count <= in_count + 2'(in_push) - 2'(s0_move);
+      if (in_push) begin
         frame_open <= !edge_end;
-      end else if (s0_move) begin
-        s0_valid <= 1'b0;
       end
     end
-    if (edge_valid && edge_ready) begin
-      s0_beat.marker <= edge_end;
-      s0_beat.short_frame <= edge_short;
-      s0_beat.row <= edge_row;
-      s0_beat.col <= edge_col;
-      s0_beat.row_last <= edge_row_last;
-      s0_beat.edges <= edge_end ? 2'b00 : edge_flag;
-      s0_beat.pixel_bins <= edge_bin;
+    if (s0_move) begin
+      in_beat[0] <= (in_count == 2'd2) ? in_beat[1] : edge_beat;
+    end else if (in_count == '0) begin
+      in_beat[0] <= edge_beat;
+    end
+    if (in_push && in_count - 2'(s0_move) == 2'd1) begin
+      in_beat[1] <= edge_beat;
     end
   end
 
@@ -256,7 +275,9 @@ module tracker
 
   // key lookup: first pixel of each resolved entry
 
-  logic [KEY_BITS-1:0] key_table [ENTRIES];
+  // first-pixel rows and columns, kept apart to stay small memories
+  logic [ROW_BITS-1:0] key_row [ENTRIES];
+  logic [COL_BITS-1:0] key_col [ENTRIES];
   seg_label_t key_source [2];
 
   always_comb begin
@@ -282,7 +303,7 @@ module tracker
       k1_override[k] <= follow_entry(key_source[k].entry, cast) != key_source[k].entry;
       k1_override_key[k] <= follow_key(key_source[k].entry, '0, cast);
       for (int q = 0; q < 4; q++) begin
-        k1_quarter[k][q] <= key_table[{q[1:0], key_source[k].entry[5:0]}];
+        k1_quarter[k][q] <= {key_row[{q[1:0], key_source[k].entry[5:0]}], key_col[{q[1:0], key_source[k].entry[5:0]}]};
       end
     end
   end
@@ -388,9 +409,11 @@ module tracker
   assign need_row_end = l_valid && row_active && (l_beat.marker || l_beat.col == '0);
 
   assign fire = l_valid && !l_beat.marker && !need_row_end && !frame_wait && (l_beat.row_last || k2_valid)
-                && post_accept && view_ready && event_space && label_space;
+                && command_room && view_ready && event_space && label_space;
 
   logic post_valid;
+
+  assign post_valid = post_first || command_count != '0;
 
   assign row_end_step = need_row_end && !frame_wait && !post_valid && sweep_idle && append_done && event_space;
   assign frame_end_step = l_valid && l_beat.marker && !row_active && !frame_wait && !post_valid && sweep_idle;
@@ -482,64 +505,115 @@ module tracker
     end
   end
 
-  // post stage: table commands, vectors, labels and events of the pair
-
+  // post stage: table commands, vectors, labels and events of the pair, one cycle after the loop
   logic post_first;
   beat_t post_beat;
   pixel_result_t post0;
   pixel_result_t post1;
-  bank_cmd_t post_command [4];
-  logic [3:0] post_pending;
-  logic post_finish;
 
   logic [ENTRIES-1:0] open_set;
   logic [ENTRIES-1:0] extended;
   logic [ENTRIES-1:0] absorbed;
   logic [ENTRIES-1:0] touched;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      post_first <= 1'b0;
+    end else begin
+      post_first <= fire;
+    end
+    if (fire) begin
+      post_beat <= l_beat;
+      post0 <= result0;
+      post1 <= result1;
+    end
+  end
+
   // commands of the pair in order; one command for both pixels when they update one entry
-  bank_cmd_t fire_command [4];
-  logic [3:0] fire_pending;
+  localparam int COMMAND_DEPTH = 12;
+
+  bank_cmd_t pair_command [4];
+  logic [3:0] pair_pending;
   logic pair_same;
   logic [1:0] touch0;
   logic [1:0] touch1;
 
-  assign touch0 = {1'b0, l_beat.col == '0};
-  assign touch1 = {l_beat.row_last, 1'b0};
+  assign touch0 = {1'b0, post_beat.col == '0};
+  assign touch1 = {post_beat.row_last, 1'b0};
 
   always_comb begin
-    pair_same = result0.tracked && result1.tracked && result0.entry == result1.entry;
+    pair_same = post1.tracked && post0.tracked && post0.entry == post1.entry;
     for (int k = 0; k < 4; k++) begin
-      fire_command[k] = '0;
-      fire_command[k].y = l_beat.row;
+      pair_command[k] = '0;
+      pair_command[k].y = post_beat.row;
     end
-    fire_command[0].kind = CMD_MERGE;
-    fire_command[0].entry = result0.absorbed;
-    fire_command[0].dest = cast_next.target0;
-    fire_command[1].kind = CMD_PIXEL;
-    fire_command[1].entry = result0.entry;
-    fire_command[1].open = result0.opened;
-    fire_command[1].pair = pair_same;
-    fire_command[1].x = l_beat.col;
-    fire_command[1].bin = l_beat.pixel_bins[BIN_BITS-1:0];
-    fire_command[1].touch = pair_same ? (touch0 | touch1) : touch0;
-    fire_command[2].kind = CMD_MERGE;
-    fire_command[2].entry = result1.absorbed;
-    fire_command[2].dest = result1.entry;
-    fire_command[3].kind = CMD_PIXEL;
-    fire_command[3].entry = result1.entry;
-    fire_command[3].open = result1.opened;
-    fire_command[3].x = l_beat.col + 10'd1;
-    fire_command[3].bin = l_beat.pixel_bins[2*BIN_BITS-1:BIN_BITS];
-    fire_command[3].touch = touch1;
-    fire_pending = {result1.tracked && !pair_same, result1.merged, result0.tracked, result0.merged};
+    pair_command[0].kind = CMD_MERGE;
+    pair_command[0].entry = post0.absorbed;
+    pair_command[0].dest = cast.target0;
+    pair_command[1].kind = CMD_PIXEL;
+    pair_command[1].entry = post0.entry;
+    pair_command[1].open = post0.opened;
+    pair_command[1].pair = pair_same;
+    pair_command[1].x = post_beat.col;
+    pair_command[1].bin = post_beat.pixel_bins[BIN_BITS-1:0];
+    pair_command[1].touch = pair_same ? (touch0 | touch1) : touch0;
+    pair_command[2].kind = CMD_MERGE;
+    pair_command[2].entry = post1.absorbed;
+    pair_command[2].dest = post1.entry;
+    pair_command[3].kind = CMD_PIXEL;
+    pair_command[3].entry = post1.entry;
+    pair_command[3].open = post1.opened;
+    pair_command[3].x = {post_beat.col[COL_BITS-1:1], 1'b1};
+    pair_command[3].bin = post_beat.pixel_bins[2*BIN_BITS-1:BIN_BITS];
+    pair_command[3].touch = touch1;
+    pair_pending = {post1.tracked && !pair_same, post1.merged, post0.tracked, post0.merged};
+    if (!post_first) begin
+      pair_pending = '0;
+    end
+  end
+
+  // command queue toward the banks, head at slot 0
+  bank_cmd_t command_queue [COMMAND_DEPTH];
+  bank_cmd_t command_queue_next [COMMAND_DEPTH];
+  logic [3:0] command_count;
+  logic [3:0] command_base;
+  logic [1:0] issue_count;
+
+  // a fired pair pushes up to four commands a cycle later, on top of the four of the pair before
+  assign command_room = command_count <= 4'(COMMAND_DEPTH - 8);
+
+  always_comb begin
+    command_base = command_count - {2'd0, issue_count};
+    for (int k = 0; k < COMMAND_DEPTH; k++) begin
+      if (issue_count == 2'd2 && k < COMMAND_DEPTH - 2) begin
+        command_queue_next[k] = command_queue[k + 2];
+      end else if (issue_count == 2'd1 && k < COMMAND_DEPTH - 1) begin
+        command_queue_next[k] = command_queue[k + 1];
+      end else begin
+        command_queue_next[k] = command_queue[k];
+      end
+    end
+    pushes = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (pair_pending[c]) begin
+        command_queue_next[command_base + pushes] = pair_command[c];
+        pushes = pushes + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command_queue <= command_queue_next;
+    if (rst) begin
+      command_count <= '0;
+    end else begin
+      command_count <= command_base + pushes;
+    end
   end
 
   // merge slots: sums of an absorbed entry on their way to the survivor
   logic [ENTRY_BITS-1:0] slot_dest [MERGE_SLOTS];
   logic [MERGE_SLOTS-1:0] slot_taken;
-  logic [3:0] issue_mask;
-  logic [1:0] issue_count;
 
   always_comb begin
     logic [MERGE_SLOTS-1:0] free_slots;
@@ -550,21 +624,20 @@ module tracker
     blocked = 1'b0;
     found = 1'b0;
     slot = '0;
-    issue_mask = '0;
     issue_count = '0;
     slot_taken = '0;
     free_slots = ~slot_busy;
-    stop = !post_valid || !command_space;
+    stop = !command_space;
     command_valid = '0;
     for (int k = 0; k < 2; k++) begin
-      command[k] = post_command[0];
+      command[k] = command_queue[k];
     end
-    for (int c = 0; c < 4; c++) begin
-      if (post_pending[c] && !stop && issue_count != 2'd2) begin
-        if (post_command[c].kind == CMD_MERGE) begin
+    for (int c = 0; c < 2; c++) begin
+      if (4'(c) < command_count && !stop) begin
+        if (command_queue[c].kind == CMD_MERGE) begin
           blocked = 1'b0;
           for (int s = 0; s < MERGE_SLOTS; s++) begin
-            if (slot_busy[s] && slot_dest[s] == post_command[c].entry) begin
+            if (slot_busy[s] && slot_dest[s] == command_queue[c].entry) begin
               blocked = 1'b1;
             end
           end
@@ -581,24 +654,17 @@ module tracker
           end else begin
             free_slots[slot] = 1'b0;
             slot_taken[slot] = 1'b1;
-            command[issue_count[0]] = post_command[c];
-            command[issue_count[0]].slot = slot;
-            command_valid[issue_count[0]] = 1'b1;
-            issue_mask[c] = 1'b1;
+            command[c].slot = slot;
+            command_valid[c] = 1'b1;
             issue_count = issue_count + 2'd1;
           end
         end else begin
-          command[issue_count[0]] = post_command[c];
-          command_valid[issue_count[0]] = 1'b1;
-          issue_mask[c] = 1'b1;
+          command_valid[c] = 1'b1;
           issue_count = issue_count + 2'd1;
         end
       end
     end
-    post_finish = post_valid && (post_pending & ~issue_mask) == '0;
   end
-
-  assign post_accept = !post_valid || post_finish;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -613,81 +679,64 @@ module tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      post_valid <= 1'b0;
-      post_first <= 1'b0;
-    end else begin
-      post_first <= fire;
-      if (fire) begin
-        post_valid <= 1'b1;
-      end else if (post_finish) begin
-        post_valid <= 1'b0;
-      end
-    end
-    if (fire) begin
-      post_beat <= l_beat;
-      post0 <= result0;
-      post1 <= result1;
-      post_command <= fire_command;
-      post_pending <= fire_pending;
-    end else begin
-      post_pending <= post_pending & ~issue_mask;
-    end
-  end
-
   // entry sets, applied in pixel order
   logic [ENTRIES-1:0] open_next;
   logic [ENTRIES-1:0] extended_next;
   logic [ENTRIES-1:0] absorbed_next;
   logic [ENTRIES-1:0] touched_next;
-  logic [ENTRIES-1:0] touched_mid;
   logic merge_touch0;
   logic merge_touch1;
-  logic [1:0] post_touch0;
-  logic [1:0] post_touch1;
   logic [ENTRIES-1:0] closing;
 
-  assign post_touch0 = {1'b0, post_beat.col == '0};
-  assign post_touch1 = {post_beat.row_last, 1'b0};
+
+  // touch flags: every read is made at once, then applied pixel by pixel
+  logic touched_absorbed0;
+  logic touched_entry0;
+  logic touched_absorbed1;
+  logic touched_entry1;
+  logic pixel_touch0;
+  logic pixel_touch1;
+  logic after0_entry0;
+  logic after0_absorbed1;
+  logic after0_entry1;
+  logic after1_entry1;
 
   always_comb begin
+    touched_absorbed0 = touched[post0.absorbed];
+    touched_entry0 = touched[post0.entry];
+    touched_absorbed1 = touched[post1.absorbed];
+    touched_entry1 = touched[post1.entry];
+    pixel_touch0 = post_beat.col == '0;
+    pixel_touch1 = post_beat.row_last;
+
+    after0_entry0 = post0.opened ? pixel_touch0 : (touched_entry0 | (post0.merged && touched_absorbed0) | pixel_touch0);
+    after0_absorbed1 = (post0.tracked && post1.absorbed == post0.entry) ? after0_entry0 : touched_absorbed1;
+    after0_entry1 = (post0.tracked && post1.entry == post0.entry) ? after0_entry0 : touched_entry1;
+    after1_entry1 = post1.opened ? pixel_touch1 : (after0_entry1 | (post1.merged && after0_absorbed1) | pixel_touch1);
+    merge_touch0 = post0.merged && touched_absorbed0;
+    merge_touch1 = post1.merged && after0_absorbed1;
+
     open_next = open_set;
     extended_next = extended;
     absorbed_next = absorbed;
-    touched_mid = touched;
-    merge_touch0 = post0.merged && touched[post0.absorbed];
+    touched_next = touched;
     if (post0.merged) begin
       open_next[post0.absorbed] = 1'b0;
       absorbed_next[post0.absorbed] = 1'b1;
-      extended_next[post0.absorbed] = 1'b0;
-      touched_mid[post0.entry] = touched[post0.entry] | touched[post0.absorbed];
     end
     if (post0.tracked) begin
       extended_next[post0.entry] = 1'b1;
-      if (post0.opened) begin
-        open_next[post0.entry] = 1'b1;
-        touched_mid[post0.entry] = post_touch0 != '0;
-      end else begin
-        touched_mid[post0.entry] = touched_mid[post0.entry] | (post_touch0 != '0);
-      end
+      open_next[post0.entry] = 1'b1;
+      touched_next[post0.entry] = after0_entry0;
     end
-    touched_next = touched_mid;
-    merge_touch1 = post1.merged && touched_mid[post1.absorbed];
     if (post1.merged) begin
       open_next[post1.absorbed] = 1'b0;
       absorbed_next[post1.absorbed] = 1'b1;
-      extended_next[post1.absorbed] = 1'b0;
-      touched_next[post1.entry] = touched_mid[post1.entry] | touched_mid[post1.absorbed];
     end
     if (post1.tracked) begin
       extended_next[post1.entry] = 1'b1;
-      if (post1.opened) begin
-        open_next[post1.entry] = 1'b1;
-        touched_next[post1.entry] = post_touch1 != '0;
-      end else begin
-        touched_next[post1.entry] = touched_next[post1.entry] | (post_touch1 != '0);
-      end
+      open_next[post1.entry] = 1'b1;
+      touched_next[post1.entry] = after1_entry1;
     end
   end
 
@@ -715,10 +764,12 @@ module tracker
   // first pixel of each opened entry
   always_ff @(posedge clk) begin
     if (post_first && post0.opened) begin
-      key_table[post0.entry] <= post0.key;
+      key_row[post0.entry] <= post0.key[KEY_BITS-1:COL_BITS];
+      key_col[post0.entry] <= post0.key[COL_BITS-1:0];
     end
     if (post_first && post1.opened) begin
-      key_table[post1.entry] <= post1.key;
+      key_row[post1.entry] <= post1.key[KEY_BITS-1:COL_BITS];
+      key_col[post1.entry] <= post1.key[COL_BITS-1:0];
     end
   end
 
