@@ -1,6 +1,9 @@
 module frag_merge
   import lsd_pkg::*;
-(
+#(
+  // bits above the short-frame flag of a segment record are 0
+  parameter int RECORD_BITS = 81
+) (
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
@@ -26,7 +29,7 @@ module frag_merge
   output logic res_pass,
   output logic res_marker,
   output logic res_short,
-  output logic [127:0] res_record,
+  output logic [RECORD_BITS-1:0] res_record,
   input  logic res_ready,
 
   output logic store_overflow,
@@ -40,7 +43,7 @@ module frag_merge
   localparam int PIECE_BITS = 6;
   localparam int SLOT_BITS = 3;
   localparam int KEY_BITS = 3 + ENTRY_BITS;
-  localparam int STAMP_BITS = 24;
+  localparam int STAMP_BITS = ROW_BITS + ENTRY_BITS;
   localparam int BOUNDARIES = STRIPES - 1;
 
   typedef enum logic [4:0] {
@@ -55,10 +58,10 @@ module frag_merge
     MERGE_LINK_SELECT,
     MERGE_LINK_LOOK,
     MERGE_LINK_ACT,
+    MERGE_LINK_DONE,
     MERGE_JOIN_WAIT,
     MERGE_JOIN_LOAD,
     MERGE_ACC_WAIT,
-    MERGE_ACC_ADD,
     MERGE_ACC_WRITE,
     MERGE_GROUP_SELECT,
     MERGE_GROUP_WAIT,
@@ -66,7 +69,7 @@ module frag_merge
     MERGE_MARKER
   } merge_state_t;
 
-  // closed sums of a group or of one converted piece
+  // closed sums of a group or of one converted piece; the first closed piece is the least (row, stripe, entry)
   typedef struct packed {
     logic has_closed;
     logic [STAMP_BITS-1:0] stamp;
@@ -108,6 +111,15 @@ module frag_merge
   merge_state_t state;
   merge_state_t return_state;
 
+  // the states that write the pending store, decoded one cycle ahead for the wide write enables
+  logic at_clear;
+  logic at_frag_beat;
+  logic at_frag_act;
+  logic at_rename_act;
+  logic at_link_act;
+  logic at_join_load;
+  logic at_group_issue;
+
   // record fields
   logic [2:0] kind;
   logic [2:0] stripe;
@@ -125,21 +137,14 @@ module frag_merge
   logic [GROUP_BITS-1:0] piece_group [PIECES];
 
   // pending store: groups
+  // pending store: groups, their closed sums in one word each of the store SRAM
   logic [GROUPS-1:0] group_valid;
-  logic [GROUPS-1:0] group_closed;
-  logic [STAMP_BITS-1:0] group_stamp [GROUPS];
-  logic [BIN_BITS-1:0] group_bin [GROUPS];
-  logic [2:0] group_stripe [GROUPS];
-  logic [COUNT_BITS-1:0] group_count [GROUPS];
-  logic [XF_BITS-1:0] group_xmin [GROUPS];
-  logic [XF_BITS-1:0] group_xmax [GROUPS];
-  logic [XF_BITS-1:0] group_ymin [GROUPS];
-  logic [XF_BITS-1:0] group_ymax [GROUPS];
-  logic [FSX_BITS-1:0] group_sx [GROUPS];
-  logic [FSY_BITS-1:0] group_sy [GROUPS];
-  logic [FSXX_BITS-1:0] group_sxx [GROUPS];
-  logic [FSXY_BITS-1:0] group_sxy [GROUPS];
-  logic [FSYY_BITS-1:0] group_syy [GROUPS];
+  logic group_open;
+  logic store_read;
+  logic store_write;
+  logic [GROUP_BITS-1:0] store_address;
+  closed_sums_t store_write_word;
+  closed_sums_t store_read_word;
 
   // lookups, registered every cycle from the key registers
   logic [KEY_BITS-1:0] key_a;
@@ -162,11 +167,12 @@ module frag_merge
   // group join and accumulation
   logic [GROUP_BITS-1:0] join_low;
   logic [GROUP_BITS-1:0] join_high;
+  logic [PIECES-1:0] join_pieces;
   logic [GROUP_BITS-1:0] acc_group;
   logic acc_complete;
   closed_sums_t operand;
   closed_sums_t acc_result;
-  logic [STAMP_BITS-1:0] stamp_counter;
+  logic [ROW_BITS-1:0] frag_row;
 
   // completed groups of the row, in completion order
   logic [GROUP_BITS-1:0] done_list [GROUPS];
@@ -199,19 +205,19 @@ module frag_merge
   logic [12:0] offset;
   logic [3:0] multiply_step;
   logic [25:0] offset_square;
-  logic [25:0] count_offset;
-  logic [36:0] offset_sx;
-  logic [37:0] offset_sy;
+  logic [FSX_BITS-1:0] frame_sx;
+  logic [FSXX_BITS-1:0] frame_sxx_part;
+  logic [FSXY_BITS-1:0] frame_sxy;
   logic [37:0] count_offset_square;
 
-  // shared multiplier, three stages
+  // shared multiplier, four stages
   logic [25:0] multiply_a;
   logic [13:0] multiply_b;
   logic [25:0] multiply_a_reg;
   logic [13:0] multiply_b_reg;
-  logic [30:0] partial_low;
-  logic [30:0] partial_mid;
-  logic [29:0] partial_high;
+  logic [6:0][27:0] partial;
+  logic [37:0] product_sum;
+  logic [37:0] product_carry;
   logic [37:0] product;
 
   // closure issue and result slots
@@ -250,6 +256,35 @@ module frag_merge
   endfunction
 
   // a group without a closed piece holds no sums: its fields are not cleared when it is opened
+  // the seven shifted partial products reduced to a sum and a carry word, modulo 2^38
+  function automatic logic [75:0] carry_save(input logic [6:0][27:0] parts);
+    logic [6:0][37:0] row;
+    logic [37:0] sum_a;
+    logic [37:0] carry_a;
+    logic [37:0] sum_b;
+    logic [37:0] carry_b;
+    logic [37:0] sum_c;
+    logic [37:0] carry_c;
+    logic [37:0] sum_d;
+    logic [37:0] carry_d;
+    logic [37:0] sum_e;
+    logic [37:0] carry_e;
+    for (int k = 0; k < 7; k++) begin
+      row[k] = {10'd0, parts[k]} << (2 * k);
+    end
+    sum_a = row[0] ^ row[1] ^ row[2];
+    carry_a = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+    sum_b = row[3] ^ row[4] ^ row[5];
+    carry_b = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+    sum_c = sum_a ^ carry_a ^ sum_b;
+    carry_c = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
+    sum_d = carry_b ^ row[6] ^ sum_c;
+    carry_d = ((carry_b & row[6]) | (carry_b & sum_c) | (row[6] & sum_c)) << 1;
+    sum_e = carry_c ^ sum_d ^ carry_d;
+    carry_e = ((carry_c & sum_d) | (carry_c & carry_d) | (sum_d & carry_d)) << 1;
+    carry_save = {sum_e, carry_e};
+  endfunction
+
   function automatic closed_sums_t combine(input closed_sums_t current, input closed_sums_t added);
     closed_sums_t result;
     logic [COUNT_BITS:0] count_sum;
@@ -268,7 +303,8 @@ module frag_merge
     result.stamp = current.stamp;
     result.bin = current.bin;
     result.stripe = current.stripe;
-    if (added.stamp < current.stamp) begin
+    if ({added.stamp[STAMP_BITS-1:ENTRY_BITS], added.stripe, added.stamp[ENTRY_BITS-1:0]}
+        < {current.stamp[STAMP_BITS-1:ENTRY_BITS], current.stripe, current.stamp[ENTRY_BITS-1:0]}) begin
       result.stamp = added.stamp;
       result.bin = added.bin;
       result.stripe = added.stripe;
@@ -367,12 +403,55 @@ module frag_merge
     group_one_free <= group_valid != '1;
   end
 
+  // store SRAM: a group is read in the cycle its number is chosen and its word is registered in the next
+  always_comb begin
+    store_read = 1'b0;
+    store_address = acc_group;
+    case (state)
+      MERGE_LINK_ACT: begin
+        store_read = hit_a && hit_b && (group_a != group_b);
+        store_address = group_open ? free_group : (group_a < group_b ? group_b : group_a);
+      end
+      MERGE_FRAG_ACT: begin
+        store_read = hit_a;
+        store_address = group_a;
+      end
+      MERGE_RENAME_ACT: begin
+        store_read = hit_a && hit_b && (group_a != group_b);
+        store_address = group_a < group_b ? group_b : group_a;
+      end
+      MERGE_JOIN_LOAD: begin
+        store_read = 1'b1;
+        store_address = join_low;
+      end
+      MERGE_GROUP_SELECT: begin
+        store_read = 1'b1;
+        store_address = done_list[done_head];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // a new group is written as a word without closed sums
+  assign group_open = state == MERGE_LINK_ACT && !hit_a && !hit_b && piece_two_free && group_one_free;
+  assign acc_result = combine(read_sums, operand);
+  assign store_write = state == MERGE_ACC_WRITE || group_open;
+  assign store_write_word = group_open ? '0 : acc_result;
+
+  lsd_sram_64x256 u_store (
+    .clk(clk),
+    .enable(store_read || store_write),
+    .write(store_write),
+    .address({1'b0, store_address}),
+    .write_data(store_write_word),
+    .read_data(store_read_word)
+  );
+
   always_ff @(posedge store_clock) begin
-    read_sums <= '{has_closed: group_closed[read_group], stamp: group_stamp[read_group], bin: group_bin[read_group],
-                   stripe: group_stripe[read_group], count: group_count[read_group], xmin: group_xmin[read_group],
-                   xmax: group_xmax[read_group], ymin: group_ymin[read_group], ymax: group_ymax[read_group],
-                   sx: group_sx[read_group], sy: group_sy[read_group], sxx: group_sxx[read_group],
-                   sxy: group_sxy[read_group], syy: group_syy[read_group]};
+    if (state == MERGE_ACC_WAIT || state == MERGE_JOIN_WAIT || state == MERGE_GROUP_WAIT) begin
+      read_sums <= store_read_word;
+    end
   end
 
   // links in order: L(y) with R(y), L(y) with R(y-1), L(y-1) with R(y)
@@ -404,7 +483,7 @@ module frag_merge
       4'd3: begin
         multiply_a = frag_sy;
       end
-      4'd4: begin
+      4'd5: begin
         multiply_a = offset_square;
         multiply_b = frag_count;
       end
@@ -418,10 +497,11 @@ module frag_merge
       multiply_a_reg <= multiply_a;
       multiply_b_reg <= multiply_b;
     end
-    partial_low <= {5'd0, multiply_a_reg} * {26'd0, multiply_b_reg[4:0]};
-    partial_mid <= {5'd0, multiply_a_reg} * {26'd0, multiply_b_reg[9:5]};
-    partial_high <= {4'd0, multiply_a_reg} * {26'd0, multiply_b_reg[13:10]};
-    product <= 38'({9'd0, partial_low} + {4'd0, partial_mid, 5'd0} + {partial_high, 10'd0});
+    for (int k = 0; k < 7; k++) begin
+      partial[k] <= {2'd0, multiply_a_reg} * {26'd0, multiply_b_reg[2 * k +: 2]};
+    end
+    {product_sum, product_carry} <= carry_save(partial);
+    product <= product_sum + product_carry;
   end
 
   // slot and closure result bookkeeping
@@ -620,7 +700,6 @@ module frag_merge
       done_head <= '0;
       done_tail <= '0;
       done_count <= '0;
-      stamp_counter <= '0;
       multiply_step <= '0;
     end else begin
       store_overflow <= 1'b0;
@@ -663,7 +742,6 @@ module frag_merge
           done_head <= '0;
           done_tail <= '0;
           done_count <= '0;
-          stamp_counter <= '0;
           state <= MERGE_IDLE;
         end
         MERGE_FRAG_BEAT: begin
@@ -674,7 +752,7 @@ module frag_merge
         end
         MERGE_FRAG_MULTIPLY: begin
           multiply_step <= multiply_step + 4'd1;
-          if (multiply_step == 4'd7) begin
+          if (multiply_step == 4'd9) begin
             state <= MERGE_FRAG_SUM;
           end
         end
@@ -686,7 +764,6 @@ module frag_merge
             acc_complete <= !others_a;
             acc_group <= group_a;
             return_state <= MERGE_IDLE;
-            stamp_counter <= stamp_counter + 1'b1;
             state <= MERGE_ACC_WAIT;
           end else if (slot_free) begin
             state <= MERGE_IDLE;
@@ -707,7 +784,7 @@ module frag_merge
           if (link_aligned) begin
             state <= MERGE_LINK_LOOK;
           end else if (link_last) begin
-            state <= MERGE_IDLE;
+            state <= MERGE_LINK_DONE;
           end
         end
         MERGE_LINK_LOOK: begin
@@ -715,10 +792,10 @@ module frag_merge
         end
         MERGE_LINK_ACT: begin
           if (hit_a && hit_b && (group_a != group_b)) begin
-            return_state <= link_last ? MERGE_IDLE : MERGE_LINK_SELECT;
+            return_state <= link_last ? MERGE_LINK_DONE : MERGE_LINK_SELECT;
             state <= MERGE_JOIN_WAIT;
           end else if (link_last) begin
-            state <= MERGE_IDLE;
+            state <= MERGE_LINK_DONE;
           end else begin
             state <= MERGE_LINK_SELECT;
           end
@@ -727,6 +804,9 @@ module frag_merge
               store_overflow <= 1'b1;
             end
           end
+        end
+        MERGE_LINK_DONE: begin
+          state <= MERGE_IDLE;
         end
         MERGE_JOIN_WAIT: begin
           state <= MERGE_JOIN_LOAD;
@@ -737,9 +817,6 @@ module frag_merge
           state <= MERGE_ACC_WAIT;
         end
         MERGE_ACC_WAIT: begin
-          state <= MERGE_ACC_ADD;
-        end
-        MERGE_ACC_ADD: begin
           state <= MERGE_ACC_WRITE;
         end
         MERGE_ACC_WRITE: begin
@@ -802,6 +879,7 @@ module frag_merge
   always_ff @(posedge clk) begin
     if (state == MERGE_IDLE && rec_valid && rec_ready) begin
       stripe <= rec_stripe;
+      frag_row <= rec_data[124:113];
       frag_xmin <= rec_data[104:95];
       frag_xmax <= rec_data[94:85];
       frag_ymin <= rec_data[84:73];
@@ -817,26 +895,25 @@ module frag_merge
         key_a <= {rec_stripe, rec_data[112:105]};
       end
     end
-    if (state == MERGE_FRAG_BEAT && rec_valid) begin
+    if (at_frag_beat && rec_valid) begin
       frag_sy[25:19] <= rec_data[127:121];
       frag_sxx <= rec_data[120:87];
       frag_sxy <= rec_data[86:51];
       frag_syy <= rec_data[50:13];
-      offset <= (stripe[0] ? {3'd0, owned} : 13'd0)
-                + (stripe[1] ? {2'd0, owned, 1'b0} : 13'd0)
-                + (stripe[2] ? {1'd0, owned, 2'b0} : 13'd0);
     end
+    offset <= (stripe[0] ? {3'd0, owned} : 13'd0) + (stripe[1] ? {2'd0, owned, 1'b0} : 13'd0)
+              + (stripe[2] ? {1'd0, owned, 2'b0} : 13'd0);
     if (state == MERGE_LINK_SELECT) begin
       key_a <= {link_boundary, link_left.entry};
       key_b <= {link_boundary + 3'd1, link_right.entry};
     end
     if (state == MERGE_FRAG_MULTIPLY) begin
       case (multiply_step)
-        4'd3: offset_square <= product[25:0];
-        4'd4: count_offset <= product[25:0];
-        4'd5: offset_sx <= product[36:0];
-        4'd6: offset_sy <= product[37:0];
-        4'd7: count_offset_square <= product[37:0];
+        4'd4: offset_square <= product[25:0];
+        4'd5: frame_sx <= {2'd0, frag_sx} + product[25:0];
+        4'd6: frame_sxx_part <= {4'd0, frag_sxx} + {product[36:0], 1'b0};
+        4'd7: frame_sxy <= {2'd0, frag_sxy} + product;
+        4'd9: count_offset_square <= product;
         default: begin
         end
       endcase
@@ -847,7 +924,7 @@ module frag_merge
   always_ff @(posedge store_clock) begin
     if (state == MERGE_FRAG_SUM) begin
       operand.has_closed <= 1'b1;
-      operand.stamp <= stamp_counter;
+      operand.stamp <= {frag_row, key_a[ENTRY_BITS-1:0]};
       operand.bin <= frag_bin;
       operand.stripe <= stripe;
       operand.count <= frag_count;
@@ -855,21 +932,16 @@ module frag_merge
       operand.xmax <= {2'd0, frag_xmax} + offset[11:0];
       operand.ymin <= frag_ymin;
       operand.ymax <= frag_ymax;
-      operand.sx <= {2'd0, frag_sx} + count_offset[25:0];
+      operand.sx <= frame_sx;
       operand.sy <= frag_sy;
-      operand.sxx <= {4'd0, frag_sxx} + {offset_sx, 1'b0} + count_offset_square;
-      operand.sxy <= {2'd0, frag_sxy} + offset_sy;
+      operand.sxx <= frame_sxx_part + count_offset_square;
+      operand.sxy <= frame_sxy;
       operand.syy <= frag_syy;
     end else if (state == MERGE_JOIN_LOAD) begin
       operand <= read_sums;
     end
   end
 
-  always_ff @(posedge store_clock) begin
-    if (state == MERGE_ACC_ADD) begin
-      acc_result <= combine(read_sums, operand);
-    end
-  end
 
   // group read port address
   always_ff @(posedge clk) begin
@@ -884,11 +956,14 @@ module frag_merge
     end
   end
 
-  // the lower-numbered group survives a join
+  // the lower-numbered group survives a join; the pieces of the other are found while its word is read
   always_ff @(posedge clk) begin
     if (state == MERGE_RENAME_ACT || state == MERGE_LINK_ACT) begin
       join_low <= group_a < group_b ? group_a : group_b;
       join_high <= group_a < group_b ? group_b : group_a;
+    end
+    for (int i = 0; i < PIECES; i++) begin
+      join_pieces[i] <= piece_valid[i] && piece_group[i] == join_high;
     end
   end
 
@@ -900,7 +975,7 @@ module frag_merge
 
   // boundary contacts
   always_ff @(posedge clk) begin
-    if (rst || state == MERGE_CLEAR) begin
+    if (at_clear) begin
       for (int s = 0; s < 8; s++) begin
         current_first[s].tracked <= 1'b0;
         current_last[s].tracked <= 1'b0;
@@ -911,15 +986,15 @@ module frag_merge
       if (kind == REC_ROW) begin
         current_first[rec_stripe] <= '{tracked: rec_data[112], bin: rec_data[111:108], entry: rec_data[107:100]};
         current_last[rec_stripe] <= '{tracked: rec_data[99], bin: rec_data[98:95], entry: rec_data[94:87]};
-      end else if (kind == REC_MERGE) begin
-        if (previous_first[rec_stripe].entry == rec_data[107:100]) begin
-          previous_first[rec_stripe].entry <= rec_data[94:87];
-        end
-        if (previous_last[rec_stripe].entry == rec_data[107:100]) begin
-          previous_last[rec_stripe].entry <= rec_data[94:87];
-        end
       end
-    end else if ((state == MERGE_LINK_SELECT && !link_aligned && link_last) || (state == MERGE_LINK_ACT && link_last)) begin
+    end else if (state == MERGE_RENAME_LOOK) begin
+      if (previous_first[stripe].entry == key_a[ENTRY_BITS-1:0]) begin
+        previous_first[stripe].entry <= key_b[ENTRY_BITS-1:0];
+      end
+      if (previous_last[stripe].entry == key_a[ENTRY_BITS-1:0]) begin
+        previous_last[stripe].entry <= key_b[ENTRY_BITS-1:0];
+      end
+    end else if (state == MERGE_LINK_DONE) begin
       for (int s = 0; s < STRIPES; s++) begin
         previous_first[s] <= current_first[s];
         previous_last[s] <= current_last[s];
@@ -927,79 +1002,81 @@ module frag_merge
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      at_clear <= 1'b1;
+      at_frag_beat <= 1'b0;
+      at_frag_act <= 1'b0;
+      at_rename_act <= 1'b0;
+      at_link_act <= 1'b0;
+      at_join_load <= 1'b0;
+      at_group_issue <= 1'b0;
+    end else begin
+      at_clear <= state == MERGE_IDLE && frame_begin;
+      at_frag_beat <= (state == MERGE_IDLE && !frame_begin && rec_valid && kind == REC_FRAG && !rec_last)
+                      || (state == MERGE_FRAG_BEAT && !rec_valid);
+      at_frag_act <= state == MERGE_FRAG_SUM || (state == MERGE_FRAG_ACT && !hit_a && !slot_free);
+      at_rename_act <= state == MERGE_RENAME_LOOK;
+      at_link_act <= state == MERGE_LINK_LOOK;
+      at_join_load <= state == MERGE_JOIN_WAIT;
+      at_group_issue <= state == MERGE_GROUP_WAIT || (state == MERGE_GROUP_ISSUE && !slot_free);
+    end
+  end
+
+  state_decode : assert property (@(posedge clk) rst
+                                  || (at_clear == (state == MERGE_CLEAR) && at_frag_beat == (state == MERGE_FRAG_BEAT)
+                                      && at_frag_act == (state == MERGE_FRAG_ACT)
+                                      && at_rename_act == (state == MERGE_RENAME_ACT)
+                                      && at_link_act == (state == MERGE_LINK_ACT)
+                                      && at_join_load == (state == MERGE_JOIN_LOAD)
+                                      && at_group_issue == (state == MERGE_GROUP_ISSUE)));
+
   // pending store updates
   always_ff @(posedge store_clock) begin
-    if (state == MERGE_CLEAR) begin
+    if (at_clear) begin
       piece_valid <= '0;
       group_valid <= '0;
     end else begin
-      case (state)
-        MERGE_FRAG_ACT: begin
-          if (hit_a) begin
-            piece_valid[index_a] <= 1'b0;
+      if (at_frag_act && hit_a) begin
+        piece_valid[index_a] <= 1'b0;
+      end
+      if (at_rename_act && hit_a) begin
+        if (!hit_b) begin
+          piece_key[index_a] <= key_b;
+        end else begin
+          piece_valid[index_a] <= 1'b0;
+        end
+      end
+      if (at_link_act) begin
+        if (!hit_a && !hit_b) begin
+          if (piece_two_free && group_one_free) begin
+            group_valid[free_group] <= 1'b1;
+            piece_valid[free_piece_low] <= 1'b1;
+            piece_key[free_piece_low] <= key_a;
+            piece_group[free_piece_low] <= free_group;
+            piece_valid[free_piece_high] <= 1'b1;
+            piece_key[free_piece_high] <= key_b;
+            piece_group[free_piece_high] <= free_group;
+          end
+        end else if (!hit_a || !hit_b) begin
+          if (piece_one_free) begin
+            piece_valid[free_piece_low] <= 1'b1;
+            piece_key[free_piece_low] <= hit_a ? key_b : key_a;
+            piece_group[free_piece_low] <= hit_a ? group_a : group_b;
           end
         end
-        MERGE_RENAME_ACT: begin
-          if (hit_a) begin
-            if (!hit_b) begin
-              piece_key[index_a] <= key_b;
-            end else begin
-              piece_valid[index_a] <= 1'b0;
-            end
+      end
+      if (at_join_load) begin
+        group_valid[join_high] <= 1'b0;
+        for (int i = 0; i < PIECES; i++) begin
+          if (join_pieces[i]) begin
+            piece_group[i] <= join_low;
           end
         end
-        MERGE_LINK_ACT: begin
-          if (!hit_a && !hit_b) begin
-            if (piece_two_free && group_one_free) begin
-              group_valid[free_group] <= 1'b1;
-              group_closed[free_group] <= 1'b0;
-              piece_valid[free_piece_low] <= 1'b1;
-              piece_key[free_piece_low] <= key_a;
-              piece_group[free_piece_low] <= free_group;
-              piece_valid[free_piece_high] <= 1'b1;
-              piece_key[free_piece_high] <= key_b;
-              piece_group[free_piece_high] <= free_group;
-            end
-          end else if (!hit_a || !hit_b) begin
-            if (piece_one_free) begin
-              piece_valid[free_piece_low] <= 1'b1;
-              piece_key[free_piece_low] <= hit_a ? key_b : key_a;
-              piece_group[free_piece_low] <= hit_a ? group_a : group_b;
-            end
-          end
-        end
-        MERGE_JOIN_LOAD: begin
-          group_valid[join_high] <= 1'b0;
-          for (int i = 0; i < PIECES; i++) begin
-            if (piece_valid[i] && piece_group[i] == join_high) begin
-              piece_group[i] <= join_low;
-            end
-          end
-        end
-        MERGE_ACC_WRITE: begin
-          group_closed[acc_group] <= acc_result.has_closed;
-          group_stamp[acc_group] <= acc_result.stamp;
-          group_bin[acc_group] <= acc_result.bin;
-          group_stripe[acc_group] <= acc_result.stripe;
-          group_count[acc_group] <= acc_result.count;
-          group_xmin[acc_group] <= acc_result.xmin;
-          group_xmax[acc_group] <= acc_result.xmax;
-          group_ymin[acc_group] <= acc_result.ymin;
-          group_ymax[acc_group] <= acc_result.ymax;
-          group_sx[acc_group] <= acc_result.sx;
-          group_sy[acc_group] <= acc_result.sy;
-          group_sxx[acc_group] <= acc_result.sxx;
-          group_sxy[acc_group] <= acc_result.sxy;
-          group_syy[acc_group] <= acc_result.syy;
-        end
-        MERGE_GROUP_ISSUE: begin
-          if (slot_free) begin
-            group_valid[read_group] <= 1'b0;
-          end
-        end
-        default: begin
-        end
-      endcase
+      end
+      if (at_group_issue && slot_free) begin
+        group_valid[read_group] <= 1'b0;
+      end
     end
   end
 

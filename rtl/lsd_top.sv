@@ -31,6 +31,7 @@ module lsd_top
 
   localparam int LANE_BITS = 8 * PIXELS_PER_CLOCK;
   localparam int STRIPE_CHAINS = STRIPES * STRIPE_SCAN_CHAINS;
+  localparam int RECORD_BITS = 81;
 
   logic rst_core;
   logic rst_noc;
@@ -53,10 +54,7 @@ module lsd_top
   logic [STRIPES-1:0] stat_overflow;
   logic [STRIPES-1:0] stat_frame_done;
 
-  // registered partition outputs
-  logic [STRIPES-1:0] rx_valid;
-  logic [STRIPES-1:0][127:0] rx_data;
-  logic [STRIPES-1:0] rx_last;
+  // registered partition outputs; the record ports' registers are in the order unit
   logic [STRIPES-1:0] stripe_busy;
   logic [STRIPES-1:0] stripe_overflow;
   logic [STRIPES-1:0] stripe_frame_done;
@@ -96,7 +94,7 @@ module lsd_top
   logic res_pass;
   logic res_marker;
   logic res_short;
-  logic [127:0] res_record;
+  logic [RECORD_BITS-1:0] res_record;
   logic res_ready;
   logic store_overflow;
   logic table_overflow;
@@ -105,7 +103,7 @@ module lsd_top
 
   // egress
   logic write_valid;
-  logic [128:0] write_data;
+  logic [RECORD_BITS:0] write_data;
   logic write_ready;
   logic write_dropped;
   logic flush_active;
@@ -131,13 +129,11 @@ module lsd_top
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       stripe_cfg_valid <= '0;
-      rx_valid <= '0;
       stripe_busy <= '0;
       stripe_overflow <= '0;
       stripe_frame_done <= '0;
     end else begin
       stripe_cfg_valid <= {STRIPES{cfg_valid}};
-      rx_valid <= frag_valid & frag_ready;
       stripe_busy <= stat_busy;
       stripe_overflow <= stat_overflow;
       stripe_frame_done <= stat_frame_done;
@@ -147,12 +143,6 @@ module lsd_top
   always_ff @(posedge clk_core) begin
     stripe_cfg_addr <= {STRIPES{cfg_addr}};
     stripe_cfg_data <= {STRIPES{cfg_data}};
-    for (int s = 0; s < STRIPES; s++) begin
-      if (frag_valid[s] && frag_ready[s]) begin
-        rx_data[s] <= frag_data[s];
-        rx_last[s] <= frag_last[s];
-      end
-    end
   end
 
   // a partition's frame events fall inside a frame of the top
@@ -196,12 +186,14 @@ module lsd_top
     .input_errors(input_errors)
   );
 
-  seg_order u_order (
+  seg_order #(
+    .RECORD_BITS(RECORD_BITS)
+  ) u_order (
     .clk(clk_core),
     .rst(rst_core),
-    .rx_valid(rx_valid),
-    .rx_data(rx_data),
-    .rx_last(rx_last),
+    .frag_data(frag_data),
+    .frag_valid(frag_valid),
+    .frag_last(frag_last),
     .frag_ready(frag_ready),
     .token_valid(token_valid),
     .token_owned(token_owned),
@@ -236,7 +228,9 @@ module lsd_top
     .finish_tag(finish_tag)
   );
 
-  frag_merge u_merge (
+  frag_merge #(
+    .RECORD_BITS(RECORD_BITS)
+  ) u_merge (
     .clk(clk_core),
     .rst(rst_core),
     .scan_en(scan_en),
@@ -262,7 +256,9 @@ module lsd_top
     .table_overflow(table_overflow)
   );
 
-  seg_egress u_egress (
+  seg_egress #(
+    .RECORD_BITS(RECORD_BITS)
+  ) u_egress (
     .clk_core(clk_core),
     .rst_core(rst_core),
     .write_valid(write_valid),

@@ -145,11 +145,12 @@ module pix_ingress
     end
   end
 
+  // the beat registers load without regard to pix_tvalid, which then drives only the valid bits and pix_tready
   always_ff @(posedge clk) begin
-    if ((!head_valid || head_take) && head_valid_next) begin
+    if (!head_valid || head_take) begin
       head_beat <= skid_valid ? skid_beat : {pix_tlast, pix_tuser, pix_tdata};
     end
-    if (accept) begin
+    if (!skid_valid) begin
       skid_beat <= {pix_tlast, pix_tuser, pix_tdata};
     end
   end

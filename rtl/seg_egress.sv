@@ -1,9 +1,12 @@
-module seg_egress (
+module seg_egress #(
+  // bits above the short-frame flag of a segment record are 0 and are not stored
+  parameter int RECORD_BITS = 81
+) (
   // write side, clk_core
   input  logic clk_core,
   input  logic rst_core,
   input  logic write_valid,
-  input  logic [128:0] write_data,
+  input  logic [RECORD_BITS:0] write_data,
   output logic write_ready,
   output logic write_dropped,
   output logic flush_active,
@@ -23,7 +26,7 @@ module seg_egress (
   localparam int CLEAR_CYCLES = 2;
 
   // end-of-frame record flagged aborted, tag 0
-  localparam logic [127:0] ABORT_RECORD = (128'd1 << 79) | (128'd1 << 78);
+  localparam logic [RECORD_BITS-1:0] ABORT_RECORD = (RECORD_BITS'(1) << 79) | (RECORD_BITS'(1) << 78);
 
   typedef enum logic [2:0] {
     WRITE_START,
@@ -42,7 +45,7 @@ module seg_egress (
     READ_ACK
   } read_state_t;
 
-  logic [128:0] storage [DEPTH];
+  logic [RECORD_BITS:0] storage [DEPTH];
 
   // write side
   write_state_t write_state;
@@ -252,11 +255,11 @@ module seg_egress (
       seg_tlast <= 1'b0;
     end else if (load_beat) begin
       seg_tvalid <= 1'b1;
-      seg_tdata <= storage[read_pointer[PTR_BITS-2:0]][127:0];
-      seg_tlast <= storage[read_pointer[PTR_BITS-2:0]][128];
+      seg_tdata <= 128'(storage[read_pointer[PTR_BITS-2:0]][RECORD_BITS-1:0]);
+      seg_tlast <= storage[read_pointer[PTR_BITS-2:0]][RECORD_BITS];
     end else if (read_state == READ_DRAIN && (!seg_tvalid || seg_tready) && frame_open && !(seg_tvalid && seg_tlast)) begin
       seg_tvalid <= 1'b1;
-      seg_tdata <= ABORT_RECORD;
+      seg_tdata <= 128'(ABORT_RECORD);
       seg_tlast <= 1'b1;
     end else if (beat_taken) begin
       seg_tvalid <= 1'b0;

@@ -1,13 +1,16 @@
 module seg_order
   import lsd_pkg::*;
-(
+#(
+  // bits above the short-frame flag of a segment record are 0
+  parameter int RECORD_BITS = 81
+) (
   input  logic clk,
   input  logic rst,
 
-  // record beats taken from the partitions
-  input  logic [STRIPES-1:0] rx_valid,
-  input  logic [STRIPES-1:0][127:0] rx_data,
-  input  logic [STRIPES-1:0] rx_last,
+  // partition record ports
+  input  logic [STRIPES-1:0][127:0] frag_data,
+  input  logic [STRIPES-1:0] frag_valid,
+  input  logic [STRIPES-1:0] frag_last,
   output logic [STRIPES-1:0] frag_ready,
 
   // frame token
@@ -39,12 +42,12 @@ module seg_order
   input  logic res_pass,
   input  logic res_marker,
   input  logic res_short,
-  input  logic [127:0] res_record,
+  input  logic [RECORD_BITS-1:0] res_record,
   output logic res_ready,
 
-  // output fifo
+  // output fifo: seg_tlast and the record's defined bits
   output logic write_valid,
-  output logic [128:0] write_data,
+  output logic [RECORD_BITS:0] write_data,
   input  logic write_ready,
 
   // frame finished: its last record was written toward the East port
@@ -52,7 +55,6 @@ module seg_order
   output logic [TAG_BITS-1:0] finish_tag
 );
 
-  localparam int RX_DEPTH = 3;
   localparam int SHORT_BIT = 80;
 
   typedef enum logic [1:0] {
@@ -62,15 +64,11 @@ module seg_order
     ORDER_FINISH
   } order_state_t;
 
-  // receive fifos
-  logic [128:0] rx_store [STRIPES][RX_DEPTH];
-  logic [STRIPES-1:0][1:0] rx_write_pointer;
-  logic [STRIPES-1:0][1:0] rx_read_pointer;
-  logic [STRIPES-1:0][1:0] rx_count;
-  logic [STRIPES-1:0][1:0] rx_count_next;
-  logic [STRIPES-1:0] rx_pop;
-  logic [STRIPES-1:0] rx_present;
+  // port registers, each holding one beat
+  logic [STRIPES-1:0] rx_valid;
   logic [STRIPES-1:0][128:0] rx_head;
+  logic [STRIPES-1:0] rx_pop;
+  logic [STRIPES-1:0] rx_take;
 
   // row passes
   order_state_t state;
@@ -83,48 +81,35 @@ module seg_order
   logic head_forward;
   logic head_advance;
   logic last_stripe;
+  logic record_free;
 
-  // output hold-back
+  // output hold-back and the register toward the output fifo
   logic held_valid;
-  logic [127:0] held_record;
+  logic [RECORD_BITS-1:0] held_record;
   logic result_write;
+  logic [RECORD_BITS:0] result_data;
+  logic output_free;
+  logic output_frame_end;
+  logic [TAG_BITS-1:0] output_tag;
 
-  // receive fifos: ready only while the beats in flight still fit
+  // port registers: a beat is taken only into an empty register, so ready for the next cycle needs the register
+  // empty after this edge
   for (genvar s = 0; s < STRIPES; s++) begin : g_rx
-    assign rx_present[s] = rx_count[s] != 2'd0;
-    always_comb begin
-      rx_head[s] = rx_store[s][0];
-      for (int i = 1; i < RX_DEPTH; i++) begin
-        if (rx_read_pointer[s] == 2'(i)) begin
-          rx_head[s] = rx_store[s][i];
-        end
-      end
-    end
-    assign rx_count_next[s] = rx_count[s] + {1'b0, rx_valid[s]} - {1'b0, rx_pop[s]};
+    assign rx_take[s] = frag_valid[s] && frag_ready[s];
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        rx_write_pointer[s] <= '0;
-        rx_read_pointer[s] <= '0;
-        rx_count[s] <= '0;
+        rx_valid[s] <= 1'b0;
         frag_ready[s] <= 1'b0;
       end else begin
-        if (rx_valid[s]) begin
-          rx_write_pointer[s] <= (rx_write_pointer[s] == 2'(RX_DEPTH - 1)) ? 2'd0 : rx_write_pointer[s] + 2'd1;
-        end
-        if (rx_pop[s]) begin
-          rx_read_pointer[s] <= (rx_read_pointer[s] == 2'(RX_DEPTH - 1)) ? 2'd0 : rx_read_pointer[s] + 2'd1;
-        end
-        rx_count[s] <= rx_count_next[s];
-        frag_ready[s] <= {1'b0, rx_count_next[s]} + {2'b00, frag_ready[s]} + 3'd1 <= 3'(RX_DEPTH);
+        rx_valid[s] <= rx_take[s] || (rx_valid[s] && !rx_pop[s]);
+        frag_ready[s] <= !(rx_take[s] || (rx_valid[s] && !rx_pop[s]));
       end
     end
 
     always_ff @(posedge clk) begin
-      for (int i = 0; i < RX_DEPTH; i++) begin
-        if (rx_valid[s] && rx_write_pointer[s] == 2'(i)) begin
-          rx_store[s][i] <= {rx_last[s], rx_data[s]};
-        end
+      if (rx_take[s]) begin
+        rx_head[s] <= {frag_last[s], frag_data[s]};
       end
     end
   end
@@ -132,11 +117,11 @@ module seg_order
   // pass one takes each stripe up to its row record, pass two up to its end record
   always_comb begin
     head = rx_head[0];
-    head_present = rx_present[0];
+    head_present = rx_valid[0];
     for (int s = 1; s < STRIPES; s++) begin
       if (stripe == 3'(s)) begin
         head = rx_head[s];
-        head_present = rx_present[s];
+        head_present = rx_valid[s];
       end
     end
   end
@@ -163,13 +148,27 @@ module seg_order
     end
   end
 
-  assign rec_valid = head_forward;
-  assign rec_data = head[127:0];
-  assign rec_last = head[128];
-  assign rec_stripe = stripe;
+  // record register toward the merge
+  assign record_free = !rec_valid || rec_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_valid <= 1'b0;
+    end else if (record_free) begin
+      rec_valid <= head_forward;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_free && head_forward) begin
+      rec_data <= head[127:0];
+      rec_last <= head[128];
+      rec_stripe <= stripe;
+    end
+  end
 
   for (genvar s = 0; s < STRIPES; s++) begin : g_pop
-    assign rx_pop[s] = head_forward && rec_ready && (stripe == 3'(s));
+    assign rx_pop[s] = head_forward && record_free && (stripe == 3'(s));
   end
 
   always_ff @(posedge clk) begin
@@ -195,10 +194,10 @@ module seg_order
           end
         end
         ORDER_PASS_ONE, ORDER_PASS_TWO: begin
-          if (head_forward && rec_ready) begin
+          if (head_forward && record_free) begin
             continuing <= !head[128];
           end
-          if (head_advance && (rec_ready || !head_forward)) begin
+          if (head_advance && (record_free || !head_forward)) begin
             if (state == ORDER_PASS_TWO && head[0]) begin
               frame_end_seen <= 1'b1;
             end
@@ -238,42 +237,45 @@ module seg_order
 
   // one record is held back so that the frame's last record can carry seg_tlast
   always_comb begin
-    write_valid = 1'b0;
-    write_data = {1'b0, held_record};
     result_write = 1'b0;
+    result_data = {1'b0, held_record};
     if (res_valid) begin
       if (res_marker) begin
-        write_valid = 1'b1;
         result_write = 1'b1;
         if (held_valid) begin
-          write_data = {1'b1, held_record};
-          write_data[SHORT_BIT] = res_short;
+          result_data = {1'b1, held_record};
+          result_data[SHORT_BIT] = res_short;
         end else begin
-          write_data = {1'b1, res_record};
+          result_data = {1'b1, res_record};
         end
       end else if (res_pass && held_valid) begin
-        write_valid = 1'b1;
         result_write = 1'b1;
       end
     end
   end
 
-  assign res_ready = !result_write || write_ready;
+  assign output_free = !write_valid || write_ready;
+  assign res_ready = !result_write || output_free;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       held_valid <= 1'b0;
+      write_valid <= 1'b0;
+      output_frame_end <= 1'b0;
       frame_finish <= 1'b0;
     end else begin
-      frame_finish <= 1'b0;
       if (res_valid && res_ready) begin
         if (res_marker) begin
           held_valid <= 1'b0;
-          frame_finish <= 1'b1;
         end else if (res_pass) begin
           held_valid <= 1'b1;
         end
       end
+      if (output_free) begin
+        write_valid <= result_write;
+        output_frame_end <= res_marker;
+      end
+      frame_finish <= write_valid && write_ready && output_frame_end;
     end
   end
 
@@ -281,8 +283,12 @@ module seg_order
     if (res_valid && res_ready && !res_marker && res_pass) begin
       held_record <= res_record;
     end
-    if (res_valid && res_ready && res_marker) begin
-      finish_tag <= res_record[73:66];
+    if (output_free && result_write) begin
+      write_data <= result_data;
+      output_tag <= res_record[73:66];
+    end
+    if (write_valid && write_ready && output_frame_end) begin
+      finish_tag <= output_tag;
     end
   end
 
