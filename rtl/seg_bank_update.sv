@@ -24,17 +24,15 @@ module seg_bank_update
   output logic [255:0] ram_write_data,
   input  logic [255:0] ram_read_data,
 
-  // entry read for the row-end sweep
+  // entry read out of the bank: for the row-end sweep, or the sums of an absorbed entry on their way to
+  // the survivor
   output logic close_valid,
-  output seg_entry_t close_entry,
   input  logic close_taken,
-
-  // sums of an absorbed entry on their way to the survivor
   output logic transfer_valid,
   output logic [ENTRY_BITS-1:0] transfer_dest,
   output logic [SLOT_BITS-1:0] transfer_slot,
-  output seg_entry_t transfer_sums,
   input  logic transfer_taken,
+  output seg_entry_t read_entry,
 
   // merges completed here: absorbed sums renamed in place, or arrived sums taken in
   output logic [MERGE_SLOTS-1:0] merge_done,
@@ -67,7 +65,6 @@ module seg_bank_update
   // product stages
   logic product_valid;
   bank_cmd_t product_command;
-  seg_entry_t product_sums;
   logic [15:0] xx_low;
   logic [13:0] xx_high;
   logic [16:0] xy_low;
@@ -82,13 +79,13 @@ module seg_bank_update
   // read-modify-write stages
   bank_op_t rmw1;
   bank_op_t rmw2;
-  bank_op_t rmw3;
-  bank_op_t rmw4;
+  logic rmw3_valid;
+  logic rmw3_write;
+  logic [ENTRY_BITS-1:0] rmw3_entry;
   logic [255:0] read_word;
   seg_entry_t base;
   seg_entry_t result;
   seg_entry_t result3;
-  seg_entry_t result4;
 
   // queue push and pop
   always_comb begin
@@ -152,7 +149,6 @@ module seg_bank_update
     end
     if (pop) begin
       product_command <= queue[0];
-      product_sums <= slot_sums[queue[0].slot];
       xx_low <= queue[0].x * queue[0].x[5:0];
       xx_high <= queue[0].x * queue[0].x[9:6];
       xy_low <= head_mx * queue[0].y[5:0];
@@ -209,7 +205,7 @@ module seg_bank_update
       delta.open <= product_command.kind == CMD_PIXEL && product_command.open;
       delta.dest <= product_command.dest;
       delta.slot <= product_command.slot;
-      delta.sums <= (product_command.kind == CMD_ADD) ? product_sums : pixel_sums;
+      delta.sums <= (product_command.kind == CMD_ADD) ? slot_sums[product_command.slot] : pixel_sums;
     end
   end
 
@@ -231,15 +227,19 @@ module seg_bank_update
   assign combine = delta.valid && pending.valid && pending_sums && delta_sums && pending.entry == delta.entry;
   assign rename = delta.valid && delta.kind == CMD_MERGE && pending.valid && pending_sums && pending.open
                   && pending.entry == delta.entry;
-  assign transfer_room = !transfer_valid && !(rmw1.valid && rmw1.kind == CMD_MERGE)
-                         && !(rmw2.valid && rmw2.kind == CMD_MERGE);
-  assign close_room = !close_valid && !(rmw1.valid && rmw1.kind == CMD_CLOSE) && !(rmw2.valid && rmw2.kind == CMD_CLOSE);
+  // one read in flight or waiting at the output
+  logic read_out_valid;
+
+  assign transfer_room = !read_out_valid && !(rmw1.valid && rmw1.kind inside {CMD_MERGE, CMD_CLOSE})
+                         && !(rmw2.valid && rmw2.kind inside {CMD_MERGE, CMD_CLOSE});
+  assign close_room = transfer_room;
   assign rename_here = rename && delta.dest[1:0] == BANK;
   assign rename_out = rename && delta.dest[1:0] != BANK && transfer_room;
 
   // a single-port bank: no read in the cycle of a write
   assign pending_reads = !(pending_sums && pending.open);
-  assign read_free = !(rmw3.valid && rmw3.kind != CMD_MERGE && rmw3.kind != CMD_CLOSE);
+  // and no read of an entry whose sum is two stages ahead: only the write stage forwards
+  assign read_free = !(rmw3_valid && rmw3_write) && !(rmw2.valid && rmw2.entry == pending.entry);
   assign issue = pending.valid && !combine && !rename && (!pending_reads || read_free)
                  && (pending.kind != CMD_MERGE || transfer_room) && (pending.kind != CMD_CLOSE || close_room);
   assign take_delta = delta.valid && (combine || rename_here || rename_out || !pending.valid || issue);
@@ -265,8 +265,8 @@ module seg_bank_update
     if (rename_here) begin
       merge_done[delta.slot] = 1'b1;
     end
-    if (pop && queue[0].kind == CMD_ADD) begin
-      merge_done[queue[0].slot] = 1'b1;
+    if (product_move && product_command.kind == CMD_ADD) begin
+      merge_done[product_command.slot] = 1'b1;
     end
   end
 
@@ -279,25 +279,22 @@ module seg_bank_update
   always_ff @(posedge clk) begin
     rmw1 <= issue_op;
     rmw2 <= rmw1;
-    rmw3 <= rmw2;
-    rmw4 <= rmw3;
+    rmw3_valid <= rmw2.valid;
+    rmw3_write <= rmw2.valid && !(rmw2.kind inside {CMD_MERGE, CMD_CLOSE});
+    rmw3_entry <= rmw2.entry;
     read_word <= ram_read_data;
     result3 <= result;
-    result4 <= result3;
     if (rst) begin
       rmw1.valid <= 1'b0;
       rmw2.valid <= 1'b0;
-      rmw3.valid <= 1'b0;
-      rmw4.valid <= 1'b0;
+      rmw3_valid <= 1'b0;
     end
   end
 
   // the two newer operations still hold the sums that the bank does not have yet
   always_comb begin
-    if (rmw3.valid && rmw3.entry == rmw2.entry) begin
+    if (rmw3_valid && rmw3_entry == rmw2.entry) begin
       base = result3;
-    end else if (rmw4.valid && rmw4.entry == rmw2.entry) begin
-      base = result4;
     end else begin
       base = read_word;
     end
@@ -312,45 +309,41 @@ module seg_bank_update
 
   logic write_now;
 
-  assign write_now = rmw3.valid && rmw3.kind != CMD_MERGE && rmw3.kind != CMD_CLOSE;
+  assign write_now = rmw3_valid && rmw3_write;
   assign ram_enable = write_now || (issue && pending_reads);
   assign ram_write = write_now;
-  assign ram_address = write_now ? rmw3.entry[7:2] : pending.entry[7:2];
+  assign ram_address = write_now ? rmw3_entry[7:2] : pending.entry[7:2];
   assign ram_write_data = result3;
 
   // results of reads
+  logic read_out_close;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      close_valid <= 1'b0;
-      transfer_valid <= 1'b0;
-    end else begin
-      if (rmw2.valid && rmw2.kind == CMD_CLOSE) begin
-        close_valid <= 1'b1;
-      end else if (close_taken) begin
-        close_valid <= 1'b0;
-      end
-      if ((rmw2.valid && rmw2.kind == CMD_MERGE) || rename_out) begin
-        transfer_valid <= 1'b1;
-      end else if (transfer_taken) begin
-        transfer_valid <= 1'b0;
-      end
+      read_out_valid <= 1'b0;
+    end else if ((rmw2.valid && rmw2.kind inside {CMD_MERGE, CMD_CLOSE}) || rename_out) begin
+      read_out_valid <= 1'b1;
+    end else if (close_taken || transfer_taken) begin
+      read_out_valid <= 1'b0;
     end
-    if (rmw2.valid && rmw2.kind == CMD_CLOSE) begin
-      close_entry <= result;
-    end
-    if (rmw2.valid && rmw2.kind == CMD_MERGE) begin
+    if (rmw2.valid && rmw2.kind inside {CMD_MERGE, CMD_CLOSE}) begin
+      read_out_close <= rmw2.kind == CMD_CLOSE;
       transfer_dest <= rmw2.dest;
       transfer_slot <= rmw2.slot;
-      transfer_sums <= result;
+      read_entry <= result;
     end else if (rename_out) begin
+      read_out_close <= 1'b0;
       transfer_dest <= delta.dest;
       transfer_slot <= delta.slot;
-      transfer_sums <= pending.sums;
+      read_entry <= pending.sums;
     end
   end
 
+  assign close_valid = read_out_valid && read_out_close;
+  assign transfer_valid = read_out_valid && !read_out_close;
+
   assign busy = queue_count != '0 || product_valid || delta.valid || pending.valid || rmw1.valid || rmw2.valid
-                || rmw3.valid || close_valid || transfer_valid;
+                || rmw3_valid || read_out_valid;
 
   // queue never overflows: the tracker keeps RESERVE slots free for side commands
   always_ff @(posedge clk) begin

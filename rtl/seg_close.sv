@@ -30,7 +30,7 @@ module seg_close
   output logic [ENTRY_BITS-1:0] close_request_entry,
   input  logic close_request_ready,
   input  logic [3:0] close_valid,
-  input  seg_entry_t close_entry [4],
+  input  seg_entry_t read_entry [4],
   output logic [3:0] close_taken,
 
   // ordered request stream
@@ -216,7 +216,7 @@ module seg_close
   // requests: entry reads first, then the end of the sweep, then tracker events
   seg_entry_t head_entry;
 
-  assign head_entry = close_entry[head_bank];
+  assign head_entry = read_entry[head_bank];
 
   always_ff @(posedge clk) begin
     if (rst) begin

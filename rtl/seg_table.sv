@@ -16,7 +16,7 @@ module seg_table
   input  logic [ENTRY_BITS-1:0] close_request_entry,
   output logic close_request_ready,
   output logic [3:0] close_valid,
-  output seg_entry_t close_entry [4],
+  output seg_entry_t read_entry [4],
   input  logic [3:0] close_taken,
 
   output logic busy
@@ -35,7 +35,6 @@ module seg_table
   logic [3:0] transfer_valid;
   logic [ENTRY_BITS-1:0] transfer_dest [4];
   logic [SLOT_BITS-1:0] transfer_slot [4];
-  seg_entry_t transfer_sums [4];
   logic [3:0] transfer_taken;
   logic [MERGE_SLOTS-1:0] rename_done [4];
   logic [3:0] bank_busy;
@@ -95,7 +94,7 @@ module seg_table
 
   always_ff @(posedge clk) begin
     if (move) begin
-      slot_sums[transfer_slot[source]] <= transfer_sums[source];
+      slot_sums[transfer_slot[source]] <= read_entry[source];
     end
   end
 
@@ -118,13 +117,12 @@ module seg_table
       .ram_write_data(ram_write_data[b]),
       .ram_read_data(ram_read_data[b]),
       .close_valid(close_valid[b]),
-      .close_entry(close_entry[b]),
       .close_taken(close_taken[b]),
       .transfer_valid(transfer_valid[b]),
       .transfer_dest(transfer_dest[b]),
       .transfer_slot(transfer_slot[b]),
-      .transfer_sums(transfer_sums[b]),
       .transfer_taken(transfer_taken[b]),
+      .read_entry(read_entry[b]),
       .merge_done(rename_done[b]),
       .busy(bank_busy[b])
     );

@@ -73,7 +73,7 @@ module stripe_track
   logic [ENTRY_BITS-1:0] close_request_entry;
   logic close_request_ready;
   logic [3:0] close_valid;
-  seg_entry_t close_entry [4];
+  seg_entry_t read_entry [4];
   logic [3:0] close_taken;
 
   tracker u_tracker (
@@ -134,7 +134,7 @@ module stripe_track
     .close_request_entry(close_request_entry),
     .close_request_ready(close_request_ready),
     .close_valid(close_valid),
-    .close_entry(close_entry),
+    .read_entry(read_entry),
     .close_taken(close_taken),
     .busy(table_busy)
   );
@@ -160,7 +160,7 @@ module stripe_track
     .close_request_entry(close_request_entry),
     .close_request_ready(close_request_ready),
     .close_valid(close_valid),
-    .close_entry(close_entry),
+    .read_entry(read_entry),
     .close_taken(close_taken),
     .req_valid(req_valid),
     .req_ready(req_ready),
