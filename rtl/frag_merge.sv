@@ -136,7 +136,6 @@ module frag_merge
   logic [KEY_BITS-1:0] piece_key [PIECES];
   logic [GROUP_BITS-1:0] piece_group [PIECES];
 
-  // pending store: groups
   // pending store: groups, their closed sums in one word each of the store SRAM
   logic [GROUPS-1:0] group_valid;
   logic group_open;
@@ -255,7 +254,6 @@ module frag_merge
     bin_distance = difference[3] ? 4'd0 - difference : difference;
   endfunction
 
-  // a group without a closed piece holds no sums: its fields are not cleared when it is opened
   // the seven shifted partial products reduced to a sum and a carry word, modulo 2^38
   function automatic logic [75:0] carry_save(input logic [6:0][27:0] parts);
     logic [6:0][37:0] row;
@@ -285,6 +283,7 @@ module frag_merge
     carry_save = {sum_e, carry_e};
   endfunction
 
+  // a group without a closed piece holds no sums, so a new group's word needs only its flag cleared
   function automatic closed_sums_t combine(input closed_sums_t current, input closed_sums_t added);
     closed_sums_t result;
     logic [COUNT_BITS:0] count_sum;
@@ -504,7 +503,8 @@ module frag_merge
     product <= product_sum + product_carry;
   end
 
-  // slot and closure result bookkeeping
+  // every output candidate takes a slot and passes the closure, tested or not, so that the results leave in record
+  // order; a slot is taken only when free, so the closure never needs to stall
   assign slot_free = (slot_write - slot_read) != (SLOT_BITS + 1)'(SLOTS);
   assign slot_head = slot_store[slot_read[SLOT_BITS-1:0]];
   assign slot_head_done = slot_done[slot_read[SLOT_BITS-1:0]];
@@ -943,7 +943,7 @@ module frag_merge
   end
 
 
-  // group read port address
+  // group being read, freed after its test
   always_ff @(posedge clk) begin
     if (state == MERGE_FRAG_ACT) begin
       read_group <= group_a;

@@ -105,6 +105,7 @@ module lsd_top
   logic write_valid;
   logic [RECORD_BITS:0] write_data;
   logic write_ready;
+  logic write_wake;
   logic write_dropped;
   logic flush_active;
 
@@ -224,6 +225,7 @@ module lsd_top
     .write_valid(write_valid),
     .write_data(write_data),
     .write_ready(write_ready),
+    .write_wake(write_wake),
     .frame_finish(frame_finish),
     .finish_tag(finish_tag)
   );
@@ -261,8 +263,10 @@ module lsd_top
   ) u_egress (
     .clk_core(clk_core),
     .rst_core(rst_core),
+    .scan_en(scan_en),
     .write_valid(write_valid),
     .write_data(write_data),
+    .write_wake(write_wake),
     .write_ready(write_ready),
     .write_dropped(write_dropped),
     .flush_active(flush_active),

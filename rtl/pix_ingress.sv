@@ -141,6 +141,7 @@ module pix_ingress
       if (hold_count != 4'd0) begin
         hold_count <= hold_count - 4'd1;
       end
+      // low until the eighth edge after the logic leaves reset
       pix_tready <= !skid_valid_next && (hold_count <= 4'd1);
     end
   end
@@ -346,6 +347,7 @@ module pix_ingress
     assign lane_entry_in[s] = '{sof: head_sof, eol: row_end, data: head_data[LANE_BITS * s +: LANE_BITS]};
     assign lane_full[s] = lane_count[s] == 4'(LANE_DEPTH);
     assign lane_empty[s] = lane_count[s] == 4'd0;
+    // a beat moves when valid and ready meet at the partition pins, so lane_ready drives only this register's load
     assign lane_pop[s] = !lane_empty[s] && (!lane_valid[s] || lane_ready[s]);
 
     always_ff @(posedge clk) begin

@@ -5,8 +5,10 @@ module seg_egress #(
   // write side, clk_core
   input  logic clk_core,
   input  logic rst_core,
+  input  logic scan_en,
   input  logic write_valid,
   input  logic [RECORD_BITS:0] write_data,
+  input  logic write_wake,
   output logic write_ready,
   output logic write_dropped,
   output logic flush_active,
@@ -60,6 +62,8 @@ module seg_egress #(
   logic fifo_full;
   logic write_enable;
   logic [PTR_BITS-1:0] write_pointer_next;
+  logic storage_enable;
+  logic storage_clock;
 
   // read side
   read_state_t read_state;
@@ -166,7 +170,23 @@ module seg_egress #(
     end
   end
 
+  // the storage is written only in a cycle whose write_valid was known one cycle ahead
   always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      storage_enable <= 1'b1;
+    end else begin
+      storage_enable <= write_wake;
+    end
+  end
+
+  lsd_clock_gate u_storage_gate (
+    .clk(clk_core),
+    .enable(storage_enable),
+    .scan_en(scan_en),
+    .gated_clk(storage_clock)
+  );
+
+  always_ff @(posedge storage_clock) begin
     if (write_enable) begin
       storage[write_pointer[PTR_BITS-2:0]] <= write_data;
     end

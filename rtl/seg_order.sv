@@ -49,6 +49,7 @@ module seg_order
   output logic write_valid,
   output logic [RECORD_BITS:0] write_data,
   input  logic write_ready,
+  output logic write_wake,
 
   // frame finished: its last record was written toward the East port
   output logic frame_finish,
@@ -255,6 +256,7 @@ module seg_order
   end
 
   assign output_free = !write_valid || write_ready;
+  assign write_wake = output_free ? result_write : write_valid;
   assign res_ready = !result_write || output_free;
 
   always_ff @(posedge clk) begin
