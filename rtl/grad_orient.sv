@@ -7,12 +7,14 @@ module grad_orient (
 
   // gradients, 11 bits signed, pixel k in bits 11k+10:11k
   input  logic in_sof,
+  input  logic in_tail,
   input  logic [8:0] in_index,
   input  logic [21:0] in_gx,
   input  logic [21:0] in_gy,
 
   // magnitude (11 bits) and orientation bin (4 bits) of each pixel
   output logic out_sof,
+  output logic out_tail,
   output logic [8:0] out_index,
   output logic [21:0] out_magnitude,
   output logic [7:0] out_bin
@@ -25,6 +27,8 @@ module grad_orient (
   logic [9:0] abs_y [2];
   logic o1_sof;
   logic o2_sof;
+  logic o1_tail;
+  logic o2_tail;
   logic [8:0] o1_index;
   logic [8:0] o2_index;
   logic [9:0] o1_ax [2];
@@ -131,6 +135,9 @@ module grad_orient (
       o1_sof <= 1'b0;
       o2_sof <= 1'b0;
       out_sof <= 1'b0;
+      o1_tail <= 1'b0;
+      o2_tail <= 1'b0;
+      out_tail <= 1'b0;
       o1_index <= '0;
       o2_index <= '0;
       out_index <= '0;
@@ -138,6 +145,9 @@ module grad_orient (
       o1_sof <= in_sof;
       o2_sof <= o1_sof;
       out_sof <= o2_sof;
+      o1_tail <= in_tail;
+      o2_tail <= o1_tail;
+      out_tail <= o2_tail;
       o1_index <= in_index;
       o2_index <= o1_index;
       out_index <= o2_index;

@@ -16,6 +16,7 @@ module hysteresis (
 
   // suppressed magnitude and bin pair of row f
   input  logic in_sof,
+  input  logic in_tail,
   input  logic [8:0] in_index,
   input  logic [21:0] in_magnitude,
   input  logic [7:0] in_bin,
@@ -43,6 +44,8 @@ module hysteresis (
   logic step_clk;
 
   logic a1_sof;
+  logic a1_tail;
+  logic a2_tail;
   logic [8:0] a1_index;
   logic [8:0] a2_index;
   logic [1:0] a1_strong;
@@ -55,6 +58,7 @@ module hysteresis (
   logic [1:0] a3_weak;
   logic [7:0] a3_bin;
   logic [4*SLOT_BITS-1:0] held;
+  logic [2*SLOT_BITS-1:0] tail_pair;
 
   logic buffer_write;
   logic [7:0] buffer_address;
@@ -110,14 +114,24 @@ module hysteresis (
   // row buffer: strong, weak and bin of row f-1 and strong of row f-2 for the window, and the finished edges
   // Finished edges wait in the buffer for one row, so that a row leaves only once the input rows below it are
   // complete and a short frame can still drop it. Word w takes the pair of beats 2w-4 and 2w-3, the latest
-  // pair finished when it is written.
-  assign buffer_write = in_index[0];
-  assign buffer_address = buffer_write ? a2_index[8:1] : in_index[8:1];
-  assign new_strong = {a2_strong, a3_strong};
-  assign new_weak = {a2_weak, a3_weak};
-  assign new_bin = {a2_bin, a3_bin};
-  assign done_flag = {e1_flag, e2_flag};
-  assign done_bin = {e1_bin, e2_bin};
+  // pair finished when it is written. A tail beat takes no access of its own, so the word of the two beats
+  // before it is written then, one step early.
+  assign buffer_write = in_index[0] | in_tail;
+  assign new_strong = in_tail ? {a1_strong, a2_strong} : {a2_strong, a3_strong};
+  assign new_weak = in_tail ? {a1_weak, a2_weak} : {a2_weak, a3_weak};
+  assign new_bin = in_tail ? {a1_bin, a2_bin} : {a2_bin, a3_bin};
+  assign done_flag = in_tail ? {e_flag, e1_flag} : {e1_flag, e2_flag};
+  assign done_bin = in_tail ? {e_bin, e1_bin} : {e1_bin, e2_bin};
+
+  always_comb begin
+    if (in_tail) begin
+      buffer_address = a1_index[8:1];
+    end else if (in_index[0]) begin
+      buffer_address = a2_index[8:1];
+    end else begin
+      buffer_address = in_index[8:1];
+    end
+  end
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -144,10 +158,14 @@ module hysteresis (
   always_ff @(posedge step_clk) begin
     if (rst) begin
       a1_sof <= 1'b0;
+      a1_tail <= 1'b0;
+      a2_tail <= 1'b0;
       a1_index <= '0;
       a2_index <= '0;
     end else begin
       a1_sof <= in_sof;
+      a1_tail <= in_tail;
+      a2_tail <= a1_tail;
       a1_index <= in_index;
       a2_index <= a1_index;
     end
@@ -165,15 +183,33 @@ module hysteresis (
     a3_strong <= a2_strong;
     a3_weak <= a2_weak;
     a3_bin <= a2_bin;
-    if (~a1_index[0]) begin
+    if (~a1_index[0] & ~a1_tail) begin
       for (int q = 0; q < 4; q++) begin
         held[SLOT_BITS*q +: SLOT_BITS] <= buffer_read_data[16*q +: SLOT_BITS];
+      end
+    end
+    if (a2_tail) begin
+      for (int k = 0; k < 2; k++) begin
+        tail_pair[SLOT_BITS*k +: SLOT_BITS] <= {e1_bin[4*k +: 4],
+                                                e1_flag[k],
+                                                tail_pair[SLOT_BITS*k + STRONG],
+                                                a2_bin[4*k +: 4],
+                                                a2_weak[k],
+                                                a2_strong[k]};
       end
     end
   end
 
   // window columns of the beat in a2
-  assign held_pair = a2_index[0] ? held[4*SLOT_BITS-1:2*SLOT_BITS] : held[2*SLOT_BITS-1:0];
+  always_comb begin
+    if (a2_tail) begin
+      held_pair = tail_pair;
+    end else if (a2_index[0]) begin
+      held_pair = held[4*SLOT_BITS-1:2*SLOT_BITS];
+    end else begin
+      held_pair = held[2*SLOT_BITS-1:0];
+    end
+  end
 
   always_ff @(posedge step_clk) begin
     for (int k = 0; k < 2; k++) begin

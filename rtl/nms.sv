@@ -6,12 +6,14 @@ module nms (
 
   // magnitude and bin pair of gradient row y+1
   input  logic in_sof,
+  input  logic in_tail,
   input  logic [8:0] in_index,
   input  logic [21:0] in_magnitude,
   input  logic [7:0] in_bin,
 
   // suppressed magnitude and bin pair of row y
   output logic out_sof,
+  output logic out_tail,
   output logic [8:0] out_index,
   output logic [21:0] out_magnitude,
   output logic [7:0] out_bin
@@ -25,6 +27,8 @@ module nms (
 
   logic a1_sof;
   logic a2_sof;
+  logic a1_tail;
+  logic a2_tail;
   logic [8:0] a1_index;
   logic [8:0] a2_index;
   logic [2*SLOT_BITS-1:0] a1_gradient;
@@ -32,6 +36,8 @@ module nms (
   logic [2*SLOT_BITS-1:0] a3_gradient;
   logic [4*SLOT_BITS-1:0] held_middle;
   logic [43:0] held_top;
+  logic [2*SLOT_BITS-1:0] tail_middle;
+  logic [21:0] tail_top;
 
   logic buffer_write;
   logic [7:0] buffer_address;
@@ -51,6 +57,8 @@ module nms (
   logic [32:0] w2_upper_column;
   logic w_sof;
   logic w1_sof;
+  logic w_tail;
+  logic w1_tail;
   logic [8:0] w_index;
   logic [8:0] w1_index;
   logic [COLUMN_BITS-1:0] window [4];
@@ -76,9 +84,19 @@ module nms (
   );
 
   // row buffers: u_rb_grad0 holds row y, u_rb_grad1 row y-1, both read at even beats and written at odd ones
-  assign buffer_write = in_index[0];
-  assign buffer_address = buffer_write ? a2_index[8:1] : in_index[8:1];
-  assign new_gradient = {a2_gradient, a3_gradient};
+  // A tail beat takes no access of its own, so the word of the two beats before it is written then.
+  assign buffer_write = in_index[0] | in_tail;
+  assign new_gradient = in_tail ? {a1_gradient, a2_gradient} : {a2_gradient, a3_gradient};
+
+  always_comb begin
+    if (in_tail) begin
+      buffer_address = a1_index[8:1];
+    end else if (in_index[0]) begin
+      buffer_address = a2_index[8:1];
+    end else begin
+      buffer_address = in_index[8:1];
+    end
+  end
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -110,11 +128,15 @@ module nms (
     if (rst) begin
       a1_sof <= 1'b0;
       a2_sof <= 1'b0;
+      a1_tail <= 1'b0;
+      a2_tail <= 1'b0;
       a1_index <= '0;
       a2_index <= '0;
     end else begin
       a1_sof <= in_sof;
       a2_sof <= a1_sof;
+      a1_tail <= in_tail;
+      a2_tail <= a1_tail;
       a1_index <= in_index;
       a2_index <= a1_index;
     end
@@ -124,27 +146,47 @@ module nms (
     a1_gradient <= {in_bin[7:4], in_magnitude[21:11], in_bin[3:0], in_magnitude[10:0]};
     a2_gradient <= a1_gradient;
     a3_gradient <= a2_gradient;
-    if (~a1_index[0]) begin
+    if (~a1_index[0] & ~a1_tail) begin
       for (int q = 0; q < 4; q++) begin
         held_middle[SLOT_BITS*q +: SLOT_BITS] <= middle_read_data[16*q +: SLOT_BITS];
         held_top[11*q +: 11] <= top_read_data[16*q +: 11];
       end
     end
+    if (a2_tail) begin
+      tail_middle <= a2_gradient;
+      for (int k = 0; k < 2; k++) begin
+        tail_top[11*k +: 11] <= tail_middle[SLOT_BITS*k +: 11];
+      end
+    end
   end
 
   // window columns of the beat in a2
-  assign middle_pair = a2_index[0] ? held_middle[4*SLOT_BITS-1:2*SLOT_BITS] : held_middle[2*SLOT_BITS-1:0];
-  assign top_pair = a2_index[0] ? held_top[43:22] : held_top[21:0];
+  always_comb begin
+    if (a2_tail) begin
+      middle_pair = tail_middle;
+      top_pair = tail_top;
+    end else if (a2_index[0]) begin
+      middle_pair = held_middle[4*SLOT_BITS-1:2*SLOT_BITS];
+      top_pair = held_top[43:22];
+    end else begin
+      middle_pair = held_middle[2*SLOT_BITS-1:0];
+      top_pair = held_top[21:0];
+    end
+  end
 
   always_ff @(posedge step_clk) begin
     if (rst) begin
       w_sof <= 1'b0;
       w1_sof <= 1'b0;
+      w_tail <= 1'b0;
+      w1_tail <= 1'b0;
       w_index <= '0;
       w1_index <= '0;
     end else begin
       w_sof <= a2_sof;
       w1_sof <= w_sof;
+      w_tail <= a2_tail;
+      w1_tail <= w_tail;
       w_index <= a2_index;
       w1_index <= w_index;
     end
@@ -201,9 +243,11 @@ module nms (
   always_ff @(posedge step_clk) begin
     if (rst) begin
       out_sof <= 1'b0;
+      out_tail <= 1'b0;
       out_index <= '0;
     end else begin
       out_sof <= w1_sof;
+      out_tail <= w1_tail;
       out_index <= w1_index;
     end
   end

@@ -6,11 +6,13 @@ module smooth3 (
 
   // raw pixel pair of row r
   input  logic in_sof,
+  input  logic in_tail,
   input  logic [8:0] in_index,
   input  logic [15:0] in_pixels,
 
   // smoothed pixel pair of row r-1
   output logic out_sof,
+  output logic out_tail,
   output logic [8:0] out_index,
   output logic [15:0] out_smooth
 );
@@ -20,12 +22,15 @@ module smooth3 (
 
   logic a1_sof;
   logic a2_sof;
+  logic a1_tail;
+  logic a2_tail;
   logic [8:0] a1_index;
   logic [8:0] a2_index;
   logic [15:0] a1_pixels;
   logic [15:0] a2_pixels;
   logic [15:0] a3_pixels;
   logic [63:0] held;
+  logic [31:0] tail_pair;
 
   logic buffer_write;
   logic [7:0] buffer_address;
@@ -37,6 +42,8 @@ module smooth3 (
   logic [9:0] column_sum [2];
   logic v_sof;
   logic v1_sof;
+  logic v_tail;
+  logic v1_tail;
   logic [8:0] v_index;
   logic [8:0] v1_index;
   logic [19:0] v_sum;
@@ -59,10 +66,20 @@ module smooth3 (
   // row buffer: column c holds p(c, r-1) in bits 7:0 and p(c, r-2) in bits 15:8
   // An even beat reads the word of its column pair, and each odd beat writes back the word of the pair that
   // has just passed a2, so the single port sees one access a step.
-  assign buffer_write = in_index[0];
-  assign buffer_address = buffer_write ? a2_index[8:1] : in_index[8:1];
+  // A tail beat takes no access of its own, so the word of the two beats before it is written then.
+  assign buffer_write = in_index[0] | in_tail;
 
-  assign new_pixels = {a2_pixels, a3_pixels};
+  always_comb begin
+    if (in_tail) begin
+      buffer_address = a1_index[8:1];
+    end else if (in_index[0]) begin
+      buffer_address = a2_index[8:1];
+    end else begin
+      buffer_address = in_index[8:1];
+    end
+  end
+
+  assign new_pixels = in_tail ? {a1_pixels, a2_pixels} : {a2_pixels, a3_pixels};
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -84,11 +101,15 @@ module smooth3 (
     if (rst) begin
       a1_sof <= 1'b0;
       a2_sof <= 1'b0;
+      a1_tail <= 1'b0;
+      a2_tail <= 1'b0;
       a1_index <= '0;
       a2_index <= '0;
     end else begin
       a1_sof <= in_sof;
       a2_sof <= a1_sof;
+      a1_tail <= in_tail;
+      a2_tail <= a1_tail;
       a1_index <= in_index;
       a2_index <= a1_index;
     end
@@ -98,13 +119,26 @@ module smooth3 (
     a1_pixels <= in_pixels;
     a2_pixels <= a1_pixels;
     a3_pixels <= a2_pixels;
-    if (~a1_index[0]) begin
+    if (~a1_index[0] & ~a1_tail) begin
       held <= buffer_read_data;
+    end
+    if (a2_tail) begin
+      for (int k = 0; k < 2; k++) begin
+        tail_pair[16*k +: 16] <= {tail_pair[16*k +: 8], a2_pixels[8*k +: 8]};
+      end
     end
   end
 
   // vertical [1 2 1] sums of the beat in a2
-  assign older = a2_index[0] ? held[63:32] : held[31:0];
+  always_comb begin
+    if (a2_tail) begin
+      older = tail_pair;
+    end else if (a2_index[0]) begin
+      older = held[63:32];
+    end else begin
+      older = held[31:0];
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -116,11 +150,15 @@ module smooth3 (
     if (rst) begin
       v_sof <= 1'b0;
       v1_sof <= 1'b0;
+      v_tail <= 1'b0;
+      v1_tail <= 1'b0;
       v_index <= '0;
       v1_index <= '0;
     end else begin
       v_sof <= a2_sof;
       v1_sof <= v_sof;
+      v_tail <= a2_tail;
+      v1_tail <= v_tail;
       v_index <= a2_index;
       v1_index <= v_index;
     end
@@ -139,9 +177,11 @@ module smooth3 (
   always_ff @(posedge step_clk) begin
     if (rst) begin
       out_sof <= 1'b0;
+      out_tail <= 1'b0;
       out_index <= '0;
     end else begin
       out_sof <= v1_sof;
+      out_tail <= v1_tail;
       out_index <= v1_index;
     end
   end

@@ -6,11 +6,13 @@ module sobel (
 
   // smoothed pixel pair of row y+1
   input  logic in_sof,
+  input  logic in_tail,
   input  logic [8:0] in_index,
   input  logic [15:0] in_smooth,
 
   // gradients of row y, 11 bits signed, pixel k in bits 11k+10:11k
   output logic out_sof,
+  output logic out_tail,
   output logic [8:0] out_index,
   output logic [21:0] out_gx,
   output logic [21:0] out_gy
@@ -21,12 +23,15 @@ module sobel (
 
   logic a1_sof;
   logic a2_sof;
+  logic a1_tail;
+  logic a2_tail;
   logic [8:0] a1_index;
   logic [8:0] a2_index;
   logic [15:0] a1_smooth;
   logic [15:0] a2_smooth;
   logic [15:0] a3_smooth;
   logic [63:0] held;
+  logic [31:0] tail_pair;
 
   logic buffer_write;
   logic [7:0] buffer_address;
@@ -39,6 +44,8 @@ module sobel (
   logic [8:0] column_difference [2];
   logic v_sof;
   logic v1_sof;
+  logic v_tail;
+  logic v1_tail;
   logic [8:0] v_index;
   logic [8:0] v1_index;
   logic [19:0] v_sum;
@@ -64,9 +71,19 @@ module sobel (
   );
 
   // row buffer: column c holds s(c, y) in bits 7:0 and s(c, y-1) in bits 15:8
-  assign buffer_write = in_index[0];
-  assign buffer_address = buffer_write ? a2_index[8:1] : in_index[8:1];
-  assign new_smooth = {a2_smooth, a3_smooth};
+  // A tail beat takes no access of its own, so the word of the two beats before it is written then.
+  assign buffer_write = in_index[0] | in_tail;
+
+  always_comb begin
+    if (in_tail) begin
+      buffer_address = a1_index[8:1];
+    end else if (in_index[0]) begin
+      buffer_address = a2_index[8:1];
+    end else begin
+      buffer_address = in_index[8:1];
+    end
+  end
+  assign new_smooth = in_tail ? {a1_smooth, a2_smooth} : {a2_smooth, a3_smooth};
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -88,11 +105,15 @@ module sobel (
     if (rst) begin
       a1_sof <= 1'b0;
       a2_sof <= 1'b0;
+      a1_tail <= 1'b0;
+      a2_tail <= 1'b0;
       a1_index <= '0;
       a2_index <= '0;
     end else begin
       a1_sof <= in_sof;
       a2_sof <= a1_sof;
+      a1_tail <= in_tail;
+      a2_tail <= a1_tail;
       a1_index <= in_index;
       a2_index <= a1_index;
     end
@@ -102,13 +123,26 @@ module sobel (
     a1_smooth <= in_smooth;
     a2_smooth <= a1_smooth;
     a3_smooth <= a2_smooth;
-    if (~a1_index[0]) begin
+    if (~a1_index[0] & ~a1_tail) begin
       held <= buffer_read_data;
+    end
+    if (a2_tail) begin
+      for (int k = 0; k < 2; k++) begin
+        tail_pair[16*k +: 16] <= {tail_pair[16*k +: 8], a2_smooth[8*k +: 8]};
+      end
     end
   end
 
   // vertical [1 2 1] sums and [-1 0 1] differences of the beat in a2
-  assign older = a2_index[0] ? held[63:32] : held[31:0];
+  always_comb begin
+    if (a2_tail) begin
+      older = tail_pair;
+    end else if (a2_index[0]) begin
+      older = held[63:32];
+    end else begin
+      older = held[31:0];
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -121,11 +155,15 @@ module sobel (
     if (rst) begin
       v_sof <= 1'b0;
       v1_sof <= 1'b0;
+      v_tail <= 1'b0;
+      v1_tail <= 1'b0;
       v_index <= '0;
       v1_index <= '0;
     end else begin
       v_sof <= a2_sof;
       v1_sof <= v_sof;
+      v_tail <= a2_tail;
+      v1_tail <= v_tail;
       v_index <= a2_index;
       v1_index <= v_index;
     end
@@ -160,9 +198,11 @@ module sobel (
   always_ff @(posedge step_clk) begin
     if (rst) begin
       out_sof <= 1'b0;
+      out_tail <= 1'b0;
       out_index <= '0;
     end else begin
       out_sof <= v1_sof;
+      out_tail <= v1_tail;
       out_index <= v1_index;
     end
   end

@@ -44,6 +44,7 @@ module stripe_front
   logic frame_short;
   logic step_request;
   logic beat_sof;
+  logic beat_tail;
   logic [8:0] beat_index;
   logic [15:0] beat_pixels;
   logic [8:0] row_last_beat;
@@ -53,17 +54,21 @@ module stripe_front
   logic signed [14:0] column_high;
 
   logic smooth_sof;
+  logic smooth_tail;
   logic [8:0] smooth_index;
   logic [15:0] smooth_pixels;
   logic gradient_sof;
+  logic gradient_tail;
   logic [8:0] gradient_index;
   logic [21:0] gradient_x;
   logic [21:0] gradient_y;
   logic orient_sof;
+  logic orient_tail;
   logic [8:0] orient_index;
   logic [21:0] orient_magnitude;
   logic [7:0] orient_bin;
   logic suppress_sof;
+  logic suppress_tail;
   logic [8:0] suppress_index;
   logic [21:0] suppress_magnitude;
   logic [7:0] suppress_bin;
@@ -106,6 +111,7 @@ module stripe_front
     .frame_short(frame_short),
     .step_request(step_request),
     .beat_sof(beat_sof),
+    .beat_tail(beat_tail),
     .beat_index(beat_index),
     .beat_pixels(beat_pixels),
     .row_last_beat(row_last_beat),
@@ -121,9 +127,11 @@ module stripe_front
     .scan_en(scan_en),
     .step_request(step_request),
     .in_sof(beat_sof),
+    .in_tail(beat_tail),
     .in_index(beat_index),
     .in_pixels(beat_pixels),
     .out_sof(smooth_sof),
+    .out_tail(smooth_tail),
     .out_index(smooth_index),
     .out_smooth(smooth_pixels)
   );
@@ -134,9 +142,11 @@ module stripe_front
     .scan_en(scan_en),
     .step_request(step_request),
     .in_sof(smooth_sof),
+    .in_tail(smooth_tail),
     .in_index(smooth_index),
     .in_smooth(smooth_pixels),
     .out_sof(gradient_sof),
+    .out_tail(gradient_tail),
     .out_index(gradient_index),
     .out_gx(gradient_x),
     .out_gy(gradient_y)
@@ -149,10 +159,12 @@ module stripe_front
     .step_request(step_request),
     .floor_level(frame_cfg.floor),
     .in_sof(gradient_sof),
+    .in_tail(gradient_tail),
     .in_index(gradient_index),
     .in_gx(gradient_x),
     .in_gy(gradient_y),
     .out_sof(orient_sof),
+    .out_tail(orient_tail),
     .out_index(orient_index),
     .out_magnitude(orient_magnitude),
     .out_bin(orient_bin)
@@ -164,10 +176,12 @@ module stripe_front
     .scan_en(scan_en),
     .step_request(step_request),
     .in_sof(orient_sof),
+    .in_tail(orient_tail),
     .in_index(orient_index),
     .in_magnitude(orient_magnitude),
     .in_bin(orient_bin),
     .out_sof(suppress_sof),
+    .out_tail(suppress_tail),
     .out_index(suppress_index),
     .out_magnitude(suppress_magnitude),
     .out_bin(suppress_bin)
@@ -187,6 +201,7 @@ module stripe_front
     .column_high(column_high),
     .frame_close(end_push),
     .in_sof(suppress_sof),
+    .in_tail(suppress_tail),
     .in_index(suppress_index),
     .in_magnitude(suppress_magnitude),
     .in_bin(suppress_bin),

@@ -29,6 +29,7 @@ module stripe_rx
   // beats into the pipeline
   output logic step_request,
   output logic beat_sof,
+  output logic beat_tail,
   output logic [8:0] beat_index,
   output logic [8*PIXELS_PER_CLOCK-1:0] beat_pixels,
 
@@ -43,21 +44,22 @@ module stripe_rx
   typedef enum logic [2:0] {
     STATE_IDLE,
     STATE_RUN,
-    STATE_PAD,
     STATE_FLUSH,
     STATE_FINISH,
     STATE_WAIT
   } rx_state_t;
+
+  localparam frame_cfg_t RESET_CONFIG = '{RESET_LOW, RESET_HIGH, RESET_FLOOR, RESET_TOLERANCE, RESET_TAU, RESET_NMIN,
+                                         RESET_LMIN, RESET_HEIGHT, RESET_OWNED, RESET_WIDTH, RESET_TAG};
 
   rx_state_t state;
   frame_cfg_t shadow;
   frame_cfg_t shadow_next;
   logic [8:0] column;
   logic [12:0] row;
-  logic [8:0] real_last_beat;
-  logic pad_beat;
   logic emission_done;
   logic step_pending;
+  logic odd_row;
   logic frame_start;
   logic [12:0] column_base;
 
@@ -113,8 +115,7 @@ module stripe_rx
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      shadow <= '{RESET_LOW, RESET_HIGH, RESET_FLOOR, RESET_TOLERANCE, RESET_TAU, RESET_NMIN, RESET_LMIN,
-                  RESET_HEIGHT, RESET_OWNED, RESET_WIDTH, RESET_TAG};
+      shadow <= RESET_CONFIG;
     end else begin
       shadow <= shadow_next;
     end
@@ -128,28 +129,24 @@ module stripe_rx
   assign take_sof = accept & pix_sof & (state == STATE_IDLE);
   assign take_pixel = accept & (state == STATE_RUN);
   assign flush_over = emission_done | last_row[13];
-  assign internal_step = queue_ready & (state == STATE_PAD | (state == STATE_FLUSH & ~flush_over));
+  assign internal_step = queue_ready & (state == STATE_FLUSH) & ~flush_over;
   assign step_request = take_sof | take_pixel | internal_step;
   assign end_push = (state == STATE_FINISH) & queue_ready & ~step_pending;
   assign frame_busy = state != STATE_IDLE;
 
-  assign row_complete = take_pixel & (column == real_last_beat);
+  assign row_complete = take_pixel & (column == row_last_beat);
   assign rows_done = row + 13'd1;
 
   // frame control
-  // A row of an odd number of beats is followed by one pad beat, so that every row buffer word is read and
-  // written once a row; it costs one cycle a row for owned widths of 4n+2.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= STATE_IDLE;
-      frame_cfg <= '{RESET_LOW, RESET_HIGH, RESET_FLOOR, RESET_TOLERANCE, RESET_TAU, RESET_NMIN, RESET_LMIN,
-                     RESET_HEIGHT, RESET_OWNED, RESET_WIDTH, RESET_TAG};
+      frame_cfg <= RESET_CONFIG;
       column <= '0;
       row <= '0;
-      real_last_beat <= '0;
       row_last_beat <= '0;
       owned_last_beat <= '0;
-      pad_beat <= 1'b0;
+      odd_row <= 1'b0;
       last_row <= '0;
       frame_short <= 1'b0;
       emission_done <= 1'b0;
@@ -165,10 +162,9 @@ module stripe_rx
       // The row end compare of the second beat still sees the last frame's constants, which are 4 or more
       // (0 after reset), so it cannot match column 1.
       if (frame_start) begin
-        real_last_beat <= frame_cfg.owned[9:1] + 9'd3;
-        row_last_beat <= frame_cfg.owned[9:1] + 9'd3 + {8'd0, frame_cfg.owned[1]};
+        row_last_beat <= frame_cfg.owned[9:1] + 9'd3;
         owned_last_beat <= frame_cfg.owned[9:1] + 9'd1;
-        pad_beat <= frame_cfg.owned[1];
+        odd_row <= frame_cfg.owned[1];
         last_row <= signed'({1'b0, frame_cfg.height}) - 14'sd5;
       end
 
@@ -188,11 +184,9 @@ module stripe_rx
           if (take_pixel) begin
             if (row_complete) begin
               row <= rows_done;
-              column <= pad_beat ? column + 9'd1 : 9'd0;
+              column <= '0;
               if (rows_done == frame_cfg.height) begin
                 state <= STATE_FLUSH;
-              end else if (pad_beat) begin
-                state <= STATE_PAD;
               end
             end else begin
               column <= column + 9'd1;
@@ -202,13 +196,6 @@ module stripe_rx
             state <= STATE_FLUSH;
             frame_short <= 1'b1;
             last_row <= signed'({1'b0, row}) - 14'sd5;
-          end
-        end
-
-        STATE_PAD: begin
-          if (internal_step) begin
-            state <= STATE_RUN;
-            column <= '0;
           end
         end
 
@@ -240,12 +227,16 @@ module stripe_rx
   end
 
   // beat register, consumed by the pipeline at the next step
+  // The last beat of a row of an odd number of beats is a tail beat: its columns stay in registers in each unit
+  // instead of the row buffers, so that every buffer word is still read once and written once a row.
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_sof <= 1'b0;
+      beat_tail <= 1'b0;
       beat_index <= '0;
     end else if (step_request) begin
       beat_sof <= take_sof;
+      beat_tail <= odd_row & (column == row_last_beat) & ~take_sof;
       beat_index <= take_sof ? 9'd0 : column;
     end
   end
