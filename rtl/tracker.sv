@@ -132,7 +132,12 @@ module tracker
                             || (written_row == s0_beat.row - 12'd1
                                 && (written_full || written_words > {1'b0, s0_beat.col[9:2]})));
 
-  assign s0_move = s0_valid && (!s1_valid || s1_move) && (!s0_reads || labels_ready);
+  // the head pair reads u_rb_seg whenever it may, moving or not, so the buffer port does not wait on the
+  // pipeline; a full label write queue takes the port first
+  logic read_claim;
+
+  assign read_claim = s0_valid && s0_reads && labels_ready && write_count != 2'd2;
+  assign s0_move = s0_valid && (!s1_valid || s1_move) && (!s0_reads || read_claim);
 
   // two-beat input buffer, so that edge_ready comes straight from a register
   beat_t in_beat [2];
@@ -868,7 +873,7 @@ module tracker
 
   // a fired pair pushes its word a cycle later, so room is counted with the push in flight
   assign label_space = write_count == '0 || (write_count == 2'd1 && !push_word);
-  assign write_now = write_count != '0 && !(s0_move && s0_reads);
+  assign write_now = write_count != '0 && !read_claim;
 
   always_ff @(posedge clk) begin
     if (post_first && !post_beat.col[1]) begin
@@ -899,9 +904,9 @@ module tracker
     end
   end
 
-  assign label_enable = (s0_move && s0_reads) || write_now;
-  assign label_write = !(s0_move && s0_reads);
-  assign label_address = (s0_move && s0_reads) ? s0_beat.col[9:2] : write_queue[0].address;
+  assign label_enable = read_claim || write_now;
+  assign label_write = !read_claim;
+  assign label_address = read_claim ? s0_beat.col[9:2] : write_queue[0].address;
   assign label_write_data = write_queue[0].data;
 
   assign busy = s0_valid || s1_valid || a1_valid || a2_valid || k1_valid || k2_valid || l_valid || post_valid
