@@ -479,12 +479,23 @@ Resets
 ------
 
 rst_core_n and rst_noc_n are asynchronous and active low, asserted for at least 4 cycles of their own clock. Each passes a
-two-stage synchronizer and one distribution register in its domain, so the domain's logic is in reset from the third
-rising edge at which the input is sampled low until the third at which it is sampled high.
+two-stage synchronizer and one distribution register in its domain. Number the domain's rising edges from edge 1, the
+first that samples the input low, and let edge r be the first that samples it high again. The distributed reset is 1
+after edge 3, the domain's registers take their reset values at edge 4, and the logic is active again from edge r + 3.
+The partitions' rst_n is low from edge 4 to edge r + 3, and each partition registers it once more.
 
-Core reset alone. The partitions, the top's core logic and the write side of the output FIFO clear. pix_tready is 0 from
-the third clk_core edge after rst_core_n is sampled low and until 8 cycles after the core logic leaves reset. The first beat
-offered after that is accepted normally. The write side raises a flush request to the NoC side and writes nothing until the
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - during and after a reset of its domain
+   * - pix_tready
+     - 0 after edge 3 until edge r + 10; a beat offered across the reset is accepted at edge r + 11
+   * - seg_tvalid
+     - 0 after edge 3 of clk_noc until the flush has ended
+
+Core reset alone. The partitions, the top's core logic and the write side of the output FIFO clear. The first beat offered after
+pix_tready rises is accepted normally. The write side raises a flush request to the NoC side and writes nothing until the
 flush completes. The NoC side completes the beat it presents, drops the FIFO's contents, and, when a frame was open on the
 East port (records sent since the last seg_tlast), sends one end-of-frame record flagged aborted with seg_tlast = 1 and
 tag 0. Then both pointers clear, and the flush ends.
