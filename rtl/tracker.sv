@@ -77,6 +77,8 @@ module tracker
   logic [3:0] l_near0;
 
   merge_cast_t cast;
+  logic post_first;
+  logic [3:0] command_count;
 
   // labels on their way into u_rb_seg
   typedef struct packed {
@@ -511,7 +513,6 @@ module tracker
   end
 
   // post stage: table commands, vectors, labels and events of the pair, one cycle after the loop
-  logic post_first;
   beat_t post_beat;
   pixel_result_t post0;
   pixel_result_t post1;
@@ -580,7 +581,6 @@ module tracker
   // command queue toward the banks, head at slot 0
   bank_cmd_t command_queue [COMMAND_DEPTH];
   bank_cmd_t command_queue_next [COMMAND_DEPTH];
-  logic [3:0] command_count;
   logic [3:0] command_base;
   logic [1:0] issue_count;
 
