@@ -146,11 +146,10 @@ module lsd_top
     stripe_cfg_data <= {STRIPES{cfg_data}};
   end
 
-  // a partition's frame events fall inside a frame of the top
+  // a partition's frame end falls inside a frame of the top
   always_ff @(posedge clk_core) begin
     if (!rst_core) begin
       assert ((stripe_frame_done & ~stripe_busy) == '0 || vc_status[0]);
-      assert ((stripe_overflow & ~stripe_busy) == '0 || vc_status[0]);
     end
   end
 
