@@ -587,7 +587,7 @@ module lsd_tb;
 
     core_cycle = core_cycle + 1;
     last_core_edge = $realtime;
-    in_reset = !(&core_pins[10:3]);
+    in_reset = !(&core_pins[10:2]);
     release_edge = !core_pins[11] && (&core_pins[10:0]);
     core_pins <= {core_pins[10:0], rst_core_n};
     handshake = (pix_tvalid === 1'b1) && (pix_tready === 1'b1);
@@ -603,7 +603,8 @@ module lsd_tb;
     if (in_reset) begin
       core_up = 1'b1;
       if (pix_tready !== 1'b0)
-        fail($sformatf("pix_tready is %b while the core logic is in reset or within 8 cycles after it", pix_tready));
+        fail($sformatf("pix_tready is %b after the third clk_core edge that samples rst_core_n low, before edge r + 11",
+                       pix_tready));
     end
     if (core_up && ($isunknown(pix_tready) || $isunknown(vc_irq) || $isunknown(vc_status)))
       fail($sformatf("unknown control output: pix_tready=%b vc_irq=%b vc_status=%b", pix_tready, vc_irq, vc_status));
@@ -642,7 +643,7 @@ module lsd_tb;
     end else if (window_active) begin
       if (release_edge) begin
         if (!handshake)
-          fail($sformatf("pix_tready=%b in the first cycle after the core reset window: the first beat was not accepted",
+          fail($sformatf("pix_tready is %b at edge r + 11 after the core reset: the beat held across the reset was not accepted",
                          pix_tready));
         window_active = 1'b0;
         accept_beat();
@@ -763,7 +764,7 @@ module lsd_tb;
     logic [128:0] got;
 
     last_noc_edge = $realtime;
-    in_reset = !noc_pins[3];
+    in_reset = !(&noc_pins[3:2]);
     exempt = !rst_noc_n || !(&noc_pins[3:0]);
     noc_pins <= {noc_pins[2:0], rst_noc_n};
     got = {seg_tlast, seg_tdata};
@@ -772,7 +773,8 @@ module lsd_tb;
       noc_up = 1'b1;
       east_open = 1'b0;
       if (seg_tvalid !== 1'b0)
-        fail($sformatf("seg_tvalid is %b while the noc logic is in reset", seg_tvalid));
+        fail($sformatf("seg_tvalid is %b after the third clk_noc edge that samples rst_noc_n low, before edge r + 4",
+                       seg_tvalid));
       if (noc_reset_notice) begin
         noc_reset_notice = 1'b0;
         if (!seek_pending) begin
