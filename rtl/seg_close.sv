@@ -12,7 +12,6 @@ module seg_close
   input  logic job_frame_end,
   input  logic job_short,
   input  logic job_overflow,
-  input  logic job_after_row,
   output logic sweep_idle,
   output logic busy,
 
@@ -95,7 +94,6 @@ module seg_close
   logic short_frame;
   logic overflow;
   logic row_sent;
-  logic job_row_needed;
   logic [MERGE_SLOTS-1:0] wait_slots;
 
   // reads in flight, oldest first; at most one per bank
@@ -156,7 +154,7 @@ module seg_close
           end
         end
         SWEEP_WAIT: begin
-          if ((row_sent || !job_row_needed) && wait_slots == '0) begin
+          if (row_sent && wait_slots == '0) begin
             state <= SWEEP_SCAN;
           end
         end
@@ -189,7 +187,6 @@ module seg_close
       frame_end <= job_frame_end;
       short_frame <= job_short;
       overflow <= job_overflow;
-      job_row_needed <= job_after_row;
       row_sent <= 1'b0;
       wait_slots <= slot_busy & ~merge_done;
     end else begin

@@ -64,7 +64,6 @@ module stripe_track
   logic job_frame_end;
   logic job_short;
   logic job_overflow;
-  logic job_after_row;
   logic sweep_idle;
   logic [1:0] event_valid;
   track_event_t event_data [2];
@@ -105,7 +104,6 @@ module stripe_track
     .job_frame_end(job_frame_end),
     .job_short(job_short),
     .job_overflow(job_overflow),
-    .job_after_row(job_after_row),
     .sweep_idle(sweep_idle),
     .event_valid(event_valid),
     .event_data(event_data),
@@ -148,7 +146,6 @@ module stripe_track
     .job_frame_end(job_frame_end),
     .job_short(job_short),
     .job_overflow(job_overflow),
-    .job_after_row(job_after_row),
     .sweep_idle(sweep_idle),
     .busy(close_busy),
     .slot_busy(slot_busy),

@@ -38,7 +38,6 @@ module tracker
   output logic job_frame_end,
   output logic job_short,
   output logic job_overflow,
-  output logic job_after_row,
   input  logic sweep_idle,
   output logic [1:0] event_valid,
   output track_event_t event_data [2],
@@ -95,7 +94,7 @@ module tracker
 
   logic fire;
   logic row_end_step;
-  logic frame_end_step;
+  logic final_row_step;
   logic frame_init;
   logic l_free;
   logic k2_move;
@@ -423,7 +422,9 @@ module tracker
   assign post_valid = post_first || command_count != '0;
 
   assign row_end_step = need_row_end && !frame_wait && !post_valid && sweep_idle && append_done && event_space;
-  assign frame_end_step = l_valid && l_beat.marker && !row_active && !frame_wait && !post_valid && sweep_idle;
+  // the end marker carries the final row: it closes every open entry once the last pixel row has ended
+  assign final_row_step = l_valid && l_beat.marker && !row_active && !frame_wait && !post_valid && sweep_idle
+                          && event_space;
   assign frame_init = frame_wait && sweep_idle && write_count == '0;
   assign l_free = !l_valid || fire || frame_init;
 
@@ -501,7 +502,7 @@ module tracker
       end else if (row_end_step) begin
         row_active <= 1'b0;
       end
-      if ((row_end_step && l_beat.marker) || frame_end_step) begin
+      if (final_row_step) begin
         frame_wait <= 1'b1;
       end else if (frame_init) begin
         frame_wait <= 1'b0;
@@ -745,7 +746,7 @@ module tracker
     end
   end
 
-  assign closing = l_beat.marker ? open_set : (open_set & ~extended);
+  assign closing = l_beat.marker && !row_active ? open_set : (open_set & ~extended);
   assign release_next = closing | absorbed;
 
   always_ff @(posedge clk) begin
@@ -759,7 +760,7 @@ module tracker
       extended <= extended_next;
       absorbed <= absorbed_next;
       touched <= touched_next;
-    end else if (row_end_step) begin
+    end else if (row_end_step || final_row_step) begin
       open_set <= open_set & ~closing;
       extended <= '0;
       absorbed <= '0;
@@ -820,6 +821,10 @@ module tracker
       event_data[0].row = active_row;
       event_data[0].first = first_label;
       event_data[0].last = last_label;
+    end else if (final_row_step) begin
+      event_valid[0] = 1'b1;
+      event_data[0].row_event = 1'b1;
+      event_data[0].row = l_beat.row;
     end else if (post_first) begin
       event_valid = {merge_touch1, merge_touch0};
       event_data[0].row = post_beat.row;
@@ -837,13 +842,12 @@ module tracker
 
   // sweep of the closing entries
   always_comb begin
-    job_start = row_end_step || frame_end_step;
-    job_entries = row_end_step ? closing : '0;
-    job_row = row_end_step ? active_row : '0;
-    job_frame_end = l_beat.marker;
-    job_short = l_beat.marker && l_beat.short_frame;
-    job_overflow = row_end_step && overflow;
-    job_after_row = row_end_step;
+    job_start = row_end_step || final_row_step;
+    job_entries = closing;
+    job_row = row_end_step ? active_row : l_beat.row;
+    job_frame_end = final_row_step;
+    job_short = final_row_step && l_beat.short_frame;
+    job_overflow = overflow;
   end
 
   // labels of this row into u_rb_seg, four columns a word
