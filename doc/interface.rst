@@ -107,8 +107,9 @@ once as a short frame (its incomplete row is discarded, and the short-frame erro
 
 Configuration beat. It carries four register writes: write i has address pix_tdata[40i+39 : 40i+32] and data
 pix_tdata[40i+31 : 40i], i = 0 .. 3, applied in order 0 to 3. Address 0 and unknown addresses write nothing. A
-configuration beat is accepted only when every pixel beat accepted before it has been taken by its partition, so that it
-never overtakes pixel data. Writes to frame registers go to shadow registers. When an SOF beat is accepted, the shadow
+configuration beat is taken at the West port like any beat, but its writes are applied only when every pixel beat taken
+before it has reached its partition, so that it never overtakes pixel data, and the West port stalls meanwhile. Below,
+"when the beat is accepted" means when its writes are applied. Writes to frame registers go to shadow registers. When an SOF beat is accepted, the shadow
 registers are copied into the frame's configuration, which every unit uses for all of that frame's work. Interrupt
 registers act when their beat is accepted.
 
@@ -457,7 +458,7 @@ error event, if IRQ_ENABLE[1]. Both stay set until cleared with IRQ_CLEAR.
    * - bits
      - field
    * - 0
-     - busy: a frame has been started and its last record is not yet written
+     - busy: a frame has been started and its last record is not yet written, or a partition is still in a frame
    * - 1
      - output flush in progress
    * - 15:8
@@ -497,8 +498,8 @@ The partitions' rst_n is low from edge 4 to edge r + 3, and each partition regis
 Core reset alone. The partitions, the top's core logic and the write side of the output FIFO clear. The first beat offered after
 pix_tready rises is accepted normally. The write side raises a flush request to the NoC side and writes nothing until the
 flush completes. The NoC side completes the beat it presents, drops the FIFO's contents, and, when a frame was open on the
-East port (records sent since the last seg_tlast), sends one end-of-frame record flagged aborted with seg_tlast = 1 and
-tag 0. Then both pointers clear, and the flush ends.
+East port (records sent since the last seg_tlast), sends one end-of-frame record flagged aborted with seg_tlast = 1, tag 0
+and count 0 (bits 78 and 79 set). Then both pointers clear, and the flush ends.
 
 NoC reset alone. The read side and the East port clear, and seg_tvalid is 0 during the reset. The write side is held by the
 flush: records that reach the FIFO meanwhile are dropped and counted, and the pixel pipeline keeps running. Records of a
