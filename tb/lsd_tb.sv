@@ -169,6 +169,7 @@ module lsd_tb;
   longint records_taken = 0;
   int lost_total = 0;
   int lost_uncounted_max = 0;
+  int count_passes = 0;
   int ready_mode = READY_PATTERN;
   int burst_left = 0;
   logic burst_on = 1'b1;
@@ -383,7 +384,7 @@ module lsd_tb;
 
   task automatic run_plain();
     wait_pass_complete();
-    finish_run(1'b0, 1);
+    finish_run(1'b0);
   endtask
 
   task automatic core_reset(input int index, input int trigger_percent, input logic fill, input int cycles);
@@ -433,7 +434,7 @@ module lsd_tb;
     if (failed)
       return;
     wait_pass_complete();
-    finish_run(1'b0, 1);
+    finish_run(1'b0);
   endtask
 
   task automatic noc_reset(input int index, input int trigger_percent, input logic fill, input int cycles);
@@ -489,7 +490,7 @@ module lsd_tb;
       return;
     resend_when_idle();
     wait_pass_complete();
-    finish_run(1'b1, pass + 2);
+    finish_run(1'b1);
   endtask
 
   task automatic resend_when_idle();
@@ -511,13 +512,14 @@ module lsd_tb;
       low = 0;
     if (low > 15)
       low = 15;
-    note($sformatf("records lost at the east port so far: %0d, counted as dropped: %0d", lost_total, counted));
+    note($sformatf("records lost at the east port since the counters were cleared: %0d, counted as dropped: %0d",
+                   lost_total, counted));
     if (counted < low || counted > high)
       fail($sformatf("dropped-record counter vc_status[27:24] = %0d, expected %0d to %0d for %0d records lost after noc resets",
                      counted, low, high, lost_total));
   endtask
 
-  task automatic finish_run(input logic after_noc_resets, input int passes);
+  task automatic finish_run(input logic after_noc_resets);
     logic [31:0] status_expected;
     logic [1:0] irq_expected;
     logic [31:0] status_got;
@@ -535,14 +537,14 @@ module lsd_tb;
     irq_expected = status_line[0][33:32];
     if (after_noc_resets) begin
       for (int f = 16; f < 32; f += 4) begin
-        field = int'(status_expected[f+:4]) * passes;
+        field = int'(status_expected[f+:4]) * count_passes;
         if (f == 24) begin
           check_drops();
           field += int'(vc_status[27:24]);
         end
         status_expected[f+:4] = field > 15 ? 4'd15 : 4'(field);
       end
-      if (status_expected[31:16] != 16'h0)
+      if (status_expected[31:16] != status_line[0][31:16])
         irq_expected[1] = 1'b1;
     end
     @(posedge clk_core);
@@ -640,6 +642,7 @@ module lsd_tb;
       gap_left = 0;
       sp = 0;
       pass_number++;
+      count_passes++;
     end else if (window_active) begin
       if (release_edge) begin
         if (!handshake)
@@ -658,6 +661,7 @@ module lsd_tb;
         sp = 0;
         gap_left = 0;
         pass_number++;
+        count_passes++;
       end
     end
 
@@ -717,6 +721,13 @@ module lsd_tb;
       pixel_beats++;
       stalls_at_last = stall_cycles;
     end
+    if (beat[161:160] == 2'b10)
+      for (int i = 0; i < 4; i++)
+        if (beat[40*i+32 +: 8] == CFG_IRQ && beat[40*i+16]) begin
+          count_passes = 1;
+          lost_total = 0;
+          lost_uncounted_max = 0;
+        end
     if (beat[161:160] == 2'b01 && resend_pending) begin
       resend_pending = 1'b0;
       resend_sof_flag = 1'b1;
