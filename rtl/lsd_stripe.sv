@@ -47,6 +47,7 @@ module lsd_stripe
   } inbound_t;
 
   logic rst;
+  logic [2:0] stripe_id_port;
   logic queue_gate_enable;
   logic queue_clk;
 
@@ -116,6 +117,11 @@ module lsd_stripe
   // reset, one register from rst_n
   always_ff @(posedge clk_core) begin
     rst <= ~rst_n;
+  end
+
+  // the stripe number is tied at the top, but it is registered like every other port
+  always_ff @(posedge clk_core) begin
+    stripe_id_port <= stripe_id;
   end
 
   // chains are stitched in the layout
@@ -223,7 +229,7 @@ module lsd_stripe
     .cfg_addr(front_cfg_addr),
     .cfg_data(front_cfg_data),
     .cfg_valid(front_cfg_valid),
-    .stripe_id(stripe_id),
+    .stripe_id(stripe_id_port),
     .frame_cfg(frame_cfg),
     .frame_busy(frame_busy),
     .frame_done(frame_done),
@@ -243,7 +249,7 @@ module lsd_stripe
     .rst(rst),
     .scan_en(scan_en),
     .frame_cfg(frame_cfg),
-    .stripe_id(stripe_id),
+    .stripe_id(stripe_id_port),
     .edge_valid(edge_valid),
     .edge_ready(edge_ready),
     .edge_flag(edge_flag),
@@ -264,7 +270,7 @@ module lsd_stripe
     .rst(rst),
     .scan_en(scan_en),
     .frame_cfg(frame_cfg),
-    .stripe_id(stripe_id),
+    .stripe_id(stripe_id_port),
     .req_valid(req_valid),
     .req_ready(req_ready),
     .req(req),
