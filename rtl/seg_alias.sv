@@ -15,13 +15,20 @@ module seg_alias
   input  logic release_valid,
   input  logic [ENTRIES-1:0] release_entries,
 
-  // first read level: the quarter of the table that holds each label, as after this cycle's merges
+  // first read level: the quarter of the table that holds each label, before this cycle's merges
   input  logic [ENTRY_BITS-1:0] read_label [2],
   output logic [ENTRY_BITS-1:0] read_quarter [2][4]
 );
 
   logic [ENTRY_BITS-1:0] alias_table [ENTRIES];
   logic [ENTRY_BITS-1:0] alias_next [ENTRIES];
+
+  // the frame start takes effect a cycle later, from one register; no merge or lookup meets it
+  logic clear;
+
+  always_ff @(posedge clk) begin
+    clear <= rst || init;
+  end
 
   // parallel re-pointing
   always_comb begin
@@ -32,7 +39,7 @@ module seg_alias
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < ENTRIES; k++) begin
-      if (rst || init || (release_valid && release_entries[k])) begin
+      if (clear || (release_valid && release_entries[k])) begin
         alias_table[k] <= ENTRY_BITS'(k);
       end else begin
         alias_table[k] <= alias_next[k];
@@ -44,7 +51,7 @@ module seg_alias
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int q = 0; q < 4; q++) begin
-        read_quarter[p][q] = alias_next[{q[1:0], read_label[p][5:0]}];
+        read_quarter[p][q] = alias_table[{q[1:0], read_label[p][5:0]}];
       end
     end
   end

@@ -54,6 +54,97 @@ module seg_bank_update
     seg_entry_t sums;
   } bank_op_t;
 
+  // The combiner adds each sum in two halves and keeps the carry between them in a register, so that no
+  // add is longer than half a sum; the carries are folded into the upper halves as the operation leaves.
+  localparam int SX_LOW = SX_BITS / 2;
+  localparam int SY_LOW = SY_BITS / 2;
+  localparam int SXX_LOW = SXX_BITS / 2;
+  localparam int SXY_LOW = SXY_BITS / 2;
+  localparam int SYY_LOW = SYY_BITS / 2;
+
+  typedef struct packed {
+    logic sx;
+    logic sy;
+    logic sxx;
+    logic sxy;
+    logic syy;
+  } carry_t;
+
+  function automatic seg_entry_t combine_split(input seg_entry_t a, input carry_t a_carry, input seg_entry_t b,
+                                               output carry_t r_carry);
+    seg_entry_t r;
+    logic [SX_LOW:0] sx_low;
+    logic [SY_LOW:0] sy_low;
+    logic [SXX_LOW:0] sxx_low;
+    logic [SXY_LOW:0] sxy_low;
+    logic [SYY_LOW:0] syy_low;
+    r = combine_sums(a, b);
+    sx_low = {1'b0, a.sx[SX_LOW-1:0]} + {1'b0, b.sx[SX_LOW-1:0]};
+    sy_low = {1'b0, a.sy[SY_LOW-1:0]} + {1'b0, b.sy[SY_LOW-1:0]};
+    sxx_low = {1'b0, a.sxx[SXX_LOW-1:0]} + {1'b0, b.sxx[SXX_LOW-1:0]};
+    sxy_low = {1'b0, a.sxy[SXY_LOW-1:0]} + {1'b0, b.sxy[SXY_LOW-1:0]};
+    syy_low = {1'b0, a.syy[SYY_LOW-1:0]} + {1'b0, b.syy[SYY_LOW-1:0]};
+    r.sx = {a.sx[SX_BITS-1:SX_LOW] + b.sx[SX_BITS-1:SX_LOW] + (SX_BITS-SX_LOW)'(a_carry.sx), sx_low[SX_LOW-1:0]};
+    r.sy = {a.sy[SY_BITS-1:SY_LOW] + b.sy[SY_BITS-1:SY_LOW] + (SY_BITS-SY_LOW)'(a_carry.sy), sy_low[SY_LOW-1:0]};
+    r.sxx = {a.sxx[SXX_BITS-1:SXX_LOW] + b.sxx[SXX_BITS-1:SXX_LOW] + (SXX_BITS-SXX_LOW)'(a_carry.sxx),
+             sxx_low[SXX_LOW-1:0]};
+    r.sxy = {a.sxy[SXY_BITS-1:SXY_LOW] + b.sxy[SXY_BITS-1:SXY_LOW] + (SXY_BITS-SXY_LOW)'(a_carry.sxy),
+             sxy_low[SXY_LOW-1:0]};
+    r.syy = {a.syy[SYY_BITS-1:SYY_LOW] + b.syy[SYY_BITS-1:SYY_LOW] + (SYY_BITS-SYY_LOW)'(a_carry.syy),
+             syy_low[SYY_LOW-1:0]};
+    r_carry.sx = sx_low[SX_LOW];
+    r_carry.sy = sy_low[SY_LOW];
+    r_carry.sxx = sxx_low[SXX_LOW];
+    r_carry.sxy = sxy_low[SXY_LOW];
+    r_carry.syy = syy_low[SYY_LOW];
+    return r;
+  endfunction
+
+  function automatic seg_entry_t fold_carry(input seg_entry_t a, input carry_t a_carry);
+    seg_entry_t r;
+    r = a;
+    r.sx[SX_BITS-1:SX_LOW] = a.sx[SX_BITS-1:SX_LOW] + (SX_BITS-SX_LOW)'(a_carry.sx);
+    r.sy[SY_BITS-1:SY_LOW] = a.sy[SY_BITS-1:SY_LOW] + (SY_BITS-SY_LOW)'(a_carry.sy);
+    r.sxx[SXX_BITS-1:SXX_LOW] = a.sxx[SXX_BITS-1:SXX_LOW] + (SXX_BITS-SXX_LOW)'(a_carry.sxx);
+    r.sxy[SXY_BITS-1:SXY_LOW] = a.sxy[SXY_BITS-1:SXY_LOW] + (SXY_BITS-SXY_LOW)'(a_carry.sxy);
+    r.syy[SYY_BITS-1:SYY_LOW] = a.syy[SYY_BITS-1:SYY_LOW] + (SYY_BITS-SYY_LOW)'(a_carry.syy);
+    return r;
+  endfunction
+
+  // the add of the read-modify-write: upper halves are added both ways while the lower halves carry
+  function automatic seg_entry_t combine_select(input seg_entry_t a, input seg_entry_t b);
+    seg_entry_t r;
+    logic [SX_LOW:0] sx_low;
+    logic [SY_LOW:0] sy_low;
+    logic [SXX_LOW:0] sxx_low;
+    logic [SXY_LOW:0] sxy_low;
+    logic [SYY_LOW:0] syy_low;
+    logic [SX_BITS-SX_LOW-1:0] sx_high [2];
+    logic [SY_BITS-SY_LOW-1:0] sy_high [2];
+    logic [SXX_BITS-SXX_LOW-1:0] sxx_high [2];
+    logic [SXY_BITS-SXY_LOW-1:0] sxy_high [2];
+    logic [SYY_BITS-SYY_LOW-1:0] syy_high [2];
+    r = combine_sums(a, b);
+    sx_low = {1'b0, a.sx[SX_LOW-1:0]} + {1'b0, b.sx[SX_LOW-1:0]};
+    sy_low = {1'b0, a.sy[SY_LOW-1:0]} + {1'b0, b.sy[SY_LOW-1:0]};
+    sxx_low = {1'b0, a.sxx[SXX_LOW-1:0]} + {1'b0, b.sxx[SXX_LOW-1:0]};
+    sxy_low = {1'b0, a.sxy[SXY_LOW-1:0]} + {1'b0, b.sxy[SXY_LOW-1:0]};
+    syy_low = {1'b0, a.syy[SYY_LOW-1:0]} + {1'b0, b.syy[SYY_LOW-1:0]};
+    for (int c = 0; c < 2; c++) begin
+      sx_high[c] = a.sx[SX_BITS-1:SX_LOW] + b.sx[SX_BITS-1:SX_LOW] + (SX_BITS-SX_LOW)'(c);
+      sy_high[c] = a.sy[SY_BITS-1:SY_LOW] + b.sy[SY_BITS-1:SY_LOW] + (SY_BITS-SY_LOW)'(c);
+      sxx_high[c] = a.sxx[SXX_BITS-1:SXX_LOW] + b.sxx[SXX_BITS-1:SXX_LOW] + (SXX_BITS-SXX_LOW)'(c);
+      sxy_high[c] = a.sxy[SXY_BITS-1:SXY_LOW] + b.sxy[SXY_BITS-1:SXY_LOW] + (SXY_BITS-SXY_LOW)'(c);
+      syy_high[c] = a.syy[SYY_BITS-1:SYY_LOW] + b.syy[SYY_BITS-1:SYY_LOW] + (SYY_BITS-SYY_LOW)'(c);
+    end
+    r.sx = {sx_high[sx_low[SX_LOW]], sx_low[SX_LOW-1:0]};
+    r.sy = {sy_high[sy_low[SY_LOW]], sy_low[SY_LOW-1:0]};
+    r.sxx = {sxx_high[sxx_low[SXX_LOW]], sxx_low[SXX_LOW-1:0]};
+    r.sxy = {sxy_high[sxy_low[SXY_LOW]], sxy_low[SXY_LOW-1:0]};
+    r.syy = {syy_high[syy_low[SYY_LOW]], syy_low[SYY_LOW-1:0]};
+    return r;
+  endfunction
+
   // command queue, head at slot 0
   bank_cmd_t queue [DEPTH];
   bank_cmd_t queue_next [DEPTH];
@@ -62,24 +153,31 @@ module seg_bank_update
   logic pop;
   logic [1:0] pushes;
 
-  // product stages
+  // product stages: four-bit slices of the multipliers, then their sums
+  logic fetch_valid;
+  bank_cmd_t fetch_command;
+  logic [13:0] xx_part [3];
+  logic [14:0] xy_part [3];
+  logic [15:0] yy_part [3];
   logic product_valid;
   bank_cmd_t product_command;
-  logic [15:0] xx_low;
-  logic [13:0] xx_high;
-  logic [16:0] xy_low;
-  logic [16:0] xy_high;
-  logic [17:0] yy_low;
-  logic [17:0] yy_high;
+  logic [19:0] xx_product;
+  logic [22:0] xy_product;
+  logic [23:0] yy_product;
 
   bank_op_t delta;
   bank_op_t pending;
+  carry_t pending_carry;
+  seg_entry_t pending_folded;
+  seg_entry_t combined;
+  carry_t combined_carry;
   bank_op_t issue_op;
 
   // read-modify-write stages
   bank_op_t rmw1;
   bank_op_t rmw2;
   logic rmw3_valid;
+  logic rmw3_forward;
   logic rmw3_write;
   logic [ENTRY_BITS-1:0] rmw3_entry;
   logic [255:0] read_word;
@@ -112,49 +210,69 @@ module seg_bank_update
     end
   end
 
-  assign command_space = queue_count <= 4'(DEPTH - 2 - RESERVE);
-
+  // room is registered from the count after this cycle's pushes and pop
   always_ff @(posedge clk) begin
     queue <= queue_next;
     if (rst) begin
       queue_count <= '0;
+      command_space <= 1'b1;
     end else begin
       queue_count <= queue_base + {2'd0, pushes};
+      command_space <= queue_base + {2'd0, pushes} <= 4'(DEPTH - 2 - RESERVE);
     end
   end
 
   // stage flow
   logic delta_free;
   logic product_move;
+  logic fetch_move;
   logic take_delta;
 
   assign delta_free = !delta.valid || take_delta;
   assign product_move = product_valid && delta_free;
-  assign pop = queue_count != '0 && (!product_valid || product_move);
+  assign fetch_move = fetch_valid && (!product_valid || product_move);
+  assign pop = queue_count != '0 && (!fetch_valid || fetch_move);
 
-  // partial products of x*x, x*y and y*y; a pair adds column x+1
+  // partial products of x*x, x*y and y*y by four-bit slices; a pair adds column x+1
   logic [COL_BITS:0] head_mx;
+  logic [11:0] head_x;
 
   always_comb begin
     head_mx = queue[0].pair ? {queue[0].x, 1'b1} : {1'b0, queue[0].x};
+    head_x = {2'd0, queue[0].x};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_valid <= 1'b0;
+    end else if (pop) begin
+      fetch_valid <= 1'b1;
+    end else if (fetch_move) begin
+      fetch_valid <= 1'b0;
+    end
+    if (pop) begin
+      fetch_command <= queue[0];
+      for (int k = 0; k < 3; k++) begin
+        xx_part[k] <= queue[0].x * head_x[4*k +: 4];
+        xy_part[k] <= head_mx * queue[0].y[4*k +: 4];
+        yy_part[k] <= queue[0].y * queue[0].y[4*k +: 4];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       product_valid <= 1'b0;
-    end else if (pop) begin
+    end else if (fetch_move) begin
       product_valid <= 1'b1;
     end else if (product_move) begin
       product_valid <= 1'b0;
     end
-    if (pop) begin
-      product_command <= queue[0];
-      xx_low <= queue[0].x * queue[0].x[5:0];
-      xx_high <= queue[0].x * queue[0].x[9:6];
-      xy_low <= head_mx * queue[0].y[5:0];
-      xy_high <= head_mx * queue[0].y[11:6];
-      yy_low <= queue[0].y * queue[0].y[5:0];
-      yy_high <= queue[0].y * queue[0].y[11:6];
+    if (fetch_move) begin
+      product_command <= fetch_command;
+      xx_product <= 20'(xx_part[0]) + 20'({xx_part[1], 4'd0}) + {xx_part[2][11:0], 8'd0};
+      xy_product <= 23'(xy_part[0]) + 23'({xy_part[1], 4'd0}) + {xy_part[2], 8'd0};
+      yy_product <= 24'(yy_part[0]) + 24'({yy_part[1], 4'd0}) + {yy_part[2], 8'd0};
     end
   end
 
@@ -165,9 +283,9 @@ module seg_bank_update
   logic [23:0] yy_sum;
 
   always_comb begin
-    xx_sum = {1'b0, xx_high, 6'd0} + {5'd0, xx_low} + (product_command.pair ? {11'd0, product_command.x} : 21'd0);
-    xy_sum = {xy_high, 6'd0} + {6'd0, xy_low};
-    yy_sum = {yy_high, 6'd0} + {6'd0, yy_low};
+    xx_sum = {1'b0, xx_product} + (product_command.pair ? {11'd0, product_command.x} : 21'd0);
+    xy_sum = xy_product;
+    yy_sum = yy_product;
     pixel_sums = '0;
     pixel_sums.xmin = product_command.x;
     pixel_sums.xmax = product_command.x + {9'd0, product_command.pair};
@@ -247,17 +365,31 @@ module seg_bank_update
   always_ff @(posedge clk) begin
     if (rst) begin
       pending.valid <= 1'b0;
-    end else if (combine) begin
-      pending.sums <= combine_sums(pending.sums, delta.sums);
+    end else if (rename_out) begin
+      pending.valid <= 1'b0;
+    end else if (!combine && !rename_here && (!pending.valid || issue)) begin
+      pending.valid <= delta.valid;
+    end
+    if (combine) begin
+      pending.sums <= combined;
+      pending_carry <= combined_carry;
     end else if (rename_here) begin
       pending.entry <= delta.dest;
       pending.open <= 1'b0;
-    end else if (rename_out) begin
-      pending.valid <= 1'b0;
-    end else if (!pending.valid || issue) begin
-      pending <= delta;
-      pending.valid <= delta.valid;
+    end else if (!rename_out && (!pending.valid || issue)) begin
+      pending.kind <= delta.kind;
+      pending.entry <= delta.entry;
+      pending.open <= delta.open;
+      pending.dest <= delta.dest;
+      pending.slot <= delta.slot;
+      pending.sums <= delta.sums;
+      pending_carry <= '0;
     end
+  end
+
+  always_comb begin
+    combined = combine_split(pending.sums, pending_carry, delta.sums, combined_carry);
+    pending_folded = fold_carry(pending.sums, pending_carry);
   end
 
   always_comb begin
@@ -274,12 +406,14 @@ module seg_bank_update
   always_comb begin
     issue_op = pending;
     issue_op.valid = issue;
+    issue_op.sums = pending_folded;
   end
 
   always_ff @(posedge clk) begin
     rmw1 <= issue_op;
     rmw2 <= rmw1;
     rmw3_valid <= rmw2.valid;
+    rmw3_forward <= rmw2.valid && rmw1.entry == rmw2.entry;
     rmw3_write <= rmw2.valid && !(rmw2.kind inside {CMD_MERGE, CMD_CLOSE});
     rmw3_entry <= rmw2.entry;
     read_word <= ram_read_data;
@@ -288,12 +422,13 @@ module seg_bank_update
       rmw1.valid <= 1'b0;
       rmw2.valid <= 1'b0;
       rmw3_valid <= 1'b0;
+      rmw3_forward <= 1'b0;
     end
   end
 
   // the two newer operations still hold the sums that the bank does not have yet
   always_comb begin
-    if (rmw3_valid && rmw3_entry == rmw2.entry) begin
+    if (rmw3_forward) begin
       base = result3;
     end else begin
       base = read_word;
@@ -303,7 +438,7 @@ module seg_bank_update
     end else if (rmw2.open) begin
       result = rmw2.sums;
     end else begin
-      result = combine_sums(base, rmw2.sums);
+      result = combine_select(base, rmw2.sums);
     end
   end
 
@@ -335,14 +470,14 @@ module seg_bank_update
       read_out_close <= 1'b0;
       transfer_dest <= delta.dest;
       transfer_slot <= delta.slot;
-      read_entry <= pending.sums;
+      read_entry <= pending_folded;
     end
   end
 
   assign close_valid = read_out_valid && read_out_close;
   assign transfer_valid = read_out_valid && !read_out_close;
 
-  assign busy = queue_count != '0 || product_valid || delta.valid || pending.valid || rmw1.valid || rmw2.valid
+  assign busy = queue_count != '0 || fetch_valid || product_valid || delta.valid || pending.valid || rmw1.valid || rmw2.valid
                 || rmw3_valid || read_out_valid;
 
   // queue never overflows: the tracker keeps RESERVE slots free for side commands

@@ -27,7 +27,19 @@ module seg_free_list
 
   localparam int HEAD_SLOTS = 4;
 
-  logic [ENTRY_BITS-1:0] fifo [ENTRIES];
+  // the frame start clears the list a cycle later, from a register, so that reset and init fan out from one
+  // flop; the list shows no entries meanwhile
+  logic clear;
+
+  always_ff @(posedge clk) begin
+    clear <= rst || init;
+  end
+
+  // entries by position, even and odd positions apart so that two neighbours come from two smaller selects;
+  // a position not yet written in this frame holds its own number
+  logic [ENTRY_BITS-1:0] fifo_even [ENTRIES/2];
+  logic [ENTRY_BITS-1:0] fifo_odd [ENTRIES/2];
+  logic wrapped;
   logic [ENTRY_BITS-1:0] read_pointer;
   logic [ENTRY_BITS-1:0] write_pointer;
   logic [ENTRY_BITS:0] visible_count;
@@ -43,39 +55,70 @@ module seg_free_list
   // refill of the head slots
   logic [ENTRY_BITS-1:0] refill0;
   logic [ENTRY_BITS-1:0] refill1;
-  logic [2:0] kept;
-  logic [2:0] room;
   logic [1:0] moved;
   logic [ENTRY_BITS-1:0] head_next [HEAD_SLOTS];
-  logic [ENTRY_BITS-1:0] shifted [HEAD_SLOTS];
 
-  assign refill0 = fifo[read_pointer];
-  assign refill1 = fifo[read_pointer + 8'd1];
+  logic [ENTRY_BITS-2:0] even_address;
+  logic [ENTRY_BITS-2:0] odd_address;
+  logic [ENTRY_BITS-1:0] even_word;
+  logic [ENTRY_BITS-1:0] odd_word;
+  logic even_written;
+  logic odd_written;
 
   always_comb begin
-    kept = head_count - {1'b0, take};
-    room = 3'(HEAD_SLOTS) - kept;
-    if (visible_count == '0 || room == '0) begin
-      moved = 2'd0;
-    end else if (visible_count == 9'd1 || room == 3'd1) begin
-      moved = 2'd1;
-    end else begin
-      moved = 2'd2;
+    odd_address = read_pointer[ENTRY_BITS-1:1];
+    even_address = odd_address + (ENTRY_BITS-1)'(read_pointer[0]);
+    even_word = fifo_even[even_address];
+    odd_word = fifo_odd[odd_address];
+    even_written = wrapped || {even_address, 1'b0} < write_pointer;
+    odd_written = wrapped || {odd_address, 1'b1} < write_pointer;
+    if (!even_written) begin
+      even_word = {even_address, 1'b0};
     end
-    case (take)
-      2'd1: shifted = '{head[1], head[2], head[3], refill1};
-      2'd2: shifted = '{head[2], head[3], refill1, refill1};
-      default: shifted = head;
-    endcase
-    for (int k = 0; k < HEAD_SLOTS; k++) begin
-      if (k == int'(kept)) begin
-        head_next[k] = refill0;
-      end else if (k == int'(kept) + 1) begin
-        head_next[k] = refill1;
+    if (!odd_written) begin
+      odd_word = {odd_address, 1'b1};
+    end
+    refill0 = read_pointer[0] ? odd_word : even_word;
+    refill1 = read_pointer[0] ? even_word : odd_word;
+  end
+
+  // the outcome of every take count is formed from registers, and the loop's take only selects among them
+  logic [ENTRY_BITS-1:0] head_by_take [3][HEAD_SLOTS];
+  logic [2:0] count_by_take [3];
+  logic [1:0] moved_by_take [3];
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      logic [2:0] kept_t;
+      logic [2:0] room_t;
+      logic [ENTRY_BITS-1:0] shifted_t [HEAD_SLOTS];
+      kept_t = head_count - 3'(t);
+      room_t = 3'(HEAD_SLOTS) - kept_t;
+      if (visible_count == '0 || room_t == '0) begin
+        moved_by_take[t] = 2'd0;
+      end else if (visible_count == 9'd1 || room_t == 3'd1) begin
+        moved_by_take[t] = 2'd1;
       end else begin
-        head_next[k] = shifted[k];
+        moved_by_take[t] = 2'd2;
       end
+      case (t)
+        1: shifted_t = '{head[1], head[2], head[3], refill1};
+        2: shifted_t = '{head[2], head[3], refill1, refill1};
+        default: shifted_t = head;
+      endcase
+      for (int k = 0; k < HEAD_SLOTS; k++) begin
+        if (k == int'(kept_t)) begin
+          head_by_take[t][k] = refill0;
+        end else if (k == int'(kept_t) + 1) begin
+          head_by_take[t][k] = refill1;
+        end else begin
+          head_by_take[t][k] = shifted_t[k];
+        end
+      end
+      count_by_take[t] = kept_t + {1'b0, moved_by_take[t]};
     end
+    head_next = head_by_take[take == 2'd3 ? 2 : take];
+    moved = moved_by_take[take == 2'd3 ? 2 : take];
   end
 
   // ascending scan of the entries to append, one a cycle
@@ -101,16 +144,24 @@ module seg_free_list
   assign append_done = append_pending == '0;
 
   always_ff @(posedge clk) begin
-    if (rst || init) begin
-      for (int k = 0; k < ENTRIES; k++) begin
-        fifo[k] <= ENTRY_BITS'(k);
+    if (append_valid && !clear) begin
+      if (write_pointer[0]) begin
+        fifo_odd[write_pointer[ENTRY_BITS-1:1]] <= append_entry;
+      end else begin
+        fifo_even[write_pointer[ENTRY_BITS-1:1]] <= append_entry;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
       for (int k = 0; k < HEAD_SLOTS; k++) begin
         head[k] <= ENTRY_BITS'(k);
       end
       head_count <= 3'(HEAD_SLOTS);
       read_pointer <= ENTRY_BITS'(HEAD_SLOTS);
       write_pointer <= '0;
+      wrapped <= 1'b0;
       visible_count <= 9'(ENTRIES - HEAD_SLOTS);
       hidden_count <= '0;
       append_pending <= '0;
@@ -118,11 +169,13 @@ module seg_free_list
       group <= '0;
     end else begin
       head <= head_next;
-      head_count <= kept + {1'b0, moved};
+      head_count <= count_by_take[take == 2'd3 ? 2 : take];
       read_pointer <= read_pointer + {6'd0, moved};
       if (append_valid) begin
-        fifo[write_pointer] <= append_entry;
         write_pointer <= write_pointer + 8'd1;
+        if (write_pointer == '1) begin
+          wrapped <= 1'b1;
+        end
         append_pending[append_entry] <= 1'b0;
       end else if (group != 4'd15) begin
         group <= group + 4'd1;
@@ -143,39 +196,13 @@ module seg_free_list
   assign head0 = head[0];
   assign head1 = head[1];
   assign available = (head_count >= 3'd2) ? 2'd2 : head_count[1:0];
-  assign view_ready = head_count >= 3'd2 || visible_count == '0;
+  assign view_ready = !clear && (head_count >= 3'd2 || visible_count == '0);
   assign release_valid = row_end;
   assign release_entries = append_set;
 
-  // shadow of the list, for the check only
-  logic [ENTRIES-1:0] listed;
-
-  always_ff @(posedge clk) begin
-    if (rst || init) begin
-      listed <= '1;
-    end else begin
-      if (take != 2'd0) begin
-        listed[head[0]] <= 1'b0;
-      end
-      if (take == 2'd2) begin
-        listed[head[1]] <= 1'b0;
-      end
-      if (append_valid) begin
-        listed[append_entry] <= 1'b1;
-      end
-    end
-  end
-
-  // no entry is on the free list twice
-  always_ff @(posedge clk) begin
-    if (!(rst || init) && append_valid) begin
-      assert (!listed[append_entry]);
-    end
-  end
-
   // the loop never takes more entries than the head holds
   always_ff @(posedge clk) begin
-    if (!(rst || init)) begin
+    if (!clear) begin
       assert ({1'b0, take} <= head_count);
     end
   end

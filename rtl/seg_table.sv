@@ -26,6 +26,8 @@ module seg_table
   logic [3:0] space;
   logic side_valid [4];
   bank_cmd_t side_command [4];
+  logic side_valid_reg [4];
+  bank_cmd_t side_command_reg [4];
   seg_entry_t slot_sums [MERGE_SLOTS];
   logic ram_enable [4];
   logic ram_write [4];
@@ -90,11 +92,19 @@ module seg_table
     end
   end
 
-  assign busy = |bank_busy;
+  assign busy = |bank_busy || side_valid_reg[0] || side_valid_reg[1] || side_valid_reg[2] || side_valid_reg[3];
 
   always_ff @(posedge clk) begin
     if (move) begin
       slot_sums[transfer_slot[source]] <= read_entry[source];
+    end
+  end
+
+  // side commands reach their bank from a register
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      side_valid_reg[b] <= !rst && side_valid[b];
+      side_command_reg[b] <= side_command[b];
     end
   end
 
@@ -108,8 +118,8 @@ module seg_table
       .command_valid(bank_command_valid[b]),
       .command(command),
       .command_space(space[b]),
-      .side_valid(side_valid[b]),
-      .side_command(side_command[b]),
+      .side_valid(side_valid_reg[b]),
+      .side_command(side_command_reg[b]),
       .slot_sums(slot_sums),
       .ram_enable(ram_enable[b]),
       .ram_write(ram_write[b]),

@@ -58,6 +58,7 @@ module tracker
   beat_t a1_beat;
   seg_label_t a1_label [2];
   logic [ENTRY_BITS-1:0] a1_quarter [2][4];
+  merge_cast_t a1_cast;
   logic a2_valid;
   beat_t a2_beat;
   seg_label_t a2_label [2];
@@ -67,6 +68,7 @@ module tracker
   logic [KEY_BITS-1:0] k1_quarter [2][4];
   logic k1_override [2];
   logic [KEY_BITS-1:0] k1_override_key [2];
+  logic [1:0] k1_pick [2];
   logic k2_valid;
   beat_t k2_beat;
   upper_t k2_upper [2];
@@ -218,7 +220,8 @@ module tracker
     end
   end
 
-  // alias lookup in two steps; held labels are looked up again so that every merge is seen
+  // alias lookup in two steps: the quarters come from the table as registered, and this cycle's merges are
+  // applied one cycle later; a held lookup follows every later merge itself
 
   logic [ENTRY_BITS-1:0] alias_label [2];
   logic [ENTRY_BITS-1:0] alias_quarter [2][4];
@@ -227,7 +230,7 @@ module tracker
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      alias_label[k] = s1_move ? raw_label[k].entry : a1_label[k].entry;
+      alias_label[k] = raw_label[k].entry;
     end
   end
 
@@ -254,7 +257,12 @@ module tracker
       a1_beat <= s1_beat;
       a1_label <= raw_label;
     end
-    a1_quarter <= alias_quarter;
+    for (int k = 0; k < 2; k++) begin
+      for (int q = 0; q < 4; q++) begin
+        a1_quarter[k][q] <= s1_move ? alias_quarter[k][q] : follow_entry(a1_quarter[k][q], a1_cast);
+      end
+    end
+    a1_cast <= cast;
   end
 
   always_ff @(posedge clk) begin
@@ -272,25 +280,20 @@ module tracker
       if (a1_move) begin
         a2_label[k].tracked <= a1_label[k].tracked;
         a2_label[k].bin <= a1_label[k].bin;
-        a2_label[k].entry <= follow_entry(a1_quarter[k][a1_label[k].entry[7:6]], cast);
+        a2_label[k].entry <= follow_entry(follow_entry(a1_quarter[k][a1_label[k].entry[7:6]], a1_cast), cast);
       end else begin
         a2_label[k].entry <= follow_entry(a2_label[k].entry, cast);
       end
     end
   end
 
-  // key lookup: first pixel of each resolved entry
+  // key lookup: first pixel of each resolved entry, read once as the label enters; a held label carries its
+  // key through later merges instead
 
   // first-pixel rows and columns, kept apart to stay small memories
   logic [ROW_BITS-1:0] key_row [ENTRIES];
   logic [COL_BITS-1:0] key_col [ENTRIES];
-  seg_label_t key_source [2];
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      key_source[k] = a2_move ? a2_label[k] : k1_label[k];
-    end
-  end
+  logic [KEY_BITS-1:0] k1_key [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -304,21 +307,27 @@ module tracker
       k1_beat <= a2_beat;
     end
     for (int k = 0; k < 2; k++) begin
-      k1_label[k] <= key_source[k];
-      k1_label[k].entry <= follow_entry(key_source[k].entry, cast);
-      k1_override[k] <= follow_entry(key_source[k].entry, cast) != key_source[k].entry;
-      k1_override_key[k] <= follow_key(key_source[k].entry, '0, cast);
+      if (a2_move) begin
+        k1_label[k] <= a2_label[k];
+        k1_label[k].entry <= follow_entry(a2_label[k].entry, cast);
+        k1_override[k] <= follow_entry(a2_label[k].entry, cast) != a2_label[k].entry;
+        k1_override_key[k] <= follow_key(a2_label[k].entry, '0, cast);
+        k1_pick[k] <= a2_label[k].entry[7:6];
+      end else begin
+        k1_label[k].entry <= follow_entry(k1_label[k].entry, cast);
+        k1_override[k] <= 1'b1;
+        k1_override_key[k] <= follow_key(k1_label[k].entry, k1_key[k], cast);
+      end
+      // read every cycle: only the first cycle of a label in k1 uses it
       for (int q = 0; q < 4; q++) begin
-        k1_quarter[k][q] <= {key_row[{q[1:0], key_source[k].entry[5:0]}], key_col[{q[1:0], key_source[k].entry[5:0]}]};
+        k1_quarter[k][q] <= {key_row[{q[1:0], a2_label[k].entry[5:0]}], key_col[{q[1:0], a2_label[k].entry[5:0]}]};
       end
     end
   end
 
-  logic [KEY_BITS-1:0] k1_key [2];
-
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      k1_key[k] = k1_override[k] ? k1_override_key[k] : k1_quarter[k][k1_label[k].entry[7:6]];
+      k1_key[k] = k1_override[k] ? k1_override_key[k] : k1_quarter[k][k1_pick[k]];
     end
   end
 
