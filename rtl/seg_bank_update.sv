@@ -161,7 +161,7 @@ module seg_bank_update
   logic [15:0] yy_part [3];
   logic product_valid;
   bank_cmd_t product_command;
-  logic [19:0] xx_product;
+  logic [20:0] xx_product;
   logic [22:0] xy_product;
   logic [23:0] yy_product;
 
@@ -223,13 +223,11 @@ module seg_bank_update
   end
 
   // stage flow
-  logic delta_free;
   logic product_move;
   logic fetch_move;
   logic take_delta;
 
-  assign delta_free = !delta.valid || take_delta;
-  assign product_move = product_valid && delta_free;
+  assign product_move = take_delta;
   assign fetch_move = fetch_valid && (!product_valid || product_move);
   assign pop = queue_count != '0 && (!fetch_valid || fetch_move);
 
@@ -270,7 +268,8 @@ module seg_bank_update
     end
     if (fetch_move) begin
       product_command <= fetch_command;
-      xx_product <= 20'(xx_part[0]) + 20'({xx_part[1], 4'd0}) + {xx_part[2][11:0], 8'd0};
+      xx_product <= 21'(xx_part[0]) + 21'({xx_part[1], 4'd0}) + 21'({xx_part[2][11:0], 8'd0})
+                    + (fetch_command.pair ? 21'(fetch_command.x) : 21'd0);
       xy_product <= 23'(xy_part[0]) + 23'({xy_part[1], 4'd0}) + {xy_part[2], 8'd0};
       yy_product <= 24'(yy_part[0]) + 24'({yy_part[1], 4'd0}) + {yy_part[2], 8'd0};
     end
@@ -283,7 +282,7 @@ module seg_bank_update
   logic [23:0] yy_sum;
 
   always_comb begin
-    xx_sum = {1'b0, xx_product} + (product_command.pair ? {11'd0, product_command.x} : 21'd0);
+    xx_sum = xx_product;
     xy_sum = xy_product;
     yy_sum = yy_product;
     pixel_sums = '0;
@@ -309,22 +308,15 @@ module seg_bank_update
     pixel_sums.sxy = SXY_BITS'(xy_sum);
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      delta.valid <= 1'b0;
-    end else if (product_move) begin
-      delta.valid <= 1'b1;
-    end else if (take_delta) begin
-      delta.valid <= 1'b0;
-    end
-    if (product_move) begin
-      delta.kind <= product_command.kind;
-      delta.entry <= product_command.entry;
-      delta.open <= product_command.kind == CMD_PIXEL && product_command.open;
-      delta.dest <= product_command.dest;
-      delta.slot <= product_command.slot;
-      delta.sums <= (product_command.kind == CMD_ADD) ? slot_sums[product_command.slot] : pixel_sums;
-    end
+  // the product stage is the combiner's input; merged sums are taken from their slot as they are used
+  always_comb begin
+    delta.valid = product_valid;
+    delta.kind = product_command.kind;
+    delta.entry = product_command.entry;
+    delta.open = product_command.kind == CMD_PIXEL && product_command.open;
+    delta.dest = product_command.dest;
+    delta.slot = product_command.slot;
+    delta.sums = (product_command.kind == CMD_ADD) ? slot_sums[product_command.slot] : pixel_sums;
   end
 
   // combiner: one pending operation; updates of its entry are added into it before the bank is read
@@ -397,7 +389,7 @@ module seg_bank_update
     if (rename_here) begin
       merge_done[delta.slot] = 1'b1;
     end
-    if (product_move && product_command.kind == CMD_ADD) begin
+    if (take_delta && delta.kind == CMD_ADD) begin
       merge_done[product_command.slot] = 1'b1;
     end
   end
@@ -477,7 +469,7 @@ module seg_bank_update
   assign close_valid = read_out_valid && read_out_close;
   assign transfer_valid = read_out_valid && !read_out_close;
 
-  assign busy = queue_count != '0 || fetch_valid || product_valid || delta.valid || pending.valid || rmw1.valid || rmw2.valid
+  assign busy = queue_count != '0 || fetch_valid || product_valid || pending.valid || rmw1.valid || rmw2.valid
                 || rmw3_valid || read_out_valid;
 
   // queue never overflows: the tracker keeps RESERVE slots free for side commands

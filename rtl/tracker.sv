@@ -65,10 +65,9 @@ module tracker
   logic k1_valid;
   beat_t k1_beat;
   seg_label_t k1_label [2];
-  logic [KEY_BITS-1:0] k1_quarter [2][4];
+  logic [KEY_BITS-1:0] k1_read [2];
   logic k1_override [2];
   logic [KEY_BITS-1:0] k1_override_key [2];
-  logic [1:0] k1_pick [2];
   logic k2_valid;
   beat_t k2_beat;
   upper_t k2_upper [2];
@@ -312,22 +311,19 @@ module tracker
         k1_label[k].entry <= follow_entry(a2_label[k].entry, cast);
         k1_override[k] <= follow_entry(a2_label[k].entry, cast) != a2_label[k].entry;
         k1_override_key[k] <= follow_key(a2_label[k].entry, '0, cast);
-        k1_pick[k] <= a2_label[k].entry[7:6];
       end else begin
         k1_label[k].entry <= follow_entry(k1_label[k].entry, cast);
         k1_override[k] <= 1'b1;
         k1_override_key[k] <= follow_key(k1_label[k].entry, k1_key[k], cast);
       end
       // read every cycle: only the first cycle of a label in k1 uses it
-      for (int q = 0; q < 4; q++) begin
-        k1_quarter[k][q] <= {key_row[{q[1:0], a2_label[k].entry[5:0]}], key_col[{q[1:0], a2_label[k].entry[5:0]}]};
-      end
+      k1_read[k] <= {key_row[a2_label[k].entry], key_col[a2_label[k].entry]};
     end
   end
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      k1_key[k] = k1_override[k] ? k1_override_key[k] : k1_quarter[k][k1_pick[k]];
+      k1_key[k] = k1_override[k] ? k1_override_key[k] : k1_read[k];
     end
   end
 
