@@ -15,9 +15,9 @@ module seg_alias
   input  logic release_valid,
   input  logic [ENTRIES-1:0] release_entries,
 
-  // first read level: the quarter of the table that holds each label, before this cycle's merges
+  // lookups before this cycle's merges
   input  logic [ENTRY_BITS-1:0] read_label [2],
-  output logic [ENTRY_BITS-1:0] read_quarter [2][4]
+  output logic [ENTRY_BITS-1:0] read_entry [2]
 );
 
   logic [ENTRY_BITS-1:0] alias_table [ENTRIES];
@@ -47,12 +47,9 @@ module seg_alias
     end
   end
 
-  // 64-way select inside each quarter; the tracker picks the quarter a cycle later
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      for (int q = 0; q < 4; q++) begin
-        read_quarter[p][q] = alias_table[{q[1:0], read_label[p][5:0]}];
-      end
+      read_entry[p] = alias_table[read_label[p]];
     end
   end
 

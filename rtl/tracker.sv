@@ -57,8 +57,6 @@ module tracker
   logic a1_valid;
   beat_t a1_beat;
   seg_label_t a1_label [2];
-  logic [ENTRY_BITS-1:0] a1_quarter [2][4];
-  merge_cast_t a1_cast;
   logic a2_valid;
   beat_t a2_beat;
   seg_label_t a2_label [2];
@@ -219,17 +217,16 @@ module tracker
     end
   end
 
-  // alias lookup in two steps: the quarters come from the table as registered, and this cycle's merges are
-  // applied one cycle later; a held lookup follows every later merge itself
+  // alias lookup from the registered label, with this cycle's merges applied after the read
 
   logic [ENTRY_BITS-1:0] alias_label [2];
-  logic [ENTRY_BITS-1:0] alias_quarter [2][4];
+  logic [ENTRY_BITS-1:0] alias_entry [2];
   logic alias_release_valid;
   logic [ENTRIES-1:0] alias_release;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      alias_label[k] = raw_label[k].entry;
+      alias_label[k] = a1_label[k].entry;
     end
   end
 
@@ -241,7 +238,7 @@ module tracker
     .release_valid(alias_release_valid),
     .release_entries(alias_release),
     .read_label(alias_label),
-    .read_quarter(alias_quarter)
+    .read_entry(alias_entry)
   );
 
   always_ff @(posedge clk) begin
@@ -256,12 +253,6 @@ module tracker
       a1_beat <= s1_beat;
       a1_label <= raw_label;
     end
-    for (int k = 0; k < 2; k++) begin
-      for (int q = 0; q < 4; q++) begin
-        a1_quarter[k][q] <= s1_move ? alias_quarter[k][q] : follow_entry(a1_quarter[k][q], a1_cast);
-      end
-    end
-    a1_cast <= cast;
   end
 
   always_ff @(posedge clk) begin
@@ -279,7 +270,7 @@ module tracker
       if (a1_move) begin
         a2_label[k].tracked <= a1_label[k].tracked;
         a2_label[k].bin <= a1_label[k].bin;
-        a2_label[k].entry <= follow_entry(follow_entry(a1_quarter[k][a1_label[k].entry[7:6]], a1_cast), cast);
+        a2_label[k].entry <= follow_entry(alias_entry[k], cast);
       end else begin
         a2_label[k].entry <= follow_entry(a2_label[k].entry, cast);
       end
