@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan.
 They worked concrete cases through it and reported the faults that they could show. A second reading of the plan against
-the requirements added the cases S1 to S6. Each fault below is fixed in the specification (Alonissos-LSD interface
+the requirements added the cases S1 to S6. D1 is a later change of the plan, made for area during the first synthesis. Each fault below is fixed in the specification (Alonissos-LSD interface
 specification) and the plan (Alonissos-LSD plan), and the last column names the test case or run that covers it. Case
 names are the folders of the testbench's cases.
 
@@ -116,3 +116,11 @@ medium costs a redesign if found late.
      - medium
      - Interrupt enables and clears act when their configuration beat is accepted, and an event in the same cycle wins.
      - errors; r7_frames (frame followed by an idle stream)
+   * - D1
+     - The age key of every entry (first row and column, 22 bits, two lookups a cycle) costs about 23,000 cells in each
+       partition and lengthens the pair loop, while the plan sized the whole partition at 48,000.
+     - medium
+     - Changed rule: of two merging entries, one opened in an earlier row survives one opened in the current row, which
+       keeps the cheap rename of new entries; otherwise the lower number survives. A 256-bit flag of entries opened in
+       the current row replaces the key table. Entry numbers still depend on the image alone.
+     - model tests of both clauses; the tracker's own bench against the model

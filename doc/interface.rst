@@ -255,9 +255,6 @@ Segment table. 256 entries, numbered 0 to 255. An open entry holds:
    * - bin
      - 4
      - orientation bin of the first pixel
-   * - xfirst
-     - 10
-     - column of the first pixel
    * - touch
      - 2
      - bit 0: a pixel lay in owned column 0; bit 1: a pixel lay in owned column W − 1
@@ -273,17 +270,18 @@ through the alias table.
 
 Decision. Take the resolved entries of the aligned neighbours in priority order and drop repeats.
 
-- None: the pixel opens the entry at the head of the free list, with count 1, its own bin, xfirst = i, and its own
-  coordinates in the box and sums. If the free list is empty, the pixel is left untracked (it is then no neighbour to
+- None: the pixel opens the entry at the head of the free list, with count 1, its own bin, and its own coordinates in the
+  box and sums. If the free list is empty, the pixel is left untracked (it is then no neighbour to
   anyone) and the frame's overflow flag is set.
 - One: the pixel joins it: count + 1 (saturating), sums and box updated.
-- Two or more: the first two, A and B, are merged, and the pixel joins the survivor. The survivor is the one whose first
-  pixel comes first in raster order, by (ymin, xfirst); the other is absorbed. A third distinct entry is ignored.
+- Two or more: the first two, A and B, are merged, and the pixel joins the survivor. When one of them was opened in the
+  current row and the other was not, the older one survives; otherwise the lower-numbered one survives. The other is
+  absorbed. A third distinct entry is ignored.
 
 Opening and joining set the touch bits for columns 0 and W − 1.
 
 Merge. The survivor takes count = min(16,383, count_s + count_a), each sum added (wrapping), the union of the boxes and the
-OR of the touch bits; its bin and xfirst stay. Every alias that pointed to the absorbed entry, the absorbed entry's own
+OR of the touch bits; its bin stays. Every alias that pointed to the absorbed entry, the absorbed entry's own
 included, now points to the survivor. The absorbed entry leaves the open set without closing. When its touch bits are not
 zero, a merge record is sent (Records, below).
 

@@ -27,7 +27,6 @@ class Entry:
     ymax: int
     count: int
     bin: int
-    xfirst: int
     touch: int
     sx: int
     sy: int
@@ -37,7 +36,7 @@ class Entry:
 
     @classmethod
     def open(cls, i, y, bin_, touch):
-        return cls(i, i, y, y, 1, bin_, i, touch, i, y, i * i, i * y, y * y)
+        return cls(i, i, y, y, 1, bin_, touch, i, y, i * i, i * y, y * y)
 
     def add_pixel(self, i, y, touch):
         self.xmin = min(self.xmin, i)
@@ -118,7 +117,10 @@ class Tracker:
     def merge(self, y, first, second):
         a = self.open[first]
         b = self.open[second]
-        if (b.ymin, b.xfirst) < (a.ymin, a.xfirst):
+        # an entry opened in an earlier row survives one opened in this row, else the lower number
+        a_new = a.ymin == y
+        b_new = b.ymin == y
+        if (b_new, second) < (a_new, first):
             first, second = second, first
             a, b = b, a
         survivor, absorbed = first, second

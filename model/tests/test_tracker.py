@@ -175,3 +175,25 @@ def test_frame_without_rows():
     t = track([], rows=4)
     assert [r["kind"] for r in decoded(t)] == [ROW, END]
     assert decoded(t)[1] == {"kind": END, "row": 0, "overflow": False, "short": False, "frame_end": True}
+
+
+def test_survivor_of_two_older_entries_is_the_lower_number():
+    # entry 0 closes at once and comes back from the free list after 254 openings, so the younger line B gets 0
+    line_a = [(200, 4), (200, 5), (200, 6), (200, 7), (199, 8)]
+    line_b = [(196, 7), (197, 8)]
+    crowd = [(300 + 2 * k, 6) for k in range(254)]
+    t = track([(100, 4)] + line_a + crowd + line_b + [(198, 9)], width=1016, rows=20)
+    opens = {e[3]: (e[1], e[2]) for e in t.events if e[0] == "open" and e[2] in (196, 200)}
+    assert opens == {1: (4, 200), 0: (7, 196)}
+    assert ("merge", 9, 1, 0) in t.events
+
+
+
+def test_survivor_is_the_older_when_one_opened_in_this_row():
+    # the line opened at (196, 7) gets the recycled number 0 and meets the older entry 1 in the same row
+    line_a = [(200, 4), (200, 5), (200, 6), (200, 7)]
+    line_b = [(196, 7), (197, 7), (198, 7), (199, 7)]
+    crowd = [(300 + 2 * k, 6) for k in range(254)]
+    t = track([(100, 4)] + line_a + crowd + line_b, width=1016, rows=20)
+    assert ("open", 7, 196, 0) in t.events
+    assert ("merge", 7, 0, 1) in t.events
