@@ -2,31 +2,83 @@
   "top": "lsd_stripe",
   "files": [
     "rtl/lsd_pkg.sv",
+    "rtl/track_pkg.sv",
     "rtl/lsd_sram_256x64.sv",
     "rtl/lsd_sram_64x256.sv",
     "rtl/lsd_clock_gate.sv",
-    "rtl/lsd_sync.sv",
+    "rtl/stripe_rx.sv",
+    "rtl/smooth3.sv",
+    "rtl/sobel.sv",
+    "rtl/grad_orient.sv",
+    "rtl/nms.sv",
+    "rtl/hysteresis.sv",
+    "rtl/stripe_front.sv",
+    "rtl/seg_alias.sv",
+    "rtl/seg_free_list.sv",
+    "rtl/track_pair.sv",
+    "rtl/tracker.sv",
+    "rtl/seg_bank_update.sv",
+    "rtl/seg_table.sv",
+    "rtl/seg_close.sv",
+    "rtl/stripe_track.sv",
+    "rtl/closure.sv",
+    "rtl/frag_tx.sv",
     "rtl/lsd_stripe.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.714, "target_ns": 0.714}
+    {
+      "port": "clk_core",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "lsd_tb",
-    "files": ["rtl/lsd_top.sv", "tb/models/fakeram7_64x256.sv", "tb/lsd_tb.sv"],
+    "files": [
+      "rtl/lsd_sync.sv",
+      "rtl/lsd_reset_sync.sv",
+      "rtl/pix_ingress.sv",
+      "rtl/frag_merge.sv",
+      "rtl/seg_order.sv",
+      "rtl/seg_egress.sv",
+      "rtl/vc_status.sv",
+      "rtl/lsd_top.sv",
+      "tb/models/fakeram7_64x256.sv",
+      "tb/lsd_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_stripe0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings/lsd_stripe.tcl", "sdc": ["constraints/lsd_stripe.func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings/lsd_stripe.tcl",
+    "sdc": [
+      "constraints/lsd_stripe.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
