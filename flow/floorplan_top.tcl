@@ -38,7 +38,22 @@ foreach inst [get_cells -filter "ref_name == lsd_stripe"] {
   }
 }
 
-# well taps and end caps, with rows cut round the partitions
+# the top's SRAMs stand in the spine, centred on the eastern channel where no partition has pins, pins facing
+# west to the merge logic; they sit in the part of the spine that the strip change keeps
+set east_channel [expr {$edge + 2 * $partition_width + $channel}]
+set spine_bottom [expr {$edge + $partition_height}]
+set spine_kept [expr {$die_height - 2 * $partition_height - 2 * $edge - $strip}]
+set x [expr {$east_channel + $channel / 2}]
+foreach name [lsort [lmap inst [get_cells -filter "is_macro && ref_name != lsd_stripe"] { get_full_name $inst }]] {
+  set master [$db findMaster [get_property [get_cells $name] ref_name]]
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  if {$x == $east_channel + $channel / 2} { set x [expr {$x - $width / 2}] }
+  place_macro -macro_name $name -location [list $x [expr {$spine_bottom + max(0, ($spine_kept - $height) / 2)}]] -orientation R0
+  set x [expr {$x + $width + 2 * $macro_halo}]
+}
+
+# well taps and end caps, with rows cut round the partitions and SRAMs
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -52,7 +67,6 @@ set_io_pin_constraint -pin_names [lmap port [get_ports {seg_*}] { get_full_name 
 
 # north pins over the two north-row channels, whose wires run down to the spine
 set west_channel [expr {$edge + $partition_width}]
-set east_channel [expr {$edge + 2 * $partition_width + $channel}]
 set north [lsort -dictionary [lmap port [get_ports {vc_*}] { get_full_name $port }]]
 set half [expr {[llength $north] / 2}]
 set_io_pin_constraint -pin_names [lrange $north 0 [expr {$half - 1}]] \

@@ -28,9 +28,15 @@ proc judge {name ok detail} {
 proc near {a b} { expr {abs($a - $b) < 0.06} }
 
 set macros {}
+set partitions {}
 set cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macros $inst } else { lappend cells $inst }
+  if {![[$inst getMaster] isBlock]} {
+    lappend cells $inst
+  } else {
+    lappend macros $inst
+    if {[[$inst getMaster] getName] eq "lsd_stripe"} { lappend partitions $inst }
+  }
 }
 
 # utilization: cells, taps and macros over the core
@@ -43,12 +49,12 @@ if {$level eq "lsd_stripe"} {
   set used [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
   judge utilization [expr {$utilization == 0.62 && $used >= 0.60 && $used <= 0.68}] \
     [format "outline set at %.0f%%, %.1f%% at placement, allowed 60 to 68%%" [expr {100 * $utilization}] [expr {100 * $used}]]
-} elseif {![llength $macros]} {
+} elseif {![llength $partitions]} {
   judge outline 0 "no partition is placed"
   puts "CHECK $level: [expr {$checks - $failures}] passed, $failures failed"
   exit 1
 } else {
-  set partition [[lindex $macros 0] getMaster]
+  set partition [[lindex $partitions 0] getMaster]
   set width [um [$partition getWidth]]
   set height [um [$partition getHeight]]
   set die_height [um [$die dy]]
@@ -65,16 +71,21 @@ if {$level eq "lsd_stripe"} {
 
 # keep-outs: no cell inside a macro's halo, and the planned channels
 set intruders 0
-foreach macro $macros {
+set halo [expr {round($macro_halo * $dbu) - 1}]
+set zones [lmap macro $macros {
   set box [$macro getBBox]
-  set halo [expr {round($macro_halo * $dbu) - 1}]
-  foreach inst $cells {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
-    set cell [$inst getBBox]
-    if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo \
-        && [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
-      incr intruders
-    }
+  list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}]
+foreach inst $cells {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
+  set cell [$inst getBBox]
+  set x0 [$cell xMin]
+  set y0 [$cell yMin]
+  set x1 [$cell xMax]
+  set y1 [$cell yMax]
+  foreach zone $zones {
+    lassign $zone zx0 zy0 zx1 zy1
+    if {$x1 > $zx0 && $x0 < $zx1 && $y1 > $zy0 && $y0 < $zy1} { incr intruders }
   }
 }
 judge keepout [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
@@ -111,7 +122,7 @@ if {$level eq "lsd_stripe"} {
     && [near [expr {[lindex $buffer_x 1] - $buffer_width}] $buffer_channel]}] \
     "bank columns at $bank_x, row-buffer columns at $buffer_x"
 } else {
-  foreach macro $macros {
+  foreach macro $partitions {
     regexp {(\d+)} [$macro getName] -> index
     set box [$macro getBBox]
     set north [expr {[$box yMin] > [$die dy] / 2}]
@@ -119,6 +130,15 @@ if {$level eq "lsd_stripe"} {
     set x [expr {$edge + ($index % 3) * ([um [$box getDX]] + $channel)}]
     if {$north != ($index < 3) || [$macro getOrient] ne $wanted || abs([um [$box xMin]] - $x) > 0.06} {
       lappend orient_faults "[$macro getName] [$macro getOrient] at [um [$box xMin]]"
+    }
+  }
+  set partition_height [um [[[lindex $partitions 0] getMaster] getHeight]]
+  set kept_top [expr {$edge + $partition_height + $spine_b}]
+  foreach macro $macros {
+    if {$macro in $partitions} continue
+    set box [$macro getBBox]
+    if {[$macro getOrient] ne "R0" || [um [$box yMin]] < $edge + $partition_height || [um [$box yMax]] > $kept_top} {
+      lappend orient_faults "[$macro getName] [$macro getOrient] outside the kept spine"
     }
   }
 }
@@ -146,8 +166,8 @@ if {$level eq "lsd_stripe"} {
     }
   }
 } else {
-  set partition_height [um [[[lindex $macros 0] getMaster] getHeight]]
-  set partition_width [um [[[lindex $macros 0] getMaster] getWidth]]
+  set partition_height [um [[[lindex $partitions 0] getMaster] getHeight]]
+  set partition_width [um [[[lindex $partitions 0] getMaster] getWidth]]
   set band_low [expr {$edge + $partition_height}]
   set band_high [expr {$band_low + $spine_after_strip}]
   set channels [list [expr {$edge + $partition_width}] [expr {$edge + 2 * $partition_width + $channel}]]
@@ -214,24 +234,36 @@ proc sinks_through_buffers {net} {
   return $found
 }
 
-proc clock_source {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach term [$net getBTerms] { return [$term getName] }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { return "" }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$driver findITerm CLK] getNet]
-    } else {
-      set net [[$driver findITerm A] getNet]
-    }
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
   return ""
 }
+
+# the port at the root of a register's clock, through buffers, inverters and clock gates
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set walked {}
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set name [$net getName]
+    if {[dict exists $::clock_roots $name]} {
+      set root [dict get $::clock_roots $name]
+      break
+    }
+    lappend walked $name
+    set root ""
+    foreach term [$net getBTerms] { set root [$term getName] }
+    if {$root ne ""} break
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $pin] getNet]
+  }
+  foreach name $walked { dict set ::clock_roots $name $root }
+  return $root
+}
+set clock_roots [dict create]
 
 set chained [dict create]
 set chain_faults {}
@@ -286,7 +318,7 @@ if {$loose} { lappend chain_faults "$loose scan flops on no chain" }
 
 # at the top, the partitions' chains pass from the top's ports straight to the partitions' pins
 if {$level eq "lsd_top"} {
-  foreach macro $macros {
+  foreach macro $partitions {
     regexp {(\d+)} [$macro getName] -> index
     for {set chain 0} {$chain < 8} {incr chain} {
       set port [expr {8 * $index + $chain}]
