@@ -35,6 +35,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# the tracker's tables are register arrays by design
+set_memory_limit 131072
+
 # leakage price that keeps SLVT near a fifth of the cells
 set_layout_estimate -figures {leak_price 0.3}
 
