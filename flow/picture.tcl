@@ -10,7 +10,10 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# placement with macros, pins and supply straps; no routing yet
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 1600 $::env(PICTURE_PNG)
+# cells, macros and signal pins: the supply straps of this session's copy go, since they hide the placement
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} continue
+  foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
+  foreach term [$net getBTerms] { odb::dbBTerm_destroy $term }
+}
+save_image -resolution 0.2 $::env(PICTURE_PNG)
