@@ -292,7 +292,6 @@ module seg_bank_update
     pixel_sums.ymax = product_command.y;
     pixel_sums.count = product_command.pair ? 14'd2 : 14'd1;
     pixel_sums.bin = product_command.bin;
-    pixel_sums.xfirst = product_command.x;
     pixel_sums.touch = product_command.touch;
     if (product_command.pair) begin
       pixel_sums.sx = SX_BITS'({product_command.x, 1'b1});

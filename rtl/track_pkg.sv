@@ -2,8 +2,9 @@ package track_pkg;
 
   import lsd_pkg::*;
 
-  // first-pixel position of an entry, {ymin, xfirst}: the smaller key is the older entry
-  localparam int KEY_BITS = ROW_BITS + COL_BITS;
+  // survivor order of an entry, {opened in the current row, number}: of two merging entries the smaller key
+  // survives
+  localparam int KEY_BITS = 1 + ENTRY_BITS;
 
   // merges whose sums are still on their way to the survivor
   localparam int MERGE_SLOTS = 4;
@@ -11,14 +12,13 @@ package track_pkg;
 
   // segment table entry, one 256-bit bank word
   typedef struct packed {
-    logic [23:0] spare;
+    logic [33:0] spare;
     logic [COL_BITS-1:0] xmin;
     logic [COL_BITS-1:0] xmax;
     logic [ROW_BITS-1:0] ymin;
     logic [ROW_BITS-1:0] ymax;
     logic [COUNT_BITS-1:0] count;
     logic [BIN_BITS-1:0] bin;
-    logic [COL_BITS-1:0] xfirst;
     logic [1:0] touch;
     logic [SX_BITS-1:0] sx;
     logic [SY_BITS-1:0] sy;
@@ -75,12 +75,11 @@ package track_pkg;
     logic [2*BIN_BITS-1:0] pixel_bins;
   } beat_t;
 
-  // an upper neighbour: label resolved to an open entry, with that entry's key
+  // an upper neighbour: label resolved to an open entry, which was opened in an earlier row
   typedef struct packed {
     logic tracked;
     logic [BIN_BITS-1:0] bin;
     logic [ENTRY_BITS-1:0] entry;
-    logic [KEY_BITS-1:0] key;
   } upper_t;
 
   // outcome for one pixel
@@ -88,7 +87,7 @@ package track_pkg;
     logic tracked;
     logic opened;
     logic [ENTRY_BITS-1:0] entry;
-    logic [KEY_BITS-1:0] key;
+    logic fresh;
     logic merged;
     logic [ENTRY_BITS-1:0] absorbed;
   } pixel_result_t;
@@ -98,11 +97,11 @@ package track_pkg;
     logic valid0;
     logic [ENTRY_BITS-1:0] absorbed0;
     logic [ENTRY_BITS-1:0] target0;
-    logic [KEY_BITS-1:0] key0;
+    logic fresh0;
     logic valid1;
     logic [ENTRY_BITS-1:0] absorbed1;
     logic [ENTRY_BITS-1:0] target1;
-    logic [KEY_BITS-1:0] key1;
+    logic fresh1;
   } merge_cast_t;
 
   function automatic logic [ENTRY_BITS-1:0] follow_entry(input logic [ENTRY_BITS-1:0] entry, input merge_cast_t cast);
@@ -115,17 +114,6 @@ package track_pkg;
     return entry;
   endfunction
 
-  function automatic logic [KEY_BITS-1:0] follow_key(input logic [ENTRY_BITS-1:0] entry, input logic [KEY_BITS-1:0] key,
-                                                     input merge_cast_t cast);
-    if (cast.valid0 && entry == cast.absorbed0) begin
-      return cast.key0;
-    end
-    if (cast.valid1 && entry == cast.absorbed1) begin
-      return cast.key1;
-    end
-    return key;
-  endfunction
-
   function automatic logic aligned(input logic [BIN_BITS-1:0] a, input logic [BIN_BITS-1:0] b, input logic [2:0] tolerance);
     logic [BIN_BITS-1:0] up;
     logic [BIN_BITS-1:0] down;
@@ -136,7 +124,7 @@ package track_pkg;
     return near <= {1'b0, tolerance};
   endfunction
 
-  // merge of two partial sums of one entry; the first keeps its bin and first column
+  // merge of two partial sums of one entry; the first keeps its bin
   function automatic seg_entry_t combine_sums(input seg_entry_t a, input seg_entry_t b);
     seg_entry_t r;
     logic [COUNT_BITS:0] count;

@@ -60,12 +60,6 @@ module tracker
   logic a2_valid;
   beat_t a2_beat;
   seg_label_t a2_label [2];
-  logic k1_valid;
-  beat_t k1_beat;
-  seg_label_t k1_label [2];
-  logic [KEY_BITS-1:0] k1_read [2];
-  logic k1_override [2];
-  logic [KEY_BITS-1:0] k1_override_key [2];
   logic k2_valid;
   beat_t k2_beat;
   upper_t k2_upper [2];
@@ -86,7 +80,8 @@ module tracker
     logic last;
   } label_write_t;
 
-  label_write_t write_queue [2];
+  // three words, so that the buffer's port serves reads and writes in either phase of the pairs
+  label_write_t write_queue [3];
   logic [1:0] write_count;
 
   // control of the loop stage
@@ -97,7 +92,6 @@ module tracker
   logic frame_init;
   logic l_free;
   logic k2_move;
-  logic k1_move;
   logic a2_move;
   logic a1_move;
   logic s1_move;
@@ -107,10 +101,9 @@ module tracker
 
   // a stage moves up when any stage above it is empty or the loop takes its pair
   assign k2_move = k2_valid && l_free;
-  assign k1_move = k1_valid && (!k2_valid || l_free);
-  assign a2_move = a2_valid && (!k1_valid || !k2_valid || l_free);
-  assign a1_move = a1_valid && (!a2_valid || !k1_valid || !k2_valid || l_free);
-  assign s1_move = s1_valid && (!a1_valid || !a2_valid || !k1_valid || !k2_valid || l_free);
+  assign a2_move = a2_valid && (!k2_valid || l_free);
+  assign a1_move = a1_valid && (!a2_valid || !k2_valid || l_free);
+  assign s1_move = s1_valid && (!a1_valid || !a2_valid || !k2_valid || l_free);
 
   // input stage
 
@@ -136,7 +129,7 @@ module tracker
   // pipeline; a full label write queue takes the port first
   logic read_claim;
 
-  assign read_claim = s0_valid && s0_reads && labels_ready && write_count != 2'd2;
+  assign read_claim = s0_valid && s0_reads && labels_ready && write_count != 2'd3;
   assign s0_move = s0_valid && (!s1_valid || s1_move) && (!s0_reads || read_claim);
 
   // two-beat input buffer, so that edge_ready comes straight from a register
@@ -277,67 +270,24 @@ module tracker
     end
   end
 
-  // key lookup: first pixel of each resolved entry, read once as the label enters; a held label carries its
-  // key through later merges instead
-
-  // first-pixel rows and columns, kept apart to stay small memories
-  logic [ROW_BITS-1:0] key_row [ENTRIES];
-  logic [COL_BITS-1:0] key_col [ENTRIES];
-  logic [KEY_BITS-1:0] k1_key [2];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      k1_valid <= 1'b0;
-    end else if (a2_move) begin
-      k1_valid <= 1'b1;
-    end else if (k1_move) begin
-      k1_valid <= 1'b0;
-    end
-    if (a2_move) begin
-      k1_beat <= a2_beat;
-    end
-    for (int k = 0; k < 2; k++) begin
-      if (a2_move) begin
-        k1_label[k] <= a2_label[k];
-        k1_label[k].entry <= follow_entry(a2_label[k].entry, cast);
-        k1_override[k] <= follow_entry(a2_label[k].entry, cast) != a2_label[k].entry;
-        k1_override_key[k] <= follow_key(a2_label[k].entry, '0, cast);
-      end else begin
-        k1_label[k].entry <= follow_entry(k1_label[k].entry, cast);
-        k1_override[k] <= 1'b1;
-        k1_override_key[k] <= follow_key(k1_label[k].entry, k1_key[k], cast);
-      end
-      // read every cycle: only the first cycle of a label in k1 uses it
-      k1_read[k] <= {key_row[a2_label[k].entry], key_col[a2_label[k].entry]};
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      k1_key[k] = k1_override[k] ? k1_override_key[k] : k1_read[k];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       k2_valid <= 1'b0;
-    end else if (k1_move) begin
+    end else if (a2_move) begin
       k2_valid <= 1'b1;
     end else if (k2_move) begin
       k2_valid <= 1'b0;
     end
-    if (k1_move) begin
-      k2_beat <= k1_beat;
+    if (a2_move) begin
+      k2_beat <= a2_beat;
     end
     for (int k = 0; k < 2; k++) begin
-      if (k1_move) begin
-        k2_upper[k].tracked <= k1_label[k].tracked;
-        k2_upper[k].bin <= k1_label[k].bin;
-        k2_upper[k].entry <= follow_entry(k1_label[k].entry, cast);
-        k2_upper[k].key <= follow_key(k1_label[k].entry, k1_key[k], cast);
+      if (a2_move) begin
+        k2_upper[k].tracked <= a2_label[k].tracked;
+        k2_upper[k].bin <= a2_label[k].bin;
+        k2_upper[k].entry <= follow_entry(a2_label[k].entry, cast);
       end else begin
         k2_upper[k].entry <= follow_entry(k2_upper[k].entry, cast);
-        k2_upper[k].key <= follow_key(k2_upper[k].entry, k2_upper[k].key, cast);
       end
     end
   end
@@ -347,7 +297,7 @@ module tracker
   logic left_tracked;
   logic [BIN_BITS-1:0] left_bin;
   logic [ENTRY_BITS-1:0] left_entry;
-  logic [KEY_BITS-1:0] left_key;
+  logic left_fresh;
   upper_t previous_upper;
   upper_t window [4];
   pixel_result_t result0;
@@ -373,7 +323,7 @@ module tracker
     .near0(l_near0),
     .left_tracked(left_tracked),
     .left_entry(left_entry),
-    .left_key(left_key),
+    .left_fresh(left_fresh),
     .upper(window),
     .cast(cast),
     .head0(head0),
@@ -457,10 +407,8 @@ module tracker
         l_upper[k].tracked <= k2_upper[k].tracked;
         l_upper[k].bin <= k2_upper[k].bin;
         l_upper[k].entry <= follow_entry(k2_upper[k].entry, cast);
-        l_upper[k].key <= follow_key(k2_upper[k].entry, k2_upper[k].key, cast);
       end else begin
         l_upper[k].entry <= follow_entry(l_upper[k].entry, cast);
-        l_upper[k].key <= follow_key(l_upper[k].entry, l_upper[k].key, cast);
       end
     end
   end
@@ -470,14 +418,12 @@ module tracker
       left_tracked <= result1.tracked;
       left_bin <= l_beat.pixel_bins[2*BIN_BITS-1:BIN_BITS];
       left_entry <= result1.entry;
-      left_key <= result1.key;
+      left_fresh <= result1.fresh;
       previous_upper.tracked <= l_upper[1].tracked;
       previous_upper.bin <= l_upper[1].bin;
       previous_upper.entry <= follow_entry(l_upper[1].entry, cast);
-      previous_upper.key <= follow_key(l_upper[1].entry, l_upper[1].key, cast);
     end else begin
       previous_upper.entry <= follow_entry(previous_upper.entry, cast);
-      previous_upper.key <= follow_key(previous_upper.entry, previous_upper.key, cast);
     end
     if (rst) begin
       cast <= '0;
@@ -643,6 +589,11 @@ module tracker
               blocked = 1'b1;
             end
           end
+          // an entry that takes merged sums in this cycle is not absorbed before they arrive
+          if (c == 1 && command_valid[0] && command_queue[0].kind == CMD_MERGE
+              && command_queue[0].dest == command_queue[1].entry) begin
+            blocked = 1'b1;
+          end
           found = 1'b0;
           slot = '0;
           for (int s = MERGE_SLOTS - 1; s >= 0; s--) begin
@@ -763,18 +714,6 @@ module tracker
     end
   end
 
-  // first pixel of each opened entry
-  always_ff @(posedge clk) begin
-    if (post_first && post0.opened) begin
-      key_row[post0.entry] <= post0.key[KEY_BITS-1:COL_BITS];
-      key_col[post0.entry] <= post0.key[COL_BITS-1:0];
-    end
-    if (post_first && post1.opened) begin
-      key_row[post1.entry] <= post1.key[KEY_BITS-1:COL_BITS];
-      key_col[post1.entry] <= post1.key[COL_BITS-1:0];
-    end
-  end
-
   // overflow: an edge pixel left untracked
   always_ff @(posedge clk) begin
     if (rst || overflow_clear) begin
@@ -872,7 +811,7 @@ module tracker
   end
 
   // a fired pair pushes its word a cycle later, so room is counted with the push in flight
-  assign label_space = write_count == '0 || (write_count == 2'd1 && !push_word);
+  assign label_space = write_count <= 2'd1 || (write_count == 2'd2 && !push_word);
   assign write_now = write_count != '0 && !read_claim;
 
   always_ff @(posedge clk) begin
@@ -886,9 +825,10 @@ module tracker
     end
     if (write_now) begin
       write_queue[0] <= write_queue[1];
+      write_queue[1] <= write_queue[2];
     end
     if (push_word) begin
-      write_queue[(write_now ? write_count - 2'd1 : write_count) == 2'd0 ? 0 : 1] <= word_in;
+      write_queue[write_count - 2'(write_now)] <= word_in;
     end
   end
 
@@ -909,7 +849,7 @@ module tracker
   assign label_address = read_claim ? s0_beat.col[9:2] : write_queue[0].address;
   assign label_write_data = write_queue[0].data;
 
-  assign busy = s0_valid || s1_valid || a1_valid || a2_valid || k1_valid || k2_valid || l_valid || post_valid
+  assign busy = s0_valid || s1_valid || a1_valid || a2_valid || k2_valid || l_valid || post_valid
                 || post_first || write_count != '0 || !append_done || frame_wait || cast.valid0 || cast.valid1;
 
   // no merge names an entry that is not open, and no update goes to an entry that is not open
