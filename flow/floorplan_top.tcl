@@ -44,8 +44,13 @@ set east_channel [expr {$edge + 2 * $partition_width + $channel}]
 set spine_bottom [expr {$edge + $partition_height}]
 set spine_kept [expr {$die_height - 2 * $partition_height - 2 * $edge - $strip}]
 set x [expr {$east_channel + $channel / 2}]
-foreach name [lsort [lmap inst [get_cells -filter "is_macro && ref_name != lsd_stripe"] { get_full_name $inst }]] {
-  set master [$db findMaster [get_property [get_cells $name] ref_name]]
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "lsd_stripe"} { lappend srams [list [$inst getName] $master] }
+}
+foreach sram [lsort -index 0 $srams] {
+  lassign $sram name master
   set width [expr {double([$master getWidth]) / $dbu}]
   set height [expr {double([$master getHeight]) / $dbu}]
   if {$x == $east_channel + $channel / 2} { set x [expr {$x - $width / 2}] }
