@@ -97,9 +97,11 @@ pictures-stripe: runs/lsd_stripe_placed.png
 pictures-top: runs/lsd_top_placed.png
 
 runs/lsd_stripe_placed.png: $(STRIPE)/4_place.odb flow/picture.tcl
+	mkdir -p runs
 	$(call picture,$(STRIPE)/4_place.def,$@)
 
 runs/lsd_top_placed.png: $(TOP)/4_place.odb $(ABSTRACT) flow/picture.tcl
+	mkdir -p runs
 	$(call picture,$(TOP)/4_place.def,$@,$(STRIPE)/abstract/lsd_stripe.lef)
 
 # checks

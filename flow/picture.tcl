@@ -17,3 +17,6 @@ foreach net [[ord::get_db_block] getNets] {
   foreach term [$net getBTerms] { odb::dbBTerm_destroy $term }
 }
 save_image -resolution 0.2 $::env(PICTURE_PNG)
+if {![file exists $::env(PICTURE_PNG)]} {
+  error "no picture written to $::env(PICTURE_PNG)"
+}
