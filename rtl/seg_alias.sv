@@ -4,24 +4,25 @@ module seg_alias
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // frame start: every entry maps to itself
   input  logic init,
 
-  // merges of the pair that left the loop last cycle
+  // merges of the pair that left the loop last cycle; the loop leaves a cycle free after a pair with two
+  output logic repoint_wait,
   input  merge_cast_t cast,
 
   // entries returned to the free list map to themselves again
   input  logic release_valid,
   input  logic [ENTRIES-1:0] release_entries,
 
-  // lookups before this cycle's merges
+  // lookups before this cycle's merges, with the merge held over from last cycle applied
   input  logic [ENTRY_BITS-1:0] read_label [2],
   output logic [ENTRY_BITS-1:0] read_entry [2]
 );
 
   logic [ENTRY_BITS-1:0] alias_table [ENTRIES];
-  logic [ENTRY_BITS-1:0] alias_next [ENTRIES];
 
   // the frame start takes effect a cycle later, from one register; no merge or lookup meets it
   logic clear;
@@ -30,26 +31,67 @@ module seg_alias
     clear <= rst || init;
   end
 
-  // parallel re-pointing
+  // one re-point a cycle: the second merge of a pair waits a cycle in a register
+  logic held_valid;
+  logic [ENTRY_BITS-1:0] held_absorbed;
+  logic [ENTRY_BITS-1:0] held_target;
+  logic repoint_valid;
+  logic [ENTRY_BITS-1:0] repoint_absorbed;
+  logic [ENTRY_BITS-1:0] repoint_target;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= cast.valid0 && cast.valid1;
+    end
+    held_absorbed <= cast.absorbed1;
+    held_target <= cast.target1;
+  end
+
+  assign repoint_wait = cast.valid0 && cast.valid1;
+
   always_comb begin
-    for (int k = 0; k < ENTRIES; k++) begin
-      alias_next[k] = follow_entry(alias_table[k], cast);
+    repoint_valid = held_valid || cast.valid0 || cast.valid1;
+    if (held_valid) begin
+      repoint_absorbed = held_absorbed;
+      repoint_target = held_target;
+    end else if (cast.valid0) begin
+      repoint_absorbed = cast.absorbed0;
+      repoint_target = cast.target0;
+    end else begin
+      repoint_absorbed = cast.absorbed1;
+      repoint_target = cast.target1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < ENTRIES; k++) begin
-      if (clear || (release_valid && release_entries[k])) begin
-        alias_table[k] <= ENTRY_BITS'(k);
-      end else begin
-        alias_table[k] <= alias_next[k];
-      end
+  // each entry is written through its own clock gate, by the re-point or as it maps to itself again
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+    logic entry_clock;
+    logic to_self;
+    logic write;
+
+    assign to_self = clear || (release_valid && release_entries[k]);
+    assign write = to_self || (repoint_valid && alias_table[k] == repoint_absorbed);
+
+    lsd_clock_gate u_gate (
+      .clk(clk),
+      .enable(write),
+      .scan_en(scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      alias_table[k] <= to_self ? ENTRY_BITS'(k) : repoint_target;
     end
   end
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       read_entry[p] = alias_table[read_label[p]];
+      if (held_valid && read_entry[p] == held_absorbed) begin
+        read_entry[p] = held_target;
+      end
     end
   end
 

@@ -4,6 +4,7 @@ module seg_free_list
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // frame start: entries 0 to 255 in order
   input  logic init,
@@ -143,13 +144,35 @@ module seg_free_list
 
   assign append_done = append_pending == '0;
 
-  always_ff @(posedge clk) begin
-    if (append_valid && !clear) begin
-      if (write_pointer[0]) begin
-        fifo_odd[write_pointer[ENTRY_BITS-1:1]] <= append_entry;
-      end else begin
-        fifo_even[write_pointer[ENTRY_BITS-1:1]] <= append_entry;
-      end
+  // each position is written through its own clock gate
+  logic append_write;
+
+  assign append_write = append_valid && !clear;
+
+  for (genvar k = 0; k < ENTRIES / 2; k++) begin : g_position
+    logic even_clock;
+    logic odd_clock;
+
+    lsd_clock_gate u_even_gate (
+      .clk(clk),
+      .enable(append_write && write_pointer == ENTRY_BITS'(2 * k)),
+      .scan_en(scan_en),
+      .gated_clk(even_clock)
+    );
+
+    lsd_clock_gate u_odd_gate (
+      .clk(clk),
+      .enable(append_write && write_pointer == ENTRY_BITS'(2 * k + 1)),
+      .scan_en(scan_en),
+      .gated_clk(odd_clock)
+    );
+
+    always_ff @(posedge even_clock) begin
+      fifo_even[k] <= append_entry;
+    end
+
+    always_ff @(posedge odd_clock) begin
+      fifo_odd[k] <= append_entry;
     end
   end
 

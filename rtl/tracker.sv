@@ -4,6 +4,7 @@ module tracker
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  frame_cfg_t frame_cfg,
 
   // edge stream
@@ -216,6 +217,7 @@ module tracker
   logic [ENTRY_BITS-1:0] alias_entry [2];
   logic alias_release_valid;
   logic [ENTRIES-1:0] alias_release;
+  logic repoint_wait;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -226,7 +228,9 @@ module tracker
   seg_alias u_alias (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .init(frame_init),
+    .repoint_wait(repoint_wait),
     .cast(cast),
     .release_valid(alias_release_valid),
     .release_entries(alias_release),
@@ -338,6 +342,7 @@ module tracker
   seg_free_list u_free (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .init(frame_init),
     .head0(head0),
     .head1(head1),
@@ -361,7 +366,7 @@ module tracker
   assign need_row_end = l_valid && row_active && (l_beat.marker || l_beat.col == '0);
 
   assign fire = l_valid && !l_beat.marker && !need_row_end && !frame_wait && (l_beat.row_last || k2_valid)
-                && command_room && view_ready && event_space && label_space;
+                && command_room && view_ready && event_space && label_space && !repoint_wait;
 
   logic post_valid;
 
