@@ -87,5 +87,11 @@ Checks
 and one clk_noc chain of 163). At the partition it failed one item: 25,654 flops need 17 chains of at most 1,600, and
 the partition has 8 scan ports a direction, so each chain holds about 3,207. That miss is listed in
 ``signoff/pending``. ``signoff run --early`` passed lock, placement taps, sdc, constrained and exceptions in func and shift on the
-partition placed from the RTL one commit earlier (144,233 cells); on this commit's top it was still running when the
-record was written. Clock tree, routing and hold were not run.
+partition placed from the RTL one commit earlier (144,233 cells). On this commit's top it failed sdc once, because the
+merge store's SRAM, new at the top, had only the 5% derate::
+
+    fail derate/func: u_merge.u_store.u_ram: derated 5%, with a typical view only (at least 10% each way)
+
+The top's constraints now give that SRAM the 10% derate, and the same early run passes placement taps, sdc,
+constrained and exceptions (lock was not judged, since the export had no locked copy beside it). The partition's bench
+passed all four runs through the top (11.754 pixels a clock, 2.044% stalls). Clock tree, routing and hold were not run.
