@@ -45,6 +45,7 @@ module frag_merge
   localparam int KEY_BITS = 3 + ENTRY_BITS;
   localparam int STAMP_BITS = ROW_BITS + ENTRY_BITS;
   localparam int BOUNDARIES = STRIPES - 1;
+  localparam int LOOKUP_COPIES = 4;
 
   typedef enum logic [4:0] {
     MERGE_IDLE,
@@ -54,10 +55,13 @@ module frag_merge
     MERGE_FRAG_SUM,
     MERGE_FRAG_ACT,
     MERGE_RENAME_LOOK,
+    MERGE_RENAME_PAIR,
     MERGE_RENAME_ACT,
     MERGE_LINK_SELECT,
     MERGE_LINK_LOOK,
+    MERGE_LINK_PAIR,
     MERGE_LINK_ACT,
+    MERGE_LINK_OPEN,
     MERGE_LINK_DONE,
     MERGE_JOIN_WAIT,
     MERGE_JOIN_LOAD,
@@ -86,6 +90,8 @@ module frag_merge
     logic [FSXY_BITS-1:0] sxy;
     logic [FSYY_BITS-1:0] syy;
   } closed_sums_t;
+
+  localparam int WORD_BITS = $bits(closed_sums_t) - 1;
 
   // one output candidate, waiting for its closure result
   typedef struct packed {
@@ -117,40 +123,64 @@ module frag_merge
   logic at_frag_act;
   logic at_rename_act;
   logic at_link_act;
+  logic at_link_open;
   logic at_join_load;
+  logic at_acc_write;
   logic at_group_issue;
 
   // record fields
   logic [2:0] kind;
+  logic row_accept;
   logic [2:0] stripe;
 
-  // boundary contacts of the current and the previous row, first and last owned column of each stripe; eight
-  // entries, so that no index of three bits runs past the end
-  contact_t current_first [8];
-  contact_t current_last [8];
-  contact_t previous_first [8];
-  contact_t previous_last [8];
+  // boundary contacts of the current and the previous row: the left one of boundary b is stripe b's last owned
+  // column, the right one stripe b + 1's first
+  contact_t current_left [BOUNDARIES];
+  contact_t current_right [BOUNDARIES];
+  contact_t previous_left [BOUNDARIES];
+  contact_t previous_right [BOUNDARIES];
+  contact_t selected_left [BOUNDARIES];
+  contact_t selected_right [BOUNDARIES];
 
-  // pending store: open pieces
+  // pending store: open pieces; keys and groups are written a cycle after the decision, through a clock gate for
+  // each piece's key and one for its group
   logic [PIECES-1:0] piece_valid;
+  logic [PIECES-1:0] piece_clear;
   logic [KEY_BITS-1:0] piece_key [PIECES];
   logic [GROUP_BITS-1:0] piece_group [PIECES];
+  logic [PIECES-1:0] key_write;
+  logic [PIECES-1:0] group_write;
+  logic [KEY_BITS-1:0] write_key;
+  logic [GROUP_BITS-1:0] write_group;
 
-  // pending store: groups, their closed sums in one word each of the store SRAM
+  // pending store: groups, their closed sums in a register array of one word a group, without the closed flag,
+  // which is kept apart so that opening a group writes no word
   logic [GROUPS-1:0] group_valid;
+  logic [GROUPS-1:0] group_closed;
   logic group_open;
   logic store_read;
-  logic store_write;
   logic [GROUP_BITS-1:0] store_address;
-  closed_sums_t store_write_word;
-  closed_sums_t store_read_word;
+  logic [GROUPS-1:0] read_select;
+  logic read_pending;
+  logic read_clock;
+  logic [GROUPS-1:0] write_select;
+  logic [GROUPS-1:0] word_clock;
+  logic [WORD_BITS-1:0] read_term [GROUPS];
+  logic [WORD_BITS-1:0] read_word;
+  logic [WORD_BITS-1:0] write_word;
 
-  // lookups, registered every cycle from the key registers
+  // one key lookup and one group lookup a cycle; a pair is looked up survivor or right piece first, and the
+  // result of the other stays in the lookup registers while it is acted on
   logic [KEY_BITS-1:0] key_a;
   logic [KEY_BITS-1:0] key_b;
+  logic [KEY_BITS-1:0] lookup_key [LOOKUP_COPIES];
+  logic [PIECES-1:0] lookup_match;
+  logic lookup_hit;
+  logic [GROUP_BITS-1:0] lookup_group;
+  logic [GROUP_BITS-1:0] group_key;
+  logic [PIECES-1:0] group_match;
   logic hit_a;
   logic hit_b;
-  logic [PIECE_BITS-1:0] index_a;
   logic [GROUP_BITS-1:0] group_a;
   logic [GROUP_BITS-1:0] group_b;
   logic others_a;
@@ -166,15 +196,17 @@ module frag_merge
   // group join and accumulation
   logic [GROUP_BITS-1:0] join_low;
   logic [GROUP_BITS-1:0] join_high;
-  logic [PIECES-1:0] join_pieces;
   logic [GROUP_BITS-1:0] acc_group;
   logic acc_complete;
   closed_sums_t operand;
+  logic write_clock;
   closed_sums_t acc_result;
-  logic [ROW_BITS-1:0] frag_row;
 
   // completed groups of the row, in completion order
   logic [GROUP_BITS-1:0] done_list [GROUPS];
+  logic [GROUPS-1:0] done_write;
+  logic [GROUP_BITS-1:0] done_input;
+  logic [GROUP_BITS-1:0] done_group;
   logic [GROUP_BITS-1:0] done_head;
   logic [GROUP_BITS-1:0] done_tail;
   logic [GROUP_BITS:0] done_count;
@@ -189,32 +221,20 @@ module frag_merge
   logic link_aligned;
   logic link_last;
 
-  // fragment record and its conversion to frame coordinates
-  logic [COL_BITS-1:0] frag_xmin;
-  logic [COL_BITS-1:0] frag_xmax;
-  logic [ROW_BITS-1:0] frag_ymin;
-  logic [ROW_BITS-1:0] frag_ymax;
-  logic [COUNT_BITS-1:0] frag_count;
-  logic [BIN_BITS-1:0] frag_bin;
-  logic [SX_BITS-1:0] frag_sx;
-  logic [SY_BITS-1:0] frag_sy;
-  logic [SXX_BITS-1:0] frag_sxx;
-  logic [SXY_BITS-1:0] frag_sxy;
-  logic [SYY_BITS-1:0] frag_syy;
+  // conversion of a fragment to frame coordinates, in place in the operand register
   logic [12:0] offset;
-  logic [3:0] multiply_step;
+  logic [8:0] multiply_step;
   logic [25:0] offset_square;
-  logic [FSX_BITS-1:0] frame_sx;
-  logic [FSXX_BITS-1:0] frame_sxx_part;
-  logic [FSXY_BITS-1:0] frame_sxy;
-  logic [37:0] count_offset_square;
 
-  // shared multiplier, four stages
+  // shared multiplier with an addend, three stages
   logic [25:0] multiply_a;
+  logic [25:0] multiply_a_next;
   logic [13:0] multiply_b;
+  logic [37:0] multiply_addend;
   logic [25:0] multiply_a_reg;
+  logic [27:0] multiply_triple_reg;
   logic [13:0] multiply_b_reg;
-  logic [6:0][27:0] partial;
+  logic [37:0] multiply_addend_reg;
   logic [37:0] product_sum;
   logic [37:0] product_carry;
   logic [37:0] product;
@@ -228,7 +248,9 @@ module frag_merge
   logic [FSXY_BITS-1:0] issue_sxy;
   logic [FSYY_BITS-1:0] issue_syy;
   logic [SLOT_BITS-1:0] issue_slot;
-  slot_t slot_store [SLOTS];
+  slot_t slot_entry;
+  logic [SLOTS-1:0] slot_fill;
+  slot_t slot_view [SLOTS];
   logic [SLOTS-1:0] slot_done;
   logic [SLOTS-1:0] slot_pass;
   logic [SLOTS-1:0] slot_negative;
@@ -241,8 +263,14 @@ module frag_merge
   logic closure_pass;
   logic closure_negative;
   logic [SLOT_BITS-1:0] closure_slot;
+  logic [SLOT_BITS:0] slot_read_next;
+  logic [SLOTS-1:0] slot_done_next;
+  logic [SLOTS-1:0] slot_pass_next;
+  logic [SLOTS-1:0] slot_negative_next;
   slot_t slot_head;
-  logic slot_head_done;
+  logic head_done;
+  logic head_pass;
+  logic head_negative;
 
   // clock gate of the pending store
   logic store_clock;
@@ -254,36 +282,36 @@ module frag_merge
     bin_distance = difference[3] ? 4'd0 - difference : difference;
   endfunction
 
-  // the seven shifted partial products reduced to a sum and a carry word, modulo 2^38
-  function automatic logic [75:0] carry_save(input logic [6:0][27:0] parts);
-    logic [6:0][37:0] row;
-    logic [37:0] sum_a;
-    logic [37:0] carry_a;
-    logic [37:0] sum_b;
-    logic [37:0] carry_b;
-    logic [37:0] sum_c;
-    logic [37:0] carry_c;
-    logic [37:0] sum_d;
-    logic [37:0] carry_d;
-    logic [37:0] sum_e;
-    logic [37:0] carry_e;
-    for (int k = 0; k < 7; k++) begin
-      row[k] = {10'd0, parts[k]} << (2 * k);
-    end
-    sum_a = row[0] ^ row[1] ^ row[2];
-    carry_a = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
-    sum_b = row[3] ^ row[4] ^ row[5];
-    carry_b = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
-    sum_c = sum_a ^ carry_a ^ sum_b;
-    carry_c = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
-    sum_d = carry_b ^ row[6] ^ sum_c;
-    carry_d = ((carry_b & row[6]) | (carry_b & sum_c) | (row[6] & sum_c)) << 1;
-    sum_e = carry_c ^ sum_d ^ carry_d;
-    carry_e = ((carry_c & sum_d) | (carry_c & carry_d) | (sum_d & carry_d)) << 1;
-    carry_save = {sum_e, carry_e};
+  function automatic logic [75:0] compress(input logic [37:0] x, input logic [37:0] y, input logic [37:0] z);
+    compress = {x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1};
   endfunction
 
-  // a group without a closed piece holds no sums, so a new group's word needs only its flag cleared
+  // seven radix-4 partial products, from a, 2a and the registered 3a, and the addend reduced to a sum and a
+  // carry word, modulo 2^38, in four levels
+  function automatic logic [75:0] carry_save(input logic [25:0] a, input logic [27:0] triple, input logic [13:0] b,
+                                             input logic [37:0] addend);
+    logic [37:0] row [8];
+    logic [37:0] sum [6];
+    logic [37:0] carry [6];
+    for (int k = 0; k < 7; k++) begin
+      case (b[2 * k +: 2])
+        2'd1: row[k] = {12'd0, a} << (2 * k);
+        2'd2: row[k] = {11'd0, a, 1'b0} << (2 * k);
+        2'd3: row[k] = {10'd0, triple} << (2 * k);
+        default: row[k] = '0;
+      endcase
+    end
+    row[7] = addend;
+    {sum[0], carry[0]} = compress(row[0], row[1], row[2]);
+    {sum[1], carry[1]} = compress(row[3], row[4], row[5]);
+    {sum[2], carry[2]} = compress(sum[0], carry[0], sum[1]);
+    {sum[3], carry[3]} = compress(carry[1], row[6], row[7]);
+    {sum[4], carry[4]} = compress(sum[2], carry[2], sum[3]);
+    {sum[5], carry[5]} = compress(sum[4], carry[4], carry[3]);
+    carry_save = {sum[5], carry[5]};
+  endfunction
+
+  // a word without a closed piece is ignored whatever it holds, so opening a group needs only its flag cleared
   function automatic closed_sums_t combine(input closed_sums_t current, input closed_sums_t added);
     closed_sums_t result;
     logic [COUNT_BITS:0] count_sum;
@@ -317,6 +345,7 @@ module frag_merge
   endfunction
 
   assign kind = rec_data[127:125];
+  assign row_accept = state == MERGE_IDLE && !frame_begin && rec_valid && kind == REC_ROW;
 
   // the pending store runs only while a record is being worked on: the enable is high in every cycle whose state
   // is not idle, and the store is written in no idle cycle
@@ -337,38 +366,55 @@ module frag_merge
 
   // lookups
   always_ff @(posedge store_clock) begin
-    logic found_a;
-    logic found_b;
-    logic [PIECE_BITS-1:0] position_a;
-    logic [GROUP_BITS-1:0] owner_a;
-    logic [GROUP_BITS-1:0] owner_b;
-    logic other;
-    found_a = 1'b0;
-    found_b = 1'b0;
-    position_a = '0;
-    owner_a = '0;
-    owner_b = '0;
-    other = 1'b0;
+    logic [PIECES-1:0] match;
+    logic [GROUP_BITS-1:0] owner;
+    owner = '0;
     for (int i = 0; i < PIECES; i++) begin
-      if (piece_valid[i] && piece_key[i] == key_a) begin
-        found_a = 1'b1;
-        position_a = position_a | PIECE_BITS'(i);
-        owner_a = owner_a | piece_group[i];
+      match[i] = piece_valid[i] && piece_key[i] == lookup_key[i * LOOKUP_COPIES / PIECES];
+      if (match[i]) begin
+        owner = owner | piece_group[i];
       end
-      if (piece_valid[i] && piece_key[i] == key_b) begin
-        found_b = 1'b1;
-        owner_b = owner_b | piece_group[i];
+      group_match[i] <= piece_valid[i] && piece_group[i] == group_key;
+    end
+    lookup_match <= match;
+    lookup_hit <= match != '0;
+    lookup_group <= owner;
+  end
+
+  // the lookup key is held in copies, each for a quarter of the pieces, to keep its fan-out low
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < LOOKUP_COPIES; c++) begin
+      if (state == MERGE_IDLE && rec_valid && rec_ready) begin
+        lookup_key[c] <= {rec_stripe, kind == REC_MERGE ? rec_data[94:87] : rec_data[112:105]};
       end
-      if (piece_valid[i] && piece_group[i] == group_a && PIECE_BITS'(i) != index_a) begin
-        other = 1'b1;
+      if (state == MERGE_LINK_SELECT) begin
+        lookup_key[c] <= {link_boundary + 3'd1, link_right.entry};
+      end
+      if (state == MERGE_RENAME_LOOK || state == MERGE_LINK_LOOK) begin
+        lookup_key[c] <= key_a;
       end
     end
-    hit_a <= found_a;
-    hit_b <= found_b;
-    index_a <= position_a;
-    group_a <= owner_a;
-    group_b <= owner_b;
-    others_a <= other;
+  end
+
+  assign hit_a = lookup_hit;
+  assign group_a = lookup_group;
+  assign others_a = (group_match & ~lookup_match) != '0;
+
+  always_ff @(posedge store_clock) begin
+    if (state == MERGE_RENAME_PAIR || state == MERGE_LINK_PAIR) begin
+      hit_b <= lookup_hit;
+      group_b <= lookup_group;
+    end
+  end
+
+  // the group lookup finds the other pieces of a closing piece's group, or the pieces of the group that a join
+  // absorbs
+  always_ff @(posedge store_clock) begin
+    if (state == MERGE_RENAME_ACT || state == MERGE_LINK_ACT) begin
+      group_key <= group_a < group_b ? group_b : group_a;
+    end else begin
+      group_key <= lookup_group;
+    end
   end
 
   // free pieces and the lowest free group
@@ -402,14 +448,14 @@ module frag_merge
     group_one_free <= group_valid != '1;
   end
 
-  // store SRAM: a group is read in the cycle its number is chosen and its word is registered in the next
+  // store reads: a group is read in the cycle its number is chosen and its word is registered in the next
   always_comb begin
     store_read = 1'b0;
     store_address = acc_group;
     case (state)
       MERGE_LINK_ACT: begin
         store_read = hit_a && hit_b && (group_a != group_b);
-        store_address = group_open ? free_group : (group_a < group_b ? group_b : group_a);
+        store_address = group_a < group_b ? group_b : group_a;
       end
       MERGE_FRAG_ACT: begin
         store_read = hit_a;
@@ -424,43 +470,98 @@ module frag_merge
         store_address = join_low;
       end
       MERGE_GROUP_SELECT: begin
-        store_read = 1'b1;
-        store_address = done_list[done_head];
+        store_read = done_count != '0;
+        store_address = done_group;
       end
       default: begin
       end
     endcase
   end
 
-  // a new group is written as a word without closed sums
-  assign group_open = state == MERGE_LINK_ACT && !hit_a && !hit_b && piece_two_free && group_one_free;
-  assign acc_result = combine(read_sums, operand);
-  assign store_write = state == MERGE_ACC_WRITE || group_open;
-  assign store_write_word = group_open ? '0 : acc_result;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= store_read;
+    end
+  end
 
-  lsd_sram_64x256 u_store (
+  // the select loads in every cycle: only the one after a read is used, and the read register holds otherwise
+  always_ff @(posedge store_clock) begin
+    read_select <= GROUPS'(1) << store_address;
+  end
+
+  // read port: the select is one-hot, so the words are ANDed with it and ORed together
+  always_comb begin
+    read_word = '0;
+    for (int i = 0; i < GROUPS; i++) begin
+      read_word = read_word | read_term[i];
+    end
+  end
+
+  lsd_clock_gate u_read_gate (
     .clk(clk),
-    .enable(store_read || store_write),
-    .write(store_write),
-    .address({1'b0, store_address}),
-    .write_data(store_write_word),
-    .read_data(store_read_word)
+    .enable(read_pending),
+    .scan_en(scan_en),
+    .gated_clk(read_clock)
   );
 
+  always_ff @(posedge read_clock) begin
+    read_sums <= {|(group_closed & read_select), read_word};
+  end
+
+  // write port: the sum of MERGE_ACC_WRITE goes to the write register and from there into its word in the next
+  // cycle, so that the adders do not drive the whole array; no read is issued in MERGE_ACC_WRITE, and one issued
+  // in the next cycle already sees the new word, since the array is selected a cycle after the read address
+  assign group_open = state == MERGE_LINK_ACT && !hit_a && !hit_b && piece_two_free && group_one_free;
+
+  always_ff @(posedge clk) begin
+    if (rst || state != MERGE_ACC_WRITE) begin
+      write_select <= '0;
+    end else begin
+      write_select <= GROUPS'(1) << acc_group;
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_word
+    lsd_clock_gate u_word_gate (
+      .clk(clk),
+      .enable(write_select[g]),
+      .scan_en(scan_en),
+      .gated_clk(word_clock[g])
+    );
+
+    logic [WORD_BITS-1:0] word;
+
+    always_ff @(posedge word_clock[g]) begin
+      word <= write_word;
+    end
+
+    assign read_term[g] = word & {WORD_BITS{read_select[g]}};
+  end
+
   always_ff @(posedge store_clock) begin
-    if (state == MERGE_ACC_WAIT || state == MERGE_JOIN_WAIT || state == MERGE_GROUP_WAIT) begin
-      read_sums <= store_read_word;
+    if (group_open) begin
+      group_closed[free_group] <= 1'b0;
+    end
+    if (state == MERGE_ACC_WRITE) begin
+      group_closed[acc_group] <= acc_result.has_closed;
     end
   end
 
   // links in order: L(y) with R(y), L(y) with R(y-1), L(y-1) with R(y)
   always_comb begin
-    link_left = current_last[link_boundary];
-    link_right = current_first[link_boundary + 3'd1];
-    if (link_type == 2'd1) begin
-      link_right = previous_first[link_boundary + 3'd1];
-    end else if (link_type == 2'd2) begin
-      link_left = previous_last[link_boundary];
+    for (int b = 0; b < BOUNDARIES; b++) begin
+      selected_left[b] = link_type == 2'd2 ? previous_left[b] : current_left[b];
+      selected_right[b] = link_type == 2'd1 ? previous_right[b] : current_right[b];
+    end
+    link_left = selected_left[BOUNDARIES - 1];
+    link_right = selected_right[BOUNDARIES - 1];
+    for (int b = 0; b < BOUNDARIES - 1; b++) begin
+      if (link_boundary == 3'(b)) begin
+        link_left = selected_left[b];
+        link_right = selected_right[b];
+      end
     end
   end
 
@@ -468,54 +569,79 @@ module frag_merge
                         && (bin_distance(link_left.bin, link_right.bin) <= {1'b0, tolerance});
   assign link_last = (link_boundary == 3'(BOUNDARIES - 1)) && (link_type == 2'd2);
 
-  // multiplier operands: X^2, n X, Sx X, Sy X, then n X^2
+  // multiplier operands by step: X^2, Sxx + 2X Sx, Sx + n X, Sxy + X Sy, then Sxx + n X^2; a product is ready
+  // three steps after its operands, and each field is read as an addend before it takes its product
+  always_ff @(posedge clk) begin
+    if (state == MERGE_FRAG_BEAT && rec_valid) begin
+      multiply_step <= 9'd1;
+    end else if (state == MERGE_FRAG_MULTIPLY) begin
+      multiply_step <= multiply_step << 1;
+    end else begin
+      multiply_step <= '0;
+    end
+  end
+
+  // the first operand is chosen a step ahead, so that 3a is formed from a register
   always_comb begin
-    multiply_a = {13'd0, offset};
+    multiply_a_next = {13'd0, offset};
+    if (multiply_step[0]) begin
+      multiply_a_next = operand.sx;
+    end
+    if (multiply_step[2]) begin
+      multiply_a_next = operand.sy;
+    end
+    if (multiply_step[4]) begin
+      multiply_a_next = offset_square;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    multiply_a <= multiply_a_next;
+  end
+
+  always_comb begin
     multiply_b = {1'b0, offset};
-    case (multiply_step)
-      4'd1: begin
-        multiply_b = frag_count;
-      end
-      4'd2: begin
-        multiply_a = {2'd0, frag_sx};
-      end
-      4'd3: begin
-        multiply_a = frag_sy;
-      end
-      4'd5: begin
-        multiply_a = offset_square;
-        multiply_b = frag_count;
-      end
-      default: begin
-      end
-    endcase
+    multiply_addend = '0;
+    if (multiply_step[1]) begin
+      multiply_b = {offset, 1'b0};
+      multiply_addend = operand.sxx;
+    end
+    if (multiply_step[2]) begin
+      multiply_b = operand.count;
+      multiply_addend = {12'd0, operand.sx};
+    end
+    if (multiply_step[3]) begin
+      multiply_addend = operand.sxy;
+    end
+    if (multiply_step[5]) begin
+      multiply_b = operand.count;
+      multiply_addend = operand.sxx;
+    end
   end
 
   always_ff @(posedge store_clock) begin
     if (state == MERGE_FRAG_MULTIPLY) begin
       multiply_a_reg <= multiply_a;
+      multiply_triple_reg <= {2'd0, multiply_a} + {1'd0, multiply_a, 1'b0};
       multiply_b_reg <= multiply_b;
+      multiply_addend_reg <= multiply_addend;
     end
-    for (int k = 0; k < 7; k++) begin
-      partial[k] <= {2'd0, multiply_a_reg} * {26'd0, multiply_b_reg[2 * k +: 2]};
-    end
-    {product_sum, product_carry} <= carry_save(partial);
+    {product_sum, product_carry} <= carry_save(multiply_a_reg, multiply_triple_reg, multiply_b_reg,
+                                               multiply_addend_reg);
     product <= product_sum + product_carry;
   end
 
   // every output candidate takes a slot and passes the closure, tested or not, so that the results leave in record
   // order; a slot is taken only when free, so the closure never needs to stall
   assign slot_free = (slot_write - slot_read) != (SLOT_BITS + 1)'(SLOTS);
-  assign slot_head = slot_store[slot_read[SLOT_BITS-1:0]];
-  assign slot_head_done = slot_done[slot_read[SLOT_BITS-1:0]];
-  assign res_valid = (slot_write != slot_read) && slot_head_done;
+  assign res_valid = head_done;
   assign res_marker = slot_head.marker;
   assign res_short = slot_head.short_frame;
-  assign res_pass = slot_head.test ? slot_pass[slot_read[SLOT_BITS-1:0]] : 1'b1;
+  assign res_pass = slot_head.test ? head_pass : 1'b1;
 
   always_comb begin
     logic negative;
-    negative = slot_head.test && slot_negative[slot_read[SLOT_BITS-1:0]];
+    negative = slot_head.test && head_negative;
     res_record = '0;
     if (slot_head.marker) begin
       res_record[78] = 1'b1;
@@ -558,34 +684,77 @@ module frag_merge
     .out_side(closure_slot)
   );
 
+  // a result flag is set by the closure and cleared when its slot is read; the head slot and its flags are
+  // registered from the next state, so that the result port starts at registers
+  always_comb begin
+    slot_read_next = slot_read;
+    slot_done_next = slot_done;
+    slot_pass_next = slot_pass;
+    slot_negative_next = slot_negative;
+    if (closure_valid) begin
+      slot_done_next[closure_slot] = 1'b1;
+      slot_pass_next[closure_slot] = closure_pass;
+      slot_negative_next[closure_slot] = closure_negative;
+    end
+    if (res_valid && res_ready) begin
+      slot_read_next = slot_read + 1'b1;
+      slot_done_next[slot_read[SLOT_BITS-1:0]] = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_write <= '0;
       slot_read <= '0;
       slot_done <= '0;
+      head_done <= 1'b0;
     end else begin
       if (slot_allocate) begin
         slot_write <= slot_write + 1'b1;
-        slot_done[slot_write[SLOT_BITS-1:0]] <= 1'b0;
       end
-      if (closure_valid) begin
-        slot_done[closure_slot] <= 1'b1;
-      end
-      if (res_valid && res_ready) begin
-        slot_read <= slot_read + 1'b1;
-      end
+      slot_read <= slot_read_next;
+      slot_done <= slot_done_next;
+      head_done <= slot_done_next[slot_read_next[SLOT_BITS-1:0]];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slot_allocate) begin
-      slot_store[slot_write[SLOT_BITS-1:0]] <= slot_in;
-    end
-    if (closure_valid) begin
-      slot_pass[closure_slot] <= closure_pass;
-      slot_negative[closure_slot] <= closure_negative;
+    slot_pass <= slot_pass_next;
+    slot_negative <= slot_negative_next;
+    slot_head <= slot_view[slot_read_next[SLOT_BITS-1:0]];
+    head_pass <= slot_pass_next[slot_read_next[SLOT_BITS-1:0]];
+    head_negative <= slot_negative_next[slot_read_next[SLOT_BITS-1:0]];
+  end
+
+  // a slot is written in the cycle after it is taken, through its own clock gate; its closure result comes
+  // CLOSURE_LATENCY cycles after that
+  always_ff @(posedge clk) begin
+    slot_entry <= slot_in;
+    if (rst || !slot_allocate) begin
+      slot_fill <= '0;
+    end else begin
+      slot_fill <= SLOTS'(1) << slot_write[SLOT_BITS-1:0];
     end
   end
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    logic fill_clock;
+    slot_t entry;
+
+    lsd_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(slot_fill[k]),
+      .scan_en(scan_en),
+      .gated_clk(fill_clock)
+    );
+
+    always_ff @(posedge fill_clock) begin
+      entry <= slot_entry;
+    end
+
+    assign slot_view[k] = entry;
+  end
+
 
   // record handling
   always_comb begin
@@ -651,7 +820,7 @@ module frag_merge
     endcase
   end
 
-  // closure inputs: a slot's sums, or zero for a record that needs no test
+  // closure inputs
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_valid <= 1'b0;
@@ -660,31 +829,24 @@ module frag_merge
     end
   end
 
+  // the closure takes its inputs only with issue_valid, and the results of untested slots are not used, so the
+  // issue registers load in every cycle
   always_ff @(posedge clk) begin
-    if (slot_allocate) begin
-      issue_slot <= slot_write[SLOT_BITS-1:0];
-      if (state == MERGE_FRAG_ACT) begin
-        issue_count <= operand.count;
-        issue_sx <= operand.sx;
-        issue_sy <= operand.sy;
-        issue_sxx <= operand.sxx;
-        issue_sxy <= operand.sxy;
-        issue_syy <= operand.syy;
-      end else if (state == MERGE_GROUP_ISSUE) begin
-        issue_count <= read_sums.count;
-        issue_sx <= read_sums.sx;
-        issue_sy <= read_sums.sy;
-        issue_sxx <= read_sums.sxx;
-        issue_sxy <= read_sums.sxy;
-        issue_syy <= read_sums.syy;
-      end else begin
-        issue_count <= '0;
-        issue_sx <= '0;
-        issue_sy <= '0;
-        issue_sxx <= '0;
-        issue_sxy <= '0;
-        issue_syy <= '0;
-      end
+    issue_slot <= slot_write[SLOT_BITS-1:0];
+    if (state == MERGE_GROUP_ISSUE) begin
+      issue_count <= read_sums.count;
+      issue_sx <= read_sums.sx;
+      issue_sy <= read_sums.sy;
+      issue_sxx <= read_sums.sxx;
+      issue_sxy <= read_sums.sxy;
+      issue_syy <= read_sums.syy;
+    end else begin
+      issue_count <= operand.count;
+      issue_sx <= operand.sx;
+      issue_sy <= operand.sy;
+      issue_sxx <= operand.sxx;
+      issue_sxy <= operand.sxy;
+      issue_syy <= operand.syy;
     end
   end
 
@@ -700,10 +862,13 @@ module frag_merge
       done_head <= '0;
       done_tail <= '0;
       done_count <= '0;
-      multiply_step <= '0;
     end else begin
       store_overflow <= 1'b0;
       table_overflow <= 1'b0;
+      if (at_acc_write && acc_complete) begin
+        done_tail <= done_tail + 1'b1;
+        done_count <= done_count + 1'b1;
+      end
       case (state)
         MERGE_IDLE: begin
           if (frame_begin) begin
@@ -746,13 +911,11 @@ module frag_merge
         end
         MERGE_FRAG_BEAT: begin
           if (rec_valid) begin
-            multiply_step <= '0;
             state <= MERGE_FRAG_MULTIPLY;
           end
         end
         MERGE_FRAG_MULTIPLY: begin
-          multiply_step <= multiply_step + 4'd1;
-          if (multiply_step == 4'd9) begin
+          if (multiply_step[8]) begin
             state <= MERGE_FRAG_SUM;
           end
         end
@@ -770,6 +933,9 @@ module frag_merge
           end
         end
         MERGE_RENAME_LOOK: begin
+          state <= MERGE_RENAME_PAIR;
+        end
+        MERGE_RENAME_PAIR: begin
           state <= MERGE_RENAME_ACT;
         end
         MERGE_RENAME_ACT: begin
@@ -788,12 +954,18 @@ module frag_merge
           end
         end
         MERGE_LINK_LOOK: begin
+          state <= MERGE_LINK_PAIR;
+        end
+        MERGE_LINK_PAIR: begin
           state <= MERGE_LINK_ACT;
         end
         MERGE_LINK_ACT: begin
           if (hit_a && hit_b && (group_a != group_b)) begin
             return_state <= link_last ? MERGE_LINK_DONE : MERGE_LINK_SELECT;
             state <= MERGE_JOIN_WAIT;
+          end else if (group_open) begin
+            return_state <= link_last ? MERGE_LINK_DONE : MERGE_LINK_SELECT;
+            state <= MERGE_LINK_OPEN;
           end else if (link_last) begin
             state <= MERGE_LINK_DONE;
           end else begin
@@ -804,6 +976,9 @@ module frag_merge
               store_overflow <= 1'b1;
             end
           end
+        end
+        MERGE_LINK_OPEN: begin
+          state <= return_state;
         end
         MERGE_LINK_DONE: begin
           state <= MERGE_IDLE;
@@ -820,14 +995,12 @@ module frag_merge
           state <= MERGE_ACC_WRITE;
         end
         MERGE_ACC_WRITE: begin
-          if (acc_complete) begin
-            done_tail <= done_tail + 1'b1;
-            done_count <= done_count + 1'b1;
-          end
           state <= return_state;
         end
         MERGE_GROUP_SELECT: begin
           if (done_count != '0) begin
+            done_head <= done_head + 1'b1;
+            done_count <= done_count - 1'b1;
             state <= MERGE_GROUP_WAIT;
           end else if (row_frame_end) begin
             state <= MERGE_MARKER;
@@ -841,8 +1014,6 @@ module frag_merge
         end
         MERGE_GROUP_ISSUE: begin
           if (slot_free) begin
-            done_head <= done_head + 1'b1;
-            done_count <= done_count - 1'b1;
             state <= MERGE_GROUP_SELECT;
           end
         end
@@ -879,15 +1050,6 @@ module frag_merge
   always_ff @(posedge clk) begin
     if (state == MERGE_IDLE && rec_valid && rec_ready) begin
       stripe <= rec_stripe;
-      frag_row <= rec_data[124:113];
-      frag_xmin <= rec_data[104:95];
-      frag_xmax <= rec_data[94:85];
-      frag_ymin <= rec_data[84:73];
-      frag_ymax <= rec_data[72:61];
-      frag_count <= rec_data[60:47];
-      frag_bin <= rec_data[46:43];
-      frag_sx <= rec_data[42:19];
-      frag_sy[18:0] <= rec_data[18:0];
       if (kind == REC_MERGE) begin
         key_a <= {rec_stripe, rec_data[107:100]};
         key_b <= {rec_stripe, rec_data[94:87]};
@@ -895,64 +1057,74 @@ module frag_merge
         key_a <= {rec_stripe, rec_data[112:105]};
       end
     end
-    if (at_frag_beat && rec_valid) begin
-      frag_sy[25:19] <= rec_data[127:121];
-      frag_sxx <= rec_data[120:87];
-      frag_sxy <= rec_data[86:51];
-      frag_syy <= rec_data[50:13];
-    end
     offset <= (stripe[0] ? {3'd0, owned} : 13'd0) + (stripe[1] ? {2'd0, owned, 1'b0} : 13'd0)
               + (stripe[2] ? {1'd0, owned, 2'b0} : 13'd0);
     if (state == MERGE_LINK_SELECT) begin
       key_a <= {link_boundary, link_left.entry};
       key_b <= {link_boundary + 3'd1, link_right.entry};
     end
-    if (state == MERGE_FRAG_MULTIPLY) begin
-      case (multiply_step)
-        4'd4: offset_square <= product[25:0];
-        4'd5: frame_sx <= {2'd0, frag_sx} + product[25:0];
-        4'd6: frame_sxx_part <= {4'd0, frag_sxx} + {product[36:0], 1'b0};
-        4'd7: frame_sxy <= {2'd0, frag_sxy} + product;
-        4'd9: count_offset_square <= product;
-        default: begin
-        end
-      endcase
+    if (multiply_step[3]) begin
+      offset_square <= product[25:0];
     end
   end
 
-  // fragment sums in frame coordinates
-  always_ff @(posedge store_clock) begin
-    if (state == MERGE_FRAG_SUM) begin
+  // the operand: a fragment as received and then in frame coordinates, or the first word of a join; it is free
+  // in every idle cycle, since the sum goes to the write register
+  always_ff @(posedge clk) begin
+    if (state == MERGE_IDLE && !frame_begin && rec_valid && kind == REC_FRAG) begin
       operand.has_closed <= 1'b1;
-      operand.stamp <= {frag_row, key_a[ENTRY_BITS-1:0]};
-      operand.bin <= frag_bin;
-      operand.stripe <= stripe;
-      operand.count <= frag_count;
-      operand.xmin <= {2'd0, frag_xmin} + offset[11:0];
-      operand.xmax <= {2'd0, frag_xmax} + offset[11:0];
-      operand.ymin <= frag_ymin;
-      operand.ymax <= frag_ymax;
-      operand.sx <= frame_sx;
-      operand.sy <= frag_sy;
-      operand.sxx <= frame_sxx_part + count_offset_square;
-      operand.sxy <= frame_sxy;
-      operand.syy <= frag_syy;
-    end else if (state == MERGE_JOIN_LOAD) begin
+      operand.stamp <= rec_data[124:105];
+      operand.bin <= rec_data[46:43];
+      operand.stripe <= rec_stripe;
+      operand.count <= rec_data[60:47];
+      operand.xmin <= {2'd0, rec_data[104:95]};
+      operand.xmax <= {2'd0, rec_data[94:85]};
+      operand.ymin <= rec_data[84:73];
+      operand.ymax <= rec_data[72:61];
+      operand.sx <= {2'd0, rec_data[42:19]};
+      operand.sy[18:0] <= rec_data[18:0];
+    end
+    if (at_frag_beat && rec_valid) begin
+      operand.sy[25:19] <= rec_data[127:121];
+      operand.sxx <= {4'd0, rec_data[120:87]};
+      operand.sxy <= {2'd0, rec_data[86:51]};
+      operand.syy <= rec_data[50:13];
+    end
+    if (multiply_step[4] || multiply_step[8]) begin
+      operand.sxx <= product;
+    end
+    if (multiply_step[5]) begin
+      operand.sx <= product[25:0];
+    end
+    if (multiply_step[6]) begin
+      operand.sxy <= product;
+    end
+    if (state == MERGE_FRAG_SUM) begin
+      operand.xmin <= operand.xmin + offset[11:0];
+      operand.xmax <= operand.xmax + offset[11:0];
+    end
+    if (state == MERGE_JOIN_LOAD) begin
       operand <= read_sums;
     end
   end
 
+  assign acc_result = combine(read_sums, operand);
 
-  // group being read, freed after its test
+  lsd_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(at_acc_write),
+    .scan_en(scan_en),
+    .gated_clk(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_word <= acc_result[WORD_BITS-1:0];
+  end
+
+  // completed group being read, freed after its test
   always_ff @(posedge clk) begin
-    if (state == MERGE_FRAG_ACT) begin
-      read_group <= group_a;
-    end else if (state == MERGE_RENAME_ACT || state == MERGE_LINK_ACT) begin
-      read_group <= group_a < group_b ? group_b : group_a;
-    end else if (state == MERGE_JOIN_LOAD) begin
-      read_group <= join_low;
-    end else if (state == MERGE_GROUP_SELECT) begin
-      read_group <= done_list[done_head];
+    if (state == MERGE_GROUP_SELECT) begin
+      read_group <= done_group;
     end
   end
 
@@ -962,42 +1134,63 @@ module frag_merge
       join_low <= group_a < group_b ? group_a : group_b;
       join_high <= group_a < group_b ? group_b : group_a;
     end
-    for (int i = 0; i < PIECES; i++) begin
-      join_pieces[i] <= piece_valid[i] && piece_group[i] == join_high;
-    end
   end
 
+  // completed groups: each entry has its own clock gate, and the head entry is registered every cycle, which is
+  // soon enough since the head moves at least two cycles before the next group read
   always_ff @(posedge clk) begin
-    if (state == MERGE_ACC_WRITE && acc_complete) begin
-      done_list[done_tail] <= acc_group;
+    if (rst || state != MERGE_ACC_WAIT || !acc_complete) begin
+      done_write <= '0;
+    end else begin
+      done_write <= GROUPS'(1) << done_tail;
     end
+    done_input <= acc_group;
+    done_group <= done_list[done_head];
+  end
+
+  for (genvar k = 0; k < GROUPS; k++) begin : g_done
+    logic done_clock;
+    logic [GROUP_BITS-1:0] group;
+
+    lsd_clock_gate u_done_gate (
+      .clk(clk),
+      .enable(done_write[k]),
+      .scan_en(scan_en),
+      .gated_clk(done_clock)
+    );
+
+    always_ff @(posedge done_clock) begin
+      group <= done_input;
+    end
+
+    assign done_list[k] = group;
   end
 
   // boundary contacts
   always_ff @(posedge clk) begin
-    if (at_clear) begin
-      for (int s = 0; s < 8; s++) begin
-        current_first[s].tracked <= 1'b0;
-        current_last[s].tracked <= 1'b0;
-        previous_first[s].tracked <= 1'b0;
-        previous_last[s].tracked <= 1'b0;
+    for (int b = 0; b < BOUNDARIES; b++) begin
+      if (row_accept && rec_stripe == 3'(b)) begin
+        current_left[b] <= '{tracked: rec_data[99], bin: rec_data[98:95], entry: rec_data[94:87]};
       end
-    end else if (state == MERGE_IDLE && rec_valid && rec_ready) begin
-      if (kind == REC_ROW) begin
-        current_first[rec_stripe] <= '{tracked: rec_data[112], bin: rec_data[111:108], entry: rec_data[107:100]};
-        current_last[rec_stripe] <= '{tracked: rec_data[99], bin: rec_data[98:95], entry: rec_data[94:87]};
+      if (row_accept && rec_stripe == 3'(b + 1)) begin
+        current_right[b] <= '{tracked: rec_data[112], bin: rec_data[111:108], entry: rec_data[107:100]};
       end
-    end else if (state == MERGE_RENAME_LOOK) begin
-      if (previous_first[stripe].entry == key_a[ENTRY_BITS-1:0]) begin
-        previous_first[stripe].entry <= key_b[ENTRY_BITS-1:0];
+      if (state == MERGE_RENAME_LOOK && stripe == 3'(b) && previous_left[b].entry == key_a[ENTRY_BITS-1:0]) begin
+        previous_left[b].entry <= key_b[ENTRY_BITS-1:0];
       end
-      if (previous_last[stripe].entry == key_a[ENTRY_BITS-1:0]) begin
-        previous_last[stripe].entry <= key_b[ENTRY_BITS-1:0];
+      if (state == MERGE_RENAME_LOOK && stripe == 3'(b + 1)
+          && previous_right[b].entry == key_a[ENTRY_BITS-1:0]) begin
+        previous_right[b].entry <= key_b[ENTRY_BITS-1:0];
       end
-    end else if (state == MERGE_LINK_DONE) begin
-      for (int s = 0; s < STRIPES; s++) begin
-        previous_first[s] <= current_first[s];
-        previous_last[s] <= current_last[s];
+      if (state == MERGE_LINK_DONE) begin
+        previous_left[b] <= current_left[b];
+        previous_right[b] <= current_right[b];
+      end
+      if (at_clear) begin
+        current_left[b].tracked <= 1'b0;
+        current_right[b].tracked <= 1'b0;
+        previous_left[b].tracked <= 1'b0;
+        previous_right[b].tracked <= 1'b0;
       end
     end
   end
@@ -1009,16 +1202,20 @@ module frag_merge
       at_frag_act <= 1'b0;
       at_rename_act <= 1'b0;
       at_link_act <= 1'b0;
+      at_link_open <= 1'b0;
       at_join_load <= 1'b0;
+      at_acc_write <= 1'b0;
       at_group_issue <= 1'b0;
     end else begin
       at_clear <= state == MERGE_IDLE && frame_begin;
       at_frag_beat <= (state == MERGE_IDLE && !frame_begin && rec_valid && kind == REC_FRAG && !rec_last)
                       || (state == MERGE_FRAG_BEAT && !rec_valid);
       at_frag_act <= state == MERGE_FRAG_SUM || (state == MERGE_FRAG_ACT && !hit_a && !slot_free);
-      at_rename_act <= state == MERGE_RENAME_LOOK;
-      at_link_act <= state == MERGE_LINK_LOOK;
+      at_rename_act <= state == MERGE_RENAME_PAIR;
+      at_link_act <= state == MERGE_LINK_PAIR;
+      at_link_open <= group_open;
       at_join_load <= state == MERGE_JOIN_WAIT;
+      at_acc_write <= state == MERGE_ACC_WAIT;
       at_group_issue <= state == MERGE_GROUP_WAIT || (state == MERGE_GROUP_ISSUE && !slot_free);
     end
   end
@@ -1028,51 +1225,106 @@ module frag_merge
                                       && at_frag_act == (state == MERGE_FRAG_ACT)
                                       && at_rename_act == (state == MERGE_RENAME_ACT)
                                       && at_link_act == (state == MERGE_LINK_ACT)
+                                      && at_link_open == (state == MERGE_LINK_OPEN)
                                       && at_join_load == (state == MERGE_JOIN_LOAD)
+                                      && at_acc_write == (state == MERGE_ACC_WRITE)
                                       && at_group_issue == (state == MERGE_GROUP_ISSUE)));
 
-  // pending store updates
+  word_read_after_write : assert property (@(posedge clk) rst || !read_pending || (read_select & write_select) == '0);
+
+  // piece writes: a new group's second piece takes its key in MERGE_LINK_OPEN, and a piece becomes valid when its
+  // key is written
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      key_write <= '0;
+      group_write <= '0;
+    end else begin
+      key_write <= '0;
+      group_write <= '0;
+      if (at_rename_act && hit_a && !hit_b) begin
+        key_write <= lookup_match;
+      end
+      if (at_link_act && (group_open || ((hit_a != hit_b) && piece_one_free))) begin
+        key_write <= PIECES'(1) << free_piece_low;
+        group_write <= PIECES'(1) << free_piece_low;
+      end
+      if (group_open) begin
+        group_write[free_piece_high] <= 1'b1;
+      end
+      if (at_link_open) begin
+        key_write <= PIECES'(1) << free_piece_high;
+      end
+      if (at_join_load) begin
+        group_write <= group_match;
+      end
+    end
+  end
+
+  // the write values are used only in the cycle after they are loaded, so they need no hold
+  always_ff @(posedge clk) begin
+    write_key <= at_link_act && !hit_a ? key_a : key_b;
+    if (at_join_load) begin
+      write_group <= join_low;
+    end else if (hit_a) begin
+      write_group <= group_a;
+    end else if (hit_b) begin
+      write_group <= group_b;
+    end else begin
+      write_group <= free_group;
+    end
+  end
+
+  for (genvar i = 0; i < PIECES; i++) begin : g_piece
+    logic key_clock;
+    logic group_clock;
+    logic [KEY_BITS-1:0] key;
+    logic [GROUP_BITS-1:0] group;
+
+    lsd_clock_gate u_key_gate (
+      .clk(clk),
+      .enable(key_write[i]),
+      .scan_en(scan_en),
+      .gated_clk(key_clock)
+    );
+
+    lsd_clock_gate u_group_gate (
+      .clk(clk),
+      .enable(group_write[i]),
+      .scan_en(scan_en),
+      .gated_clk(group_clock)
+    );
+
+    always_ff @(posedge key_clock) begin
+      key <= write_key;
+    end
+
+    always_ff @(posedge group_clock) begin
+      group <= write_group;
+    end
+
+    assign piece_key[i] = key;
+    assign piece_group[i] = group;
+  end
+
+  // valid pieces and groups; a write lands in the cycle after a state that is not idle, so the store clock runs
+  always_comb begin
+    piece_clear = '0;
+    if ((at_frag_act && hit_a) || (at_rename_act && hit_a && hit_b)) begin
+      piece_clear = lookup_match;
+    end
+  end
+
   always_ff @(posedge store_clock) begin
     if (at_clear) begin
       piece_valid <= '0;
       group_valid <= '0;
     end else begin
-      if (at_frag_act && hit_a) begin
-        piece_valid[index_a] <= 1'b0;
-      end
-      if (at_rename_act && hit_a) begin
-        if (!hit_b) begin
-          piece_key[index_a] <= key_b;
-        end else begin
-          piece_valid[index_a] <= 1'b0;
-        end
-      end
-      if (at_link_act) begin
-        if (!hit_a && !hit_b) begin
-          if (piece_two_free && group_one_free) begin
-            group_valid[free_group] <= 1'b1;
-            piece_valid[free_piece_low] <= 1'b1;
-            piece_key[free_piece_low] <= key_a;
-            piece_group[free_piece_low] <= free_group;
-            piece_valid[free_piece_high] <= 1'b1;
-            piece_key[free_piece_high] <= key_b;
-            piece_group[free_piece_high] <= free_group;
-          end
-        end else if (!hit_a || !hit_b) begin
-          if (piece_one_free) begin
-            piece_valid[free_piece_low] <= 1'b1;
-            piece_key[free_piece_low] <= hit_a ? key_b : key_a;
-            piece_group[free_piece_low] <= hit_a ? group_a : group_b;
-          end
-        end
+      piece_valid <= (piece_valid & ~piece_clear) | key_write;
+      if (at_link_act && group_open) begin
+        group_valid[free_group] <= 1'b1;
       end
       if (at_join_load) begin
         group_valid[join_high] <= 1'b0;
-        for (int i = 0; i < PIECES; i++) begin
-          if (join_pieces[i]) begin
-            piece_group[i] <= join_low;
-          end
-        end
       end
       if (at_group_issue && slot_free) begin
         group_valid[read_group] <= 1'b0;
