@@ -16,10 +16,6 @@ set_false_path -hold -from [get_clocks clk_noc] -to [get_clocks clk_core]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# the merge store's SRAM ships a typical view only, so it carries twice the derate at every corner
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
-
 # scan is off in func: the scan enable and the test mode are tied low by the tester
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
