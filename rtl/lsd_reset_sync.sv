@@ -1,7 +1,8 @@
 module lsd_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  output logic rst_out
+  output logic rst_out,
+  output logic rst_early
 );
 
   logic [1:0] rst_sync_n;
@@ -15,5 +16,8 @@ module lsd_reset_sync (
   end
 
   assign rst_out = rst_dist;
+
+  // one edge ahead of rst_out, for the port registers that must be quiet from edge 3
+  assign rst_early = ~rst_sync_n[1];
 
 endmodule

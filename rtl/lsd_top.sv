@@ -35,6 +35,8 @@ module lsd_top
 
   logic rst_core;
   logic rst_noc;
+  logic rst_core_early;
+  logic rst_noc_early;
   logic [STRIPES-1:0] stripe_rst_n;
 
   // partition ports, top side
@@ -113,13 +115,15 @@ module lsd_top
   lsd_reset_sync u_rst_core (
     .clk(clk_core),
     .rst_in_n(rst_core_n),
-    .rst_out(rst_core)
+    .rst_out(rst_core),
+    .rst_early(rst_core_early)
   );
 
   lsd_reset_sync u_rst_noc (
     .clk(clk_noc),
     .rst_in_n(rst_noc_n),
-    .rst_out(rst_noc)
+    .rst_out(rst_noc),
+    .rst_early(rst_noc_early)
   );
 
   always_ff @(posedge clk_core) begin
@@ -157,6 +161,7 @@ module lsd_top
   pix_ingress u_ingress (
     .clk(clk_core),
     .rst(rst_core),
+    .rst_early(rst_core_early),
     .scan_en(scan_en),
     .pix_tdata(pix_tdata),
     .pix_tuser(pix_tuser),
@@ -271,6 +276,7 @@ module lsd_top
     .flush_active(flush_active),
     .clk_noc(clk_noc),
     .rst_noc(rst_noc),
+    .rst_noc_early(rst_noc_early),
     .seg_tdata(seg_tdata),
     .seg_tlast(seg_tlast),
     .seg_tvalid(seg_tvalid),

@@ -3,6 +3,7 @@ module pix_ingress
 (
   input  logic clk,
   input  logic rst,
+  input  logic rst_early,
   input  logic scan_en,
 
   // west port
@@ -143,6 +144,10 @@ module pix_ingress
       end
       // low until the eighth edge after the logic leaves reset
       pix_tready <= !skid_valid_next && (hold_count <= 4'd1);
+    end
+    // low from the third edge of a reset, one before the rest of the unit
+    if (rst_early) begin
+      pix_tready <= 1'b0;
     end
   end
 

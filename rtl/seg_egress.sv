@@ -16,6 +16,7 @@ module seg_egress #(
   // read side and East port, clk_noc
   input  logic clk_noc,
   input  logic rst_noc,
+  input  logic rst_noc_early,
   output logic [127:0] seg_tdata,
   output logic seg_tlast,
   output logic seg_tvalid,
@@ -254,7 +255,9 @@ module seg_egress #(
   // read pointer: never reset, cleared while the write side waits for the acknowledge
   assign fifo_empty = read_gray == write_gray_noc;
   assign beat_taken = seg_tvalid && seg_tready;
-  assign load_beat = (read_state == READ_RUN) && !flush_request_noc && !fifo_empty && (!seg_tvalid || seg_tready);
+  // no beat leaves the FIFO at the third edge of a NoC reset, where the East port is already cleared
+  assign load_beat = (read_state == READ_RUN) && !rst_noc_early && !flush_request_noc && !fifo_empty
+                     && (!seg_tvalid || seg_tready);
   assign read_pointer_next = read_pointer + 5'd1;
 
   always_ff @(posedge clk_noc) begin
@@ -267,9 +270,9 @@ module seg_egress #(
     end
   end
 
-  // East port
+  // East port, quiet from the third edge of a NoC reset, one before the rest of the read side
   always_ff @(posedge clk_noc) begin
-    if (rst_noc) begin
+    if (rst_noc || rst_noc_early) begin
       seg_tvalid <= 1'b0;
       seg_tdata <= '0;
       seg_tlast <= 1'b0;
