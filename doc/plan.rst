@@ -103,6 +103,17 @@ any flop, because the ASAP7 scan flops have none. The partitions' rst_n is a reg
 partition registers it once more. The only paths between the clocks are the output FIFO's Gray pointers and the flush
 request and acknowledge, each through ``lsd_sync``; their delay is bounded by the period of clk_core.
 
+Budgets between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition data port is registered on both levels, so each path between the levels runs from a register in one
+level to a register in the other. Of the 694 ps left after the setup uncertainty, the partition's constraints give 400 ps
+to the outside, for either direction: the top's clock-to-output of about 55 ps and up to about 400 um of buffered wire
+from the spine. The remaining 294 ps inside the partition cover the port buffer, about 20 um of wire to the port
+register and its setup, with the rest for the difference in clock arrival between the levels. Hold budgets are 0 ps on
+both sides. In shift mode every scan port has 3.0 ns of the 10 ns period outside. The partition's stripe_id is tied at
+the top and registered at the partition edge like the other inputs.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -124,7 +135,11 @@ Floorplan
 Both levels are synthesized and placed at the slow corner. Utilization is cell, tap and macro area over core area, at
 placement before the clock tree.
 
-The plan's first figures are below. The final figures, derived from the first synthesis, are in the run records.
+The plan's first figures are below. The outline is derived from each synthesis by the same method: the partition core
+is (cell area after the scan swap + taps + 10,438 um² of SRAM) / 0.62, no lower than three row buffers, rounded to 0.432
+um in width and 2.16 um in height; the die width is 3 × partition width + 2 × 10 + 2 × 4 um; the die height is 2 ×
+partition height + S_A + 8 um, rounded up to a multiple of 13.5 um, and S_A takes up the rounding. The figures of each run
+are in the run records, because the partition grew past the first estimate (see Size).
 
 .. list-table::
    :header-rows: 1
