@@ -34,7 +34,7 @@ module seg_bank_update
   input  logic transfer_taken,
   output seg_entry_t read_entry,
 
-  // merges completed here: absorbed sums renamed in place, or arrived sums taken in
+  // merges completed here: absorbed sums renamed in place, or arrived sums added
   output logic [MERGE_SLOTS-1:0] merge_done,
 
   output logic busy
@@ -44,104 +44,67 @@ module seg_bank_update
   localparam int DEPTH = 12;
   localparam int RESERVE = 1 + MERGE_SLOTS;
 
+  // an operation after the product stage
   typedef struct packed {
-    logic valid;
     logic [1:0] kind;
     logic [ENTRY_BITS-1:0] entry;
     logic open;
     logic [ENTRY_BITS-1:0] dest;
     logic [SLOT_BITS-1:0] slot;
-    seg_entry_t sums;
   } bank_op_t;
 
-  // The combiner adds each sum in two halves and keeps the carry between them in a register, so that no
-  // add is longer than half a sum; the carries are folded into the upper halves as the operation leaves.
-  localparam int SX_LOW = SX_BITS / 2;
-  localparam int SY_LOW = SY_BITS / 2;
-  localparam int SXX_LOW = SXX_BITS / 2;
-  localparam int SXY_LOW = SXY_BITS / 2;
-  localparam int SYY_LOW = SYY_BITS / 2;
-
-  typedef struct packed {
-    logic sx;
-    logic sy;
-    logic sxx;
-    logic sxy;
-    logic syy;
-  } carry_t;
-
-  function automatic seg_entry_t combine_split(input seg_entry_t a, input carry_t a_carry, input seg_entry_t b,
-                                               output carry_t r_carry);
-    seg_entry_t r;
-    logic [SX_LOW:0] sx_low;
-    logic [SY_LOW:0] sy_low;
-    logic [SXX_LOW:0] sxx_low;
-    logic [SXY_LOW:0] sxy_low;
-    logic [SYY_LOW:0] syy_low;
-    r = combine_sums(a, b);
-    sx_low = {1'b0, a.sx[SX_LOW-1:0]} + {1'b0, b.sx[SX_LOW-1:0]};
-    sy_low = {1'b0, a.sy[SY_LOW-1:0]} + {1'b0, b.sy[SY_LOW-1:0]};
-    sxx_low = {1'b0, a.sxx[SXX_LOW-1:0]} + {1'b0, b.sxx[SXX_LOW-1:0]};
-    sxy_low = {1'b0, a.sxy[SXY_LOW-1:0]} + {1'b0, b.sxy[SXY_LOW-1:0]};
-    syy_low = {1'b0, a.syy[SYY_LOW-1:0]} + {1'b0, b.syy[SYY_LOW-1:0]};
-    r.sx = {a.sx[SX_BITS-1:SX_LOW] + b.sx[SX_BITS-1:SX_LOW] + (SX_BITS-SX_LOW)'(a_carry.sx), sx_low[SX_LOW-1:0]};
-    r.sy = {a.sy[SY_BITS-1:SY_LOW] + b.sy[SY_BITS-1:SY_LOW] + (SY_BITS-SY_LOW)'(a_carry.sy), sy_low[SY_LOW-1:0]};
-    r.sxx = {a.sxx[SXX_BITS-1:SXX_LOW] + b.sxx[SXX_BITS-1:SXX_LOW] + (SXX_BITS-SXX_LOW)'(a_carry.sxx),
-             sxx_low[SXX_LOW-1:0]};
-    r.sxy = {a.sxy[SXY_BITS-1:SXY_LOW] + b.sxy[SXY_BITS-1:SXY_LOW] + (SXY_BITS-SXY_LOW)'(a_carry.sxy),
-             sxy_low[SXY_LOW-1:0]};
-    r.syy = {a.syy[SYY_BITS-1:SYY_LOW] + b.syy[SYY_BITS-1:SYY_LOW] + (SYY_BITS-SYY_LOW)'(a_carry.syy),
-             syy_low[SYY_LOW-1:0]};
-    r_carry.sx = sx_low[SX_LOW];
-    r_carry.sy = sy_low[SY_LOW];
-    r_carry.sxx = sxx_low[SXX_LOW];
-    r_carry.sxy = sxy_low[SXY_LOW];
-    r_carry.syy = syy_low[SYY_LOW];
-    return r;
-  endfunction
-
-  function automatic seg_entry_t fold_carry(input seg_entry_t a, input carry_t a_carry);
-    seg_entry_t r;
+  // pixels gathered into one delta
+  function automatic pixel_delta_t add_delta(input pixel_delta_t a, input pixel_delta_t b);
+    pixel_delta_t r;
     r = a;
-    r.sx[SX_BITS-1:SX_LOW] = a.sx[SX_BITS-1:SX_LOW] + (SX_BITS-SX_LOW)'(a_carry.sx);
-    r.sy[SY_BITS-1:SY_LOW] = a.sy[SY_BITS-1:SY_LOW] + (SY_BITS-SY_LOW)'(a_carry.sy);
-    r.sxx[SXX_BITS-1:SXX_LOW] = a.sxx[SXX_BITS-1:SXX_LOW] + (SXX_BITS-SXX_LOW)'(a_carry.sxx);
-    r.sxy[SXY_BITS-1:SXY_LOW] = a.sxy[SXY_BITS-1:SXY_LOW] + (SXY_BITS-SXY_LOW)'(a_carry.sxy);
-    r.syy[SYY_BITS-1:SYY_LOW] = a.syy[SYY_BITS-1:SYY_LOW] + (SYY_BITS-SYY_LOW)'(a_carry.syy);
+    r.count = a.count + b.count;
+    r.xmin = (b.xmin < a.xmin) ? b.xmin : a.xmin;
+    r.xmax = (b.xmax > a.xmax) ? b.xmax : a.xmax;
+    r.ymin = (b.ymin < a.ymin) ? b.ymin : a.ymin;
+    r.ymax = (b.ymax > a.ymax) ? b.ymax : a.ymax;
+    r.touch = a.touch | b.touch;
+    r.sx = a.sx + b.sx;
+    r.sy = a.sy + b.sy;
+    r.sxx = a.sxx + b.sxx;
+    r.sxy = a.sxy + b.sxy;
+    r.syy = a.syy + b.syy;
     return r;
   endfunction
 
-  // the add of the read-modify-write: upper halves are added both ways while the lower halves carry
-  function automatic seg_entry_t combine_select(input seg_entry_t a, input seg_entry_t b);
+  function automatic seg_entry_t widen(input pixel_delta_t a);
     seg_entry_t r;
-    logic [SX_LOW:0] sx_low;
-    logic [SY_LOW:0] sy_low;
-    logic [SXX_LOW:0] sxx_low;
-    logic [SXY_LOW:0] sxy_low;
-    logic [SYY_LOW:0] syy_low;
-    logic [SX_BITS-SX_LOW-1:0] sx_high [2];
-    logic [SY_BITS-SY_LOW-1:0] sy_high [2];
-    logic [SXX_BITS-SXX_LOW-1:0] sxx_high [2];
-    logic [SXY_BITS-SXY_LOW-1:0] sxy_high [2];
-    logic [SYY_BITS-SYY_LOW-1:0] syy_high [2];
-    r = combine_sums(a, b);
-    sx_low = {1'b0, a.sx[SX_LOW-1:0]} + {1'b0, b.sx[SX_LOW-1:0]};
-    sy_low = {1'b0, a.sy[SY_LOW-1:0]} + {1'b0, b.sy[SY_LOW-1:0]};
-    sxx_low = {1'b0, a.sxx[SXX_LOW-1:0]} + {1'b0, b.sxx[SXX_LOW-1:0]};
-    sxy_low = {1'b0, a.sxy[SXY_LOW-1:0]} + {1'b0, b.sxy[SXY_LOW-1:0]};
-    syy_low = {1'b0, a.syy[SYY_LOW-1:0]} + {1'b0, b.syy[SYY_LOW-1:0]};
-    for (int c = 0; c < 2; c++) begin
-      sx_high[c] = a.sx[SX_BITS-1:SX_LOW] + b.sx[SX_BITS-1:SX_LOW] + (SX_BITS-SX_LOW)'(c);
-      sy_high[c] = a.sy[SY_BITS-1:SY_LOW] + b.sy[SY_BITS-1:SY_LOW] + (SY_BITS-SY_LOW)'(c);
-      sxx_high[c] = a.sxx[SXX_BITS-1:SXX_LOW] + b.sxx[SXX_BITS-1:SXX_LOW] + (SXX_BITS-SXX_LOW)'(c);
-      sxy_high[c] = a.sxy[SXY_BITS-1:SXY_LOW] + b.sxy[SXY_BITS-1:SXY_LOW] + (SXY_BITS-SXY_LOW)'(c);
-      syy_high[c] = a.syy[SYY_BITS-1:SYY_LOW] + b.syy[SYY_BITS-1:SYY_LOW] + (SYY_BITS-SYY_LOW)'(c);
-    end
-    r.sx = {sx_high[sx_low[SX_LOW]], sx_low[SX_LOW-1:0]};
-    r.sy = {sy_high[sy_low[SY_LOW]], sy_low[SY_LOW-1:0]};
-    r.sxx = {sxx_high[sxx_low[SXX_LOW]], sxx_low[SXX_LOW-1:0]};
-    r.sxy = {sxy_high[sxy_low[SXY_LOW]], sxy_low[SXY_LOW-1:0]};
-    r.syy = {syy_high[syy_low[SYY_LOW]], syy_low[SYY_LOW-1:0]};
+    r.xmin = a.xmin;
+    r.xmax = a.xmax;
+    r.ymin = a.ymin;
+    r.ymax = a.ymax;
+    r.count = COUNT_BITS'(a.count);
+    r.bin = a.bin;
+    r.touch = a.touch;
+    r.sx = SX_BITS'(a.sx);
+    r.sy = SY_BITS'(a.sy);
+    r.sxx = SXX_BITS'(a.sxx);
+    r.sxy = SXY_BITS'(a.sxy);
+    r.syy = SYY_BITS'(a.syy);
+    return r;
+  endfunction
+
+  // the add of the read-modify-write; the stored entry keeps its bin
+  function automatic seg_entry_t add_entry(input seg_entry_t a, input seg_entry_t b);
+    seg_entry_t r;
+    logic [COUNT_BITS:0] count;
+    r = a;
+    count = {1'b0, a.count} + {1'b0, b.count};
+    r.count = count[COUNT_BITS] ? COUNT_BITS'(COUNT_MAX) : count[COUNT_BITS-1:0];
+    r.xmin = (b.xmin < a.xmin) ? b.xmin : a.xmin;
+    r.xmax = (b.xmax > a.xmax) ? b.xmax : a.xmax;
+    r.ymin = (b.ymin < a.ymin) ? b.ymin : a.ymin;
+    r.ymax = (b.ymax > a.ymax) ? b.ymax : a.ymax;
+    r.touch = a.touch | b.touch;
+    r.sx = a.sx + b.sx;
+    r.sy = a.sy + b.sy;
+    r.sxx = a.sxx + b.sxx;
+    r.sxy = a.sxy + b.sxy;
+    r.syy = a.syy + b.syy;
     return r;
   endfunction
 
@@ -164,26 +127,6 @@ module seg_bank_update
   logic [20:0] xx_product;
   logic [22:0] xy_product;
   logic [23:0] yy_product;
-
-  bank_op_t delta;
-  bank_op_t pending;
-  carry_t pending_carry;
-  seg_entry_t pending_folded;
-  seg_entry_t combined;
-  carry_t combined_carry;
-  bank_op_t issue_op;
-
-  // read-modify-write stages
-  bank_op_t rmw1;
-  bank_op_t rmw2;
-  logic rmw3_valid;
-  logic rmw3_forward;
-  logic rmw3_write;
-  logic [ENTRY_BITS-1:0] rmw3_entry;
-  logic [255:0] read_word;
-  seg_entry_t base;
-  seg_entry_t result;
-  seg_entry_t result3;
 
   // queue push and pop
   always_comb begin
@@ -275,201 +218,203 @@ module seg_bank_update
     end
   end
 
-  // pixel sums: a pair holds columns x and x+1 of one row
-  seg_entry_t pixel_sums;
-  logic [20:0] xx_sum;
-  logic [22:0] xy_sum;
-  logic [23:0] yy_sum;
+  // delta of the command in the product stage; a pair holds columns x and x+1 of one row
+  bank_op_t delta_op;
+  pixel_delta_t delta;
 
   always_comb begin
-    xx_sum = xx_product;
-    xy_sum = xy_product;
-    yy_sum = yy_product;
-    pixel_sums = '0;
-    pixel_sums.xmin = product_command.x;
-    pixel_sums.xmax = product_command.x + {9'd0, product_command.pair};
-    pixel_sums.ymin = product_command.y;
-    pixel_sums.ymax = product_command.y;
-    pixel_sums.count = product_command.pair ? 14'd2 : 14'd1;
-    pixel_sums.bin = product_command.bin;
-    pixel_sums.touch = product_command.touch;
+    delta_op.kind = product_command.kind;
+    delta_op.entry = product_command.entry;
+    delta_op.open = product_command.kind == CMD_PIXEL && product_command.open;
+    delta_op.dest = command_dest(product_command);
+    delta_op.slot = command_slot(product_command);
+    delta.xmin = product_command.x;
+    delta.xmax = product_command.x + {9'd0, product_command.pair};
+    delta.ymin = product_command.y;
+    delta.ymax = product_command.y;
+    delta.count = product_command.pair ? 5'd2 : 5'd1;
+    delta.bin = product_command.bin;
+    delta.touch = product_command.touch;
     if (product_command.pair) begin
-      pixel_sums.sx = SX_BITS'({product_command.x, 1'b1});
-      pixel_sums.sy = SY_BITS'({product_command.y, 1'b0});
-      pixel_sums.sxx = SXX_BITS'({xx_sum, 1'b1});
-      pixel_sums.syy = SYY_BITS'({yy_sum, 1'b0});
+      delta.sx = 14'({product_command.x, 1'b1});
+      delta.sy = 16'({product_command.y, 1'b0});
+      delta.sxx = 24'({xx_product, 1'b1});
+      delta.syy = 28'({yy_product, 1'b0});
     end else begin
-      pixel_sums.sx = SX_BITS'(product_command.x);
-      pixel_sums.sy = SY_BITS'(product_command.y);
-      pixel_sums.sxx = SXX_BITS'(xx_sum);
-      pixel_sums.syy = SYY_BITS'(yy_sum);
+      delta.sx = 14'(product_command.x);
+      delta.sy = 16'(product_command.y);
+      delta.sxx = 24'(xx_product);
+      delta.syy = 28'(yy_product);
     end
-    pixel_sums.sxy = SXY_BITS'(xy_sum);
+    delta.sxy = 26'(xy_product);
   end
 
-  // the product stage is the combiner's input; merged sums are taken from their slot as they are used
-  always_comb begin
-    delta.valid = product_valid;
-    delta.kind = product_command.kind;
-    delta.entry = product_command.entry;
-    delta.open = product_command.kind == CMD_PIXEL && product_command.open;
-    delta.dest = product_command.dest;
-    delta.slot = product_command.slot;
-    delta.sums = (product_command.kind == CMD_ADD) ? slot_sums[product_command.slot] : pixel_sums;
-  end
+  // combiner: one pending operation; pixels of its entry are added into it before the bank is read, and a
+  // merge of an entry opened there renames it
+  logic pending_valid;
+  bank_op_t pending;
+  pixel_delta_t pending_delta;
+  logic pending_out;
 
-  // combiner: one pending operation; updates of its entry are added into it before the bank is read
-  logic pending_sums;
-  logic delta_sums;
+  // read-modify-write: read, register the read data, add, write
+  logic flight1_valid;
+  bank_op_t flight1;
+  pixel_delta_t flight1_delta;
+  logic flight2_valid;
+  bank_op_t flight2;
+  pixel_delta_t flight2_delta;
+  logic write_valid;
+  logic [5:0] write_word;
+  logic write_add;
+  logic [SLOT_BITS-1:0] write_slot;
+  seg_entry_t read_word;
+  seg_entry_t write_data;
+  logic read_out_valid;
+  logic read_out_close;
+
+  logic flight1_write;
+  logic flight1_read_out;
+  logic flight2_write;
+  logic flight2_read_out;
   logic combine;
   logic rename;
   logic rename_here;
   logic rename_out;
-  logic transfer_room;
-  logic close_room;
-  logic read_free;
   logic pending_reads;
+  logic read_free;
   logic issue;
+  logic issue_read;
+  logic write_now;
+  seg_entry_t operand;
+  seg_entry_t result;
 
-  assign pending_sums = pending.kind == CMD_PIXEL || pending.kind == CMD_ADD;
-  assign delta_sums = delta.kind == CMD_PIXEL || delta.kind == CMD_ADD;
-  assign combine = delta.valid && pending.valid && pending_sums && delta_sums && pending.entry == delta.entry;
-  assign rename = delta.valid && delta.kind == CMD_MERGE && pending.valid && pending_sums && pending.open
-                  && pending.entry == delta.entry;
-  // one read in flight or waiting at the output
-  logic read_out_valid;
+  assign flight1_write = flight1_valid && (flight1.kind == CMD_PIXEL || flight1.kind == CMD_ADD);
+  assign flight1_read_out = flight1_valid && (flight1.kind == CMD_MERGE || flight1.kind == CMD_CLOSE);
+  assign flight2_write = flight2_valid && (flight2.kind == CMD_PIXEL || flight2.kind == CMD_ADD);
+  assign flight2_read_out = flight2_valid && (flight2.kind == CMD_MERGE || flight2.kind == CMD_CLOSE);
+  assign write_now = write_valid;
 
-  assign transfer_room = !read_out_valid && !(rmw1.valid && rmw1.kind inside {CMD_MERGE, CMD_CLOSE})
-                         && !(rmw2.valid && rmw2.kind inside {CMD_MERGE, CMD_CLOSE});
-  assign close_room = transfer_room;
-  assign rename_here = rename && delta.dest[1:0] == BANK;
-  assign rename_out = rename && delta.dest[1:0] != BANK && transfer_room;
+  assign combine = product_valid && pending_valid && !pending_out && !issue_read && pending.kind == CMD_PIXEL
+                   && delta_op.kind == CMD_PIXEL && pending.entry == delta_op.entry
+                   && pending_delta.count <= 5'(DELTA_PIXELS - 2);
+  assign rename = product_valid && delta_op.kind == CMD_MERGE && pending_valid && !pending_out
+                  && pending.kind == CMD_PIXEL && pending.open && pending.entry == delta_op.entry;
+  assign rename_here = rename && delta_op.dest[1:0] == BANK;
+  // the renamed sums leave from the combiner, which holds them until they are taken
+  assign rename_out = rename && delta_op.dest[1:0] != BANK && !read_out_valid && !flight1_read_out
+                      && !flight2_read_out;
 
-  // a single-port bank: no read in the cycle of a write
-  assign pending_reads = !(pending_sums && pending.open);
-  // and no read of an entry whose sum is two stages ahead: only the write stage forwards
-  assign read_free = !(rmw3_valid && rmw3_write) && !(rmw2.valid && rmw2.entry == pending.entry);
-  assign issue = pending.valid && !combine && !rename && (!pending_reads || read_free)
-                 && (pending.kind != CMD_MERGE || transfer_room) && (pending.kind != CMD_CLOSE || close_room);
-  assign take_delta = delta.valid && (combine || rename_here || rename_out || !pending.valid || issue);
+  // The read data register is also the read-out register: no read is issued while it holds an entry for
+  // the sweep or a transfer, nor in the cycle after such a read. A read waits for the writes of its entry
+  // still in flight, and for the port in a write cycle.
+  assign pending_reads = !(pending.kind == CMD_PIXEL && pending.open);
+  assign read_free = !write_now && !read_out_valid && !flight1_read_out
+                     && !(flight1_write && flight1.entry == pending.entry)
+                     && !(flight2_write && flight2.entry == pending.entry);
+  // a read is decided from registers alone, so that the bank's enable comes early; a first pixel waits for
+  // more pixels or a rename
+  assign issue_read = pending_valid && !pending_out && pending_reads && read_free;
+  assign issue = issue_read || (pending_valid && !pending_out && !pending_reads && !combine && !rename);
+  assign take_delta = product_valid && (combine || rename_here || rename_out || !pending_valid || issue);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending.valid <= 1'b0;
+      pending_valid <= 1'b0;
+      pending_out <= 1'b0;
+    end else if (pending_out) begin
+      if (transfer_taken) begin
+        pending_valid <= 1'b0;
+        pending_out <= 1'b0;
+      end
     end else if (rename_out) begin
-      pending.valid <= 1'b0;
-    end else if (!combine && !rename_here && (!pending.valid || issue)) begin
-      pending.valid <= delta.valid;
+      pending_out <= 1'b1;
+    end else if (!combine && !rename_here && (!pending_valid || issue)) begin
+      pending_valid <= product_valid;
     end
     if (combine) begin
-      pending.sums <= combined;
-      pending_carry <= combined_carry;
+      pending_delta <= add_delta(pending_delta, delta);
     end else if (rename_here) begin
-      pending.entry <= delta.dest;
+      pending.entry <= delta_op.dest;
       pending.open <= 1'b0;
-    end else if (!rename_out && (!pending.valid || issue)) begin
-      pending.kind <= delta.kind;
-      pending.entry <= delta.entry;
-      pending.open <= delta.open;
-      pending.dest <= delta.dest;
-      pending.slot <= delta.slot;
-      pending.sums <= delta.sums;
-      pending_carry <= '0;
+    end else if (rename_out) begin
+      pending.dest <= delta_op.dest;
+      pending.slot <= delta_op.slot;
+    end else if (!pending_out && (!pending_valid || issue)) begin
+      pending <= delta_op;
+      pending_delta <= delta;
     end
   end
 
-  always_comb begin
-    combined = combine_split(pending.sums, pending_carry, delta.sums, combined_carry);
-    pending_folded = fold_carry(pending.sums, pending_carry);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flight1_valid <= 1'b0;
+      flight2_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      flight1_valid <= issue;
+      flight2_valid <= flight1_valid;
+      write_valid <= flight2_write;
+    end
+    flight1 <= pending;
+    flight1_delta <= pending_delta;
+    flight2 <= flight1;
+    flight2_delta <= flight1_delta;
+    write_word <= flight2.entry[7:2];
+    write_add <= flight2.kind == CMD_ADD;
+    write_slot <= flight2.slot;
+    write_data <= result;
+    if (!read_out_valid) begin
+      read_word <= ram_read_data[$bits(seg_entry_t)-1:0];
+    end
   end
+
+  // the add: a first pixel stands alone, merged sums come from their slot
+  always_comb begin
+    operand = (flight2.kind == CMD_ADD) ? slot_sums[flight2.slot] : widen(flight2_delta);
+    result = flight2.open ? operand : add_entry(read_word, operand);
+  end
+
+  assign ram_enable = write_now || issue_read;
+  assign ram_write = write_now;
+  assign ram_address = write_now ? write_word : pending.entry[7:2];
+  assign ram_write_data = 256'(write_data);
 
   always_comb begin
     merge_done = '0;
     if (rename_here) begin
-      merge_done[delta.slot] = 1'b1;
+      merge_done[delta_op.slot] = 1'b1;
     end
-    if (take_delta && delta.kind == CMD_ADD) begin
-      merge_done[product_command.slot] = 1'b1;
-    end
-  end
-
-  // read-modify-write pipeline: read, register the read data, add, write
-  always_comb begin
-    issue_op = pending;
-    issue_op.valid = issue;
-    issue_op.sums = pending_folded;
-  end
-
-  always_ff @(posedge clk) begin
-    rmw1 <= issue_op;
-    rmw2 <= rmw1;
-    rmw3_valid <= rmw2.valid;
-    rmw3_forward <= rmw2.valid && rmw1.entry == rmw2.entry;
-    rmw3_write <= rmw2.valid && !(rmw2.kind inside {CMD_MERGE, CMD_CLOSE});
-    rmw3_entry <= rmw2.entry;
-    read_word <= ram_read_data;
-    result3 <= result;
-    if (rst) begin
-      rmw1.valid <= 1'b0;
-      rmw2.valid <= 1'b0;
-      rmw3_valid <= 1'b0;
-      rmw3_forward <= 1'b0;
+    if (write_now && write_add) begin
+      merge_done[write_slot] = 1'b1;
     end
   end
 
-  // the two newer operations still hold the sums that the bank does not have yet
-  always_comb begin
-    if (rmw3_forward) begin
-      base = result3;
-    end else begin
-      base = read_word;
-    end
-    if (rmw2.kind == CMD_MERGE || rmw2.kind == CMD_CLOSE) begin
-      result = base;
-    end else if (rmw2.open) begin
-      result = rmw2.sums;
-    end else begin
-      result = combine_select(base, rmw2.sums);
-    end
-  end
-
-  logic write_now;
-
-  assign write_now = rmw3_valid && rmw3_write;
-  assign ram_enable = write_now || (issue && pending_reads);
-  assign ram_write = write_now;
-  assign ram_address = write_now ? rmw3_entry[7:2] : pending.entry[7:2];
-  assign ram_write_data = result3;
-
-  // results of reads
-  logic read_out_close;
-
+  // results of reads, and renamed sums leaving the combiner
   always_ff @(posedge clk) begin
     if (rst) begin
       read_out_valid <= 1'b0;
-    end else if ((rmw2.valid && rmw2.kind inside {CMD_MERGE, CMD_CLOSE}) || rename_out) begin
+    end else if (flight1_read_out || rename_out) begin
       read_out_valid <= 1'b1;
     end else if (close_taken || transfer_taken) begin
       read_out_valid <= 1'b0;
     end
-    if (rmw2.valid && rmw2.kind inside {CMD_MERGE, CMD_CLOSE}) begin
-      read_out_close <= rmw2.kind == CMD_CLOSE;
-      transfer_dest <= rmw2.dest;
-      transfer_slot <= rmw2.slot;
-      read_entry <= result;
+    if (flight1_read_out) begin
+      read_out_close <= flight1.kind == CMD_CLOSE;
+      transfer_dest <= flight1.dest;
+      transfer_slot <= flight1.slot;
     end else if (rename_out) begin
       read_out_close <= 1'b0;
-      transfer_dest <= delta.dest;
-      transfer_slot <= delta.slot;
-      read_entry <= pending_folded;
+      transfer_dest <= delta_op.dest;
+      transfer_slot <= delta_op.slot;
     end
   end
 
+  assign read_entry = pending_out ? widen(pending_delta) : read_word;
   assign close_valid = read_out_valid && read_out_close;
   assign transfer_valid = read_out_valid && !read_out_close;
 
-  assign busy = queue_count != '0 || fetch_valid || product_valid || pending.valid || rmw1.valid || rmw2.valid
-                || rmw3_valid || read_out_valid;
+  assign busy = queue_count != '0 || fetch_valid || product_valid || pending_valid || flight1_valid || flight2_valid
+                || write_valid || read_out_valid;
 
   // queue never overflows: the tracker keeps RESERVE slots free for side commands
   always_ff @(posedge clk) begin
@@ -478,17 +423,10 @@ module seg_bank_update
     end
   end
 
-  // the bank sees no read in a write cycle
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(write_now && issue && pending_reads));
-    end
-  end
-
   // an entry is opened only after everything queued for it before has been read out
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(combine && delta.open));
+      assert (!(combine && delta_op.open));
     end
   end
 

@@ -23,7 +23,15 @@ module seg_free_list
   input  logic [ENTRIES-1:0] next_release,
   output logic append_done,
   output logic release_valid,
-  output logic [ENTRIES-1:0] release_entries
+  output logic [ENTRIES-1:0] release_entries,
+
+  // contents for the tracker's assertions: entries in the list, entries still to be appended, and the
+  // append of this cycle
+  output logic list_ready,
+  output logic [ENTRY_BITS+1:0] list_count,
+  output logic [ENTRIES-1:0] list_pending,
+  output logic list_append,
+  output logic [ENTRY_BITS-1:0] list_entry
 );
 
   localparam int HEAD_SLOTS = 4;
@@ -152,6 +160,8 @@ module seg_free_list
   for (genvar k = 0; k < ENTRIES / 2; k++) begin : g_position
     logic even_clock;
     logic odd_clock;
+    logic [ENTRY_BITS-1:0] even_entry;
+    logic [ENTRY_BITS-1:0] odd_entry;
 
     lsd_clock_gate u_even_gate (
       .clk(clk),
@@ -168,12 +178,15 @@ module seg_free_list
     );
 
     always_ff @(posedge even_clock) begin
-      fifo_even[k] <= append_entry;
+      even_entry <= append_entry;
     end
 
     always_ff @(posedge odd_clock) begin
-      fifo_odd[k] <= append_entry;
+      odd_entry <= append_entry;
     end
+
+    assign fifo_even[k] = even_entry;
+    assign fifo_odd[k] = odd_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -222,6 +235,12 @@ module seg_free_list
   assign view_ready = !clear && (head_count >= 3'd2 || visible_count == '0);
   assign release_valid = row_end;
   assign release_entries = append_set;
+
+  assign list_ready = !clear;
+  assign list_count = (ENTRY_BITS+2)'(visible_count) + (ENTRY_BITS+2)'(hidden_count) + (ENTRY_BITS+2)'(head_count);
+  assign list_pending = append_pending;
+  assign list_append = append_write;
+  assign list_entry = append_entry;
 
   // the loop never takes more entries than the head holds
   always_ff @(posedge clk) begin

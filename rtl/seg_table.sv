@@ -79,7 +79,7 @@ module seg_table
       side_valid[dest_bank] = 1'b1;
       side_command[dest_bank].kind = CMD_ADD;
       side_command[dest_bank].entry = transfer_dest[source];
-      side_command[dest_bank].slot = transfer_slot[source];
+      side_command[dest_bank].x[SLOT_BITS-1:0] = transfer_slot[source];
     end
     close_request_ready = !(move && dest_bank == close_request_entry[1:0]);
     if (close_request_valid && close_request_ready) begin

@@ -10,9 +10,8 @@ package track_pkg;
   localparam int MERGE_SLOTS = 4;
   localparam int SLOT_BITS = 2;
 
-  // segment table entry, one 256-bit bank word
+  // segment table entry, the low bits of a 256-bit bank word
   typedef struct packed {
-    logic [33:0] spare;
     logic [COL_BITS-1:0] xmin;
     logic [COL_BITS-1:0] xmax;
     logic [ROW_BITS-1:0] ymin;
@@ -27,13 +26,31 @@ package track_pkg;
     logic [SYY_BITS-1:0] syy;
   } seg_entry_t;
 
+  // pixels of one entry gathered in a bank's combiner before its read-modify-write, at most DELTA_PIXELS
+  localparam int DELTA_PIXELS = 16;
+
+  typedef struct packed {
+    logic [COL_BITS-1:0] xmin;
+    logic [COL_BITS-1:0] xmax;
+    logic [ROW_BITS-1:0] ymin;
+    logic [ROW_BITS-1:0] ymax;
+    logic [4:0] count;
+    logic [BIN_BITS-1:0] bin;
+    logic [1:0] touch;
+    logic [13:0] sx;
+    logic [15:0] sy;
+    logic [23:0] sxx;
+    logic [25:0] sxy;
+    logic [27:0] syy;
+  } pixel_delta_t;
+
   // bank command kinds
   localparam logic [1:0] CMD_PIXEL = 2'd0;
   localparam logic [1:0] CMD_MERGE = 2'd1;
   localparam logic [1:0] CMD_CLOSE = 2'd2;
   localparam logic [1:0] CMD_ADD = 2'd3;
 
-  // command to a bank update unit
+  // command to a bank update unit; a merge carries its survivor and merge slot in x, an arrival its slot
   typedef struct packed {
     logic [1:0] kind;
     logic [ENTRY_BITS-1:0] entry;
@@ -43,9 +60,15 @@ package track_pkg;
     logic [ROW_BITS-1:0] y;
     logic [BIN_BITS-1:0] bin;
     logic [1:0] touch;
-    logic [ENTRY_BITS-1:0] dest;
-    logic [SLOT_BITS-1:0] slot;
   } bank_cmd_t;
+
+  function automatic logic [ENTRY_BITS-1:0] command_dest(input bank_cmd_t command);
+    return command.x[COL_BITS-1:SLOT_BITS];
+  endfunction
+
+  function automatic logic [SLOT_BITS-1:0] command_slot(input bank_cmd_t command);
+    return command.x[SLOT_BITS-1:0];
+  endfunction
 
   // label of one column in u_rb_seg
   typedef struct packed {
@@ -122,27 +145,6 @@ package track_pkg;
     down = b - a;
     near = (up < down) ? up : down;
     return near <= {1'b0, tolerance};
-  endfunction
-
-  // merge of two partial sums of one entry; the first keeps its bin
-  function automatic seg_entry_t combine_sums(input seg_entry_t a, input seg_entry_t b);
-    seg_entry_t r;
-    logic [COUNT_BITS:0] count;
-    r = a;
-    count = {1'b0, a.count} + {1'b0, b.count};
-    r.count = count[COUNT_BITS] ? COUNT_BITS'(COUNT_MAX) : count[COUNT_BITS-1:0];
-    r.xmin = (b.xmin < a.xmin) ? b.xmin : a.xmin;
-    r.xmax = (b.xmax > a.xmax) ? b.xmax : a.xmax;
-    r.ymin = (b.ymin < a.ymin) ? b.ymin : a.ymin;
-    r.ymax = (b.ymax > a.ymax) ? b.ymax : a.ymax;
-    r.touch = a.touch | b.touch;
-    r.sx = a.sx + b.sx;
-    r.sy = a.sy + b.sy;
-    r.sxx = a.sxx + b.sxx;
-    r.sxy = a.sxy + b.sxy;
-    r.syy = a.syy + b.syy;
-    r.spare = '0;
-    return r;
   endfunction
 
 endpackage

@@ -315,6 +315,11 @@ module tracker
   logic view_ready;
   logic append_done;
   logic [ENTRIES-1:0] release_next;
+  logic list_ready;
+  logic [ENTRY_BITS+1:0] list_count;
+  logic [ENTRIES-1:0] list_pending;
+  logic list_append;
+  logic [ENTRY_BITS-1:0] list_entry;
 
   assign window[0] = previous_upper;
   assign window[1] = l_upper[0];
@@ -353,7 +358,12 @@ module tracker
     .next_release(release_next),
     .append_done(append_done),
     .release_valid(alias_release_valid),
-    .release_entries(alias_release)
+    .release_entries(alias_release),
+    .list_ready(list_ready),
+    .list_count(list_count),
+    .list_pending(list_pending),
+    .list_append(list_append),
+    .list_entry(list_entry)
   );
 
   // rows and frame ends
@@ -503,7 +513,7 @@ module tracker
     end
     pair_command[0].kind = CMD_MERGE;
     pair_command[0].entry = post0.absorbed;
-    pair_command[0].dest = cast.target0;
+    pair_command[0].x = {cast.target0, SLOT_BITS'(0)};
     pair_command[1].kind = CMD_PIXEL;
     pair_command[1].entry = post0.entry;
     pair_command[1].open = post0.opened;
@@ -513,7 +523,7 @@ module tracker
     pair_command[1].touch = pair_same ? (touch0 | touch1) : touch0;
     pair_command[2].kind = CMD_MERGE;
     pair_command[2].entry = post1.absorbed;
-    pair_command[2].dest = post1.entry;
+    pair_command[2].x = {post1.entry, SLOT_BITS'(0)};
     pair_command[3].kind = CMD_PIXEL;
     pair_command[3].entry = post1.entry;
     pair_command[3].open = post1.opened;
@@ -596,7 +606,7 @@ module tracker
           end
           // an entry that takes merged sums in this cycle is not absorbed before they arrive
           if (c == 1 && command_valid[0] && command_queue[0].kind == CMD_MERGE
-              && command_queue[0].dest == command_queue[1].entry) begin
+              && command_dest(command_queue[0]) == command_queue[1].entry) begin
             blocked = 1'b1;
           end
           found = 1'b0;
@@ -612,7 +622,7 @@ module tracker
           end else begin
             free_slots[slot] = 1'b0;
             slot_taken[slot] = 1'b1;
-            command[c].slot = slot;
+            command[c].x[SLOT_BITS-1:0] = slot;
             command_valid[c] = 1'b1;
             issue_count = issue_count + 2'd1;
           end
@@ -632,7 +642,7 @@ module tracker
     end
     for (int k = 0; k < 2; k++) begin
       if (command_valid[k] && command[k].kind == CMD_MERGE) begin
-        slot_dest[command[k].slot] <= command[k].dest;
+        slot_dest[command_slot(command[k])] <= command_dest(command[k]);
       end
     end
   end
@@ -867,6 +877,19 @@ module tracker
     end
     if (post0.opened) begin
       open_mid[post0.entry] = 1'b1;
+    end
+  end
+
+  // no entry is on the free list twice: every entry is free, open, absorbed in this row, or opened by the pair
+  // in the post stage, once. The final row's closing entries are out of every set until the frame start, and
+  // before the first reset every count may be zero.
+  always_ff @(posedge clk) begin
+    if (!rst && list_ready && !frame_wait) begin
+      assert ((32'(list_count) + $countones(list_pending) + $countones(open_set) + $countones(absorbed)
+               + 32'(post_first && post0.opened) + 32'(post_first && post1.opened)) inside {0, ENTRIES});
+    end
+    if (!rst && list_append) begin
+      assert (!open_set[list_entry] && !absorbed[list_entry]);
     end
   end
 
