@@ -601,9 +601,10 @@ module lsd_tb;
       fail($sformatf("watchdog: no beat accepted and no record taken for %0d clk_core cycles (beat %0d of %0d, record %0d of %0d)",
                      watchdog_cycles, sp, beat_count, ep, record_count));
 
-    // west port in reset
-    if (in_reset) begin
+    // west port in reset; the other outputs hold reset values from the sample after edge 4
+    if (!core_pins[3])
       core_up = 1'b1;
+    if (in_reset) begin
       if (pix_tready !== 1'b0)
         fail($sformatf("pix_tready is %b after the third clk_core edge that samples rst_core_n low, before edge r + 11",
                        pix_tready));
