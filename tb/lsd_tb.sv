@@ -515,7 +515,7 @@ module lsd_tb;
     note($sformatf("records lost at the east port since the counters were cleared: %0d, counted as dropped: %0d",
                    lost_total, counted));
     if (counted < low || counted > high)
-      fail($sformatf("dropped-record counter vc_status[27:24] = %0d, expected %0d to %0d for %0d records lost after noc resets",
+      fail($sformatf("dropped-record counter vc_status[27:24] = %0d, expected %0d to %0d for %0d records lost",
                      counted, low, high, lost_total));
   endtask
 
@@ -598,7 +598,7 @@ module lsd_tb;
     if (core_cycle > max_cycles)
       fail($sformatf("run exceeded %0d clk_core cycles", max_cycles));
     if ($realtime - last_progress > watchdog_cycles * core_period)
-      fail($sformatf("watchdog: no beat accepted and no record taken for %0d clk_core cycles (beat %0d of %0d, record %0d of %0d)",
+      fail($sformatf("watchdog: no beat taken and no record for %0d clk_core cycles (beat %0d of %0d, record %0d of %0d)",
                      watchdog_cycles, sp, beat_count, ep, record_count));
 
     // west port in reset; the other outputs hold reset values from the sample after edge 4
@@ -647,7 +647,7 @@ module lsd_tb;
     end else if (window_active) begin
       if (release_edge) begin
         if (!handshake)
-          fail($sformatf("pix_tready is %b at edge r + 11 after the core reset: the beat held across the reset was not accepted",
+          fail($sformatf("pix_tready is %b at edge r + 11 of the core reset: the beat held across it was not accepted",
                          pix_tready));
         window_active = 1'b0;
         accept_beat();
@@ -821,7 +821,8 @@ module lsd_tb;
       resend_sof_flag = 1'b0;
       if (check_mode == CHECK_CONTINUE) begin
         if (east_open && !aborted_seen)
-          fail("a frame was open on the east port at the core reset, but no aborted end-of-frame record came before the flush ended");
+          fail({"a frame was open on the east port at the core reset, ",
+                "but no aborted end-of-frame record came before the flush ended"});
         check_mode = CHECK_NORMAL;
         ep = 0;
       end
@@ -903,9 +904,9 @@ module lsd_tb;
       ep++;
       continuation++;
     end else if (ep < record_count)
-      fail($sformatf("stale or wrong record after the core reset: expected record %0d or the aborted end of frame\n  expected %s\n  got      %s\n  %s",
-                     ep, record_text(expected[ep][127:0], expected[ep][128]), record_text(got[127:0], got[128]),
-                     where_expected(got)));
+      fail({$sformatf("stale or wrong record after the core reset: expected record %0d or the aborted end of frame\n", ep),
+            $sformatf("  expected %s\n  got      %s\n  %s", record_text(expected[ep][127:0], expected[ep][128]),
+                      record_text(got[127:0], got[128]), where_expected(got))});
     else
       fail($sformatf("record after the core reset beyond the last expected one: got %s",
                      record_text(got[127:0], got[128])));
