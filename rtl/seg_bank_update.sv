@@ -284,6 +284,9 @@ module seg_bank_update
   logic read_free;
   logic issue;
   logic issue_read;
+  logic same_entry;
+  logic [ENTRY_BITS-1:0] pending_entry_next;
+  logic [ENTRY_BITS-1:0] product_entry_next;
   logic write_now;
   seg_entry_t operand;
   seg_entry_t result;
@@ -295,10 +298,9 @@ module seg_bank_update
   assign write_now = write_valid;
 
   assign combine = product_valid && pending_valid && !pending_out && !issue_read && pending.kind == CMD_PIXEL
-                   && delta_op.kind == CMD_PIXEL && pending.entry == delta_op.entry
-                   && pending_delta.count <= 5'(DELTA_PIXELS - 2);
+                   && delta_op.kind == CMD_PIXEL && same_entry && pending_delta.count <= 5'(DELTA_PIXELS - 2);
   assign rename = product_valid && delta_op.kind == CMD_MERGE && pending_valid && !pending_out
-                  && pending.kind == CMD_PIXEL && pending.open && pending.entry == delta_op.entry;
+                  && pending.kind == CMD_PIXEL && pending.open && same_entry;
   assign rename_here = rename && delta_op.dest[1:0] == BANK;
   // the renamed sums leave from the combiner, which holds them until they are taken
   assign rename_out = rename && delta_op.dest[1:0] != BANK && !read_out_valid && !flight1_read_out
@@ -316,6 +318,24 @@ module seg_bank_update
   assign issue_read = pending_valid && !pending_out && pending_reads && read_free;
   assign issue = issue_read || (pending_valid && !pending_out && !pending_reads && !combine && !rename);
   assign take_delta = product_valid && (combine || rename_here || rename_out || !pending_valid || issue);
+
+  // the product stage and the combiner compare their entries a cycle ahead, so that the queue's pop does
+  // not wait on a compare
+  always_comb begin
+    product_entry_next = fetch_move ? fetch_command.entry : product_command.entry;
+    pending_entry_next = pending.entry;
+    if (!pending_out && !combine) begin
+      if (rename_here) begin
+        pending_entry_next = delta_op.dest;
+      end else if (!rename_out && (!pending_valid || issue)) begin
+        pending_entry_next = delta_op.entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    same_entry <= product_entry_next == pending_entry_next;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
