@@ -70,9 +70,10 @@ module seg_alias
     logic entry_clock;
     logic to_self;
     logic write;
+    logic [ENTRY_BITS-1:0] target;
 
     assign to_self = clear || (release_valid && release_entries[k]);
-    assign write = to_self || (repoint_valid && alias_table[k] == repoint_absorbed);
+    assign write = to_self || (repoint_valid && target == repoint_absorbed);
 
     lsd_clock_gate u_gate (
       .clk(clk),
@@ -82,8 +83,10 @@ module seg_alias
     );
 
     always_ff @(posedge entry_clock) begin
-      alias_table[k] <= to_self ? ENTRY_BITS'(k) : repoint_target;
+      target <= to_self ? ENTRY_BITS'(k) : repoint_target;
     end
+
+    assign alias_table[k] = target;
   end
 
   always_comb begin
