@@ -4,8 +4,6 @@ module seg_alias
 (
   input  logic clk,
   input  logic rst,
-  input  logic scan_en,
-
   // frame start: every entry maps to itself
   input  logic init,
 
@@ -65,9 +63,8 @@ module seg_alias
     end
   end
 
-  // each entry is written through its own clock gate, by the re-point or as it maps to itself again
+  // each entry is written by the re-point or as it maps to itself again
   for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
-    logic entry_clock;
     logic to_self;
     logic write;
     logic [ENTRY_BITS-1:0] target;
@@ -75,15 +72,10 @@ module seg_alias
     assign to_self = clear || (release_valid && release_entries[k]);
     assign write = to_self || (repoint_valid && target == repoint_absorbed);
 
-    lsd_clock_gate u_gate (
-      .clk(clk),
-      .enable(write),
-      .scan_en(scan_en),
-      .gated_clk(entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      target <= to_self ? ENTRY_BITS'(k) : repoint_target;
+    always_ff @(posedge clk) begin
+      if (write) begin
+        target <= to_self ? ENTRY_BITS'(k) : repoint_target;
+      end
     end
 
     assign alias_table[k] = target;

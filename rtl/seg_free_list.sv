@@ -4,7 +4,6 @@ module seg_free_list
 (
   input  logic clk,
   input  logic rst,
-  input  logic scan_en,
 
   // frame start: entries 0 to 255 in order
   input  logic init,
@@ -152,37 +151,25 @@ module seg_free_list
 
   assign append_done = append_pending == '0;
 
-  // each position is written through its own clock gate
+  // each position is written when the append pointer selects it
   logic append_write;
 
   assign append_write = append_valid && !clear;
 
   for (genvar k = 0; k < ENTRIES / 2; k++) begin : g_position
-    logic even_clock;
-    logic odd_clock;
     logic [ENTRY_BITS-1:0] even_entry;
     logic [ENTRY_BITS-1:0] odd_entry;
 
-    lsd_clock_gate u_even_gate (
-      .clk(clk),
-      .enable(append_write && write_pointer == ENTRY_BITS'(2 * k)),
-      .scan_en(scan_en),
-      .gated_clk(even_clock)
-    );
-
-    lsd_clock_gate u_odd_gate (
-      .clk(clk),
-      .enable(append_write && write_pointer == ENTRY_BITS'(2 * k + 1)),
-      .scan_en(scan_en),
-      .gated_clk(odd_clock)
-    );
-
-    always_ff @(posedge even_clock) begin
-      even_entry <= append_entry;
+    always_ff @(posedge clk) begin
+      if (append_write && write_pointer == ENTRY_BITS'(2 * k)) begin
+        even_entry <= append_entry;
+      end
     end
 
-    always_ff @(posedge odd_clock) begin
-      odd_entry <= append_entry;
+    always_ff @(posedge clk) begin
+      if (append_write && write_pointer == ENTRY_BITS'(2 * k + 1)) begin
+        odd_entry <= append_entry;
+      end
     end
 
     assign fifo_even[k] = even_entry;

@@ -78,7 +78,6 @@ module stripe_track
   tracker u_tracker (
     .clk(track_clk),
     .rst(rst),
-    .scan_en(scan_en),
     .frame_cfg(frame_cfg),
     .edge_valid(edge_valid && clock_on),
     .edge_ready(tracker_edge_ready),

@@ -4,7 +4,6 @@ module tracker
 (
   input  logic clk,
   input  logic rst,
-  input  logic scan_en,
   input  frame_cfg_t frame_cfg,
 
   // edge stream
@@ -228,7 +227,6 @@ module tracker
   seg_alias u_alias (
     .clk(clk),
     .rst(rst),
-    .scan_en(scan_en),
     .init(frame_init),
     .repoint_wait(repoint_wait),
     .cast(cast),
@@ -347,7 +345,6 @@ module tracker
   seg_free_list u_free (
     .clk(clk),
     .rst(rst),
-    .scan_en(scan_en),
     .init(frame_init),
     .head0(head0),
     .head1(head1),
