@@ -6,7 +6,8 @@ module closure #(
   parameter int SXY_BITS = 38,
   parameter int SYY_BITS = 38,
   parameter int SIDE_BITS = 1,
-  // cycles from in_valid to out_valid: at least 9, and each cycle above 9 adds an output stage
+  // cycles from in_valid to out_valid: at least 9; a tenth registers the operands inside, in copies that share
+  // out their fan-out into the products, and each cycle above 10 adds an output stage
   parameter int CLOSURE_LATENCY = 9
 ) (
   input  logic clk,
@@ -37,7 +38,9 @@ module closure #(
 );
 
   localparam int STAGES = 9;
-  localparam int EXTRA_STAGES = CLOSURE_LATENCY - STAGES;
+  localparam int INPUT_STAGES = CLOSURE_LATENCY > STAGES ? 1 : 0;
+  localparam int EXTRA_STAGES = CLOSURE_LATENCY - STAGES - INPUT_STAGES;
+  localparam int LAST = STAGES + INPUT_STAGES;
 
   // operand splits
   localparam int S1_BITS = SX_BITS > SY_BITS ? SX_BITS : SY_BITS;
@@ -138,14 +141,45 @@ module closure #(
     end
   end
 
+  // operands, registered here when the latency allows: the count in a copy for each half of each moment and one
+  // for the length test, Sx and Sy in a copy for each scatter term that reads them
+  logic [6:0][COUNT_BITS-1:0] count_0;
+  logic [1:0][SX_BITS-1:0] sx_0;
+  logic [1:0][SY_BITS-1:0] sy_0;
+  logic [SXX_BITS-1:0] sxx_0;
+  logic [SXY_BITS-1:0] sxy_0;
+  logic [SYY_BITS-1:0] syy_0;
+  logic [7:0] tau_0;
+  logic [COUNT_BITS-1:0] nmin_0;
+  logic [9:0] lmin_0;
+
+  if (INPUT_STAGES != 0) begin : g_input
+    always_ff @(posedge gated_clk) begin
+      count_0 <= {7{in_count}};
+      sx_0 <= {2{in_sx}};
+      sy_0 <= {2{in_sy}};
+      sxx_0 <= in_sxx;
+      sxy_0 <= in_sxy;
+      syy_0 <= in_syy;
+      tau_0 <= in_tau;
+      nmin_0 <= in_nmin;
+      lmin_0 <= in_lmin;
+    end
+  end else begin : g_direct
+    assign count_0 = {7{in_count}};
+    assign sx_0 = {2{in_sx}};
+    assign sy_0 = {2{in_sy}};
+    assign sxx_0 = in_sxx;
+    assign sxy_0 = in_sxy;
+    assign syy_0 = in_syy;
+    assign tau_0 = in_tau;
+    assign nmin_0 = in_nmin;
+    assign lmin_0 = in_lmin;
+  end
+
   // stages 1 to 3: Cxx, Cyy and Cxy as n M - A B, from halves of n and M and quarters of A; a square takes
   // quarter k times {A above quarter k, 0, quarter k}, which counts each cross term once, doubled
-  logic [COUNT_LO-1:0] count_lo;
-  logic [COUNT_HI-1:0] count_hi;
   logic [C_BITS-1:0] c_3 [3];
-
-  assign count_lo = in_count[COUNT_LO-1:0];
-  assign count_hi = in_count[COUNT_BITS-1:COUNT_LO];
 
   for (genvar t = 0; t < 3; t++) begin : g_scatter
     localparam int M_BITS = t == 0 ? SXX_BITS : t == 1 ? SYY_BITS : SXY_BITS;
@@ -154,6 +188,8 @@ module closure #(
     localparam int QUARTER = (A_BITS + 3) / 4;
     localparam bit SQUARE = t != 2;
 
+    logic [1:0][COUNT_LO-1:0] count_lo;
+    logic [1:0][COUNT_HI-1:0] count_hi;
     logic [M_BITS-1:0] moment;
     logic [A_BITS-1:0] first;
     logic [COUNT_LO+M_LO-1:0] moment_part_1 [4];
@@ -163,14 +199,19 @@ module closure #(
     logic [C_BITS-1:0] carry_2;
     logic [C_BITS-1:0] total_3;
 
-    assign moment = t == 0 ? M_BITS'(in_sxx) : t == 1 ? M_BITS'(in_syy) : M_BITS'(in_sxy);
-    assign first = t == 1 ? A_BITS'(in_sy) : A_BITS'(in_sx);
+    for (genvar h = 0; h < 2; h++) begin : g_count
+      assign count_lo[h] = count_0[2*t+h][COUNT_LO-1:0];
+      assign count_hi[h] = count_0[2*t+h][COUNT_BITS-1:COUNT_LO];
+    end
+
+    assign moment = t == 0 ? M_BITS'(sxx_0) : t == 1 ? M_BITS'(syy_0) : M_BITS'(sxy_0);
+    assign first = t == 0 ? A_BITS'(sx_0[0]) : t == 1 ? A_BITS'(sy_0[0]) : A_BITS'(sx_0[1]);
 
     always_ff @(posedge gated_clk) begin
-      moment_part_1[0] <= count_lo * moment[M_LO-1:0];
-      moment_part_1[1] <= count_lo * moment[M_BITS-1:M_LO];
-      moment_part_1[2] <= count_hi * moment[M_LO-1:0];
-      moment_part_1[3] <= count_hi * moment[M_BITS-1:M_LO];
+      moment_part_1[0] <= count_lo[0] * moment[M_LO-1:0];
+      moment_part_1[1] <= count_lo[1] * moment[M_BITS-1:M_LO];
+      moment_part_1[2] <= count_hi[0] * moment[M_LO-1:0];
+      moment_part_1[3] <= count_hi[1] * moment[M_BITS-1:M_LO];
     end
 
     assign rows[0] = WIDE'(moment_part_1[0]);
@@ -191,7 +232,7 @@ module closure #(
       assign piece = first[QUARTER*k +: PIECE_BITS];
 
       if (!SQUARE) begin : g_cross
-        assign other = in_sy;
+        assign other = sy_0[1];
       end else if (k < 3) begin : g_square
         assign other = {first[A_BITS-1:QUARTER*(k+1)], 1'b0, piece};
       end else begin : g_top
@@ -228,10 +269,10 @@ module closure #(
   logic [8:0][WIDE-1:0] long_rows;
 
   always_ff @(posedge gated_clk) begin
-    ln_part_1[0] <= in_lmin * count_lo;
-    ln_part_1[1] <= in_lmin * count_hi;
-    count_ok_1 <= (in_count >= in_nmin) & (in_count != '1);
-    tau_1 <= in_tau;
+    ln_part_1[0] <= lmin_0 * count_0[6][COUNT_LO-1:0];
+    ln_part_1[1] <= lmin_0 * count_0[6][COUNT_BITS-1:COUNT_LO];
+    count_ok_1 <= (count_0[6] >= nmin_0) & (count_0[6] != '1);
+    tau_1 <= tau_0;
     ln_2 <= LN_BITS'(ln_part_1[0]) + (LN_BITS'(ln_part_1[1]) << COUNT_LO);
     count_ok_2 <= count_ok_1;
     tau_2 <= tau_1;
@@ -410,11 +451,11 @@ module closure #(
   end
 
   // output stages above the pipeline's own
-  logic [1:0] result [STAGES:CLOSURE_LATENCY];
+  logic [1:0] result [LAST:CLOSURE_LATENCY];
 
-  assign result[STAGES] = {pass_9, negative_9};
+  assign result[LAST] = {pass_9, negative_9};
 
-  for (genvar s = STAGES + 1; s <= CLOSURE_LATENCY; s++) begin : g_extra
+  for (genvar s = LAST + 1; s <= CLOSURE_LATENCY; s++) begin : g_extra
     always_ff @(posedge gated_clk) begin
       result[s] <= result[s-1];
     end

@@ -45,7 +45,8 @@ module frag_merge
   localparam int KEY_BITS = 3 + ENTRY_BITS;
   localparam int STAMP_BITS = ROW_BITS + ENTRY_BITS;
   localparam int BOUNDARIES = STRIPES - 1;
-  localparam int LOOKUP_COPIES = 4;
+  localparam int LOOKUP_COPIES = 8;
+  localparam int CLOSURE_LATENCY = 10;
 
   typedef enum logic [4:0] {
     MERGE_IDLE,
@@ -661,7 +662,8 @@ module frag_merge
   end
 
   closure #(
-    .SIDE_BITS(SLOT_BITS)
+    .SIDE_BITS(SLOT_BITS),
+    .CLOSURE_LATENCY(CLOSURE_LATENCY)
   ) u_closure (
     .clk(clk),
     .rst(rst),
