@@ -65,6 +65,7 @@ module pix_ingress
   logic head_valid_next;
   logic skid_valid_next;
   logic [3:0] hold_count;
+  logic ready;
 
   // head decode
   logic [159:0] head_data;
@@ -111,14 +112,15 @@ module pix_ingress
   logic [STRIPES-1:0][2:0] lane_read_pointer;
   logic [STRIPES-1:0][3:0] lane_count;
   logic [STRIPES-1:0] lane_pop;
-  logic [STRIPES-1:0] lane_full;
+  logic lane_room;
+  logic [STRIPES-1:0] lane_fits;
   logic [STRIPES-1:0] lane_empty;
   lane_entry_t [STRIPES-1:0] lane_entry_in;
   logic lane_clock;
   logic lane_enable;
 
-  // west port capture
-  assign accept = pix_tvalid && pix_tready;
+  // west port capture; pix_tready has a twin inside, so that its register drives the pin alone
+  assign accept = pix_tvalid && ready;
 
   always_comb begin
     if (!head_valid || head_take) begin
@@ -135,6 +137,7 @@ module pix_ingress
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
       pix_tready <= 1'b0;
+      ready <= 1'b0;
       hold_count <= 4'(HOLD_CYCLES);
     end else begin
       head_valid <= head_valid_next;
@@ -144,10 +147,12 @@ module pix_ingress
       end
       // low until the eighth edge after the logic leaves reset
       pix_tready <= !skid_valid_next && (hold_count <= 4'd1);
+      ready <= !skid_valid_next && (hold_count <= 4'd1);
     end
     // low from the third edge of a reset, one before the rest of the unit
     if (rst_early) begin
       pix_tready <= 1'b0;
+      ready <= 1'b0;
     end
   end
 
@@ -188,7 +193,7 @@ module pix_ingress
   assign pixel_take = head_valid && head_pixel && (frame_open || head_sof);
 
   // a start of frame waits until the back end took the previous token
-  assign push = pixel_take && (lane_full == '0) && !(head_sof && token_valid);
+  assign push = pixel_take && lane_room && !(head_sof && token_valid);
 
   always_comb begin
     head_take = 1'b0;
@@ -347,10 +352,20 @@ module pix_ingress
     .gated_clk(lane_clock)
   );
 
+  // room for a beat in every lane, from the counts of the cycle before: a lane that held at most DEPTH - 2 then
+  // holds at most DEPTH - 1 now, so the push decision needs no count of this cycle from across the spine
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_room <= 1'b0;
+    end else begin
+      lane_room <= lane_fits == '1;
+    end
+  end
+
   // lane fifos and their output registers
   for (genvar s = 0; s < STRIPES; s++) begin : g_lane
     assign lane_entry_in[s] = '{sof: head_sof, eol: row_end, data: head_data[LANE_BITS * s +: LANE_BITS]};
-    assign lane_full[s] = lane_count[s] == 4'(LANE_DEPTH);
+    assign lane_fits[s] = lane_count[s] <= 4'(LANE_DEPTH - 2);
     assign lane_empty[s] = lane_count[s] == 4'd0;
     // a beat moves when valid and ready meet at the partition pins, so lane_ready drives only this register's load
     assign lane_pop[s] = !lane_empty[s] && (!lane_valid[s] || lane_ready[s]);
