@@ -72,14 +72,26 @@ module seg_egress #(
   logic flush_need;
   logic [PTR_BITS-1:0] read_pointer;
   logic [PTR_BITS-1:0] read_gray;
+  logic [PTR_BITS-1:0] fetch_pointer;
+  logic [PTR_BITS-1:0] fetch_gray;
   logic [PTR_BITS-1:0] write_gray_noc;
   logic flush_request_noc;
   logic frame_open;
   logic [1:0] clear_count;
-  logic fifo_empty;
-  logic beat_taken;
-  logic load_beat;
+  logic read_run;
+  logic fetch;
+  logic take;
+  logic [1:0] staged;
+  logic [RECORD_BITS:0] stage [2];
   logic [PTR_BITS-1:0] read_pointer_next;
+  logic [PTR_BITS-1:0] fetch_pointer_next;
+
+  // East port: the port registers drive the pins alone, and twins of valid and last serve the read side
+  logic present_valid;
+  logic present_last;
+  logic advance;
+  logic abort_load;
+  logic [RECORD_BITS-1:0] port_data;
 
   // crossings
   lsd_sync #(.WIDTH(PTR_BITS)) u_sync_read_gray (
@@ -219,8 +231,8 @@ module seg_egress #(
           end
         end
         READ_DRAIN: begin
-          if (!seg_tvalid || seg_tready) begin
-            if (frame_open && !(seg_tvalid && seg_tlast)) begin
+          if (advance) begin
+            if (frame_open && !(present_valid && present_last)) begin
               read_state <= READ_ABORT;
             end else begin
               clear_count <= 2'(CLEAR_CYCLES);
@@ -252,49 +264,83 @@ module seg_egress #(
     end
   end
 
-  // read pointer: never reset, cleared while the write side waits for the acknowledge
-  assign fifo_empty = read_gray == write_gray_noc;
-  assign beat_taken = seg_tvalid && seg_tready;
-  // no beat leaves the FIFO at the third edge of a NoC reset, where the East port is already cleared
-  assign load_beat = (read_state == READ_RUN) && !rst_noc_early && !flush_request_noc && !fifo_empty
-                     && (!seg_tvalid || seg_tready);
+  // the read side fetches up to two records ahead into the stage, from registered state only, and the East port
+  // takes them from there; the read pointer, which the write side sees, counts the records taken, so that the
+  // stage is part of the FIFO. Both pointers are never reset and clear while the write side waits.
+  assign read_run = (read_state == READ_RUN) && !flush_request_noc && !rst_noc_early;
+  assign fetch = read_run && (fetch_gray != write_gray_noc) && (staged != 2'd2);
+  assign advance = !present_valid || seg_tready;
+  assign take = read_run && advance && (staged != 2'd0);
   assign read_pointer_next = read_pointer + 5'd1;
+  assign fetch_pointer_next = fetch_pointer + 5'd1;
 
   always_ff @(posedge clk_noc) begin
     if (read_state == READ_CLEAR) begin
       read_pointer <= '0;
       read_gray <= '0;
-    end else if (load_beat) begin
-      read_pointer <= read_pointer_next;
-      read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+      fetch_pointer <= '0;
+      fetch_gray <= '0;
+    end else begin
+      if (take) begin
+        read_pointer <= read_pointer_next;
+        read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+      end
+      if (fetch) begin
+        fetch_pointer <= fetch_pointer_next;
+        fetch_gray <= fetch_pointer_next ^ (fetch_pointer_next >> 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_noc) begin
+    if (rst_noc || read_state == READ_CLEAR) begin
+      staged <= '0;
+    end else begin
+      staged <= staged + {1'b0, fetch} - {1'b0, take};
+    end
+  end
+
+  always_ff @(posedge clk_noc) begin
+    if (fetch) begin
+      stage[fetch_pointer[0]] <= storage[fetch_pointer[PTR_BITS-2:0]];
     end
   end
 
   // East port, quiet from the third edge of a NoC reset, one before the rest of the read side
+  assign abort_load = (read_state == READ_DRAIN) && advance && frame_open && !(present_valid && present_last);
+  assign port_data = take ? stage[read_pointer[0]][RECORD_BITS-1:0] : ABORT_RECORD;
+
   always_ff @(posedge clk_noc) begin
     if (rst_noc || rst_noc_early) begin
       seg_tvalid <= 1'b0;
-      seg_tdata <= '0;
       seg_tlast <= 1'b0;
-    end else if (load_beat) begin
+      present_valid <= 1'b0;
+      present_last <= 1'b0;
+    end else if (take || abort_load) begin
       seg_tvalid <= 1'b1;
-      seg_tdata <= 128'(storage[read_pointer[PTR_BITS-2:0]][RECORD_BITS-1:0]);
-      seg_tlast <= storage[read_pointer[PTR_BITS-2:0]][RECORD_BITS];
-    end else if (read_state == READ_DRAIN && (!seg_tvalid || seg_tready) && frame_open && !(seg_tvalid && seg_tlast)) begin
-      seg_tvalid <= 1'b1;
-      seg_tdata <= 128'(ABORT_RECORD);
-      seg_tlast <= 1'b1;
-    end else if (beat_taken) begin
+      seg_tlast <= !take || stage[read_pointer[0]][RECORD_BITS];
+      present_valid <= 1'b1;
+      present_last <= !take || stage[read_pointer[0]][RECORD_BITS];
+    end else if (present_valid && seg_tready) begin
       seg_tvalid <= 1'b0;
+      present_valid <= 1'b0;
     end
   end
+
+  always_ff @(posedge clk_noc) begin
+    if (take || abort_load) begin
+      seg_tdata[RECORD_BITS-1:0] <= port_data;
+    end
+  end
+
+  assign seg_tdata[127:RECORD_BITS] = '0;
 
   // a frame is open on the East port from a beat without last until a beat with last
   always_ff @(posedge clk_noc) begin
     if (rst_noc) begin
       frame_open <= 1'b0;
-    end else if (beat_taken) begin
-      frame_open <= !seg_tlast;
+    end else if (present_valid && seg_tready) begin
+      frame_open <= !present_last;
     end
   end
 
