@@ -239,24 +239,32 @@ passes LMIN = 10 only. The third frame is followed by an idle stream and must en
 
 @case
 def r8_ramp():
-    ramp = FrameConfig(owned=8, width=48, height=2100, tag=0x81, floor=4, low=4, high=8)
-    ys, xs = np.mgrid[0:2100, 0:48]
-    ramp_image = 40 + 4 * xs
+    ramp = FrameConfig(owned=64, width=384, height=300, tag=0x81, floor=1, low=1, high=2)
+    ys, xs = np.mgrid[0:300, 0:384]
+    ramp_image = 40 + xs // 2
 
+    stream = Stream(ramp)
+    stream.frame(ramp_image, ramp)
+    return stream.beats, """
+Saturation. A horizontal ramp (1 every 2 columns) over a 384-column frame of 300 rows with FLOOR = 1,
+T_LOW = 1 and T_HIGH = 2 makes every valid pixel an edge of bin 0, so each stripe (W = 64) holds one
+entry of more than 16,383 pixels: the count saturates, the sums wrap, and the joined group fails,
+leaving only the empty end-of-frame record.
+"""
+
+
+@case
+def r8_step():
     step = FrameConfig(owned=4, width=24, height=4096, tag=0x82)
     step_image = draw.canvas(4096, 24, level=80, seed=8, amplitude=1)
     step_image[:, 10:] += 60
 
-    stream = Stream(ramp)
-    stream.frame(ramp_image, ramp)
-    stream.configure(step)
+    stream = Stream(step)
     stream.frame(draw.clip8(step_image), step, seed=2)
     return stream.beats, """
-Saturation. A horizontal ramp (4 per column) over a 48-column frame of 2,100 rows with FLOOR = 4,
-T_LOW = 4 and T_HIGH = 8 makes every valid pixel an edge of bin 0, so each stripe (W = 8) holds one
-entry of more than 16,383 pixels: the count saturates, the sums wrap, and the joined group fails,
-leaving only the empty end-of-frame record. Then a vertical step edge over 4,096 rows (W = 4, step
-between frame columns 9 and 10, inside stripe 2) must pass as one segment of about 8,000 pixels.
+Full frame height. A vertical step edge over 4,096 rows (W = 4, step between frame columns 9 and 10,
+inside stripe 2) must pass as one segment of about 8,000 pixels, with the largest row sums a frame
+can give. This case is too long for the sign-off bench and runs in the project's long regression.
 """
 
 
@@ -438,10 +446,15 @@ def _(block):
 
 @check("r8_ramp")
 def _(block):
-    ramp, step = block.frames
+    ramp, = block.frames
     fragments = [r for t in ramp.trackers for r in t.records if r[0] >> 125 == 4]
     assert all((r[0] >> 47) & 0x3FFF == 16383 for r in fragments[1:5]), "middle stripes do not saturate"
     assert ramp.output[0].empty
+
+
+@check("r8_step")
+def _(block):
+    step, = block.frames
     assert len(step.output) == 1 and step.output[0].count > 4000
 
 

@@ -14,7 +14,7 @@ from model.gen_cases import CASES, generate
 from model.top import run
 
 CASES_DIR = Path(__file__).resolve().parents[2] / "tests" / "cases"
-PLANNED = ["workload", "r1_boundary", "r1_hatch", "r2_alias", "r3_slopes", "r4_r5", "r7_frames", "r8_ramp",
+PLANNED = ["workload", "r1_boundary", "r1_hatch", "r2_alias", "r3_slopes", "r4_r5", "r7_frames", "r8_ramp", "r8_step",
            "errors", "reset_base"]
 
 _runs = {}
@@ -76,9 +76,10 @@ def closed_sums(block):
              for y, e, entry in t.closed] for f in block.frames for t in f.trackers]
 
 
-def test_no_field_wraps_below_saturation(monkeypatch):
+@pytest.mark.parametrize("name, least_saturated", [("r8_ramp", 4), ("r8_step", 0)])
+def test_no_field_wraps_below_saturation(monkeypatch, name, least_saturated):
     # the same stream with unbounded sums: every entry that did not saturate has the same sums
-    stim = read_stim(CASES_DIR / "r8_ramp")
+    stim = read_stim(CASES_DIR / name)
     bounded_block = run(stim)
     bounded = closed_sums(bounded_block)
     monkeypatch.setattr(model.tracker, "wrap", lambda value, bits: value)
@@ -92,5 +93,5 @@ def test_no_field_wraps_below_saturation(monkeypatch):
                 assert b == e
             else:
                 saturated += 1
-    assert saturated >= 4
+    assert saturated >= least_saturated
     assert bounded_block.output == exact_block.output
