@@ -272,9 +272,9 @@ module frag_tx
     end
   end
 
-  fifo_bound : assert property (@(posedge clk) rst | (count_next <= FILL_BITS'(DEPTH)));
-  result_expected : assert property (@(posedge clk) rst | ~result_valid | (tested[result_slot] & ~resolved[result_slot]));
-  request_kind : assert property (@(posedge clk) rst | ~req_valid
+  fifo_bound : assert property (@(posedge clk) disable iff (rst !== 1'b0) (count_next <= FILL_BITS'(DEPTH)));
+  result_expected : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~result_valid | (tested[result_slot] & ~resolved[result_slot]));
+  request_kind : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~req_valid
     | (req.kind == REC_ROW) | (req.kind == REC_MERGE) | (req.kind == REC_SEG) | (req.kind == REC_END));
 
 endmodule

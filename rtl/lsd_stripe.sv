@@ -322,6 +322,6 @@ module lsd_stripe
     end
   end
 
-  queue_bound : assert property (@(posedge clk_core) rst | (queue_count_next <= QUEUE_COUNT_BITS'(QUEUE_DEPTH)));
+  queue_bound : assert property (@(posedge clk_core) disable iff (rst !== 1'b0) (queue_count_next <= QUEUE_COUNT_BITS'(QUEUE_DEPTH)));
 
 endmodule
