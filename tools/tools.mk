@@ -4,8 +4,9 @@ LAYOUT_TOOL ?= laypnr
 SIM_TOOL ?= poppy
 EQUIV_TOOL ?= eqcheck
 
-# pictures come from OpenROAD, which the layout tool does not replace for drawing
+# pictures come from OpenROAD, which the layout tool does not replace for drawing, and the GDS from KLayout
 PICTURE_TOOL ?= openroad
+GDS_TOOL ?= klayout
 
 # threads are pinned so that runs repeat exactly
 THREADS ?= 6
@@ -24,3 +25,19 @@ layout = FLOW_DESIGN=$(1) FLOW_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FL
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
 	PICTURE_LEFS="$(3)" $(PICTURE_TOOL) -exit -no_splash flow/picture.tcl > $(BUILD)/$(notdir $(2)).log 2>&1 \
 	|| (tail -20 $(BUILD)/$(notdir $(2)).log; exit 1)
+
+# the project's own simulations of the bench on RTL: four-state, with its own models of the kit cells
+SIM_THREADS ?= 4
+# $(call simulate,OUT_DIR,FILES,PLUSARGS)
+simulate = mkdir -p $(1) && $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top lsd_tb \
+	$(2) $(3) +period_ns=0.714 > $(1)/sim.log 2>&1; status=$$?; tail -4 $(1)/sim.log; \
+	[ $$status -eq 0 ] && [ "$$(tail -1 $(1)/sim.log)" = "BENCH PASS" ]
+
+# $(call merge,DEF,GDS,CELL_GDS,EXTRA_LEFS)
+PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+merge = $(GDS_TOOL) -zz -r flow/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	-rd lefs="$(PLATFORM_LEFS) $(4)" -rd def=$(1) -rd gds="$(3)" -rd empty='fakeram.*' -rd out=$(2) \
+	> $(2).log 2>&1 || (tail -20 $(2).log; exit 1)
