@@ -12,20 +12,28 @@ LIBRARY_SCRIPTS := flow/lef.tcl flow/libraries.tcl
 STRIPE_SETTINGS := flow/settings/lsd_stripe.tcl $(LIBRARY_SCRIPTS)
 TOP_SETTINGS := flow/settings/lsd_top.tcl $(LIBRARY_SCRIPTS)
 ABSTRACT := $(STRIPE)/abstract/lsd_stripe.lef $(foreach corner,SS TT FF,$(STRIPE)/abstract/lsd_stripe_$(corner).lib)
+VIEWS := $(ABSTRACT) $(foreach view,v spef sdc,$(STRIPE)/abstract/lsd_stripe.$(view))
 
-.PHONY: all synth-stripe floorplan-stripe place-stripe abstract synth-top floorplan-top place-top revb global-route global-route-stripe global-route-top pictures pictures-stripe pictures-top \
-	stripe top ci check-floorplan early-stripe early-top bench-stripe bench-top clean-flow
+.PHONY: all synth-stripe floorplan-stripe place-stripe cts-stripe route-stripe gds-stripe views abstract \
+	synth-top floorplan-top place-top cts-top route-top gds-top revb cts global-route route gds \
+	global-route-stripe global-route-top pictures pictures-stripe pictures-top \
+	stripe top ci check-floorplan early-stripe early-top bench-stripe bench-top sim-long sim-four-state clean-flow
 .DELETE_ON_ERROR:
 
-all: place-top global-route revb pictures
+all: gds views revb pictures
 
-stripe: place-stripe
-top: place-top
+stripe: gds-stripe views
+top: gds-top
 
 # partition
 synth-stripe: $(STRIPE)/synth.v
 floorplan-stripe: $(STRIPE)/1_floorplan.odb
 place-stripe: $(STRIPE)/4_place.odb
+cts-stripe: $(STRIPE)/5_cts.odb
+global-route-stripe: $(STRIPE)/6_1_global_route.odb
+route-stripe: $(STRIPE)/final.odb
+gds-stripe: $(STRIPE)/final.gds
+views: $(VIEWS)
 abstract: $(ABSTRACT)
 
 $(STRIPE)/synth.v: designs/lsd_stripe.json $(STRIPE_FILES) tools/synth.tcl constraints/lsd_stripe.func.sdc
@@ -38,20 +46,30 @@ $(STRIPE)/1_floorplan.odb: $(STRIPE)/synth.v flow/floorplan_stripe.tcl $(STRIPE_
 $(STRIPE)/2_pdn.odb: $(STRIPE)/1_floorplan.odb flow/pdn_stripe.tcl
 	$(call layout,lsd_stripe,flow/pdn_stripe.tcl,2_pdn)
 
-$(STRIPE)/abstract/lsd_stripe.lef $(STRIPE)/abstract/lsd_stripe_SS.lib &: $(STRIPE)/4_place.odb flow/abstract.tcl
-	$(call layout,lsd_stripe,flow/abstract.tcl,5_abstract_SS,FLOW_CORNER=SS)
+# hand-off views of the routed partition, one corner a session
+$(STRIPE)/abstract/lsd_stripe.lef $(STRIPE)/abstract/lsd_stripe_SS.lib $(STRIPE)/abstract/lsd_stripe.v \
+$(STRIPE)/abstract/lsd_stripe.spef $(STRIPE)/abstract/lsd_stripe.sdc &: $(STRIPE)/final.odb flow/views.tcl
+	$(call layout,lsd_stripe,flow/views.tcl,7_views_SS,FLOW_CORNER=SS)
 
-$(STRIPE)/abstract/lsd_stripe_%.lib: $(STRIPE)/4_place.odb flow/abstract.tcl
-	$(call layout,lsd_stripe,flow/abstract.tcl,5_abstract_$*,FLOW_CORNER=$*)
+$(STRIPE)/abstract/lsd_stripe_%.lib: $(STRIPE)/final.odb flow/views.tcl
+	$(call layout,lsd_stripe,flow/views.tcl,7_views_$*,FLOW_CORNER=$*)
 
-# top, over six copies of the placed partition
+$(STRIPE)/final.gds: $(STRIPE)/final.odb flow/gds_merge.py
+	$(call merge,$(STRIPE)/final.def,$@,$(CELL_GDS))
+
+# top, over six copies of the routed partition
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/1_floorplan.odb
 place-top: $(TOP)/4_place.odb
+cts-top: $(TOP)/5_cts.odb
+global-route-top: $(TOP)/6_1_global_route.odb
+route-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
 revb: $(TOP)/revb/5_global_route.odb
+cts: cts-stripe cts-top
 global-route: global-route-stripe global-route-top
-global-route-stripe: $(STRIPE)/5_global_route.odb
-global-route-top: $(TOP)/5_global_route.odb
+route: route-stripe route-top
+gds: gds-stripe gds-top
 
 $(TOP)/synth.v: designs/lsd_top.json $(TOP_FILES) tools/synth.tcl constraints/lsd_top.func.sdc $(STRIPE)/abstract/lsd_stripe_SS.lib
 	mkdir -p $(TOP)
@@ -68,8 +86,12 @@ $(TOP)/revb/4_place.odb: $(TOP)/4_place.odb flow/revb_place.tcl flow/grid_top.tc
 	mkdir -p $(TOP)/revb
 	$(call layout,lsd_top,flow/revb_place.tcl,revb/4_place)
 
-$(TOP)/revb/5_global_route.odb: $(TOP)/revb/4_place.odb flow/global_route.tcl
-	$(call layout,lsd_top,flow/global_route.tcl,revb/5_global_route,FLOW_STAGE_DIR=$(TOP)/revb)
+$(TOP)/revb/5_global_route.odb: $(TOP)/revb/4_place.odb flow/congestion.tcl
+	$(call layout,lsd_top,flow/congestion.tcl,revb/5_global_route,FLOW_STAGE_DIR=$(TOP)/revb)
+
+# the partition's own layout under each copy
+$(TOP)/final.gds: $(TOP)/final.odb $(STRIPE)/final.gds flow/gds_merge.py
+	$(call merge,$(TOP)/final.def,$@,$(STRIPE)/final.gds $(CELL_GDS),$(STRIPE)/abstract/lsd_stripe.lef)
 
 # stages that both levels share
 define shared_stages
@@ -85,16 +107,25 @@ $(BUILD)/$(1)/4_2_stitch.odb: $(BUILD)/$(1)/4_1_global.odb flow/scan_stitch.tcl
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_2_stitch.odb flow/detail_place.tcl flow/report.tcl
 	$$(call layout,$(1),flow/detail_place.tcl,4_place)
 
-$(BUILD)/$(1)/5_global_route.odb: $(BUILD)/$(1)/4_place.odb flow/global_route.tcl
-	$$(call layout,$(1),flow/global_route.tcl,5_global_route)
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/4_place.odb flow/cts.tcl flow/report.tcl flow/settings/$(1).tcl flow/libraries.tcl
+	$$(call layout,$(1),flow/cts.tcl,5_cts)
+
+$(BUILD)/$(1)/6_1_global_route.odb: $(BUILD)/$(1)/5_cts.odb flow/global_route.tcl flow/report.tcl
+	$$(call layout,$(1),flow/global_route.tcl,6_1_global_route)
+
+$(BUILD)/$(1)/6_2_detail_route.odb: $(BUILD)/$(1)/6_1_global_route.odb flow/detail_route.tcl
+	$$(call layout,$(1),flow/detail_route.tcl,6_2_detail_route)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/6_2_detail_route.odb flow/finish.tcl flow/report.tcl
+	$$(call layout,$(1),flow/finish.tcl,6_3_finish)
 endef
 $(eval $(call shared_stages,lsd_stripe))
 $(eval $(call shared_stages,lsd_top))
 
-# layout pictures of each placed level
+# layout pictures of each level, placed and routed
 pictures: pictures-stripe pictures-top
-pictures-stripe: runs/lsd_stripe_placed.png
-pictures-top: runs/lsd_top_placed.png
+pictures-stripe: runs/lsd_stripe_placed.png runs/lsd_stripe_routed.png
+pictures-top: runs/lsd_top_placed.png runs/lsd_top_routed.png
 
 runs/lsd_stripe_placed.png: $(STRIPE)/4_place.odb flow/picture.tcl
 	mkdir -p runs
@@ -103,6 +134,14 @@ runs/lsd_stripe_placed.png: $(STRIPE)/4_place.odb flow/picture.tcl
 runs/lsd_top_placed.png: $(TOP)/4_place.odb $(ABSTRACT) flow/picture.tcl
 	mkdir -p runs
 	$(call picture,$(TOP)/4_place.def,$@,$(STRIPE)/abstract/lsd_stripe.lef)
+
+runs/lsd_stripe_routed.png: $(STRIPE)/final.odb flow/picture.tcl
+	mkdir -p runs
+	$(call picture,$(STRIPE)/final.def,$@)
+
+runs/lsd_top_routed.png: $(TOP)/final.odb $(ABSTRACT) flow/picture.tcl
+	mkdir -p runs
+	$(call picture,$(TOP)/final.def,$@,$(STRIPE)/abstract/lsd_stripe.lef)
 
 # checks
 check-floorplan: $(STRIPE)/4_place.odb $(TOP)/4_place.odb
@@ -120,6 +159,16 @@ bench-stripe:
 
 bench-top:
 	signoff run signoff/lsd_top.toml --only lock,design,bench --out build/signoff-bench-lsd_top
+
+# the project's own runs of the bench: the long regression, and a short four-state run for unknowns after reset
+bench_files = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/lsd_top.json)
+SIM_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv
+
+sim-long:
+	$(call simulate,build/sim/r8_step,$(call bench_files) $(SIM_MODELS),+test=case +case=r8_step +seed=17 +phase_ps=55)
+
+sim-four-state:
+	$(call simulate,build/sim/four_state,$(call bench_files) $(SIM_MODELS),+test=case +case=r7_frames +gaps=5 +seed=16 +phase_ps=777)
 
 ci:
 	scripts/ci_checks

@@ -1,0 +1,19 @@
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input ENA,
+  input SE,
+  input CLK
+);
+
+  reg enable_latch;
+
+  // the enable is taken while the clock is low
+  always @(*) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
