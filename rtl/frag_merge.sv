@@ -122,6 +122,7 @@ module frag_merge
   logic at_clear;
   logic at_frag_beat;
   logic at_frag_act;
+  logic at_rename_look;
   logic at_rename_act;
   logic at_link_act;
   logic at_link_open;
@@ -1177,11 +1178,10 @@ module frag_merge
       if (row_accept && rec_stripe == 3'(b + 1)) begin
         current_right[b] <= '{tracked: rec_data[112], bin: rec_data[111:108], entry: rec_data[107:100]};
       end
-      if (state == MERGE_RENAME_LOOK && stripe == 3'(b) && previous_left[b].entry == key_a[ENTRY_BITS-1:0]) begin
+      if (at_rename_look && stripe == 3'(b) && previous_left[b].entry == key_a[ENTRY_BITS-1:0]) begin
         previous_left[b].entry <= key_b[ENTRY_BITS-1:0];
       end
-      if (state == MERGE_RENAME_LOOK && stripe == 3'(b + 1)
-          && previous_right[b].entry == key_a[ENTRY_BITS-1:0]) begin
+      if (at_rename_look && stripe == 3'(b + 1) && previous_right[b].entry == key_a[ENTRY_BITS-1:0]) begin
         previous_right[b].entry <= key_b[ENTRY_BITS-1:0];
       end
       if (state == MERGE_LINK_DONE) begin
@@ -1202,6 +1202,7 @@ module frag_merge
       at_clear <= 1'b1;
       at_frag_beat <= 1'b0;
       at_frag_act <= 1'b0;
+      at_rename_look <= 1'b0;
       at_rename_act <= 1'b0;
       at_link_act <= 1'b0;
       at_link_open <= 1'b0;
@@ -1213,6 +1214,7 @@ module frag_merge
       at_frag_beat <= (state == MERGE_IDLE && !frame_begin && rec_valid && kind == REC_FRAG && !rec_last)
                       || (state == MERGE_FRAG_BEAT && !rec_valid);
       at_frag_act <= state == MERGE_FRAG_SUM || (state == MERGE_FRAG_ACT && !hit_a && !slot_free);
+      at_rename_look <= state == MERGE_IDLE && !frame_begin && rec_valid && kind == REC_MERGE;
       at_rename_act <= state == MERGE_RENAME_PAIR;
       at_link_act <= state == MERGE_LINK_PAIR;
       at_link_open <= group_open;
@@ -1225,6 +1227,7 @@ module frag_merge
   state_decode : assert property (@(posedge clk) rst
                                   || (at_clear == (state == MERGE_CLEAR) && at_frag_beat == (state == MERGE_FRAG_BEAT)
                                       && at_frag_act == (state == MERGE_FRAG_ACT)
+                                      && at_rename_look == (state == MERGE_RENAME_LOOK)
                                       && at_rename_act == (state == MERGE_RENAME_ACT)
                                       && at_link_act == (state == MERGE_LINK_ACT)
                                       && at_link_open == (state == MERGE_LINK_OPEN)
