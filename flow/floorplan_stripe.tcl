@@ -94,8 +94,15 @@ foreach {patterns from to} $pin_groups {
   }
   set_io_pin_constraint -pin_names $names -region bottom:[expr {$from * $width}]-[expr {$to * $width}]
 }
+
+# pins kept off the M5 supply straps, whose via stacks reach down to the rail at the edge and leave
+# a pin beside them no way in
+set excludes {}
+for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+  lappend excludes -exclude bottom:[expr {$x - $pin_keepout}]-[expr {$x + 2 * $strap_width + $strap_spacing + $pin_keepout}]
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -exclude left:* -exclude right:* -exclude top:*
+  -exclude left:* -exclude right:* -exclude top:* {*}$excludes
 
 write_db $flow_dir/1_floorplan.odb
 write_def $flow_dir/1_floorplan.def

@@ -95,7 +95,15 @@ set_io_pin_constraint -pin_names [concat $south_west_pins $west_scan] \
 set_io_pin_constraint -pin_names [concat $south_east_pins $east_scan] \
   -region bottom:[expr {$east_channel + $pin_margin}]-[expr {$east_channel + $channel - $pin_margin}]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# pins kept off the M5 supply straps, whose via stacks reach down to the rail at the edge and leave
+# a pin beside them no way in
+set excludes {}
+for {set x $strap_offset} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
+  foreach side {bottom top} {
+    lappend excludes -exclude $side:[expr {$x - $pin_keepout}]-[expr {$x + 2 * $strap_width + $strap_spacing + $pin_keepout}]
+  }
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excludes
 
 write_db $flow_dir/1_floorplan.odb
 write_def $flow_dir/1_floorplan.def

@@ -20,6 +20,13 @@ set south_west_pins {clk_core rst_core_n scan_en scan_mode}
 set south_east_pins {clk_noc rst_noc_n}
 set scan_ports 59
 
+# power grid: the M5 straps, which pins keep clear of
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+set pin_keepout 0.3
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -37,3 +44,17 @@ set synchronizer_stages {sync_stage1 sync_stage2 {rst_sync_n[0]} {rst_sync_n[1]}
 # placement
 set place_density 0.60
 set dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
+
+# clock tree: hold is repaired at the fast corner too; the partitions' clock pins are balanced by the
+# latency that their views give
+set timing_corners {SS FF}
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
+set sram_buffer_offset 3.0
+set hold_margin 2
+
+# detailed route and fill
+set route_iterations 64
+set fillers {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

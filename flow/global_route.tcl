@@ -1,0 +1,37 @@
+source flow/settings/$::env(FLOW_DESIGN).tcl
+set corners $timing_corners
+source flow/libraries.tcl
+source flow/report.tcl
+set_thread_count $::env(FLOW_THREADS)
+read_db $flow_dir/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+set_opt_config -keep_sizing_vt 1
+
+# a route that overflows stops here, ahead of the detailed route
+global_route -congestion_report_file $flow_dir/6_1_congestion.rpt -verbose
+
+# repair on global-route parasitics, with the routes of the changed nets updated
+estimate_parasitics -global_routing
+report_stage $flow_dir/6_1_before_repair.rpt
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/6_1_congestion.rpt
+
+# the kit has no antenna rules today; a rule that is added is repaired here, ahead of the detailed route
+if {[check_antennas] > 0} {
+  repair_antennas -ratio_margin 10
+  check_placement
+}
+
+estimate_parasitics -global_routing
+write_db $flow_dir/6_1_global_route.odb
+report_clock_tree $flow_dir/6_1_clock.rpt
+report_stage $flow_dir/6_1_global_route.rpt
