@@ -53,12 +53,25 @@
       "tb/lsd_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_stripe0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +case=workload +phase_ps=0",
+      "+test=case +case=r1_boundary +backpressure=random +seed=11 +phase_ps=137",
+      "+test=case +case=r1_hatch +backpressure=burst +seed=12 +phase_ps=421",
+      "+test=case +case=r2_alias +gaps=3 +backpressure=slow +seed=13 +phase_ps=250",
+      "+test=case +case=r3_slopes +gaps=2 +backpressure=random +seed=14 +phase_ps=612",
+      "+test=case +case=r4_r5 +gaps=1 +backpressure=random +seed=15 +phase_ps=333",
+      "+test=case +case=r7_frames +gaps=5 +seed=16 +phase_ps=777",
+      "+test=case +case=r8_ramp +seed=17 +phase_ps=55",
+      "+test=case +case=errors +gaps=1 +backpressure=burst +seed=18 +phase_ps=901",
+      "+test=reset_core +case=reset_base +gaps=1 +backpressure=slow +resets=4 +seed=31 +phase_ps=503",
+      "+test=reset_noc +case=reset_base +backpressure=random +seed=22 +phase_ps=480"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": null,
