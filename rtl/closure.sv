@@ -7,7 +7,8 @@ module closure #(
   parameter int SYY_BITS = 38,
   parameter int SIDE_BITS = 1,
   // cycles from in_valid to out_valid: at least 9; a tenth registers the operands inside, in copies that share
-  // out their fan-out into the products, and each cycle above 10 adds an output stage
+  // out their fan-out into the products; from 13 on, the products of stages 1, 3 and 6 take two cycles each,
+  // first in carry-save form and then summed; each further cycle adds an output stage
   parameter int CLOSURE_LATENCY = 9
 ) (
   input  logic clk,
@@ -39,8 +40,10 @@ module closure #(
 
   localparam int STAGES = 9;
   localparam int INPUT_STAGES = CLOSURE_LATENCY > STAGES ? 1 : 0;
-  localparam int EXTRA_STAGES = CLOSURE_LATENCY - STAGES - INPUT_STAGES;
-  localparam int LAST = STAGES + INPUT_STAGES;
+  localparam int SPLIT_STAGES = CLOSURE_LATENCY >= STAGES + 4 ? 3 : 0;
+  localparam bit SPLIT = SPLIT_STAGES != 0;
+  localparam int EXTRA_STAGES = CLOSURE_LATENCY - STAGES - INPUT_STAGES - SPLIT_STAGES;
+  localparam int LAST = STAGES + INPUT_STAGES + SPLIT_STAGES;
 
   // operand splits
   localparam int S1_BITS = SX_BITS > SY_BITS ? SX_BITS : SY_BITS;
@@ -101,6 +104,30 @@ module closure #(
     level3[1:0] = compress(level2[0], level2[1], level2[2]);
     level3[2] = level2[3];
     return compress(level3[0], level3[1], level3[2]);
+  endfunction
+
+  // eight rows to two in four carry-save levels
+  function automatic pair_t reduce8(input logic [7:0][WIDE-1:0] rows);
+    logic [5:0][WIDE-1:0] level1;
+    logic [3:0][WIDE-1:0] level2;
+    logic [2:0][WIDE-1:0] level3;
+    level1[1:0] = compress(rows[0], rows[1], rows[2]);
+    level1[3:2] = compress(rows[3], rows[4], rows[5]);
+    level1[5:4] = rows[7:6];
+    level2[1:0] = compress(level1[0], level1[1], level1[2]);
+    level2[3:2] = compress(level1[3], level1[4], level1[5]);
+    level3[1:0] = compress(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    return compress(level3[0], level3[1], level3[2]);
+  endfunction
+
+  // a product of at most eight bits by a wide operand, in carry-save form
+  function automatic pair_t multiply_pair(input logic [7:0] narrow, input logic [WIDE-1:0] wide);
+    logic [7:0][WIDE-1:0] rows;
+    for (int k = 0; k < 8; k++) begin
+      rows[k] = narrow[k] ? wide << k : '0;
+    end
+    return reduce8(rows);
   endfunction
 
   // clock gate
@@ -207,11 +234,30 @@ module closure #(
     assign moment = t == 0 ? M_BITS'(sxx_0) : t == 1 ? M_BITS'(syy_0) : M_BITS'(sxy_0);
     assign first = t == 0 ? A_BITS'(sx_0[0]) : t == 1 ? A_BITS'(sy_0[0]) : A_BITS'(sx_0[1]);
 
-    always_ff @(posedge gated_clk) begin
-      moment_part_1[0] <= count_lo[0] * moment[M_LO-1:0];
-      moment_part_1[1] <= count_lo[1] * moment[M_BITS-1:M_LO];
-      moment_part_1[2] <= count_hi[0] * moment[M_LO-1:0];
-      moment_part_1[3] <= count_hi[1] * moment[M_BITS-1:M_LO];
+    if (SPLIT) begin : g_moment_split
+      pair_t moment_pair [4];
+      logic [COUNT_LO+M_LO-1:0] moment_sum [4];
+      logic [COUNT_LO+M_LO-1:0] moment_carry [4];
+
+      assign moment_pair[0] = multiply_pair(8'(count_lo[0]), WIDE'(moment[M_LO-1:0]));
+      assign moment_pair[1] = multiply_pair(8'(count_lo[1]), WIDE'(moment[M_BITS-1:M_LO]));
+      assign moment_pair[2] = multiply_pair(8'(count_hi[0]), WIDE'(moment[M_LO-1:0]));
+      assign moment_pair[3] = multiply_pair(8'(count_hi[1]), WIDE'(moment[M_BITS-1:M_LO]));
+
+      always_ff @(posedge gated_clk) begin
+        for (int j = 0; j < 4; j++) begin
+          moment_sum[j] <= moment_pair[j][0][COUNT_LO+M_LO-1:0];
+          moment_carry[j] <= moment_pair[j][1][COUNT_LO+M_LO-1:0];
+          moment_part_1[j] <= moment_sum[j] + moment_carry[j];
+        end
+      end
+    end else begin : g_moment_whole
+      always_ff @(posedge gated_clk) begin
+        moment_part_1[0] <= count_lo[0] * moment[M_LO-1:0];
+        moment_part_1[1] <= count_lo[1] * moment[M_BITS-1:M_LO];
+        moment_part_1[2] <= count_hi[0] * moment[M_LO-1:0];
+        moment_part_1[3] <= count_hi[1] * moment[M_BITS-1:M_LO];
+      end
     end
 
     assign rows[0] = WIDE'(moment_part_1[0]);
@@ -239,8 +285,22 @@ module closure #(
         assign other = piece;
       end
 
-      always_ff @(posedge gated_clk) begin
-        part_1 <= piece * other;
+      if (SPLIT) begin : g_part_split
+        pair_t part_pair;
+        logic [PIECE_BITS+OTHER_BITS-1:0] part_sum;
+        logic [PIECE_BITS+OTHER_BITS-1:0] part_carry;
+
+        assign part_pair = multiply_pair(8'(piece), WIDE'(other));
+
+        always_ff @(posedge gated_clk) begin
+          part_sum <= part_pair[0][PIECE_BITS+OTHER_BITS-1:0];
+          part_carry <= part_pair[1][PIECE_BITS+OTHER_BITS-1:0];
+          part_1 <= part_sum + part_carry;
+        end
+      end else begin : g_part_whole
+        always_ff @(posedge gated_clk) begin
+          part_1 <= piece * other;
+        end
       end
 
       assign rows[4+k] = ~(WIDE'(part_1) << ROW_SHIFT);
@@ -254,7 +314,17 @@ module closure #(
       total_3 <= sum_2 + carry_2;
     end
 
-    assign c_3[t] = total_3;
+    if (SPLIT) begin : g_total_late
+      logic [C_BITS-1:0] total_late;
+
+      always_ff @(posedge gated_clk) begin
+        total_late <= total_3;
+      end
+
+      assign c_3[t] = total_late;
+    end else begin : g_total
+      assign c_3[t] = total_3;
+    end
   end
 
   // length test operands: LMIN n in stage 2, the quarters of its square in stage 3
@@ -267,17 +337,52 @@ module closure #(
   logic [7:0] tau_2;
   logic [7:0] tau_3;
   logic [8:0][WIDE-1:0] long_rows;
+  logic count_ok_0;
+
+  assign count_ok_0 = (count_0[6] >= nmin_0) & (count_0[6] != '1);
+
+  if (SPLIT) begin : g_length_split
+    pair_t ln_pair [2];
+    logic [LMIN_BITS+COUNT_LO-1:0] ln_sum [2];
+    logic [LMIN_BITS+COUNT_LO-1:0] ln_carry [2];
+    logic count_ok_early;
+    logic count_ok_late;
+    logic [7:0] tau_early;
+    logic [7:0] tau_late;
+
+    assign ln_pair[0] = multiply_pair(8'(count_0[6][COUNT_LO-1:0]), WIDE'(lmin_0));
+    assign ln_pair[1] = multiply_pair(8'(count_0[6][COUNT_BITS-1:COUNT_LO]), WIDE'(lmin_0));
+
+    always_ff @(posedge gated_clk) begin
+      for (int j = 0; j < 2; j++) begin
+        ln_sum[j] <= ln_pair[j][0][LMIN_BITS+COUNT_LO-1:0];
+        ln_carry[j] <= ln_pair[j][1][LMIN_BITS+COUNT_LO-1:0];
+        ln_part_1[j] <= ln_sum[j] + ln_carry[j];
+      end
+      count_ok_early <= count_ok_0;
+      count_ok_1 <= count_ok_early;
+      tau_early <= tau_0;
+      tau_1 <= tau_early;
+      count_ok_late <= count_ok_2;
+      count_ok_3 <= count_ok_late;
+      tau_late <= tau_2;
+      tau_3 <= tau_late;
+    end
+  end else begin : g_length_whole
+    always_ff @(posedge gated_clk) begin
+      ln_part_1[0] <= lmin_0 * count_0[6][COUNT_LO-1:0];
+      ln_part_1[1] <= lmin_0 * count_0[6][COUNT_BITS-1:COUNT_LO];
+      count_ok_1 <= count_ok_0;
+      tau_1 <= tau_0;
+      count_ok_3 <= count_ok_2;
+      tau_3 <= tau_2;
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
-    ln_part_1[0] <= lmin_0 * count_0[6][COUNT_LO-1:0];
-    ln_part_1[1] <= lmin_0 * count_0[6][COUNT_BITS-1:COUNT_LO];
-    count_ok_1 <= (count_0[6] >= nmin_0) & (count_0[6] != '1);
-    tau_1 <= tau_0;
     ln_2 <= LN_BITS'(ln_part_1[0]) + (LN_BITS'(ln_part_1[1]) << COUNT_LO);
     count_ok_2 <= count_ok_1;
     tau_2 <= tau_1;
-    count_ok_3 <= count_ok_2;
-    tau_3 <= tau_2;
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_length_quarter
@@ -296,8 +401,22 @@ module closure #(
       assign other = piece;
     end
 
-    always_ff @(posedge gated_clk) begin
-      part_3 <= piece * other;
+    if (SPLIT) begin : g_part_split
+      pair_t part_pair;
+      logic [PIECE_BITS+OTHER_BITS-1:0] part_sum;
+      logic [PIECE_BITS+OTHER_BITS-1:0] part_carry;
+
+      assign part_pair = multiply_pair(8'(piece), WIDE'(other));
+
+      always_ff @(posedge gated_clk) begin
+        part_sum <= part_pair[0][PIECE_BITS+OTHER_BITS-1:0];
+        part_carry <= part_pair[1][PIECE_BITS+OTHER_BITS-1:0];
+        part_3 <= part_sum + part_carry;
+      end
+    end else begin : g_part_whole
+      always_ff @(posedge gated_clk) begin
+        part_3 <= piece * other;
+      end
     end
 
     assign long_rows[4+k] = ~(WIDE'(part_3) << (2 * LN_QUARTER * k));
@@ -382,17 +501,77 @@ module closure #(
   logic negative_6;
   logic [7:0] tau_6;
 
-  always_ff @(posedge gated_clk) begin
-    product_part_6[0] <= cxx_5 * cyy_5[HALF_BITS-1:0];
-    product_part_6[1] <= cxx_5 * cyy_5[NORM_BITS-1:HALF_BITS];
-    cross_low_6 <= cxy_magnitude_5[HALF_BITS-1:0]
-                 * {cxy_magnitude_5[TRACE_BITS-1:HALF_BITS], 1'b0, cxy_magnitude_5[HALF_BITS-1:0]};
-    cross_high_6 <= cxy_magnitude_5[TRACE_BITS-1:HALF_BITS] * cxy_magnitude_5[TRACE_BITS-1:HALF_BITS];
-    trace_low_6 <= trace_5[HALF_BITS-1:0] * {trace_5[TRACE_BITS-1:HALF_BITS], 1'b0, trace_5[HALF_BITS-1:0]};
-    trace_high_6 <= trace_5[TRACE_BITS-1:HALF_BITS] * trace_5[TRACE_BITS-1:HALF_BITS];
-    qualified_6 <= qualified_5;
-    negative_6 <= negative_5;
-    tau_6 <= tau_5;
+  if (SPLIT) begin : g_square_split
+    localparam int PRODUCT_BITS = NORM_BITS + HALF_BITS;
+    localparam int LOW_BITS = TRACE_BITS + HALF_BITS + 1;
+
+    pair_t product_pair [2];
+    pair_t cross_low_pair;
+    pair_t cross_high_pair;
+    pair_t trace_low_pair;
+    pair_t trace_high_pair;
+    logic [PRODUCT_BITS-1:0] product_sum [2];
+    logic [PRODUCT_BITS-1:0] product_carry [2];
+    logic [LOW_BITS-1:0] cross_low_sum;
+    logic [LOW_BITS-1:0] cross_low_carry;
+    logic [TRACE_BITS-1:0] cross_high_sum;
+    logic [TRACE_BITS-1:0] cross_high_carry;
+    logic [LOW_BITS-1:0] trace_low_sum;
+    logic [LOW_BITS-1:0] trace_low_carry;
+    logic [TRACE_BITS-1:0] trace_high_sum;
+    logic [TRACE_BITS-1:0] trace_high_carry;
+    logic qualified_early;
+    logic negative_early;
+    logic [7:0] tau_early;
+
+    assign product_pair[0] = multiply_pair(8'(cyy_5[HALF_BITS-1:0]), WIDE'(cxx_5));
+    assign product_pair[1] = multiply_pair(8'(cyy_5[NORM_BITS-1:HALF_BITS]), WIDE'(cxx_5));
+    assign cross_low_pair = multiply_pair(8'(cxy_magnitude_5[HALF_BITS-1:0]),
+      WIDE'({cxy_magnitude_5[TRACE_BITS-1:HALF_BITS], 1'b0, cxy_magnitude_5[HALF_BITS-1:0]}));
+    assign cross_high_pair = multiply_pair(8'(cxy_magnitude_5[TRACE_BITS-1:HALF_BITS]),
+      WIDE'(cxy_magnitude_5[TRACE_BITS-1:HALF_BITS]));
+    assign trace_low_pair = multiply_pair(8'(trace_5[HALF_BITS-1:0]),
+      WIDE'({trace_5[TRACE_BITS-1:HALF_BITS], 1'b0, trace_5[HALF_BITS-1:0]}));
+    assign trace_high_pair = multiply_pair(8'(trace_5[TRACE_BITS-1:HALF_BITS]), WIDE'(trace_5[TRACE_BITS-1:HALF_BITS]));
+
+    always_ff @(posedge gated_clk) begin
+      for (int j = 0; j < 2; j++) begin
+        product_sum[j] <= product_pair[j][0][PRODUCT_BITS-1:0];
+        product_carry[j] <= product_pair[j][1][PRODUCT_BITS-1:0];
+        product_part_6[j] <= product_sum[j] + product_carry[j];
+      end
+      cross_low_sum <= cross_low_pair[0][LOW_BITS-1:0];
+      cross_low_carry <= cross_low_pair[1][LOW_BITS-1:0];
+      cross_low_6 <= cross_low_sum + cross_low_carry;
+      cross_high_sum <= cross_high_pair[0][TRACE_BITS-1:0];
+      cross_high_carry <= cross_high_pair[1][TRACE_BITS-1:0];
+      cross_high_6 <= cross_high_sum + cross_high_carry;
+      trace_low_sum <= trace_low_pair[0][LOW_BITS-1:0];
+      trace_low_carry <= trace_low_pair[1][LOW_BITS-1:0];
+      trace_low_6 <= trace_low_sum + trace_low_carry;
+      trace_high_sum <= trace_high_pair[0][TRACE_BITS-1:0];
+      trace_high_carry <= trace_high_pair[1][TRACE_BITS-1:0];
+      trace_high_6 <= trace_high_sum + trace_high_carry;
+      qualified_early <= qualified_5;
+      qualified_6 <= qualified_early;
+      negative_early <= negative_5;
+      negative_6 <= negative_early;
+      tau_early <= tau_5;
+      tau_6 <= tau_early;
+    end
+  end else begin : g_square_whole
+    always_ff @(posedge gated_clk) begin
+      product_part_6[0] <= cxx_5 * cyy_5[HALF_BITS-1:0];
+      product_part_6[1] <= cxx_5 * cyy_5[NORM_BITS-1:HALF_BITS];
+      cross_low_6 <= cxy_magnitude_5[HALF_BITS-1:0]
+                   * {cxy_magnitude_5[TRACE_BITS-1:HALF_BITS], 1'b0, cxy_magnitude_5[HALF_BITS-1:0]};
+      cross_high_6 <= cxy_magnitude_5[TRACE_BITS-1:HALF_BITS] * cxy_magnitude_5[TRACE_BITS-1:HALF_BITS];
+      trace_low_6 <= trace_5[HALF_BITS-1:0] * {trace_5[TRACE_BITS-1:HALF_BITS], 1'b0, trace_5[HALF_BITS-1:0]};
+      trace_high_6 <= trace_5[TRACE_BITS-1:HALF_BITS] * trace_5[TRACE_BITS-1:HALF_BITS];
+      qualified_6 <= qualified_5;
+      negative_6 <= negative_5;
+      tau_6 <= tau_5;
+    end
   end
 
   // stage 7: D and T^2

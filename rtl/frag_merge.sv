@@ -46,7 +46,7 @@ module frag_merge
   localparam int STAMP_BITS = ROW_BITS + ENTRY_BITS;
   localparam int BOUNDARIES = STRIPES - 1;
   localparam int LOOKUP_COPIES = 8;
-  localparam int CLOSURE_LATENCY = 10;
+  localparam int CLOSURE_LATENCY = 13;
 
   typedef enum logic [4:0] {
     MERGE_IDLE,
