@@ -27,6 +27,8 @@ module vc_status
 );
 
   logic [1:0] frames_open;
+  logic busy;
+  logic flushing;
   logic [TAG_BITS-1:0] last_tag;
   logic [3:0] table_count;
   logic [3:0] merge_count;
@@ -34,14 +36,6 @@ module vc_status
   logic [3:0] error_count;
   logic [1:0] irq;
   logic error_event;
-  logic [TAG_BITS-1:0] last_tag_next;
-  logic [3:0] table_next;
-  logic [3:0] merge_next;
-  logic [3:0] drop_next;
-  logic [3:0] error_next;
-  logic [1:0] irq_next;
-  logic [23:0] status_fields;
-  logic [1:0] status_flags;
 
   function automatic logic [3:0] count_up(input logic [3:0] count, input logic clear, input logic [2:0] increment);
     logic [4:0] sum;
@@ -58,45 +52,55 @@ module vc_status
     end
   end
 
-  // status word fields; interrupts, where an event in the cycle of a clear wins
-  assign last_tag_next = frame_finish ? finish_tag : last_tag;
-  assign table_next = count_up(table_count, count_clear, {2'b00, table_overflow});
-  assign merge_next = count_up(merge_count, count_clear, {2'b00, merge_overflow});
-  assign drop_next = count_up(drop_count, count_clear, {2'b00, record_dropped});
-  assign error_next = count_up(error_count, count_clear, {1'b0, input_errors});
-  assign error_event = table_overflow || merge_overflow || record_dropped || (input_errors != 2'd0);
-  assign irq_next[0] = (irq[0] && !irq_clear[0]) || (frame_finish && irq_enable[0]);
-  assign irq_next[1] = (irq[1] && !irq_clear[1]) || (error_event && irq_enable[1]);
-
+  // status word fields
   always_ff @(posedge clk) begin
     if (rst) begin
+      busy <= 1'b0;
+      flushing <= 1'b0;
       last_tag <= '0;
       table_count <= '0;
       merge_count <= '0;
       drop_count <= '0;
       error_count <= '0;
-      irq <= '0;
     end else begin
-      last_tag <= last_tag_next;
-      table_count <= table_next;
-      merge_count <= merge_next;
-      drop_count <= drop_next;
-      error_count <= error_next;
-      irq <= irq_next;
+      busy <= (frames_open != 2'd0) || (stripe_busy != '0);
+      flushing <= flush_active;
+      if (frame_finish) begin
+        last_tag <= finish_tag;
+      end
+      table_count <= count_up(table_count, count_clear, {2'b00, table_overflow});
+      merge_count <= count_up(merge_count, count_clear, {2'b00, merge_overflow});
+      drop_count <= count_up(drop_count, count_clear, {2'b00, record_dropped});
+      error_count <= count_up(error_count, count_clear, {1'b0, input_errors});
     end
   end
 
-  // port registers: each drives its pin alone and loads what the field registers load, so that layout can place
-  // it beside the pin
+  // interrupts: an event in the cycle of a clear wins
+  assign error_event = table_overflow || merge_overflow || record_dropped || (input_errors != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      irq <= '0;
+    end else begin
+      irq[0] <= (irq[0] && !irq_clear[0]) || (frame_finish && irq_enable[0]);
+      irq[1] <= (irq[1] && !irq_clear[1]) || (error_event && irq_enable[1]);
+    end
+  end
+
+  // port registers, loaded from the registers above alone, so that each can stand beside its pin with a whole
+  // cycle for the wire in front of it; the north pins show the state one cycle later
+  logic [23:0] status_fields;
+  logic [1:0] status_flags;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       vc_irq <= '0;
       status_fields <= '0;
       status_flags <= '0;
     end else begin
-      vc_irq <= irq_next;
-      status_fields <= {error_next, drop_next, merge_next, table_next, last_tag_next};
-      status_flags <= {flush_active, (frames_open != 2'd0) || (stripe_busy != '0)};
+      vc_irq <= irq;
+      status_fields <= {error_count, drop_count, merge_count, table_count, last_tag};
+      status_flags <= {flushing, busy};
     end
   end
 
