@@ -311,20 +311,29 @@ module closure #(
     always_ff @(posedge gated_clk) begin
       sum_2 <= pair[0][C_BITS-1:0];
       carry_2 <= pair[1][C_BITS-1:0];
-      total_3 <= sum_2 + carry_2;
     end
 
-    if (SPLIT) begin : g_total_late
-      logic [C_BITS-1:0] total_late;
+    // the sum of stage 3 takes both of its cycles when split, the low half first with its carry
+    if (SPLIT) begin : g_total_split
+      localparam int LOW_HALF = C_BITS / 2;
+
+      logic [LOW_HALF:0] low_total;
+      logic [C_BITS-LOW_HALF-1:0] high_sum;
+      logic [C_BITS-LOW_HALF-1:0] high_carry;
 
       always_ff @(posedge gated_clk) begin
-        total_late <= total_3;
+        low_total <= {1'b0, sum_2[LOW_HALF-1:0]} + {1'b0, carry_2[LOW_HALF-1:0]};
+        high_sum <= sum_2[C_BITS-1:LOW_HALF];
+        high_carry <= carry_2[C_BITS-1:LOW_HALF];
+        total_3 <= {high_sum + high_carry + (C_BITS-LOW_HALF)'(low_total[LOW_HALF]), low_total[LOW_HALF-1:0]};
       end
-
-      assign c_3[t] = total_late;
-    end else begin : g_total
-      assign c_3[t] = total_3;
+    end else begin : g_total_whole
+      always_ff @(posedge gated_clk) begin
+        total_3 <= sum_2 + carry_2;
+      end
     end
+
+    assign c_3[t] = total_3;
   end
 
   // length test operands: LMIN n in stage 2, the quarters of its square in stage 3

@@ -445,7 +445,8 @@ module frag_merge
     free_piece_low <= low;
     free_piece_high <= high;
     piece_one_free <= piece_valid != '1;
-    piece_two_free <= (piece_valid != '1) && (low != high);
+    // two free pieces: the free set still holds a piece once its lowest is cleared
+    piece_two_free <= (~piece_valid & (~piece_valid - 1'b1)) != '0;
     free_group <= group_low;
     group_one_free <= group_valid != '1;
   end
