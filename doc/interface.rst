@@ -39,10 +39,11 @@ Ports of lsd_top
      - in
      - shift
      - scan shift enable and test mode; 0 in functional operation
-   * - scan_in[58:0], scan_out[58:0]
+   * - scan_in[109:0], scan_out[109:0]
      - in, out
      - shift
-     - scan chains: bits 8s to 8s+7 belong to partition u_stripe<s>, then the top's clk_core chains, then its clk_noc chain
+     - scan chains: bits 16s to 16s+15 belong to partition u_stripe<s>, bits 96 to 108 are the top's clk_core chains and
+       bit 109 its clk_noc chain
    * - pix_tdata[159:0], pix_tuser[1:0], pix_tlast, pix_tvalid
      - in
      - clk_core
@@ -68,7 +69,8 @@ Ports of lsd_top
      - clk_core
      - status word
 
-The scan port count is 59 (six partitions of 8 chains, 10 chains on clk_core and 1 on clk_noc at the top). In functional
+The scan port count is 110: six partitions of 16 chains, 13 chains on clk_core and 1 on clk_noc at the top, each chain
+at most 1,600 flops. In functional
 operation scan_out carries no defined value.
 
 Pixel stream

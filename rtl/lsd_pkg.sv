@@ -8,8 +8,8 @@ package lsd_pkg;
   localparam int ENTRIES = 256;
 
   // partition and top scan chains
-  localparam int STRIPE_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CORE_CHAINS = 10;
+  localparam int STRIPE_SCAN_CHAINS = 16;
+  localparam int TOP_SCAN_CORE_CHAINS = 13;
   localparam int TOP_SCAN_NOC_CHAINS = 1;
   localparam int TOP_SCAN_CHAINS = STRIPES * STRIPE_SCAN_CHAINS + TOP_SCAN_CORE_CHAINS + TOP_SCAN_NOC_CHAINS;
 

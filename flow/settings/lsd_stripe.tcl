@@ -38,7 +38,7 @@ set pin_layer_vertical M5
 set sdc_func constraints/lsd_stripe.func.sdc
 
 # scan: clock, first chain, chains
-set scan_chains {clk_core 0 8}
+set scan_chains {clk_core 0 16}
 set max_chain_length 1600
 set synchronizer_stages {}
 
