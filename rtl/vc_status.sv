@@ -26,6 +26,53 @@ module vc_status
   output logic [31:0] status_word
 );
 
+  // inputs, each into a register first, so that the unit can sit toward the north pins with a whole cycle of
+  // wire behind every input; the status moves one cycle later as a whole, clears and events alike
+  logic [1:0] irq_enable_seen;
+  logic [1:0] irq_clear_seen;
+  logic count_clear_seen;
+  logic frame_start_seen;
+  logic frame_finish_seen;
+  logic [TAG_BITS-1:0] finish_tag_seen;
+  logic [STRIPES-1:0] stripe_busy_seen;
+  logic flush_active_seen;
+  logic table_overflow_seen;
+  logic merge_overflow_seen;
+  logic record_dropped_seen;
+  logic [1:0] input_errors_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      irq_enable_seen <= 2'b11;
+      irq_clear_seen <= '0;
+      count_clear_seen <= 1'b0;
+      frame_start_seen <= 1'b0;
+      frame_finish_seen <= 1'b0;
+      stripe_busy_seen <= '0;
+      flush_active_seen <= 1'b0;
+      table_overflow_seen <= 1'b0;
+      merge_overflow_seen <= 1'b0;
+      record_dropped_seen <= 1'b0;
+      input_errors_seen <= '0;
+    end else begin
+      irq_enable_seen <= irq_enable;
+      irq_clear_seen <= irq_clear;
+      count_clear_seen <= count_clear;
+      frame_start_seen <= frame_start;
+      frame_finish_seen <= frame_finish;
+      stripe_busy_seen <= stripe_busy;
+      flush_active_seen <= flush_active;
+      table_overflow_seen <= table_overflow;
+      merge_overflow_seen <= merge_overflow;
+      record_dropped_seen <= record_dropped;
+      input_errors_seen <= input_errors;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    finish_tag_seen <= finish_tag;
+  end
+
   logic [1:0] frames_open;
   logic busy;
   logic flushing;
@@ -48,7 +95,7 @@ module vc_status
     if (rst) begin
       frames_open <= '0;
     end else begin
-      frames_open <= frames_open + {1'b0, frame_start} - {1'b0, frame_finish};
+      frames_open <= frames_open + {1'b0, frame_start_seen} - {1'b0, frame_finish_seen};
     end
   end
 
@@ -63,27 +110,28 @@ module vc_status
       drop_count <= '0;
       error_count <= '0;
     end else begin
-      busy <= (frames_open != 2'd0) || (stripe_busy != '0);
-      flushing <= flush_active;
-      if (frame_finish) begin
-        last_tag <= finish_tag;
+      busy <= (frames_open != 2'd0) || (stripe_busy_seen != '0);
+      flushing <= flush_active_seen;
+      if (frame_finish_seen) begin
+        last_tag <= finish_tag_seen;
       end
-      table_count <= count_up(table_count, count_clear, {2'b00, table_overflow});
-      merge_count <= count_up(merge_count, count_clear, {2'b00, merge_overflow});
-      drop_count <= count_up(drop_count, count_clear, {2'b00, record_dropped});
-      error_count <= count_up(error_count, count_clear, {1'b0, input_errors});
+      table_count <= count_up(table_count, count_clear_seen, {2'b00, table_overflow_seen});
+      merge_count <= count_up(merge_count, count_clear_seen, {2'b00, merge_overflow_seen});
+      drop_count <= count_up(drop_count, count_clear_seen, {2'b00, record_dropped_seen});
+      error_count <= count_up(error_count, count_clear_seen, {1'b0, input_errors_seen});
     end
   end
 
   // interrupts: an event in the cycle of a clear wins
-  assign error_event = table_overflow || merge_overflow || record_dropped || (input_errors != 2'd0);
+  assign error_event = table_overflow_seen || merge_overflow_seen || record_dropped_seen
+                       || (input_errors_seen != 2'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       irq <= '0;
     end else begin
-      irq[0] <= (irq[0] && !irq_clear[0]) || (frame_finish && irq_enable[0]);
-      irq[1] <= (irq[1] && !irq_clear[1]) || (error_event && irq_enable[1]);
+      irq[0] <= (irq[0] && !irq_clear_seen[0]) || (frame_finish_seen && irq_enable_seen[0]);
+      irq[1] <= (irq[1] && !irq_clear_seen[1]) || (error_event && irq_enable_seen[1]);
     end
   end
 
