@@ -655,7 +655,7 @@ module closure #(
   assign out_side = side[CLOSURE_LATENCY];
 
   // the gate must be open for every test that enters
-  gate_open : assert property (@(posedge clk) rst | ~in_valid | gate_enable);
+  gate_open : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~in_valid | gate_enable);
   latency_bound : assert property (@(posedge clk) EXTRA_STAGES >= 0);
 
 endmodule

@@ -1225,8 +1225,8 @@ module frag_merge
     end
   end
 
-  state_decode : assert property (@(posedge clk) rst
-                                  || (at_clear == (state == MERGE_CLEAR) && at_frag_beat == (state == MERGE_FRAG_BEAT)
+  state_decode : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                  (at_clear == (state == MERGE_CLEAR) && at_frag_beat == (state == MERGE_FRAG_BEAT)
                                       && at_frag_act == (state == MERGE_FRAG_ACT)
                                       && at_rename_look == (state == MERGE_RENAME_LOOK)
                                       && at_rename_act == (state == MERGE_RENAME_ACT)
@@ -1236,7 +1236,7 @@ module frag_merge
                                       && at_acc_write == (state == MERGE_ACC_WRITE)
                                       && at_group_issue == (state == MERGE_GROUP_ISSUE)));
 
-  word_read_after_write : assert property (@(posedge clk) rst || !read_pending || (read_select & write_select) == '0);
+  word_read_after_write : assert property (@(posedge clk) disable iff (rst !== 1'b0) !read_pending || (read_select & write_select) == '0);
 
   // piece writes: a new group's second piece takes its key in MERGE_LINK_OPEN, and a piece becomes valid when its
   // key is written
