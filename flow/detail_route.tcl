@@ -7,17 +7,48 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+set_dont_use $dont_use
+set_opt_config -keep_sizing_vt 1
+
+# markers left by a route, as its report lists them
+proc route_markers {file} {
+  if {![file exists $file]} { return 0 }
+  set channel [open $file]
+  set count [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return $count
+}
 
 # signal wires from M2 up, with M1 for pin access only; a route that has not closed by the last
 # iteration stops with its markers in the report rather than running on
-detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -droute_end_iter $route_iterations -output_drc $flow_dir/6_2_route_drc.rpt -verbose 1
+lassign [split $signal_layers -] bottom_layer top_layer
+set drc_report $flow_dir/6_2_route_drc.rpt
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1
+
+# hold once more on extracted wires, where the estimates missed it at the SRAM inputs by up to 17 ps,
+# and the changed nets routed again; setup repair here gave back more than it won, so it is left out.
+# A route with markers left cannot be extracted, and stops at its checkpoint
+set markers [route_markers $drc_report]
+if {$markers <= $route_markers_allowed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1
+  set markers [route_markers $drc_report]
+}
+puts "detailed route: $markers markers left"
 
 # antennas left by the route
 if {[check_antennas -report_file $flow_dir/6_2_antenna.rpt] > 0} {
   repair_antennas -ratio_margin 10
-  detailed_route -droute_end_iter $route_iterations -output_drc $flow_dir/6_2_route_drc.rpt -verbose 1
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1
   check_antennas -report_file $flow_dir/6_2_antenna.rpt
 }
 
 write_db $flow_dir/6_2_detail_route.odb
+write_def $flow_dir/6_2_detail_route.def

@@ -54,12 +54,13 @@ initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $w
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# segment table: 2x2 banks at the north-east corner, pin edges facing the centre channel
+# segment table: 2x2 banks at the north-east corner, pin edges facing the centre channel; the rows of banks
+# stand apart, since wires to the pins at their abutting corners broke the spacing to the other bank
 set banks [lsort [lmap inst [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"] { get_full_name $inst }]]
 set right_x [expr {$width - $bank_width}]
 set left_x [expr {$right_x - $bank_channel - $bank_width}]
 set top_y [expr {$height - $bank_height}]
-set bottom_y [expr {$height - 2 * $bank_height}]
+set bottom_y [expr {$height - 2 * $bank_height - $bank_gap}]
 place_macro -macro_name [lindex $banks 0] -location [list $left_x $top_y] -orientation MY
 place_macro -macro_name [lindex $banks 1] -location [list $right_x $top_y] -orientation R0
 place_macro -macro_name [lindex $banks 2] -location [list $left_x $bottom_y] -orientation MY

@@ -103,7 +103,10 @@ for {set x $strap_offset} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
     lappend excludes -exclude $side:[expr {$x - $pin_keepout}]-[expr {$x + 2 * $strap_width + $strap_spacing + $pin_keepout}]
   }
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excludes
+
+# the channel spans hold about as many pins as they have every second track, so pins take every track
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks \
+  {*}$excludes
 
 write_db $flow_dir/1_floorplan.odb
 write_def $flow_dir/1_floorplan.def

@@ -10,6 +10,7 @@ set height_step 2.16
 set macro_halo 2.0
 set tap_distance 25
 set bank_channel 30.0
+set bank_gap 2.16
 set buffer_channel 10.0
 set buffer_gap 2.16
 set row_buffer_order {rb_raw rb_smooth rb_grad0 rb_grad1 rb_edge rb_seg}
@@ -57,4 +58,5 @@ set hold_margin 6
 
 # detailed route and fill
 set route_iterations 64
+set route_markers_allowed 20
 set fillers {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
