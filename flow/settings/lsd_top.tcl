@@ -15,7 +15,7 @@ set tap_distance 25
 
 # pins: west and east in the band of the spine that the strip change keeps, north over the north-row
 # channels, south under the south-row channels
-set pin_margin 2.0
+set pin_margin 0.5
 set south_west_pins {clk_core rst_core_n scan_en scan_mode}
 set south_east_pins {clk_noc rst_noc_n}
 set scan_ports 110
