@@ -68,6 +68,7 @@
       "+test=case +case=r7_frames +gaps=5 +seed=16 +phase_ps=777",
       "+test=case +case=r8_ramp +seed=17 +phase_ps=55",
       "+test=case +case=errors +gaps=1 +backpressure=burst +seed=18 +phase_ps=901",
+      "+test=case +case=r9_merges +backpressure=random +seed=19 +phase_ps=271",
       "+test=reset_core +case=reset_base +gaps=1 +backpressure=slow +resets=4 +seed=31 +phase_ps=503",
       "+test=reset_noc +case=reset_base +backpressure=random +seed=22 +phase_ps=480"
     ],

@@ -1,5 +1,6 @@
 import argparse
 import sys
+from collections import Counter
 from pathlib import Path
 
 import numpy as np
@@ -7,7 +8,7 @@ import numpy as np
 from . import draw
 from .apron import check_frame
 from .casefiles import write_case
-from .config import CONFIG, MALFORMED, PIXEL, SOF, FrameConfig, config_tdata, irq_write
+from .config import CONFIG, ENTRIES, MALFORMED, PIXEL, SOF, FrameConfig, config_tdata, irq_write
 from .stimulus import config_beats, frame_beats, mix, setup_beats
 from .patterns import summary
 from .top import run
@@ -124,6 +125,12 @@ def r4_r5():
 
     stream = Stream(config)
     stream.frame(draw.clip8(image), config)
+
+    # the length and count tests at their thresholds, with LMIN and NMIN new in each frame
+    for k, (lmin, nmin) in enumerate(LENGTH_LIMITS):
+        limits = FrameConfig(owned=64, width=384, height=44, tag=0x46 + k, lmin=lmin, nmin=nmin)
+        stream.configure(limits)
+        stream.frame(threshold_bars(limits, 90 + k), limits, seed=k + 2)
     return stream.beats, """
 The line from (10, 101) to (209, 100) in stripe 0, drawn as the top edge of a band, and its mirror
 image x' = 473 - x in stripe 1 (W = 232). Each gives one segment record; the endpoints are mirrored
@@ -132,7 +139,37 @@ The counts differ by one pixel at the step, because NMS groups the odd bins unev
 diagonally, its mirror bin 5 vertically). A weak horizontal run crosses boundary 1 at row 39 with a
 strong pixel at stripe 1's last owned column, so stripe 2's first owned column is an edge only through
 its apron (single-pass hysteresis).
+
+Four more frames (W = 64, H = 44) test the length at its threshold. Bars four rows high have top and
+bottom edges of one row each, LMIN - 1, LMIN, LMIN + 1 and LMIN + 2 pixels long, in every stripe; a
+row of n pixels passes the length test only from n = LMIN + 1. LMIN is 12, 21, 42 and 51, so that the
+counts at the threshold set and clear every bit from 0 to 5, and NMIN is 8, LMIN, 8 and LMIN - 1. A bar
+across each boundary gives two pieces of LMIN or LMIN + 1 pixels together, tested at the top.
 """
+
+
+LENGTH_LIMITS = ((12, 8), (21, 21), (42, 8), (51, 50))
+
+
+def bar(image, x0, y0, length, delta):
+    """A bar four rows high: its top and bottom edges are single rows of length - 2 pixels."""
+    image[y0, x0:x0 + length] += delta // 2
+    image[y0 + 1:y0 + 3, x0:x0 + length] += delta
+    image[y0 + 3, x0:x0 + length] += delta // 2
+
+
+def threshold_bars(config, seed):
+    w = config.owned
+    lmin = config.lmin
+    image = draw.canvas(config.height, config.width, level=90, seed=seed, amplitude=0)
+    for s in range(6):
+        for k, count in enumerate((lmin - 1, lmin, lmin + 1, lmin + 2)):
+            bar(image, s * w + 4 + (k + s) % 3, 5 + 7 * k, count + 2, 60 if (k + s) % 2 else -50)
+    for b in range(5):
+        count = lmin + b % 2
+        left = count // 2 + b % 3 - 1
+        bar(image, (b + 1) * w - left - 1, 33, count + 2, 60)
+    return draw.clip8(image)
 
 
 def v_valley(image, boundary, row, bottom_x, top_row, right_end, delta):
@@ -393,15 +430,145 @@ def errors():
     third = FrameConfig(owned=w, width=6 * w, height=12, tag=0xE3)
     stream.configure(third)
     stream.frame(image, third, seed=3)
+
+    # heights with bits 0, 1, 7 and 9 to 11 set; the three highest are cut short after 140 rows, fewer
+    # than each would have without its highest bit
+    for k, height in enumerate(TALL_HEIGHTS):
+        tall = FrameConfig(owned=2, width=12, height=height, tag=0xE4 + k)
+        step = draw.canvas(min(height, TALL_ROWS), 12, level=80, seed=95 + k, amplitude=1)
+        step[:, 6 + k % 2:] += 50
+        stream.configure(tall)
+        stream.frame(draw.clip8(step), tall, seed=k + 4)
     return stream.beats, """
 Errors (W = 600, H = 12). The first frame has a grating of period 4 in stripes 1 and 2, which opens
 more than 256 entries in each, so both partitions leave pixels untracked (table overflow counted twice),
 and a malformed beat (pix_tuser = 2'b11) inside it. A pixel beat follows with no frame open. The second
 frame misses pix_tlast on row 2's last beat, carries it on a beat in the middle of row 3, and is cut
-after 9 rows and half a row by the third frame's SOF (short frame). Malformed beats and short frames:
-5 in all.
+after 9 rows and half a row by the third frame's SOF (short frame). Four frames on the narrowest
+stripes (W = 2, FW = 12) with a vertical step follow: heights 643, 1,155 and 2,179, each cut short after
+140 rows, then a whole frame of height 131. Together they set bits 0, 1, 7, 9, 10 and 11 of the
+height, and a frame that lost its highest bit would end before the next SOF. Malformed beats and short
+frames: 8 in all.
 """
 
+
+TALL_HEIGHTS = (0x283, 0x483, 0x883, 0x083)
+TALL_ROWS = 140
+
+
+
+def valleys(image, w, top_row):
+    """A V-shaped edge in every stripe, with arms of slope 1/6 to 1/8."""
+    for s in range(6):
+        x0 = s * w + 6
+        bottom = x0 + 16 + s % 3
+        run_length = 6 + s % 3
+
+        def inside(xs, ys, x0=x0, bottom=bottom, run_length=run_length):
+            top = top_row + 10 - np.abs(xs - bottom) / run_length
+            cover = np.clip(ys - top + 0.5, 0, 1) * np.clip(top + 8 - ys + 0.5, 0, 1)
+            return cover * (xs >= x0) * (xs <= 2 * bottom - x0)
+
+        draw.region(image, inside, 60 if s % 2 else -50)
+
+
+def crossings(image, w, top_row):
+    """Short lines across every boundary at slopes 1, -1, 2.5 and -0.4."""
+    for b in range(5):
+        xb = (b + 1) * w
+        for k, (slope, delta) in enumerate(((1, 50), (-1, -50), (2.5, 60), (-0.4, -40))):
+            y0 = top_row + 10 * k
+            dx = 8 / max(1, abs(slope))
+            draw.stroke(image, xb - dx, y0 - slope * dx / 2, xb + dx, y0 + slope * dx / 2, delta, width=2.5)
+
+
+def gapped_step(image, x0, x1, row, gaps, delta=60, depth=24):
+    """A noise-free step whose edge is two rows thick, with gaps in its upper row. It fades out at both
+    ends and slowly downwards, so that it gives no other edge."""
+    xs = np.arange(x0, x1)
+    fade_x = np.clip((xs - x0) / 8, 0, 1) * np.clip((x1 - 1 - xs) / 8, 0, 1)
+    ys = np.arange(row + 1, row + depth + 1)
+    fade_y = np.clip((row + depth - ys) / (depth - 4), 0, 1)
+    image[row - 6:row + depth + 1, x0:x1] = 90
+    image[row + 1:row + depth + 1, x0:x1] += np.round(delta * np.outer(fade_y, fade_x)).astype(np.int64)
+    for x in gaps:
+        image[row, x] -= delta // 6
+
+
+def diagonal_steps(image, w, rows):
+    """Thin bands along x + y = c across every boundary."""
+    for b in range(5):
+        xb = (b + 1) * w
+        for y0 in rows:
+            c = xb + y0 + 6 + b % 2
+
+            def inside(xs, ys, c=c, y0=y0):
+                along = np.clip(xs + ys - c + 0.5, 0, 1) * np.clip(c + 5 - xs - ys + 0.5, 0, 1)
+                return along * (ys >= y0) * (ys < y0 + 12)
+
+            draw.region(image, inside, 60 if b % 2 else -50)
+
+
+def merge_scene(config, seed):
+    w = config.owned
+    h = config.height
+    image = draw.canvas(h, config.width, level=90, seed=seed, amplitude=1)
+    valleys(image, w, 8)
+    crossings(image, w, 34)
+
+    # gaps at both column parities, at least nine columns apart
+    for s in range(6):
+        x = s * w
+        gapped_step(image, x + 2, x + w - 2, 70, [x + 13 + s % 2, x + 25 + (s // 2) % 2, x + 36 + s % 2])
+        gapped_step(image, x + 2, x + w - 2, 96, [x + 14 + (s + 1) % 2, x + 27 + s % 2])
+
+    image[h - 68:h, :] += draw.texture(68, config.width, seed + 1, 100)
+    return draw.clip8(image)
+
+
+def short_bars(config, seed):
+    """Rows of short bars, close enough to touch after smoothing."""
+    image = draw.canvas(config.height, config.width, level=90, seed=seed, amplitude=1)
+    for k, row in enumerate(range(5, config.height - 8, 5)):
+        for x in range(4 + 3 * (k % 3), config.width - 10, 8):
+            length = 6 + (x // 8 + k) % 2
+            image[row:row + 3, x:x + length] += 50 if (x // 8 + k) % 3 else -50
+    return draw.clip8(image)
+
+
+def narrow_steps(config, seed):
+    h = config.height
+    image = draw.canvas(h, config.width, level=90, seed=seed, amplitude=0)
+    for k, row in enumerate(range(8, h - 12, 24)):
+        gaps = [x for x in range(4, config.width - 4) if (x + k) % 6 == 2]
+        gapped_step(image, 0, config.width, row, gaps, 40, 5)
+    image = draw.clip8(image)
+    diagonal_steps(image, config.owned, range(18, h - 20, 24))
+    return draw.clip8(image)
+
+
+@case
+def r9_merges():
+    scene_config = FrameConfig(owned=50, width=300, height=180, tag=0x91)
+    stream = Stream(scene_config)
+    stream.frame(merge_scene(scene_config, 24), scene_config)
+    bars = FrameConfig(owned=50, width=300, height=120, tag=0x92, lmin=3, nmin=4)
+    stream.configure(bars)
+    stream.frame(short_bars(bars, 26), bars, seed=2)
+    narrow = FrameConfig(owned=8, width=48, height=120, tag=0x93)
+    stream.configure(narrow)
+    stream.frame(narrow_steps(narrow, 27), narrow, seed=3)
+    return stream.beats, """
+Merges in every stripe (run with pix_tvalid high, so that the tracker's pipeline is full). The first
+frame (W = 50, H = 180) holds a V-shaped edge in each stripe, short lines across every boundary at four
+slopes, and two steps per stripe whose edges are two rows thick, with gaps in the upper row: the lower
+row merges the pieces at each gap while the later upper labels of the absorbed piece are still on their
+way through the alias lookup. Rough texture fills the last 68 rows. The second frame (H = 120, LMIN = 3,
+NMIN = 4) is rows of short bars: every stripe opens more than 600 entries, so the free list wraps twice,
+and many segments pass and close in the same row, in entry order. The third frame has the narrowest
+stripes of the case (W = 8): steps with gaps across the whole width, whose merges absorb pieces that
+touch a boundary, and thin diagonal bands across every boundary.
+"""
 
 # what each case is drawn to reach, checked on every generation
 
@@ -416,6 +583,18 @@ def _(block):
     first, mirror = lines
     assert {(s.x0, s.y0, s.x1, s.y1) for s in (first, mirror)} == {(11, 101, 208, 100), (265, 100, 462, 101)}
     assert abs(first.count - mirror.count) <= 1
+
+    for frame, (lmin, nmin) in zip(block.frames[1:], LENGTH_LIMITS):
+        assert (frame.config.lmin, frame.config.nmin) == (lmin, nmin)
+        for tracker in frame.trackers:
+            counts = {entry: e.count for _, entry, e in tracker.closed}
+            tested = {(counts[event[2]], event[3]) for event in tracker.events if event[0] == "close"}
+            assert {(lmin, False), (lmin + 1, True), (lmin + 2, True)} <= tested, (lmin, tracker.stripe)
+            assert (lmin - 1, False) in tested
+        merged = {s.count for s in frame.output if s.merged}
+        assert lmin + 1 in merged and lmin not in merged, (lmin, merged)
+        groups = [e for e in frame.merge.log if e[0] == "new"]
+        assert len(groups) == 10, "a threshold bar does not link across its boundary"
 
 
 @check("r2_alias")
@@ -477,7 +656,39 @@ def _(block):
     first = block.frames[0]
     assert first.trackers[1].overflow and first.trackers[2].overflow
     assert block.frames[1].short and block.frames[1].output[-1].short
-    assert block.status >> 28 == 5
+    assert block.status >> 28 == 8
+    for frame, height in zip(block.frames[3:], TALL_HEIGHTS):
+        assert frame.config.height == height
+        rows = min(height, TALL_ROWS)
+        assert frame.complete_rows == rows and frame.short == (rows < height)
+        # without its highest bit, the height would have ended the frame within the rows sent
+        assert height - (1 << (height.bit_length() - 1)) < rows
+        assert frame.output and not frame.output[0].empty
+    bits = 0
+    for frame in block.frames:
+        bits |= frame.config.height
+    assert bits & 0xE83 == 0xE83
+
+
+@check("r9_merges")
+def _(block):
+    scene, bars, narrow = block.frames
+    for tracker in scene.trackers:
+        # an absorbed entry still met through the upper row nine or more columns after its merge
+        merges = {(e[1], e[2]) for e in tracker.events if e[0] == "merge" and e[1] in (71, 97)}
+        columns = {}
+        for e in tracker.events:
+            if e[0] == "redirect" and (e[1], e[3]) in merges:
+                columns.setdefault((e[1], e[3]), []).append(e[2])
+        assert any(max(c) - min(c) >= 8 for c in columns.values()), tracker.stripe
+    for tracker in bars.trackers:
+        assert sum(1 for e in tracker.events if e[0] == "open") > 2 * ENTRIES, tracker.stripe
+        passing = Counter(e[1] for e in tracker.events if e[0] == "close" and e[3])
+        assert sum(1 for n in passing.values() if n >= 2) >= 10, tracker.stripe
+    for tracker in narrow.trackers[1:5]:
+        assert sum(1 for r in tracker.records if r[0] >> 125 == 2) >= 3, tracker.stripe
+    assert sum(1 for e in narrow.merge.log if e[0] == "new") >= 30
+    assert len(narrow.output) >= 30
 
 
 @check("reset_base")

@@ -15,7 +15,7 @@ from model.top import run
 
 CASES_DIR = Path(__file__).resolve().parents[2] / "tests" / "cases"
 PLANNED = ["workload", "r1_boundary", "r1_hatch", "r2_alias", "r3_slopes", "r4_r5", "r7_frames", "r8_ramp", "r8_step",
-           "errors", "reset_base"]
+           "errors", "reset_base", "r9_merges"]
 
 _runs = {}
 
