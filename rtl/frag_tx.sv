@@ -34,10 +34,12 @@ module frag_tx
   logic [DEPTH-1:0] passed;
   logic [DEPTH-1:0] negative;
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] second_pointer;
+  logic [POINTER_BITS-1:0] write_pointer_next;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [FILL_BITS-1:0] count;
   logic [FILL_BITS-1:0] count_next;
+  logic [DEPTH-1:0] first_slot;
+  logic [DEPTH-1:0] second_slot;
 
   logic gate_enable;
   logic gated_clk;
@@ -55,16 +57,6 @@ module frag_tx
   logic [OFFSET_BITS-1:0] offset;
   logic [XF_BITS-1:0] x_low;
   logic [XF_BITS-1:0] x_high;
-
-  // closure input register
-  logic test_valid;
-  logic [POINTER_BITS-1:0] test_slot;
-  logic [COUNT_BITS-1:0] test_count;
-  logic [SX_BITS-1:0] test_sx;
-  logic [SY_BITS-1:0] test_sy;
-  logic [SXX_BITS-1:0] test_sxx;
-  logic [SXY_BITS-1:0] test_sxy;
-  logic [SYY_BITS-1:0] test_syy;
 
   logic result_valid;
   logic result_pass;
@@ -164,33 +156,42 @@ module frag_tx
   end
 
   // fifo control
-  assign second_pointer = write_pointer + POINTER_BITS'(1);
   assign head_present = count != '0;
   assign head_tested = tested[read_pointer];
   assign frag_valid = head_present & (~head_tested | (resolved[read_pointer] & passed[read_pointer]));
   assign drop = head_present & head_tested & resolved[read_pointer] & ~passed[read_pointer];
   assign pop = drop | (frag_valid & frag_ready);
   assign count_next = count + FILL_BITS'(push_count) - FILL_BITS'(pop);
+  assign write_pointer_next = write_pointer + POINTER_BITS'(push_count);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      first_slot <= DEPTH'(1);
+      second_slot <= DEPTH'(2);
     end else begin
-      write_pointer <= write_pointer + POINTER_BITS'(push_count);
+      write_pointer <= write_pointer_next;
       read_pointer <= read_pointer + POINTER_BITS'(pop);
       count <= count_next;
+      for (int i = 0; i < DEPTH; i++) begin
+        first_slot[i] <= write_pointer_next == POINTER_BITS'(i) && count_next < FILL_BITS'(DEPTH);
+        second_slot[i] <= write_pointer_next + POINTER_BITS'(1) == POINTER_BITS'(i) && count_next < FILL_BITS'(DEPTH - 1);
+      end
     end
   end
 
+  // The next two free slots take the request's beats in every cycle, accepted or not: a beat that is not
+  // accepted lies in a free slot and is overwritten, so the write enables come from registers alone instead of
+  // the acceptance, which fanned out to every bit of the fifo.
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push_count != 2'd0 && write_pointer == POINTER_BITS'(i)) begin
+      if (first_slot[i]) begin
         beat_store[i] <= {~fragment, beat_first};
         tested[i] <= test_request;
         resolved[i] <= 1'b0;
-      end else if (push_count == 2'd2 && second_pointer == POINTER_BITS'(i)) begin
+      end else if (second_slot[i]) begin
         beat_store[i] <= {1'b1, beat_second};
         tested[i] <= 1'b0;
         resolved[i] <= 1'b0;
@@ -212,27 +213,8 @@ module frag_tx
     end
   end
 
-  // closure test of closing entries that touch no boundary column
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      test_valid <= 1'b0;
-    end else begin
-      test_valid <= accept & test_request;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (accept && test_request) begin
-      test_slot <= write_pointer;
-      test_count <= req.count;
-      test_sx <= req.sx;
-      test_sy <= req.sy;
-      test_sxx <= req.sxx;
-      test_sxy <= req.sxy;
-      test_syy <= req.syy;
-    end
-  end
-
+  // closure test of closing entries that touch no boundary column; its gate opens with the fifo's, since an
+  // accepted request may be a test, and its operands enter registers inside it
   closure #(
     .COUNT_BITS(COUNT_BITS),
     .SX_BITS(SX_BITS),
@@ -240,23 +222,24 @@ module frag_tx
     .SXX_BITS(SXX_BITS),
     .SXY_BITS(SXY_BITS),
     .SYY_BITS(SYY_BITS),
-    .SIDE_BITS(POINTER_BITS)
+    .SIDE_BITS(POINTER_BITS),
+    .CLOSURE_LATENCY(10)
   ) u_closure (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_wake(accept & test_request),
-    .in_valid(test_valid),
-    .in_count(test_count),
-    .in_sx(test_sx),
-    .in_sy(test_sy),
-    .in_sxx(test_sxx),
-    .in_sxy(test_sxy),
-    .in_syy(test_syy),
+    .in_wake(req_valid | (count_next != '0)),
+    .in_valid(accept & test_request),
+    .in_count(req.count),
+    .in_sx(req.sx),
+    .in_sy(req.sy),
+    .in_sxx(req.sxx),
+    .in_sxy(req.sxy),
+    .in_syy(req.syy),
     .in_tau(frame_cfg.tau),
     .in_nmin(frame_cfg.nmin),
     .in_lmin(frame_cfg.lmin),
-    .in_side(test_slot),
+    .in_side(write_pointer),
     .out_valid(result_valid),
     .out_pass(result_pass),
     .out_cxy_negative(result_negative),

@@ -262,7 +262,7 @@ module seg_bank_update
   pixel_delta_t flight1_delta;
   logic flight2_valid;
   bank_op_t flight2;
-  pixel_delta_t flight2_delta;
+  seg_entry_t flight2_operand;
   logic write_valid;
   logic [5:0] write_word;
   logic write_add;
@@ -288,7 +288,6 @@ module seg_bank_update
   logic [ENTRY_BITS-1:0] pending_entry_next;
   logic [ENTRY_BITS-1:0] product_entry_next;
   logic write_now;
-  seg_entry_t operand;
   seg_entry_t result;
 
   assign flight1_write = flight1_valid && (flight1.kind == CMD_PIXEL || flight1.kind == CMD_ADD);
@@ -378,7 +377,7 @@ module seg_bank_update
     flight1 <= pending;
     flight1_delta <= pending_delta;
     flight2 <= flight1;
-    flight2_delta <= flight1_delta;
+    flight2_operand <= (flight1.kind == CMD_ADD) ? slot_sums[flight1.slot] : widen(flight1_delta);
     write_word <= flight2.entry[7:2];
     write_add <= flight2.kind == CMD_ADD;
     write_slot <= flight2.slot;
@@ -388,10 +387,10 @@ module seg_bank_update
     end
   end
 
-  // the add: a first pixel stands alone, merged sums come from their slot
+  // the add: a first pixel stands alone; merged sums were taken from their slot a cycle ahead, where they are
+  // held until the write
   always_comb begin
-    operand = (flight2.kind == CMD_ADD) ? slot_sums[flight2.slot] : widen(flight2_delta);
-    result = flight2.open ? operand : add_entry(read_word, operand);
+    result = flight2.open ? flight2_operand : add_entry(read_word, flight2_operand);
   end
 
   assign ram_enable = write_now || issue_read;
