@@ -67,8 +67,10 @@ proc report_clock_tree {file} {
   foreach scene [sta::scenes] {
     set label [$scene name]
     with_output_to_variable text { report_clock_latency -scenes $label -digits 1 }
+    with_output_to_variable inside { report_clock_latency -scenes $label -digits 1 -include_internal_latency }
     set out [open $file a]
     puts $out "\nscene $label\n$text"
+    puts $out "scene $label, with the latency inside hardened blocks and SRAMs\n$inside"
     close $out
   }
 }

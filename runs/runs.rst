@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow at full size, from synthesis at the slow corner to detailed placement and global
-route. Slack is setup at the slow corner with ideal clocks and placement parasitics, before the clock tree, so hold is
-not judged yet. Overflow is the global router's final count of tracks short after its extra rounds. No run has been
-detailed-routed, so there is no DRC count. Area is cell area without taps and macros, in um².
+Each row is one run of the flow at full size, from synthesis at the slow corner to the stage reached. Up to
+placement, slack is setup at the slow corner with ideal clocks and placement parasitics, and hold is not judged. From
+the clock tree on, clocks are propagated, hold is the worst at the slow and fast corners, and slack after detailed
+route comes from extracted wires. Overflow is the global router's final count of tracks short after its extra rounds.
+DRC is the count of markers that the detailed router leaves. Area is cell area without taps, fillers and macros, in
+um².
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +61,23 @@ detailed-routed, so there is no DRC count. Area is cell area without taps and ma
      - not routed
      - not reported
      - ``placement_01b3f5c.rst``
+   * - 3
+     - lsd_stripe
+     - routed, GDS and views
+     - -68.2
+     - -9.8
+     - -18.1 ps
+     - 0
+     - 0
+     - 19,251
+     - ``route_e04b5b4.rst``
+   * - 3
+     - lsd_top
+     - detailed route stopped after six iterations
+     - -53.4 at global route
+     - -1.9 at global route
+     - +4.8 ps at global route
+     - 0
+     - 6,419
+     - 14,023
+     - ``route_e04b5b4.rst``
