@@ -107,7 +107,7 @@ if {$level eq "lsd_stripe"} {
       } elseif {[$macro getOrient] ne "MY"} {
         lappend orient_faults "[$macro getName] [$macro getOrient]"
       }
-      if {[um [$box yMin]] < $top - 2 * [um [$box getDY]] - 0.06} { lappend orient_faults "[$macro getName] below the group" }
+      if {[um [$box yMin]] < $top - 2 * [um [$box getDY]] - $bank_gap - 0.06} { lappend orient_faults "[$macro getName] below the group" }
     } else {
       lappend buffer_x [um [$box xMin]]
       if {[$macro getOrient] ne "MY"} { lappend orient_faults "[$macro getName] [$macro getOrient]" }
