@@ -46,12 +46,12 @@ set_output_delay {*}$noc -min 0 [get_ports {seg_tdata* seg_tlast seg_tvalid}]
 
 # scan chains 0 to 57 run on clk_core and chain 58 on clk_noc
 set core_scan {}
-for {set chain 0} {$chain < 109} {incr chain} { lappend core_scan $chain }
+for {set chain 0} {$chain < 111} {incr chain} { lappend core_scan $chain }
 set_input_delay {*}$core -max 3000 [get_ports [lmap chain $core_scan { format {scan_in[%d]} $chain }]]
 set_input_delay {*}$core -min 0 [get_ports [lmap chain $core_scan { format {scan_in[%d]} $chain }]]
 set_output_delay {*}$core -max 3000 [get_ports [lmap chain $core_scan { format {scan_out[%d]} $chain }]]
 set_output_delay {*}$core -min 0 [get_ports [lmap chain $core_scan { format {scan_out[%d]} $chain }]]
-set_input_delay {*}$noc -max 3000 [get_ports {scan_in[109]}]
-set_input_delay {*}$noc -min 0 [get_ports {scan_in[109]}]
-set_output_delay {*}$noc -max 3000 [get_ports {scan_out[109]}]
-set_output_delay {*}$noc -min 0 [get_ports {scan_out[109]}]
+set_input_delay {*}$noc -max 3000 [get_ports {scan_in[111]}]
+set_input_delay {*}$noc -min 0 [get_ports {scan_in[111]}]
+set_output_delay {*}$noc -max 3000 [get_ports {scan_out[111]}]
+set_output_delay {*}$noc -min 0 [get_ports {scan_out[111]}]

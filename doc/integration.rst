@@ -24,9 +24,9 @@ be left unconnected at the router.
 Scan
 ----
 
-There are 110 scan chains, each at most 1,600 flops, all shifting on the rising edge at 100 MHz with scan_mode and
-scan_en at 1. Chains 0 to 95 belong to the partitions (16 each, partition s on chains 16s to 16s + 15), chains 96 to 108
-to the top's clk_core logic and chain 109 to its clk_noc logic. The scan flops have an inverting output, so data shifted
+There are 112 scan chains, each at most 1,600 flops, all shifting on the rising edge at 100 MHz with scan_mode and
+scan_en at 1. Chains 0 to 95 belong to the partitions (16 each, partition s on chains 16s to 16s + 15), chains 96 to 110
+to the top's clk_core logic and chain 111 to its clk_noc logic. The scan flops have an inverting output, so data shifted
 through a chain of an odd number of flops comes out inverted. Clock gates are transparent while scan_en is 1.
 
 Floorplan and pins

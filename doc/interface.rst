@@ -39,11 +39,11 @@ Ports of lsd_top
      - in
      - shift
      - scan shift enable and test mode; 0 in functional operation
-   * - scan_in[109:0], scan_out[109:0]
+   * - scan_in[111:0], scan_out[111:0]
      - in, out
      - shift
-     - scan chains: bits 16s to 16s+15 belong to partition u_stripe<s>, bits 96 to 108 are the top's clk_core chains and
-       bit 109 its clk_noc chain
+     - scan chains: bits 16s to 16s+15 belong to partition u_stripe<s>, bits 96 to 110 are the top's clk_core chains and
+       bit 111 its clk_noc chain
    * - pix_tdata[159:0], pix_tuser[1:0], pix_tlast, pix_tvalid
      - in
      - clk_core
@@ -69,7 +69,7 @@ Ports of lsd_top
      - clk_core
      - status word
 
-The scan port count is 110: six partitions of 16 chains, 13 chains on clk_core and 1 on clk_noc at the top, each chain
+The scan port count is 112: six partitions of 16 chains, 15 chains on clk_core and 1 on clk_noc at the top, each chain
 at most 1,600 flops. In functional
 operation scan_out carries no defined value.
 

@@ -126,8 +126,8 @@ Scan
 
 Scan is full. Flops are swapped for SDFH cells after the floorplan and stitched by location after global placement. SDFH
 has QN only, so the chains invert. No chain holds more than 1,600 flops. The first synthesis gave about 22,400 flops in
-the partition and 19,400 at the top, so each partition has 16 chains (about 1,400 flops each, with room for growth) and
-the top has 13 on clk_core and 1 on clk_noc. The plan's 8 chains a partition had assumed about 11,500 flops. No chain mixes clocks or ends on a synchronizer's first stage. The top's scan ports carry the
+the partition and, after the closure's longer pipeline, 21,100 on clk_core at the top, so each partition has 16 chains
+(about 1,400 flops each, with room for growth) and the top has 15 on clk_core and 1 on clk_noc. The plan's 8 chains a partition had assumed about 11,500 flops. No chain mixes clocks or ends on a synchronizer's first stage. The top's scan ports carry the
 partitions' chains directly.
 
 Floorplan

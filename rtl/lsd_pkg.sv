@@ -9,7 +9,7 @@ package lsd_pkg;
 
   // partition and top scan chains
   localparam int STRIPE_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CORE_CHAINS = 13;
+  localparam int TOP_SCAN_CORE_CHAINS = 15;
   localparam int TOP_SCAN_NOC_CHAINS = 1;
   localparam int TOP_SCAN_CHAINS = STRIPES * STRIPE_SCAN_CHAINS + TOP_SCAN_CORE_CHAINS + TOP_SCAN_NOC_CHAINS;
 

@@ -18,7 +18,7 @@ set tap_distance 25
 set pin_margin 0.5
 set south_west_pins {clk_core rst_core_n scan_en scan_mode}
 set south_east_pins {clk_noc rst_noc_n}
-set scan_ports 110
+set scan_ports 112
 
 # power grid: the M5 straps, which pins keep clear of
 set strap_width 0.12
@@ -37,7 +37,7 @@ set pin_layer_vertical M5
 set sdc_func constraints/lsd_top.func.sdc
 
 # scan: clock, first chain, chains; the partitions' chains 0 to 95 pass straight through
-set scan_chains {clk_core 96 13 clk_noc 109 1}
+set scan_chains {clk_core 96 15 clk_noc 111 1}
 set max_chain_length 1600
 set synchronizer_stages {sync_stage1 sync_stage2 {rst_sync_n[0]} {rst_sync_n[1]}}
 
