@@ -8,7 +8,8 @@ import numpy as np
 from . import draw
 from .apron import check_frame
 from .casefiles import write_case
-from .config import CONFIG, ENTRIES, MALFORMED, PIXEL, SOF, FrameConfig, config_tdata, irq_write
+from .config import (CONFIG, ENTRIES, MALFORMED, PIXEL, REG_CLOSE, REG_FLOOR, REG_FRAME, REG_GEOMETRY, REG_LENGTH,
+                     REG_THRESH, SOF, FrameConfig, config_tdata, irq_write, register_writes)
 from .stimulus import config_beats, frame_beats, mix, setup_beats
 from .patterns import summary
 from .top import run
@@ -262,16 +263,29 @@ def r7_frames():
 
     stream = Stream(first)
     stream.frame(image, first)
-    stream.configure(second)
+    stream.beats += config_beats(noisy_writes(second))
     stream.frame(image, second, seed=2)
     stream.configure(third)
     stream.frame(image, third, seed=3)
     return stream.beats, """
 Three frames of one image (W = 64, H = 24). The second frame's configuration beats follow the first
 frame's last beat at once, with a new tag and LMIN = 13, and its SOF follows them: the first frame must
-finish under its own tag and LMIN = 10. A segment lies on the last tracked row (19), and a 12-pixel one
+finish under its own tag and LMIN = 10. Those beats first write all ones to address 0, to every frame
+register and to unknown addresses, then the frame's values with every ignored bit set, so that only the
+listed bits and the last write to each address count. A segment lies on the last tracked row (19), and a 12-pixel one
 passes LMIN = 10 only. The third frame is followed by an idle stream and must end by its height alone.
 """
+
+
+# bits that each frame register uses
+REGISTER_BITS = {REG_THRESH: 0x07FF07FF, REG_FLOOR: 0x000707FF, REG_CLOSE: 0x003FFFFF, REG_LENGTH: 0x000003FF,
+                 REG_GEOMETRY: 0x03FF1FFF, REG_FRAME: 0x00FF1FFF}
+
+
+def noisy_writes(config):
+    """Writes of all ones to every address but REG_IRQ, then config's values with the unused bits set."""
+    writes = [(address, 0xFFFFFFFF) for address in (0x00, *REGISTER_BITS, 0x08, 0x7F, 0x80, 0xFF)]
+    return writes + [(address, data | ~REGISTER_BITS[address] & 0xFFFFFFFF) for address, data in register_writes(config)]
 
 
 @case
@@ -431,24 +445,33 @@ def errors():
     stream.configure(third)
     stream.frame(image, third, seed=3)
 
+    # the grating in stripe 1 for ten rows only: the overflow flag must hold through the rows after it
+    fourth = FrameConfig(owned=w, width=6 * w, height=20, tag=0xE4)
+    burst = draw.canvas(20, 6 * w, level=90, seed=92, amplitude=0)
+    burst[:10, w + 10:2 * w - 10] += grating[w + 10:2 * w - 10]
+    stream.configure(fourth)
+    stream.frame(draw.clip8(burst), fourth, seed=4)
+
     # heights with bits 0, 1, 7 and 9 to 11 set; the three highest are cut short after 140 rows, fewer
     # than each would have without its highest bit
     for k, height in enumerate(TALL_HEIGHTS):
-        tall = FrameConfig(owned=2, width=12, height=height, tag=0xE4 + k)
+        tall = FrameConfig(owned=2, width=12, height=height, tag=0xE5 + k)
         step = draw.canvas(min(height, TALL_ROWS), 12, level=80, seed=95 + k, amplitude=1)
         step[:, 6 + k % 2:] += 50
         stream.configure(tall)
-        stream.frame(draw.clip8(step), tall, seed=k + 4)
+        stream.frame(draw.clip8(step), tall, seed=k + 5)
     return stream.beats, """
-Errors (W = 600, H = 12). The first frame has a grating of period 4 in stripes 1 and 2, which opens
-more than 256 entries in each, so both partitions leave pixels untracked (table overflow counted twice),
-and a malformed beat (pix_tuser = 2'b11) inside it. A pixel beat follows with no frame open. The second
+Errors (W = 600, H = 12). The first frame has a grating of period 4 in stripes 1 and 2, which opens more
+than 256 entries in each, so both partitions leave pixels untracked (table overflow counted twice), and
+a malformed beat (pix_tuser = 2'b11) inside it. A pixel beat follows with no frame open. The second
 frame misses pix_tlast on row 2's last beat, carries it on a beat in the middle of row 3, and is cut
-after 9 rows and half a row by the third frame's SOF (short frame). Four frames on the narrowest
-stripes (W = 2, FW = 12) with a vertical step follow: heights 643, 1,155 and 2,179, each cut short after
-140 rows, then a whole frame of height 131. Together they set bits 0, 1, 7, 9, 10 and 11 of the
-height, and a frame that lost its highest bit would end before the next SOF. Malformed beats and short
-frames: 8 in all.
+after 9 rows and half a row by the third frame's SOF (short frame). A fourth frame (H = 20) has the
+grating in stripe 1's first ten rows only, so its partition leaves pixels untracked in rows 4 to 9 and
+must still report the overflow with the frame's end, ten rows of beats later. Four frames on the
+narrowest stripes (W = 2, FW = 12) with a vertical step follow: heights 643, 1,155 and 2,179, each cut
+short after 140 rows, then a whole frame of height 131. Together they set bits 0, 1, 7, 9, 10 and 11 of
+the height, and a frame that lost its highest bit would end before the next SOF. Malformed beats and
+short frames: 8 in all.
 """
 
 
@@ -621,6 +644,9 @@ def _(block):
     short = [[s for s in f.output if s.count == 12] for f in block.frames]
     assert short[0] and not short[1] and short[2], "LMIN does not follow its frame"
     assert all(any(max(s.y0, s.y1) == 19 for s in f.output) for f in block.frames)
+    assert block.frames[1].config == FrameConfig(owned=64, width=384, height=24, tag=0x22, lmin=13)
+    writes = noisy_writes(block.frames[1].config)
+    assert {a for a, _ in writes} >= {0, 8, 0xFF} | set(REGISTER_BITS) and all(d >> 31 for _, d in writes)
 
 
 @check("r8_ramp")
@@ -657,7 +683,11 @@ def _(block):
     assert first.trackers[1].overflow and first.trackers[2].overflow
     assert block.frames[1].short and block.frames[1].output[-1].short
     assert block.status >> 28 == 8
-    for frame, height in zip(block.frames[3:], TALL_HEIGHTS):
+    burst = block.frames[3].trackers[1]
+    untracked = {e[1] for e in burst.events if e[0] == "untracked"}
+    assert burst.overflow and untracked and max(untracked) < block.frames[3].config.height - 8
+    assert sum(t.overflow for t in block.frames[3].trackers) == 1
+    for frame, height in zip(block.frames[4:], TALL_HEIGHTS):
         assert frame.config.height == height
         rows = min(height, TALL_ROWS)
         assert frame.complete_rows == rows and frame.short == (rows < height)
