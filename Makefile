@@ -20,8 +20,7 @@ VIEWS := $(ABSTRACT) $(foreach view,v spef sdc,$(STRIPE)/abstract/lsd_stripe.$(v
 	stripe top ci check-floorplan early-stripe early-top bench-stripe bench-top sim-long sim-four-state clean-flow
 .DELETE_ON_ERROR:
 
-# the top stops at its detailed route's checkpoint until that route closes
-all: gds-stripe views revb pictures
+all: gds-stripe views gds-top revb pictures
 
 stripe: gds-stripe views
 top: gds-top
@@ -140,9 +139,9 @@ runs/lsd_stripe_routed.png: $(STRIPE)/final.odb flow/picture.tcl
 	mkdir -p runs
 	$(call picture,$(STRIPE)/final.def,$@)
 
-runs/lsd_top_routed.png: $(TOP)/6_2_detail_route.odb $(ABSTRACT) flow/picture.tcl
+runs/lsd_top_routed.png: $(TOP)/final.odb $(ABSTRACT) flow/picture.tcl
 	mkdir -p runs
-	$(call picture,$(TOP)/6_2_detail_route.def,$@,$(STRIPE)/abstract/lsd_stripe.lef)
+	$(call picture,$(TOP)/final.def,$@,$(STRIPE)/abstract/lsd_stripe.lef)
 
 # checks
 check-floorplan: $(STRIPE)/4_place.odb $(TOP)/4_place.odb

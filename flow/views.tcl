@@ -28,7 +28,87 @@ write_timing_model -library_name lsd_stripe_$corner $flow_dir/abstract/lsd_strip
 
 # layout, netlist, parasitics and constraints once, with the slow view
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $flow_dir/abstract/lsd_stripe.lef
+  write_abstract_lef -bloat_occupied_layers $flow_dir/abstract/lsd_stripe_cover.lef
+
+  # the cover obstruction hid the signal pins and reached past the edge, so the top's router found no legal
+  # way into any pin; each pin gets a corridor through it from the edge, as wide as the spacing to wide metal
+  # on either side and that spacing plus a wire deeper than the pin, since the cover counts as wide metal
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set corridors [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set side [$layer getSpacing [$die dx] 0]
+        set depth [expr {$side + [$layer getWidth]}]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        set far [expr {[$die dx] + [$die dy]}]
+        if {$y0 <= [$die yMin]} {
+          set corridor [list [expr {$x0 - $side}] -$far [expr {$x1 + $side}] [expr {$y1 + $depth}]]
+        } elseif {$y1 >= [$die yMax]} {
+          set corridor [list [expr {$x0 - $side}] [expr {$y0 - $depth}] [expr {$x1 + $side}] $far]
+        } elseif {$x0 <= [$die xMin]} {
+          set corridor [list -$far [expr {$y0 - $side}] [expr {$x1 + $depth}] [expr {$y1 + $side}]]
+        } else {
+          set corridor [list [expr {$x0 - $depth}] [expr {$y0 - $side}] $far [expr {$y1 + $side}]]
+        }
+        dict lappend corridors [$layer getName] $corridor
+      }
+    }
+  }
+
+  # each cover rectangle less the corridors, in bands between the corridors' edges
+  proc carve {rect corridors dbu} {
+    lassign [lmap value $rect { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    set edges [list $y0 $y1]
+    foreach corridor $corridors {
+      foreach y [list [lindex $corridor 1] [lindex $corridor 3]] { if {$y > $y0 && $y < $y1} { lappend edges $y } }
+    }
+    set edges [lsort -integer -unique $edges]
+    set rects {}
+    foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
+      set gaps {}
+      foreach corridor $corridors {
+        lassign $corridor cx0 cy0 cx1 cy1
+        if {$cy0 <= $bottom && $cy1 >= $top && $cx1 > $x0 && $cx0 < $x1} { lappend gaps [list $cx0 $cx1] }
+      }
+      set x $x0
+      foreach gap [lsort -integer -index 0 $gaps] {
+        lassign $gap gx0 gx1
+        if {$gx0 > $x} { lappend rects [list $x $bottom $gx0 $top] }
+        set x [expr {max($x, $gx1)}]
+      }
+      if {$x < $x1} { lappend rects [list $x $bottom $x1 $top] }
+    }
+    return $rects
+  }
+
+  set in [open $flow_dir/abstract/lsd_stripe_cover.lef]
+  set lines [split [read $in] \n]
+  close $in
+  set out [open $flow_dir/abstract/lsd_stripe.lef w]
+  set obstruction 0
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set obstruction 1 }
+    if {$obstruction} { regexp {^\s*LAYER\s+(\S+)} $line -> layer }
+    if {$obstruction && [dict exists $corridors $layer] && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+      foreach rect [carve [list $x0 $y0 $x1 $y1] [dict get $corridors $layer] $dbu] {
+        puts $out "     RECT  [join [lmap value $rect { format %.3f [expr {double($value) / $dbu}] }]] ;"
+      }
+      continue
+    }
+    puts $out $line
+  }
+  close $out
+  puts "abstract: [dict size $corridors] pin layers given corridors, [llength [concat {*}[dict values $corridors]]] pins"
+
   write_verilog $flow_dir/abstract/lsd_stripe.v
   write_spef $flow_dir/abstract/lsd_stripe.spef
   write_sdc $flow_dir/abstract/lsd_stripe.sdc

@@ -55,8 +55,7 @@ set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set sram_buffer_offset 3.0
 set hold_margin 2
 
-# detailed route and fill: the top's route does not close yet (markers along the partitions' edges on M5
-# and M6), so it stops after a few iterations at a checkpoint for the record
-set route_iterations 6
+# detailed route and fill
+set route_iterations 64
 set route_markers_allowed 20
 set fillers {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
