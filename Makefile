@@ -48,10 +48,10 @@ $(STRIPE)/2_pdn.odb: $(STRIPE)/1_floorplan.odb flow/pdn_stripe.tcl
 
 # hand-off views of the routed partition, one corner a session
 $(STRIPE)/abstract/lsd_stripe.lef $(STRIPE)/abstract/lsd_stripe_SS.lib $(STRIPE)/abstract/lsd_stripe.v \
-$(STRIPE)/abstract/lsd_stripe.spef $(STRIPE)/abstract/lsd_stripe.sdc &: $(STRIPE)/final.odb flow/views.tcl
+$(STRIPE)/abstract/lsd_stripe.spef $(STRIPE)/abstract/lsd_stripe.sdc &: $(STRIPE)/final.odb flow/views.tcl flow/report.tcl
 	$(call layout,lsd_stripe,flow/views.tcl,7_views_SS,FLOW_CORNER=SS)
 
-$(STRIPE)/abstract/lsd_stripe_%.lib: $(STRIPE)/final.odb flow/views.tcl
+$(STRIPE)/abstract/lsd_stripe_%.lib: $(STRIPE)/final.odb flow/views.tcl flow/report.tcl
 	$(call layout,lsd_stripe,flow/views.tcl,7_views_$*,FLOW_CORNER=$*)
 
 $(STRIPE)/final.gds: $(STRIPE)/final.odb flow/gds_merge.py
@@ -113,7 +113,8 @@ $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/4_place.odb flow/cts.tcl flow/report.tcl 
 $(BUILD)/$(1)/6_1_global_route.odb: $(BUILD)/$(1)/5_cts.odb flow/global_route.tcl flow/report.tcl
 	$$(call layout,$(1),flow/global_route.tcl,6_1_global_route)
 
-$(BUILD)/$(1)/6_2_detail_route.odb: $(BUILD)/$(1)/6_1_global_route.odb flow/detail_route.tcl
+$(BUILD)/$(1)/6_2_detail_route.odb: $(BUILD)/$(1)/6_1_global_route.odb flow/detail_route.tcl flow/report.tcl \
+	flow/settings/$(1).tcl
 	$$(call layout,$(1),flow/detail_route.tcl,6_2_detail_route)
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/6_2_detail_route.odb flow/finish.tcl flow/report.tcl

@@ -1,6 +1,7 @@
 source flow/settings/$::env(FLOW_DESIGN).tcl
 set corners $timing_corners
 source flow/libraries.tcl
+source flow/report.tcl
 set_thread_count $::env(FLOW_THREADS)
 read_db $flow_dir/6_1_global_route.odb
 set ::clock_tree_built 1
@@ -26,12 +27,15 @@ set drc_report $flow_dir/6_2_route_drc.rpt
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1
 
-# hold once more on extracted wires, where the estimates missed it at the SRAM inputs by up to 17 ps,
-# and the changed nets routed again; setup repair here gave back more than it won, so it is left out.
-# A route with markers left cannot be extracted, and stops at its checkpoint
+# hold on extracted wires at both corners, each round with the changed nets routed again, until a route
+# meets hold; setup is left to the stages before. A route with markers left cannot be extracted, and stops
+# at its checkpoint
 set markers [route_markers $drc_report]
-if {$markers <= $route_markers_allowed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+for {set round 1} {$round <= $hold_rounds && $markers <= $route_markers_allowed} {incr round} {
+  read_extraction $platform/rcx_patterns.rules $flow_dir/6_2_route.spef
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "hold round %d: worst hold %.1f ps on extracted wires" $round $hold]
+  if {$hold >= 0} break
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

@@ -20,7 +20,7 @@ write_def $flow_dir/final.def
 write_sdc $flow_dir/final.sdc
 
 # figures on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extraction $platform/rcx_patterns.rules $flow_dir/final.spef
 drt::check_drc -output_file $flow_dir/6_3_drc.rpt
 report_clock_tree $flow_dir/6_3_clock.rpt
 report_stage $flow_dir/6_3_final.rpt

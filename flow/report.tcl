@@ -112,3 +112,15 @@ proc report_stage {file} {
   report_checks -path_delay min -group_path_count 10 -format end >> $file
   report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $file
 }
+
+# extracted wires, handed to the timer through SPEF at each corner: extraction alone does not reach the timer
+# in every layout tool, and a SPEF read without a corner serves only one
+proc read_extraction {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  if {[llength $::corners] > 1} {
+    foreach corner $::corners { read_spef -corner $corner $spef }
+  } else {
+    read_spef $spef
+  }
+}

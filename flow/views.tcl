@@ -1,5 +1,6 @@
 source flow/settings/$::env(FLOW_DESIGN).tcl
 source flow/libraries.tcl
+source flow/report.tcl
 set_thread_count $::env(FLOW_THREADS)
 read_db $flow_dir/final.odb
 file mkdir $flow_dir/abstract
@@ -21,7 +22,7 @@ set ::clock_tree_built 1
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extraction $platform/rcx_patterns.rules $flow_dir/abstract/views_$corner.spef
 
 # one corner a session, so that each view keeps its own clock-to-output
 write_timing_model -library_name lsd_stripe_$corner $flow_dir/abstract/lsd_stripe_$corner.lib

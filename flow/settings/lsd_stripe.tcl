@@ -58,5 +58,6 @@ set hold_margin 6
 
 # detailed route and fill
 set route_iterations 64
+set hold_rounds 3
 set route_markers_allowed 20
 set fillers {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
