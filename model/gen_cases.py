@@ -264,16 +264,19 @@ def r7_frames():
     stream = Stream(first)
     stream.frame(image, first)
     stream.beats += config_beats(noisy_writes(second))
-    stream.frame(image, second, seed=2)
-    stream.configure(third)
+    # the third frame's configuration follows the second frame's SOF at once
+    beats = frame_beats(image, second, seed=2)
+    stream.beats += beats[:1] + setup_beats(third, irq=False) + beats[1:]
     stream.frame(image, third, seed=3)
     return stream.beats, """
 Three frames of one image (W = 64, H = 24). The second frame's configuration beats follow the first
 frame's last beat at once, with a new tag and LMIN = 13, and its SOF follows them: the first frame must
 finish under its own tag and LMIN = 10. Those beats first write all ones to address 0, to every frame
 register and to unknown addresses, then the frame's values with every ignored bit set, so that only the
-listed bits and the last write to each address count. A segment lies on the last tracked row (19), and a 12-pixel one
-passes LMIN = 10 only. The third frame is followed by an idle stream and must end by its height alone.
+listed bits and the last write to each address count. The third frame's configuration (LMIN = 10) comes
+right after the second frame's SOF beat and must wait until that beat has reached every partition. A
+segment lies on the last tracked row (19), and a 12-pixel one passes LMIN = 10 only. The third frame is
+followed by an idle stream and must end by its height alone.
 """
 
 
@@ -452,11 +455,12 @@ def errors():
     stream.configure(fourth)
     stream.frame(draw.clip8(burst), fourth, seed=4)
 
-    # heights with bits 0, 1, 7 and 9 to 11 set; the three highest are cut short after 140 rows, fewer
+    # heights with bits 0, 1, 7 and 9 to 11 set; the three highest are cut short after 24 rows, more
     # than each would have without its highest bit
     for k, height in enumerate(TALL_HEIGHTS):
         tall = FrameConfig(owned=2, width=12, height=height, tag=0xE5 + k)
-        step = draw.canvas(min(height, TALL_ROWS), 12, level=80, seed=95 + k, amplitude=1)
+        rows = height if height < 0x200 else TALL_ROWS
+        step = draw.canvas(rows, 12, level=80, seed=95 + k, amplitude=1)
         step[:, 6 + k % 2:] += 50
         stream.configure(tall)
         stream.frame(draw.clip8(step), tall, seed=k + 5)
@@ -468,15 +472,15 @@ frame misses pix_tlast on row 2's last beat, carries it on a beat in the middle 
 after 9 rows and half a row by the third frame's SOF (short frame). A fourth frame (H = 20) has the
 grating in stripe 1's first ten rows only, so its partition leaves pixels untracked in rows 4 to 9 and
 must still report the overflow with the frame's end, ten rows of beats later. Four frames on the
-narrowest stripes (W = 2, FW = 12) with a vertical step follow: heights 643, 1,155 and 2,179, each cut
-short after 140 rows, then a whole frame of height 131. Together they set bits 0, 1, 7, 9, 10 and 11 of
+narrowest stripes (W = 2, FW = 12) with a vertical step follow: heights 523, 1,035 and 2,059, each cut
+short after 24 rows, then a whole frame of height 131. Together they set bits 0, 1, 7, 9, 10 and 11 of
 the height, and a frame that lost its highest bit would end before the next SOF. Malformed beats and
 short frames: 8 in all.
 """
 
 
-TALL_HEIGHTS = (0x283, 0x483, 0x883, 0x083)
-TALL_ROWS = 140
+TALL_HEIGHTS = (0x20B, 0x40B, 0x80B, 0x083)
+TALL_ROWS = 24
 
 
 
@@ -689,7 +693,7 @@ def _(block):
     assert sum(t.overflow for t in block.frames[3].trackers) == 1
     for frame, height in zip(block.frames[4:], TALL_HEIGHTS):
         assert frame.config.height == height
-        rows = min(height, TALL_ROWS)
+        rows = height if height < 0x200 else TALL_ROWS
         assert frame.complete_rows == rows and frame.short == (rows < height)
         # without its highest bit, the height would have ended the frame within the rows sent
         assert height - (1 << (height.bit_length() - 1)) < rows
