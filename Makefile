@@ -98,7 +98,7 @@ define shared_stages
 $(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/2_pdn.odb flow/scan_swap.tcl
 	$$(call layout,$(1),flow/scan_swap.tcl,3_scan)
 
-$(BUILD)/$(1)/4_1_global.odb: $(BUILD)/$(1)/3_scan.odb flow/global_place.tcl
+$(BUILD)/$(1)/4_1_global.odb: $(BUILD)/$(1)/3_scan.odb flow/global_place.tcl flow/settings/$(1).tcl
 	$$(call layout,$(1),flow/global_place.tcl,4_1_global)
 
 $(BUILD)/$(1)/4_2_stitch.odb: $(BUILD)/$(1)/4_1_global.odb flow/scan_stitch.tcl

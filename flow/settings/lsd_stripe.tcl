@@ -43,7 +43,8 @@ set scan_chains {clk_core 0 16}
 set max_chain_length 1600
 set synchronizer_stages {}
 
-# placement
+# placement; the output registers are left to the placer
+set port_registers {}
 set place_density 0.70
 set dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
 

@@ -41,7 +41,9 @@ set scan_chains {clk_core 96 15 clk_noc 111 1}
 set max_chain_length 1600
 set synchronizer_stages {sync_stage1 sync_stage2 {rst_sync_n[0]} {rst_sync_n[1]}}
 
-# placement
+# placement: the status outputs' registers stand beside the north pins, since the placer kept them in the
+# spine; fixed at their pins too, the stream outputs' registers pulled the reset tree apart (-250 ps)
+set port_registers {vc_*}
 set place_density 0.60
 set dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
 
