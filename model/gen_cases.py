@@ -585,6 +585,13 @@ def r9_merges():
     narrow = FrameConfig(owned=8, width=48, height=120, tag=0x93)
     stream.configure(narrow)
     stream.frame(narrow_steps(narrow, 27), narrow, seed=3)
+
+    # rough texture in which stripe 4 absorbs entry 255 and meets its label again
+    last = FrameConfig(owned=50, width=300, height=72, tag=0x94)
+    rough = draw.canvas(72, 300, level=90, seed=401, amplitude=1)
+    rough[4:, :] += draw.texture(68, 300, 402, 100)
+    stream.configure(last)
+    stream.frame(draw.clip8(rough), last, seed=4)
     return stream.beats, """
 Merges in every stripe (run with pix_tvalid high, so that the tracker's pipeline is full). The first
 frame (W = 50, H = 180) holds a V-shaped edge in each stripe, short lines across every boundary at four
@@ -594,7 +601,9 @@ way through the alias lookup. Rough texture fills the last 68 rows. The second f
 NMIN = 4) is rows of short bars: every stripe opens more than 600 entries, so the free list wraps twice,
 and many segments pass and close in the same row, in entry order. The third frame has the narrowest
 stripes of the case (W = 8): steps with gaps across the whole width, whose merges absorb pieces that
-touch a boundary, and thin diagonal bands across every boundary.
+touch a boundary, and thin diagonal bands across every boundary. In the fourth frame, rough texture
+(W = 50, H = 72), stripe 4 merges away entry 255, the last of the free list's first pass, and later
+pixels reach it through their upper labels.
 """
 
 # what each case is drawn to reach, checked on every generation
@@ -706,7 +715,7 @@ def _(block):
 
 @check("r9_merges")
 def _(block):
-    scene, bars, narrow = block.frames
+    scene, bars, narrow, last = block.frames
     for tracker in scene.trackers:
         # an absorbed entry still met through the upper row nine or more columns after its merge
         merges = {(e[1], e[2]) for e in tracker.events if e[0] == "merge" and e[1] in (71, 97)}
@@ -723,6 +732,10 @@ def _(block):
         assert sum(1 for r in tracker.records if r[0] >> 125 == 2) >= 3, tracker.stripe
     assert sum(1 for e in narrow.merge.log if e[0] == "new") >= 30
     assert len(narrow.output) >= 30
+    tracker = last.trackers[4]
+    absorbed = [e for e in tracker.events if e[0] == "merge" and e[2] == ENTRIES - 1]
+    assert absorbed and any(e[0] == "redirect" and e[3] == ENTRIES - 1 and e[4] == absorbed[0][3]
+                            for e in tracker.events[tracker.events.index(absorbed[0]):])
 
 
 @check("reset_base")
