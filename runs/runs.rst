@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow at full size, from synthesis at the slow corner to the stage reached. Up to
 placement, slack is setup at the slow corner with ideal clocks and placement parasitics, and hold is not judged. From
 the clock tree on, clocks are propagated, hold is the worst at the slow and fast corners, and slack after detailed
-route comes from extracted wires. Overflow is the global router's final count of tracks short after its extra rounds.
+route comes from extracted wires; in run 3 the extraction did not reach the timer, so its figures after the route
+are on pin loads alone. Overflow is the global router's final count of tracks short after its extra rounds.
 DRC is the count of markers that the detailed router leaves. Area is cell area without taps, fillers and macros, in
 um².
 
@@ -81,3 +82,23 @@ um².
      - 6,419
      - 14,023
      - ``route_e04b5b4.rst``
+   * - 4
+     - lsd_stripe
+     - routed, GDS and views
+     - -75.6
+     - -50.8
+     - +6.0 ps
+     - 1
+     - 0
+     - 19,038
+     - ``route_d5284d8.rst``
+   * - 4
+     - lsd_top
+     - routed and GDS
+     - -7.0
+     - -0.04
+     - +4.2 ps
+     - 1
+     - 0
+     - 15,855
+     - ``route_d5284d8.rst``
