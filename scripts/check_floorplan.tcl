@@ -316,12 +316,16 @@ foreach inst $cells {
 }
 if {$loose} { lappend chain_faults "$loose scan flops on no chain" }
 
-# at the top, the partitions' chains pass from the top's ports straight to the partitions' pins
+# at the top, the partitions' chains pass from the top's ports straight to the partitions' pins, as many
+# a partition as its abstract has scan inputs
 if {$level eq "lsd_top"} {
+  set partition_chains [llength [lmap term [[[lindex $partitions 0] getMaster] getMTerms] {
+    expr {[string match {scan_in\[*\]} [$term getName]] ? 1 : [continue]}
+  }]]
   foreach macro $partitions {
     regexp {(\d+)} [$macro getName] -> index
-    for {set chain 0} {$chain < 8} {incr chain} {
-      set port [expr {8 * $index + $chain}]
+    for {set chain 0} {$chain < $partition_chains} {incr chain} {
+      set port [expr {$partition_chains * $index + $chain}]
       set found 0
       foreach sink [sinks_through_buffers [[$block findBTerm "scan_in\[$port\]"] getNet]] {
         if {[lindex $sink 0] eq $macro && [lindex $sink 1] eq "scan_in\[$chain\]"} { set found 1 }
