@@ -156,10 +156,10 @@ early-top: $(TOP)/4_place.odb
 	signoff run -j $(THREADS) signoff/lsd_top.toml --early $(TOP)/4_place.def --out build/signoff-early-lsd_top
 
 bench-stripe:
-	signoff run -j $(THREADS) signoff/lsd_stripe.toml --only lock,design,bench --out build/signoff-bench-lsd_stripe
+	signoff run -j $(THREADS) signoff/lsd_stripe.toml --only lock,design,bench,mutants --out build/signoff-bench-lsd_stripe
 
 bench-top:
-	signoff run -j $(THREADS) signoff/lsd_top.toml --only lock,design,bench --out build/signoff-bench-lsd_top
+	signoff run -j $(THREADS) signoff/lsd_top.toml --only lock,design,bench,mutants --out build/signoff-bench-lsd_top
 
 # the project's own runs of the bench: the long regression, and a short four-state run for unknowns after reset
 bench_files = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/lsd_top.json)
