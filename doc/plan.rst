@@ -184,6 +184,37 @@ pin edges facing a 30 um centre channel that holds the update units. The six row
 the west edge, with a pin channel between the columns. The pixel and configuration pins lie on the west part of the south
 edge, clock, reset and scan in the middle, and the record and status pins on the east part.
 
+Size
+----
+
+The plan estimated 48,000 cells in each partition and 30,000 at the top, about 318,000 as placed. The first full
+synthesis at two pixels a clock gave about 157,000 cells in the partition, most of them in the tracker's tables, which
+the plan had not costed: an alias table and a free list of 256 entries each, an age key for every entry, and four bank
+update units with their combiners and forwarding. The age key gave way to the survivor rule of design review D1, and
+the tables and update units were built leaner. The run at commit d5284d8 has 111,993 synthesized and 117,893 placed
+cells in the partition (22,781 flops) and 70,771 placed at the top (21,442 flops), so about 778,000 cells as placed,
+two and a half times the estimate. The count is what the specified function costs at this clock; nothing was added or
+left out to move it. At one pixel a clock the throughput goal cannot be met, so the count was not taken at P = 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, run at d5284d8
+     - lsd_stripe
+     - lsd_top
+   * - core or die
+     - 213.408 × 213.840 um core
+     - 668.224 × 513.000 um die
+   * - utilization at placement
+     - 63.4%
+     - 83.9%, partitions included
+   * - spine before and after the strip change
+     -
+     - 77.32 um and 46.54 um
+   * - strip given away
+     -
+     - 30.78 um (114 rows)
+
 Power
 -----
 
