@@ -288,7 +288,8 @@ REGISTER_BITS = {REG_THRESH: 0x07FF07FF, REG_FLOOR: 0x000707FF, REG_CLOSE: 0x003
 def noisy_writes(config):
     """Writes of all ones to every address but REG_IRQ, then config's values with the unused bits set."""
     writes = [(address, 0xFFFFFFFF) for address in (0x00, *REGISTER_BITS, 0x08, 0x7F, 0x80, 0xFF)]
-    return writes + [(address, data | ~REGISTER_BITS[address] & 0xFFFFFFFF) for address, data in register_writes(config)]
+    unused = {address: ~bits & 0xFFFFFFFF for address, bits in REGISTER_BITS.items()}
+    return writes + [(address, data | unused[address]) for address, data in register_writes(config)]
 
 
 @case
