@@ -52,7 +52,9 @@ Open (each is listed in `signoff/pending` or in the run records):
   placement). The trial target of no worse than 36 ps at placement is met by neither level yet.
 - Size: about 778,000 cells as placed against the requirement's 320,000. The partition, at about 118,000 cells, is
   also above the 110,000 that one whole sign-off run of a level fits on this machine.
-- Mutants: the bench catches 83% at the top and 80% in the partition, against 85%.
+- Mutants: the bench catches 83% at the top and 80% in the partition, against 85%. At the top the sign-off command
+  could not try the survivors for differences that no output uses, since the design is too large for it; that row of
+  `signoff/pending` starts with `tool:`, and the survivors were read by hand instead (each is named there).
 - Sign-off: no whole run yet, so equivalence, crossings, gate-level simulation, coverage, power, IR drop, DRC and LVS
   are unjudged. The equivalence check is not in CI yet.
 - The project's own scripts for the scan shift simulation through every chain, flat timing across the levels, idle
