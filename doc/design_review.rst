@@ -121,6 +121,7 @@ medium costs a redesign if found late.
        partition and lengthens the pair loop, while the plan sized the whole partition at 48,000.
      - medium
      - Changed rule: of two merging entries, one opened in an earlier row survives one opened in the current row, which
-       keeps the cheap rename of new entries; otherwise the lower number survives. A 256-bit flag of entries opened in
-       the current row replaces the key table. Entry numbers still depend on the image alone.
+       keeps the cheap rename of new entries; otherwise the lower number survives. Upper neighbours always belong to
+       entries of earlier rows, so only the left neighbour and the pair's own results carry a new-entry flag, and the
+       key table goes. Entry numbers still depend on the image alone.
      - model tests of both clauses; the tracker's own bench against the model

@@ -215,6 +215,16 @@ left out to move it. At one pixel a clock the throughput goal cannot be met, so 
      -
      - 30.78 um (114 rows)
 
+Pins and abstracts
+~~~~~~~~~~~~~~~~~~
+
+Partition pins keep 0.3 um off the M5 supply straps. The partition's abstract covers its area with an obstruction on
+every occupied layer but opens a corridor from the edge into each signal pin, 72 nm wider than the pin on either side
+(the spacing to wide metal), so that the top's router enters each pin on its own layer. At the top only the registers
+that drive vc_irq and vc_status are fixed beside their north pins during global placement; fixing the stream and pixel
+port registers as well pulled the reset distribution and the lane enables across the die. Timing after routing, the
+hold repair after routing and the partition's timing views use the extracted wires, read back as SPEF at each corner.
+
 Power
 -----
 
