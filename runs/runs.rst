@@ -102,3 +102,7 @@ um².
      - 0
      - 15,855
      - ``route_d5284d8.rst``
+
+The CI run of commit b0f1809 from a clean clone (14 steps passed, 0 failed, 54 minutes on six threads, the mutant
+checks included) rebuilt both levels to GDS and gave the figures of run 4 again: partition -75.6 ps and top -7.0 ps
+after routing, both listed in ``signoff/pending``.
