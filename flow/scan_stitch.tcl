@@ -18,6 +18,33 @@ proc pin_net {block inst pin label} {
   return $net
 }
 
+# the RTL ties each scan output low, through a tie cell or a buffer behind one; the whole cone goes, or its net
+# keeps the port's name and becomes a second driver of the port in the written netlist
+proc remove_constant_driver {block net} {
+  if {[llength [$net getBTerms]] > 0} return
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_constant_driver $block $input
+    }
+  }
+}
+
 foreach {clock first count} $scan_chains {
   set flops {}
   foreach cell [all_registers -clock $clock -edge_triggered] {
@@ -71,14 +98,7 @@ foreach {clock first count} $scan_chains {
     set port [$block findBTerm "scan_out\[$index\]"]
     set old [$port getNet]
     $port disconnect
-    foreach iterm [$old getITerms] {
-      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    remove_constant_driver $block $old
     set net [$block findNet [$port getName]]
     if {$net ne "NULL"} {
       set net [odb::dbNet_create $block scan_out_net_$index]
