@@ -15,9 +15,10 @@ module seg_alias
   input  logic release_valid,
   input  logic [ENTRIES-1:0] release_entries,
 
-  // lookups before this cycle's merges, with the merge held over from last cycle applied
+  // lookups straight from the table, and the merges that the table takes only at the end of this cycle
   input  logic [ENTRY_BITS-1:0] read_label [2],
-  output logic [ENTRY_BITS-1:0] read_entry [2]
+  output logic [ENTRY_BITS-1:0] read_entry [2],
+  output merge_cast_t read_missed
 );
 
   logic [ENTRY_BITS-1:0] alias_table [ENTRIES];
@@ -84,10 +85,20 @@ module seg_alias
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       read_entry[p] = alias_table[read_label[p]];
-      if (held_valid && read_entry[p] == held_absorbed) begin
-        read_entry[p] = held_target;
-      end
     end
   end
+
+  // a held merge comes only in a cycle without merges of its own
+  always_comb begin
+    read_missed = cast;
+    if (held_valid) begin
+      read_missed = '0;
+      read_missed.valid0 = 1'b1;
+      read_missed.absorbed0 = held_absorbed;
+      read_missed.target0 = held_target;
+    end
+  end
+
+  held_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0) held_valid |-> !cast.valid0 && !cast.valid1);
 
 endmodule

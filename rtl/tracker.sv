@@ -60,6 +60,7 @@ module tracker
   logic a2_valid;
   beat_t a2_beat;
   seg_label_t a2_label [2];
+  merge_cast_t a2_missed;
   logic k2_valid;
   beat_t k2_beat;
   upper_t k2_upper [2];
@@ -210,10 +211,12 @@ module tracker
     end
   end
 
-  // alias lookup from the registered label, with this cycle's merges applied after the read
+  // alias lookup from the registered label over two cycles: the raw read is registered with the merges that
+  // the table had not yet taken, and both these and the next cycle's merges are applied on the way out of a2
 
   logic [ENTRY_BITS-1:0] alias_label [2];
   logic [ENTRY_BITS-1:0] alias_entry [2];
+  merge_cast_t alias_missed;
   logic alias_release_valid;
   logic [ENTRIES-1:0] alias_release;
   logic repoint_wait;
@@ -233,7 +236,8 @@ module tracker
     .release_valid(alias_release_valid),
     .release_entries(alias_release),
     .read_label(alias_label),
-    .read_entry(alias_entry)
+    .read_entry(alias_entry),
+    .read_missed(alias_missed)
   );
 
   always_ff @(posedge clk) begin
@@ -250,6 +254,25 @@ module tracker
     end
   end
 
+  // the targets of the missed merges are carried through this cycle's merges in parallel with the compares
+  logic [ENTRY_BITS-1:0] a2_entry [2];
+  logic [ENTRY_BITS-1:0] missed_target0;
+  logic [ENTRY_BITS-1:0] missed_target1;
+
+  always_comb begin
+    missed_target0 = follow_entry(a2_missed.target0, cast);
+    missed_target1 = follow_entry(a2_missed.target1, cast);
+    for (int k = 0; k < 2; k++) begin
+      if (a2_missed.valid0 && a2_label[k].entry == a2_missed.absorbed0) begin
+        a2_entry[k] = missed_target0;
+      end else if (a2_missed.valid1 && a2_label[k].entry == a2_missed.absorbed1) begin
+        a2_entry[k] = missed_target1;
+      end else begin
+        a2_entry[k] = follow_entry(a2_label[k].entry, cast);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       a2_valid <= 1'b0;
@@ -260,14 +283,17 @@ module tracker
     end
     if (a1_move) begin
       a2_beat <= a1_beat;
+      a2_missed <= alias_missed;
+    end else begin
+      a2_missed <= '0;
     end
     for (int k = 0; k < 2; k++) begin
       if (a1_move) begin
         a2_label[k].tracked <= a1_label[k].tracked;
         a2_label[k].bin <= a1_label[k].bin;
-        a2_label[k].entry <= follow_entry(alias_entry[k], cast);
+        a2_label[k].entry <= alias_entry[k];
       end else begin
-        a2_label[k].entry <= follow_entry(a2_label[k].entry, cast);
+        a2_label[k].entry <= a2_entry[k];
       end
     end
   end
@@ -287,7 +313,7 @@ module tracker
       if (a2_move) begin
         k2_upper[k].tracked <= a2_label[k].tracked;
         k2_upper[k].bin <= a2_label[k].bin;
-        k2_upper[k].entry <= follow_entry(a2_label[k].entry, cast);
+        k2_upper[k].entry <= a2_entry[k];
       end else begin
         k2_upper[k].entry <= follow_entry(k2_upper[k].entry, cast);
       end
@@ -888,6 +914,15 @@ module tracker
     if (!rst && list_append) begin
       assert (!open_set[list_entry] && !absorbed[list_entry]);
     end
+  end
+
+  // a resolved upper label names an entry opened in an earlier row and still open once this cycle's merges
+  // are applied: a merge lost between the alias read and its use would leave it on an absorbed entry
+  for (genvar k = 0; k < 2; k++) begin : g_resolved
+    resolved_a2: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                  a2_move && a2_label[k].tracked |-> open_set[a2_entry[k]]);
+    resolved_k2: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                  k2_move && k2_upper[k].tracked |-> open_set[follow_entry(k2_upper[k].entry, cast)]);
   end
 
   always_ff @(posedge clk) begin
