@@ -41,3 +41,11 @@ CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 merge = $(GDS_TOOL) -zz -r flow/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	-rd lefs="$(PLATFORM_LEFS) $(4)" -rd def=$(1) -rd gds="$(3)" -rd empty='fakeram.*' -rd out=$(2) \
 	> $(2).log 2>&1 || (tail -20 $(2).log; exit 1)
+
+# activity for power: the bench built two-state with its dut's activity dumped as SAIF to +dump
+# $(call activity,OUT_DIR,TOP,FILES,PLUSARGS,SAIF)
+activity = mkdir -p $(1) && $(SIM_TOOL) verilate --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps \
+	-Wno-fatal --build-jobs $(SIM_THREADS) --top $(2) -Mdir $(1) $(3) > $(1)/build.log 2>&1 \
+	|| (tail -20 $(1)/build.log; exit 1); $(1)/V$(2) $(4) +dump=$(5) +period_ns=0.714 > $(1)/sim.log 2>&1; \
+	status=$$?; grep -E '^(FIGURE|lsd_)' $(1)/sim.log | tail -4; \
+	[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(1)/sim.log && ! grep -q 'BENCH FAIL' $(1)/sim.log
