@@ -136,3 +136,76 @@ if {[llength $edges]} {
   report_checks -through $edges -path_delay min -fields {slew cap fanout} -digits 1 >> $report_dir/paths_$label.rpt
 }
 
+# clock tree, once a corner: the arrival at the registers and on the worst paths, and at each SRAM against
+# the registers that feed it
+if {$mode eq "func"} {
+  report_clock_tree $report_dir/clock_$corner.rpt
+  report_clock_skew -setup -digits 1 >> $report_dir/clock_$corner.rpt
+  report_clock_skew -hold -digits 1 >> $report_dir/clock_$corner.rpt
+
+  proc clock_pin {pin} {
+    lindex [get_pins -of_objects [get_cells [get_full_name [$pin instance]]] -filter "is_register_clock == 1"] 0
+  }
+
+  # capture less launch arrival on each path, on the side that the check takes; clock gates' enables are
+  # left out, since the plan clocks their flops early on purpose
+  set out [open $report_dir/clock_$corner.fig w]
+  foreach side {max min} property {arrival_max_rise arrival_min_rise} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 2000 -endpoint_path_count 1] {
+      set launch [clock_pin [get_property $path startpoint]]
+      set capture [clock_pin [get_property $path endpoint]]
+      if {$launch eq "" || $capture eq "" || [string match ICG* [get_property [$capture instance] ref_name]]} continue
+      set clock [get_name [lindex [get_property $capture clocks] 0]]
+      if {$clock ni [lmap launched [get_property $launch clocks] { get_name $launched }]} continue
+      set skew [expr {[get_property $capture $property] - [get_property $launch $property]}]
+      set against [expr {$side eq "max" ? -$skew : $skew}]
+      if {![dict exists $worst $clock] || $against > [lindex [dict get $worst $clock] 0]} {
+        dict set worst $clock [list $against $skew [get_full_name $launch] [get_full_name $capture]]
+      }
+    }
+    dict for {clock figures} $worst {
+      lassign $figures against skew launch capture
+      puts $out [format "path_skew %s %s %.1f %s %s" $clock $side $skew $launch $capture]
+    }
+  }
+
+  # late arrival at the top's own registers and at each copy's, for the difference between the levels
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_name $clock] -edge_triggered -clock_pins] {
+      set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+      set group [lindex [split [get_full_name $pin] /] 0]
+      dict lappend arrivals [expr {$group in $copies ? $group : "own"}] [get_property $pin arrival_max_rise]
+    }
+    dict for {group values} $arrivals {
+      set values [lsort -real $values]
+      puts $out [format "level_latency %s %s %d min %.1f mean %.1f max %.1f" [get_name $clock] $group [llength $values] \
+        [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end]]
+    }
+  }
+
+  # SRAM clock pins against their feeding registers, late side; offset is the SRAM's arrival less their mean
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set cell [get_cells $name]
+    set clock [get_pins $name/clk]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set feeding [lmap pin [get_fanin -to $inputs -startpoints_only] {
+      expr {[get_property $pin is_register_clock] ? [get_property $pin arrival_max_rise] : [continue]}
+    }]
+    if {![llength $feeding]} continue
+    set feeding [lsort -real $feeding]
+    set mean [expr {[tcl::mathop::+ {*}$feeding] / [llength $feeding]}]
+    set late [get_property $clock arrival_max_rise]
+    set hold [tcl::mathfunc::min {*}[lmap pin $inputs {
+      expr {[get_property $pin slack_min] eq "INF" ? [continue] : [get_property $pin slack_min]}
+    }]]
+    puts $out [format "sram %s clock_ps %.1f early_ps %.1f registers %d min %.1f mean %.1f max %.1f offset_ps %.1f hold_slack_ps %.1f" \
+      $name $late [get_property $clock arrival_min_rise] [llength $feeding] [lindex $feeding 0] $mean \
+      [lindex $feeding end] [expr {$late - $mean}] $hold]
+  }
+  close $out
+}
