@@ -8,7 +8,8 @@ module closure #(
   parameter int SIDE_BITS = 1,
   // cycles from in_valid to out_valid: at least 9; a tenth registers the operands inside, in copies that share
   // out their fan-out into the products; from 13 on, the products of stages 1, 3 and 6 take two cycles each,
-  // first in carry-save form and then summed; each further cycle adds an output stage
+  // first in carry-save form and then summed, those of D into one carry-save pair; each further cycle adds an
+  // output stage
   parameter int CLOSURE_LATENCY = 9
 ) (
   input  logic clk,
@@ -501,9 +502,7 @@ module closure #(
   // stage 6: halves of cxx cyy, cxy^2 and T^2, the squares as low {high, 0, low} + high high
   localparam int HALF_BITS = TRACE_BITS / 2;
 
-  logic [NORM_BITS+HALF_BITS-1:0] product_part_6 [2];
-  logic [TRACE_BITS+HALF_BITS:0] cross_low_6;
-  logic [TRACE_BITS-1:0] cross_high_6;
+  logic [SQUARE_BITS-1:0] determinant_6;
   logic [TRACE_BITS+HALF_BITS:0] trace_low_6;
   logic [TRACE_BITS-1:0] trace_high_6;
   logic qualified_6;
@@ -529,6 +528,10 @@ module closure #(
     logic [LOW_BITS-1:0] trace_low_carry;
     logic [TRACE_BITS-1:0] trace_high_sum;
     logic [TRACE_BITS-1:0] trace_high_carry;
+    logic [8:0][WIDE-1:0] determinant_rows;
+    pair_t determinant_pair;
+    logic [SQUARE_BITS-1:0] determinant_sum;
+    logic [SQUARE_BITS-1:0] determinant_carry;
     logic qualified_early;
     logic negative_early;
     logic [7:0] tau_early;
@@ -543,18 +546,32 @@ module closure #(
       WIDE'({trace_5[TRACE_BITS-1:HALF_BITS], 1'b0, trace_5[HALF_BITS-1:0]}));
     assign trace_high_pair = multiply_pair(8'(trace_5[TRACE_BITS-1:HALF_BITS]), WIDE'(trace_5[TRACE_BITS-1:HALF_BITS]));
 
+    // the pairs of D's four products go to one pair, so that stage 7 adds two rows: no row has a negative term,
+    // so each word of a pair is at most its product and fits its width; the cross terms are negated as
+    // complements plus 4
+    assign determinant_rows[0] = WIDE'(product_sum[0]);
+    assign determinant_rows[1] = WIDE'(product_carry[0]);
+    assign determinant_rows[2] = WIDE'(product_sum[1]) << HALF_BITS;
+    assign determinant_rows[3] = WIDE'(product_carry[1]) << HALF_BITS;
+    assign determinant_rows[4] = ~WIDE'(cross_low_sum);
+    assign determinant_rows[5] = ~WIDE'(cross_low_carry);
+    assign determinant_rows[6] = ~(WIDE'(cross_high_sum) << TRACE_BITS);
+    assign determinant_rows[7] = ~(WIDE'(cross_high_carry) << TRACE_BITS);
+    assign determinant_rows[8] = WIDE'(4);
+    assign determinant_pair = reduce9(determinant_rows);
+    assign determinant_6 = determinant_sum + determinant_carry;
+
     always_ff @(posedge gated_clk) begin
-      for (int j = 0; j < 2; j++) begin
-        product_sum[j] <= product_pair[j][0][PRODUCT_BITS-1:0];
-        product_carry[j] <= product_pair[j][1][PRODUCT_BITS-1:0];
-        product_part_6[j] <= product_sum[j] + product_carry[j];
-      end
+      product_sum[0] <= product_pair[0][0][PRODUCT_BITS-1:0];
+      product_carry[0] <= product_pair[0][1][PRODUCT_BITS-1:0];
+      product_sum[1] <= product_pair[1][0][PRODUCT_BITS-1:0];
+      product_carry[1] <= product_pair[1][1][PRODUCT_BITS-1:0];
       cross_low_sum <= cross_low_pair[0][LOW_BITS-1:0];
       cross_low_carry <= cross_low_pair[1][LOW_BITS-1:0];
-      cross_low_6 <= cross_low_sum + cross_low_carry;
       cross_high_sum <= cross_high_pair[0][TRACE_BITS-1:0];
       cross_high_carry <= cross_high_pair[1][TRACE_BITS-1:0];
-      cross_high_6 <= cross_high_sum + cross_high_carry;
+      determinant_sum <= determinant_pair[0][SQUARE_BITS-1:0];
+      determinant_carry <= determinant_pair[1][SQUARE_BITS-1:0];
       trace_low_sum <= trace_low_pair[0][LOW_BITS-1:0];
       trace_low_carry <= trace_low_pair[1][LOW_BITS-1:0];
       trace_low_6 <= trace_low_sum + trace_low_carry;
@@ -569,6 +586,13 @@ module closure #(
       tau_6 <= tau_early;
     end
   end else begin : g_square_whole
+    logic [NORM_BITS+HALF_BITS-1:0] product_part_6 [2];
+    logic [TRACE_BITS+HALF_BITS:0] cross_low_6;
+    logic [TRACE_BITS-1:0] cross_high_6;
+
+    assign determinant_6 = SQUARE_BITS'(product_part_6[0]) + (SQUARE_BITS'(product_part_6[1]) << HALF_BITS)
+                         - SQUARE_BITS'(cross_low_6) - (SQUARE_BITS'(cross_high_6) << TRACE_BITS);
+
     always_ff @(posedge gated_clk) begin
       product_part_6[0] <= cxx_5 * cyy_5[HALF_BITS-1:0];
       product_part_6[1] <= cxx_5 * cyy_5[NORM_BITS-1:HALF_BITS];
@@ -591,8 +615,7 @@ module closure #(
   logic [7:0] tau_7;
 
   always_ff @(posedge gated_clk) begin
-    determinant_7 <= SQUARE_BITS'(product_part_6[0]) + (SQUARE_BITS'(product_part_6[1]) << HALF_BITS)
-                   - SQUARE_BITS'(cross_low_6) - (SQUARE_BITS'(cross_high_6) << TRACE_BITS);
+    determinant_7 <= determinant_6;
     trace_square_7 <= SQUARE_BITS'(trace_low_6) + (SQUARE_BITS'(trace_high_6) << TRACE_BITS);
     qualified_7 <= qualified_6;
     negative_7 <= negative_6;
