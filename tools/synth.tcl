@@ -50,7 +50,8 @@ read_sdc -read_dir /opt/signoff $sdc
 # the root clock gates stay as instantiated
 set_dont_touch [get_cells -hierarchical *u_icg*]
 
-synthesize
+# inner stages guide eqcheck and leave the netlist as it is
+synthesize -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
