@@ -35,6 +35,13 @@ set noc [at_mean_arrival clk_noc]
 # west and north on clk_core, the scan enable included
 set_input_delay {*}$core -max 3000 [get_ports {scan_en pix_tdata* pix_tuser* pix_tlast pix_tvalid}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en pix_tdata* pix_tuser* pix_tlast pix_tvalid}]
+
+# the tester settles the scan enable against each clock's own shift edge, so it is timed from clk_noc at
+# the clk_noc chain and from clk_core everywhere else; neither arrival is a crossing
+set_input_delay {*}$noc -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$noc -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_noc]
+set_false_path -from [get_clocks clk_noc] -through [get_ports scan_en] -to [get_clocks clk_core]
 set_output_delay {*}$core -max 3000 [get_ports {pix_tready vc_irq* vc_status*}]
 set_output_delay {*}$core -min 0 [get_ports {pix_tready vc_irq* vc_status*}]
 
@@ -44,7 +51,7 @@ set_input_delay {*}$noc -min 0 [get_ports seg_tready]
 set_output_delay {*}$noc -max 3000 [get_ports {seg_tdata* seg_tlast seg_tvalid}]
 set_output_delay {*}$noc -min 0 [get_ports {seg_tdata* seg_tlast seg_tvalid}]
 
-# scan chains 0 to 57 run on clk_core and chain 58 on clk_noc
+# scan chains 0 to 110 run on clk_core and chain 111 on clk_noc
 set core_scan {}
 for {set chain 0} {$chain < 111} {incr chain} { lappend core_scan $chain }
 set_input_delay {*}$core -max 3000 [get_ports [lmap chain $core_scan { format {scan_in[%d]} $chain }]]
