@@ -18,6 +18,7 @@ check_placement
 write_db $flow_dir/final.odb
 write_def $flow_dir/final.def
 write_sdc $flow_dir/final.sdc
+write_verilog $flow_dir/final.v
 
 # figures on extracted wires
 read_extraction $platform/rcx_patterns.rules $flow_dir/final.spef
