@@ -17,7 +17,7 @@ VIEWS := $(ABSTRACT) $(foreach view,v spef sdc,$(STRIPE)/abstract/lsd_stripe.$(v
 .PHONY: all synth-stripe floorplan-stripe place-stripe cts-stripe route-stripe gds-stripe views abstract \
 	synth-top floorplan-top place-top cts-top route-top gds-top revb cts global-route route gds \
 	global-route-stripe global-route-top pictures pictures-stripe pictures-top \
-	stripe top ci check-floorplan early-stripe early-top bench-stripe bench-top sim-long sim-four-state clean-flow
+	stripe top ci power-activity idle-power physical-checks flat-timing clock-tree flat-timing-missing-spef check-floorplan early-stripe early-top bench-stripe bench-top sim-long sim-four-state clean-flow
 .DELETE_ON_ERROR:
 
 all: gds-stripe views gds-top revb pictures
@@ -156,10 +156,10 @@ early-top: $(TOP)/4_place.odb
 	signoff run -j $(THREADS) signoff/lsd_top.toml --early $(TOP)/4_place.def --out build/signoff-early-lsd_top
 
 bench-stripe:
-	signoff run -j $(THREADS) signoff/lsd_stripe.toml --only lock,design,bench,mutants --out build/signoff-bench-lsd_stripe
+	signoff run -j $(THREADS) signoff/lsd_stripe.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench-lsd_stripe
 
 bench-top:
-	signoff run -j $(THREADS) signoff/lsd_top.toml --only lock,design,bench,mutants --out build/signoff-bench-lsd_top
+	signoff run -j $(THREADS) signoff/lsd_top.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench-lsd_top
 
 # the project's own runs of the bench: the long regression, and a short four-state run for unknowns after reset
 bench_files = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/lsd_top.json)
@@ -170,6 +170,31 @@ sim-long:
 
 sim-four-state:
 	$(call simulate,build/sim/four_state,$(call bench_files) $(SIM_MODELS),+test=case +case=r7_frames +gaps=5 +seed=16 +phase_ps=777)
+
+# activity of the workload run and of the idle harness, and the project's own checks on the routed levels
+POWER := build/power
+ACTIVITY ?= $(POWER)
+PENDING ?= signoff/pending
+
+power-activity:
+	$(call activity,$(POWER)/workload,lsd_trace_tb,$(call bench_files) $(SIM_MODELS) tb/lsd_trace_tb.sv,+test=workload +case=workload +phase_ps=0,$(POWER)/workload.saif)
+	$(call activity,$(POWER)/idle,lsd_idle_tb,$(TOP_FILES) tb/models/fakeram7_64x256.sv $(SIM_MODELS) tb/lsd_idle_tb.sv,,$(POWER)/idle.saif)
+
+idle-power:
+	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/idle_power $(BUILD) $(ACTIVITY) $(ACTIVITY)/report $(PENDING)
+
+physical-checks:
+	PLATFORM_DIR=$(PLATFORM_DIR) scripts/physical_checks $(BUILD)
+
+# flat timing of the whole chip on both levels' routed netlists and parasitics, and its clock figures
+flat-timing: $(TOP)/final.odb $(VIEWS) flow/flat_timing.tcl flow/report.tcl
+	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing --threads 4 $(BUILD) build/flat_timing
+
+clock-tree: flat-timing
+	scripts/clock_tree build/flat_timing
+
+flat-timing-missing-spef: $(TOP)/final.odb $(VIEWS)
+	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing --threads 4 $(BUILD) build/ci_flat_missing_spef --only func_SS --leave-out u_stripe3
 
 ci:
 	scripts/ci_checks
