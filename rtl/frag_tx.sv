@@ -54,6 +54,7 @@ module frag_tx
   logic pop;
   logic [127:0] beat_first;
   logic [127:0] beat_second;
+  logic [OFFSET_BITS-1:0] offset_part [3];
   logic [OFFSET_BITS-1:0] offset;
   logic [XF_BITS-1:0] x_low;
   logic [XF_BITS-1:0] x_high;
@@ -88,9 +89,13 @@ module frag_tx
   assign accept = req_valid & req_ready;
   assign push_count = accept ? (fragment ? 2'd2 : 2'd1) : 2'd0;
 
-  // stripe origin in frame columns
+  // stripe origin in frame columns, over two cycles: the configuration is stable for rows before the first
+  // record, and a one-cycle product missed the clock in the copy whose stripe_id is tied to 1
   always_ff @(posedge clk) begin
-    offset <= OFFSET_BITS'(stripe_id * frame_cfg.owned);
+    for (int k = 0; k < 3; k++) begin
+      offset_part[k] <= stripe_id[k] ? OFFSET_BITS'(frame_cfg.owned) << k : '0;
+    end
+    offset <= offset_part[0] + offset_part[1] + offset_part[2];
   end
 
   assign x_low = XF_BITS'(req.xmin + offset);
