@@ -15,8 +15,11 @@ module seg_alias
   input  logic release_valid,
   input  logic [ENTRIES-1:0] release_entries,
 
-  // lookups straight from the table, and the merges that the table takes only at the end of this cycle
-  input  logic [ENTRY_BITS-1:0] read_label [2],
+  // lookups straight from the table, by the label's nibbles decoded one-hot, and the merges that the table takes
+  // only at the end of this cycle; the low nibble's select comes in four copies, one for each quarter of the
+  // groups, to split its fan-out
+  input  logic [15:0] read_low [2][4],
+  input  logic [15:0] read_high [2],
   output logic [ENTRY_BITS-1:0] read_entry [2],
   output merge_cast_t read_missed
 );
@@ -82,9 +85,21 @@ module seg_alias
     assign alias_table[k] = target;
   end
 
+  // sixteen entries of the low nibble's select in each group, then the group of the high nibble's
+  logic [ENTRY_BITS-1:0] group_entry [2][16];
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      read_entry[p] = alias_table[read_label[p]];
+      for (int h = 0; h < 16; h++) begin
+        group_entry[p][h] = '0;
+        for (int l = 0; l < 16; l++) begin
+          group_entry[p][h] = group_entry[p][h] | ({ENTRY_BITS{read_low[p][h / 4][l]}} & alias_table[16 * h + l]);
+        end
+      end
+      read_entry[p] = '0;
+      for (int h = 0; h < 16; h++) begin
+        read_entry[p] = read_entry[p] | ({ENTRY_BITS{read_high[p][h]}} & group_entry[p][h]);
+      end
     end
   end
 

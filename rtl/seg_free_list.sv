@@ -49,6 +49,8 @@ module seg_free_list
   logic [ENTRY_BITS-1:0] fifo_odd [ENTRIES/2];
   logic wrapped;
   logic [ENTRY_BITS-1:0] read_pointer;
+  logic [ENTRY_BITS-2:0] even_pointer;
+  logic visible_any;
   logic [ENTRY_BITS-1:0] write_pointer;
   logic [ENTRY_BITS:0] visible_count;
   logic [ENTRY_BITS:0] hidden_count;
@@ -63,7 +65,6 @@ module seg_free_list
   // refill of the head slots
   logic [ENTRY_BITS-1:0] refill0;
   logic [ENTRY_BITS-1:0] refill1;
-  logic [1:0] moved;
   logic [ENTRY_BITS-1:0] head_next [HEAD_SLOTS];
 
   logic [ENTRY_BITS-2:0] even_address;
@@ -73,13 +74,13 @@ module seg_free_list
   logic even_written;
   logic odd_written;
 
+  // the even position at or after the read pointer, and whether the two positions at the pointer were written
+  // in this frame, have registers of their own, so that only the select lies before the refill
   always_comb begin
     odd_address = read_pointer[ENTRY_BITS-1:1];
-    even_address = odd_address + (ENTRY_BITS-1)'(read_pointer[0]);
+    even_address = even_pointer;
     even_word = fifo_even[even_address];
     odd_word = fifo_odd[odd_address];
-    even_written = wrapped || {even_address, 1'b0} < write_pointer;
-    odd_written = wrapped || {odd_address, 1'b1} < write_pointer;
     if (!even_written) begin
       even_word = {even_address, 1'b0};
     end
@@ -94,6 +95,14 @@ module seg_free_list
   logic [ENTRY_BITS-1:0] head_by_take [3][HEAD_SLOTS];
   logic [2:0] count_by_take [3];
   logic [1:0] moved_by_take [3];
+  logic [ENTRY_BITS-1:0] pointer_by_take [3];
+  logic [ENTRY_BITS-2:0] even_by_take [3];
+  logic [ENTRY_BITS:0] visible_by_take [3];
+  logic [ENTRY_BITS:0] visible_at_row_end;
+  logic [ENTRY_BITS-1:0] write_next;
+  logic wrapped_next;
+  logic [2:0] even_written_by_take;
+  logic [2:0] odd_written_by_take;
 
   always_comb begin
     for (int t = 0; t < 3; t++) begin
@@ -102,7 +111,7 @@ module seg_free_list
       logic [ENTRY_BITS-1:0] shifted_t [HEAD_SLOTS];
       kept_t = head_count - 3'(t);
       room_t = 3'(HEAD_SLOTS) - kept_t;
-      if (visible_count == '0 || room_t == '0) begin
+      if (!visible_any || room_t == '0) begin
         moved_by_take[t] = 2'd0;
       end else if (visible_count == 9'd1 || room_t == 3'd1) begin
         moved_by_take[t] = 2'd1;
@@ -124,10 +133,20 @@ module seg_free_list
         end
       end
       count_by_take[t] = kept_t + {1'b0, moved_by_take[t]};
+      pointer_by_take[t] = read_pointer + {6'd0, moved_by_take[t]};
+      even_by_take[t] = pointer_by_take[t][ENTRY_BITS-1:1] + (ENTRY_BITS-1)'(pointer_by_take[t][0]);
+      visible_by_take[t] = visible_count - {7'd0, moved_by_take[t]};
+      even_written_by_take[t] = wrapped_next || {even_by_take[t], 1'b0} < write_next;
+      odd_written_by_take[t] = wrapped_next || {pointer_by_take[t][ENTRY_BITS-1:1], 1'b1} < write_next;
     end
     head_next = head_by_take[take == 2'd3 ? 2 : take];
-    moved = moved_by_take[take == 2'd3 ? 2 : take];
   end
+
+  // the loop takes no entry in a row end step
+  assign visible_at_row_end = visible_count + hidden_count - {7'd0, moved_by_take[0]};
+
+  assign write_next = write_pointer + ENTRY_BITS'(append_valid);
+  assign wrapped_next = wrapped || (append_valid && write_pointer == '1);
 
   // ascending scan of the entries to append, one a cycle
   logic [15:0] group_bits;
@@ -183,6 +202,10 @@ module seg_free_list
       end
       head_count <= 3'(HEAD_SLOTS);
       read_pointer <= ENTRY_BITS'(HEAD_SLOTS);
+      even_pointer <= (ENTRY_BITS-1)'(HEAD_SLOTS / 2);
+      even_written <= 1'b0;
+      odd_written <= 1'b0;
+      visible_any <= 1'b1;
       write_pointer <= '0;
       wrapped <= 1'b0;
       visible_count <= 9'(ENTRIES - HEAD_SLOTS);
@@ -193,7 +216,10 @@ module seg_free_list
     end else begin
       head <= head_next;
       head_count <= count_by_take[take == 2'd3 ? 2 : take];
-      read_pointer <= read_pointer + {6'd0, moved};
+      read_pointer <= pointer_by_take[take == 2'd3 ? 2 : take];
+      even_pointer <= even_by_take[take == 2'd3 ? 2 : take];
+      even_written <= even_written_by_take[take == 2'd3 ? 2 : take];
+      odd_written <= odd_written_by_take[take == 2'd3 ? 2 : take];
       if (append_valid) begin
         write_pointer <= write_pointer + 8'd1;
         if (write_pointer == '1) begin
@@ -204,13 +230,15 @@ module seg_free_list
         group <= group + 4'd1;
       end
       if (row_end) begin
-        visible_count <= visible_count + hidden_count - {7'd0, moved};
+        visible_count <= visible_at_row_end;
+        visible_any <= visible_at_row_end != '0;
         hidden_count <= '0;
         append_pending <= next_release;
         append_set <= next_release;
         group <= '0;
       end else begin
-        visible_count <= visible_count - {7'd0, moved};
+        visible_count <= visible_by_take[take == 2'd3 ? 2 : take];
+        visible_any <= visible_by_take[take == 2'd3 ? 2 : take] != '0;
         hidden_count <= hidden_count + {8'd0, append_valid};
       end
     end
@@ -219,7 +247,7 @@ module seg_free_list
   assign head0 = head[0];
   assign head1 = head[1];
   assign available = (head_count >= 3'd2) ? 2'd2 : head_count[1:0];
-  assign view_ready = !clear && (head_count >= 3'd2 || visible_count == '0);
+  assign view_ready = !clear && (head_count >= 3'd2 || !visible_any);
   assign release_valid = row_end;
   assign release_entries = append_set;
 
@@ -235,5 +263,12 @@ module seg_free_list
       assert ({1'b0, take} <= head_count);
     end
   end
+
+  pointers_agree: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                  !clear |-> 8'(even_pointer) == 8'((read_pointer + 8'd1) >> 1)
+                                             && visible_any == (visible_count != '0)
+                                             && even_written == (wrapped || {even_pointer, 1'b0} < write_pointer)
+                                             && odd_written == (wrapped || {read_pointer[ENTRY_BITS-1:1], 1'b1} < write_pointer));
+  row_end_without_take: assert property (@(posedge clk) disable iff (rst !== 1'b0) row_end |-> take == '0);
 
 endmodule

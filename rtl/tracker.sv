@@ -56,20 +56,28 @@ module tracker
   logic s1_read;
   logic a1_valid;
   beat_t a1_beat;
-  seg_label_t a1_label [2];
+  logic [1:0] a1_tracked;
+  logic [BIN_BITS-1:0] a1_bin [2];
+  logic [15:0] a1_low [2][4];
+  logic [15:0] a1_high [2];
   logic a2_valid;
   beat_t a2_beat;
   seg_label_t a2_label [2];
-  merge_cast_t a2_missed;
+  logic [1:0] a2_missed;
+  logic [ENTRY_BITS-1:0] a2_missed_absorbed [2];
+  logic [ENTRY_BITS-1:0] a2_missed_target [2];
   logic k2_valid;
   beat_t k2_beat;
   upper_t k2_upper [2];
+  upper_t k2_right;
   logic l_valid;
   beat_t l_beat;
   upper_t l_upper [2];
   logic [3:0] l_near0;
 
+  // the loop's merges twice: pair_cast for the pair alone, cast for the alias table and the stages behind
   merge_cast_t cast;
+  merge_cast_t pair_cast;
   logic post_first;
   logic [3:0] command_count;
 
@@ -214,16 +222,20 @@ module tracker
   // alias lookup from the registered label over two cycles: the raw read is registered with the merges that
   // the table had not yet taken, and both these and the next cycle's merges are applied on the way out of a2
 
-  logic [ENTRY_BITS-1:0] alias_label [2];
   logic [ENTRY_BITS-1:0] alias_entry [2];
   merge_cast_t alias_missed;
   logic alias_release_valid;
   logic [ENTRIES-1:0] alias_release;
   logic repoint_wait;
 
+  // the label's nibbles are decoded before a1, so that the table's select starts from registers
+  logic [15:0] raw_low [2];
+  logic [15:0] raw_high [2];
+
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      alias_label[k] = a1_label[k].entry;
+      raw_low[k] = 16'd1 << raw_label[k].entry[3:0];
+      raw_high[k] = 16'd1 << raw_label[k].entry[7:4];
     end
   end
 
@@ -235,7 +247,8 @@ module tracker
     .cast(cast),
     .release_valid(alias_release_valid),
     .release_entries(alias_release),
-    .read_label(alias_label),
+    .read_low(a1_low),
+    .read_high(a1_high),
     .read_entry(alias_entry),
     .read_missed(alias_missed)
   );
@@ -250,25 +263,40 @@ module tracker
     end
     if (s1_move) begin
       a1_beat <= s1_beat;
-      a1_label <= raw_label;
+      for (int k = 0; k < 2; k++) begin
+        a1_tracked[k] <= raw_label[k].tracked;
+        a1_bin[k] <= raw_label[k].bin;
+      end
+      for (int k = 0; k < 2; k++) begin
+        for (int c = 0; c < 4; c++) begin
+          a1_low[k][c] <= raw_low[k];
+        end
+      end
+      a1_high <= raw_high;
     end
   end
 
-  // the targets of the missed merges are carried through this cycle's merges in parallel with the compares
+  // the raw read is taken every cycle, so no load enable lies behind the table's select; a pair that waits in
+  // a2 keeps its resolved entries in a2_label
+  logic a2_fresh;
+  logic [ENTRY_BITS-1:0] a2_read [2];
   logic [ENTRY_BITS-1:0] a2_entry [2];
   logic [ENTRY_BITS-1:0] missed_target0;
   logic [ENTRY_BITS-1:0] missed_target1;
 
+  // the targets of the missed merges are carried through this cycle's merges in parallel with the compares
   always_comb begin
-    missed_target0 = follow_entry(a2_missed.target0, cast);
-    missed_target1 = follow_entry(a2_missed.target1, cast);
+    missed_target0 = follow_entry(a2_missed_target[0], cast);
+    missed_target1 = follow_entry(a2_missed_target[1], cast);
     for (int k = 0; k < 2; k++) begin
-      if (a2_missed.valid0 && a2_label[k].entry == a2_missed.absorbed0) begin
+      if (!a2_fresh) begin
+        a2_entry[k] = follow_entry(a2_label[k].entry, cast);
+      end else if (a2_missed[0] && a2_read[k] == a2_missed_absorbed[0]) begin
         a2_entry[k] = missed_target0;
-      end else if (a2_missed.valid1 && a2_label[k].entry == a2_missed.absorbed1) begin
+      end else if (a2_missed[1] && a2_read[k] == a2_missed_absorbed[1]) begin
         a2_entry[k] = missed_target1;
       end else begin
-        a2_entry[k] = follow_entry(a2_label[k].entry, cast);
+        a2_entry[k] = follow_entry(a2_read[k], cast);
       end
     end
   end
@@ -276,25 +304,30 @@ module tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       a2_valid <= 1'b0;
-    end else if (a1_move) begin
-      a2_valid <= 1'b1;
-    end else if (a2_move) begin
-      a2_valid <= 1'b0;
+      a2_fresh <= 1'b0;
+    end else begin
+      if (a1_move) begin
+        a2_valid <= 1'b1;
+      end else if (a2_move) begin
+        a2_valid <= 1'b0;
+      end
+      a2_fresh <= a1_move;
     end
+    a2_read <= alias_entry;
+    a2_missed <= {alias_missed.valid1, alias_missed.valid0};
+    a2_missed_absorbed[0] <= alias_missed.absorbed0;
+    a2_missed_absorbed[1] <= alias_missed.absorbed1;
+    a2_missed_target[0] <= alias_missed.target0;
+    a2_missed_target[1] <= alias_missed.target1;
     if (a1_move) begin
       a2_beat <= a1_beat;
-      a2_missed <= alias_missed;
-    end else begin
-      a2_missed <= '0;
     end
     for (int k = 0; k < 2; k++) begin
       if (a1_move) begin
-        a2_label[k].tracked <= a1_label[k].tracked;
-        a2_label[k].bin <= a1_label[k].bin;
-        a2_label[k].entry <= alias_entry[k];
-      end else begin
-        a2_label[k].entry <= a2_entry[k];
+        a2_label[k].tracked <= a1_tracked[k];
+        a2_label[k].bin <= a1_bin[k];
       end
+      a2_label[k].entry <= a2_entry[k];
     end
   end
 
@@ -317,6 +350,14 @@ module tracker
       end else begin
         k2_upper[k].entry <= follow_entry(k2_upper[k].entry, cast);
       end
+    end
+    // a copy of column col + 2 for the pair's window, which compares it with every other slot
+    if (a2_move) begin
+      k2_right.tracked <= a2_label[0].tracked;
+      k2_right.bin <= a2_label[0].bin;
+      k2_right.entry <= a2_entry[0];
+    end else begin
+      k2_right.entry <= follow_entry(k2_upper[0].entry, cast);
     end
   end
 
@@ -348,7 +389,7 @@ module tracker
   assign window[0] = previous_upper;
   assign window[1] = l_upper[0];
   assign window[2] = l_upper[1];
-  assign window[3] = k2_upper[0];
+  assign window[3] = k2_right;
 
   track_pair u_pair (
     .tolerance(frame_cfg.tolerance),
@@ -358,7 +399,7 @@ module tracker
     .left_entry(left_entry),
     .left_fresh(left_fresh),
     .upper(window),
-    .cast(cast),
+    .cast(pair_cast),
     .head0(head0),
     .head1(head1),
     .available(available),
@@ -412,18 +453,20 @@ module tracker
   assign frame_init = frame_wait && sweep_idle && write_count == '0;
   assign l_free = !l_valid || fire || frame_init;
 
-  // bin tests of pixel 0, made as the pair enters the loop stage
+  // bin tests of pixel 0, made as the pair enters the loop stage; both outcomes of fire are tested, and fire
+  // only selects
   logic [BIN_BITS-1:0] k2_bin0;
-  logic [BIN_BITS-1:0] prior_bin1;
-  logic [BIN_BITS-1:0] prior_upper_bin;
   logic [3:0] k2_near0;
+  logic [1:0] near_fired;
+  logic [1:0] near_held;
 
   always_comb begin
     k2_bin0 = k2_beat.pixel_bins[BIN_BITS-1:0];
-    prior_bin1 = fire ? l_beat.pixel_bins[2*BIN_BITS-1:BIN_BITS] : left_bin;
-    prior_upper_bin = fire ? l_upper[1].bin : previous_upper.bin;
-    k2_near0[0] = aligned(k2_bin0, prior_bin1, frame_cfg.tolerance);
-    k2_near0[1] = aligned(k2_bin0, prior_upper_bin, frame_cfg.tolerance);
+    near_fired[0] = aligned(k2_bin0, l_beat.pixel_bins[2*BIN_BITS-1:BIN_BITS], frame_cfg.tolerance);
+    near_fired[1] = aligned(k2_bin0, l_upper[1].bin, frame_cfg.tolerance);
+    near_held[0] = aligned(k2_bin0, left_bin, frame_cfg.tolerance);
+    near_held[1] = aligned(k2_bin0, previous_upper.bin, frame_cfg.tolerance);
+    k2_near0[1:0] = fire ? near_fired : near_held;
     k2_near0[2] = aligned(k2_bin0, k2_upper[0].bin, frame_cfg.tolerance);
     k2_near0[3] = aligned(k2_bin0, k2_upper[1].bin, frame_cfg.tolerance);
   end
@@ -465,10 +508,13 @@ module tracker
     end
     if (rst) begin
       cast <= '0;
+      pair_cast <= '0;
     end else if (fire) begin
       cast <= cast_next;
+      pair_cast <= cast_next;
     end else begin
       cast <= '0;
+      pair_cast <= '0;
     end
   end
 
@@ -562,28 +608,57 @@ module tracker
   // command queue toward the banks, head at slot 0
   bank_cmd_t command_queue [COMMAND_DEPTH];
   bank_cmd_t command_queue_next [COMMAND_DEPTH];
-  logic [3:0] command_base;
   logic [1:0] issue_count;
 
   // a fired pair pushes up to four commands a cycle later, on top of the four of the pair before
   assign command_room = command_count <= 4'(COMMAND_DEPTH - 8);
 
+  // each command's place before the issue, and for each issue count the source of every slot, from registers
+  // only; the issue count then picks one set of selects
+  logic [COMMAND_DEPTH+1:0] place [4];
+  logic [3:0] filled;
+  logic [COMMAND_DEPTH-1:0] keep_by_issue [3];
+  logic [3:0] push_by_issue [3][COMMAND_DEPTH];
+  logic [2:0] keep_select [COMMAND_DEPTH];
+  logic [3:0] push_select [COMMAND_DEPTH];
+
   always_comb begin
-    command_base = command_count - {2'd0, issue_count};
-    for (int k = 0; k < COMMAND_DEPTH; k++) begin
-      if (issue_count == 2'd2 && k < COMMAND_DEPTH - 2) begin
-        command_queue_next[k] = command_queue[k + 2];
-      end else if (issue_count == 2'd1 && k < COMMAND_DEPTH - 1) begin
-        command_queue_next[k] = command_queue[k + 1];
-      end else begin
-        command_queue_next[k] = command_queue[k];
-      end
-    end
     pushes = '0;
     for (int c = 0; c < 4; c++) begin
+      filled = command_count + pushes;
+      place[c] = '0;
       if (pair_pending[c]) begin
-        command_queue_next[command_base + pushes] = pair_command[c];
+        place[c][filled] = 1'b1;
         pushes = pushes + 4'd1;
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      for (int k = 0; k < COMMAND_DEPTH; k++) begin
+        for (int c = 0; c < 4; c++) begin
+          push_by_issue[i][k][c] = place[c][k + i];
+        end
+        keep_by_issue[i][k] = push_by_issue[i][k] == '0;
+      end
+    end
+    for (int k = 0; k < COMMAND_DEPTH; k++) begin
+      keep_select[k] = '0;
+      push_select[k] = '0;
+      for (int i = 0; i < 3; i++) begin
+        if (issue_count == 2'(i)) begin
+          keep_select[k][i] = keep_by_issue[i][k];
+          push_select[k] = push_by_issue[i][k];
+        end
+      end
+      command_queue_next[k] = '0;
+      for (int i = 0; i < 3; i++) begin
+        if (keep_select[k][i] && k + i < COMMAND_DEPTH) begin
+          command_queue_next[k] = command_queue_next[k] | command_queue[k + i];
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (push_select[k][c]) begin
+          command_queue_next[k] = command_queue_next[k] | pair_command[c];
+        end
       end
     end
   end
@@ -593,7 +668,7 @@ module tracker
     if (rst) begin
       command_count <= '0;
     end else begin
-      command_count <= command_base + pushes;
+      command_count <= command_count + pushes - {2'd0, issue_count};
     end
   end
 
@@ -916,9 +991,15 @@ module tracker
     end
   end
 
+  same_right: assert property (@(posedge clk) disable iff (rst !== 1'b0) k2_valid |-> k2_right == k2_upper[0]);
+
   // a resolved upper label names an entry opened in an earlier row and still open once this cycle's merges
   // are applied: a merge lost between the alias read and its use would leave it on an absorbed entry
   for (genvar k = 0; k < 2; k++) begin : g_resolved
+    read_one_hot: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                   a1_move |-> $onehot(a1_low[k][0]) && $onehot(a1_high[k])
+                                               && a1_low[k][1] == a1_low[k][0] && a1_low[k][2] == a1_low[k][0]
+                                               && a1_low[k][3] == a1_low[k][0]);
     resolved_a2: assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                   a2_move && a2_label[k].tracked |-> open_set[a2_entry[k]]);
     resolved_k2: assert property (@(posedge clk) disable iff (rst !== 1'b0)
