@@ -28,4 +28,6 @@ def apron_mismatches(windows, stripe_maps, config):
 
 
 def check_frame(frame):
+    if not frame.complete_rows:
+        return []
     return apron_mismatches(frame.windows, frame.edges, frame.config)

@@ -85,6 +85,12 @@ class FragmentMerge:
         self.store_overflows = 0
         self.table_overflows = 0
         self.log = []
+        # (row, boundary, order, left entry, right entry) of each aligned contact pair, order 0 for L(y)-R(y),
+        # 1 for L(y)-R(y-1), 2 for L(y-1)-R(y); (stripe, absorbed, survivor, groups joined) of each merge
+        # record; (row, stripe, entry, passed) of each fragment tested alone
+        self.links = []
+        self.renames = []
+        self.lone = []
 
     # pending store
 
@@ -141,6 +147,7 @@ class FragmentMerge:
         if ga is None:
             return
         gv = self.group_of.get(new)
+        self.renames.append((stripe, absorbed, survivor, gv is not None and gv != ga))
         if gv is not None and gv != ga:
             ga = self.join(ga, gv)
         group = self.groups[ga]
@@ -157,8 +164,10 @@ class FragmentMerge:
         for b in range(STRIPES - 1):
             left = rows[b]["last"]
             right = rows[b + 1]["first"]
-            for l, r in ((left, right), (left, self.previous_right[b]), (self.previous_left[b], right)):
+            for order, (l, r) in enumerate(((left, right), (left, self.previous_right[b]),
+                                             (self.previous_left[b], right))):
                 if l.tracked and r.tracked and circular_difference(l.bin, r.bin) <= tolerance:
+                    self.links.append((rows[b]["row"], b, order, l.entry, r.entry))
                     self.link((b, l.entry), (b + 1, r.entry))
             self.previous_left[b] = left
             self.previous_right[b] = right
@@ -169,6 +178,7 @@ class FragmentMerge:
         g = self.group_of.pop(key, None)
         if g is None:
             segment = tested_segment(sums, self.config, piece.bin, stripe, False)
+            self.lone.append((row, stripe, piece.entry, segment is not None))
             if segment:
                 placed.append(segment)
             return

@@ -44,6 +44,10 @@ def summary(block):
             counts["same_row_redirects"] += stale_redirects(tracker)
             counts["merge_records"] += sum(1 for r in tracker.records if r[0] >> 125 == 2)
             counts["untracked"] += sum(1 for e in tracker.events if e[0] == "untracked")
+            doubles = double_merges(tracker)
+            counts["double_merges"] += len(doubles)
+            counts["double_chains"] += sum(1 for d in doubles if d[3])
+            counts["double_windows"] += sum(1 for d in doubles if d[4])
         log = frame.merge.log
         counts["groups"] += sum(1 for e in log if e[0] == "new")
         counts["group_joins"] += sum(1 for e in log if e[0] == "join")
@@ -53,3 +57,21 @@ def summary(block):
         counts["lone_fragments_out"] += sum(1 for s in frame.output if not s.merged and not s.empty) - \
             sum(1 for t in frame.trackers for r in t.records if r[0] >> 125 == 3)
     return counts
+
+
+def double_merges(tracker):
+    """Pairs with a merge at each pixel, as (row, column, merges, chain, window): chain when the second merge
+    absorbs the first one's survivor, window when the next pair's upper lookups meet both absorbed entries."""
+    redirected = {}
+    for event in tracker.events:
+        if event[0] == "redirect":
+            redirected.setdefault((event[1], event[2]), set()).add(event[3])
+    found = []
+    for event in tracker.events:
+        if event[0] == "pair" and len(event[3]) == 2:
+            y, i, merges = event[1:]
+            (first_absorbed, first_survivor), (second_absorbed, _) = merges
+            looked_up = redirected.get((y, i + 2), set()) | redirected.get((y, i + 3), set())
+            window = {first_absorbed, second_absorbed} <= looked_up
+            found.append((y, i, merges, second_absorbed == first_survivor, window))
+    return found

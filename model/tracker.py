@@ -155,6 +155,11 @@ class Tracker:
         self.extended.add(entry)
         return Label(entry, bin_)
 
+    def log_pair(self, y, i, start):
+        merges = tuple(e[2:] for e in self.events[start:] if e[0] == "merge")
+        if merges:
+            self.events.append(("pair", y, i, merges))
+
     def close_record(self, y, entry_number, entry):
         self.closed.append((y, entry_number, entry))
         if entry.touch:
@@ -177,8 +182,12 @@ class Tracker:
         self.absorbed = []
         self.extended = set()
         for i in range(self.width):
+            if i % 2 == 0:
+                pair_start = len(self.events)
             if edges[i]:
                 current[i] = self.pixel(i, y, int(bins[i]), current)
+            if i % 2:
+                self.log_pair(y, i - 1, pair_start)
 
         # releases of the previous row
         for entry in sorted(self.closed_before + self.absorbed_before):
