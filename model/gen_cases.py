@@ -11,7 +11,7 @@ from .casefiles import write_case
 from .config import (CONFIG, ENTRIES, MALFORMED, PIXEL, REG_CLOSE, REG_FLOOR, REG_FRAME, REG_GEOMETRY, REG_LENGTH,
                      REG_THRESH, SOF, FrameConfig, config_tdata, irq_write, register_writes)
 from .stimulus import config_beats, frame_beats, mix, setup_beats
-from .patterns import summary
+from .patterns import double_merges, summary
 from .top import run
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -215,6 +215,15 @@ def r2_alias():
     # the V by the right arm, which started higher
     v_valley(image, 2 * w, 12, 2 * w + 40, 6, 2 * w + 120, 60)
 
+    # a V whose arms cross boundaries 3 and 4 and meet inside stripe 4: the merge record there joins the
+    # groups of both arms
+    v_valley(image, 4 * w, 8, 4 * w + 64, 4, 5 * w + 40, 60)
+
+    # two merges in one pixel pair, on noise-free ground
+    for x, name in ((w + 4, "plain"), (3 * w + 4, "window"), (5 * w + 60, "chain")):
+        image[:32, x:x + 32] = 90
+        junction(image, x, 0, *JUNCTIONS[name])
+
     stream = Stream(config)
     stream.frame(draw.clip8(image), config)
     return stream.beats, """
@@ -223,7 +232,12 @@ rows 19 and 20, columns 20 to 109, has one gap at (60, 19), so row 19 opens two 
 merges at the gap; the later pixels of row 20 reach the absorbed entry through their upper neighbours.
 Two rough patches give chains of two and three merges in one row. A V-shaped edge crosses boundary 1
 at row 12: its entry in stripe 2 is linked across the boundary and later absorbed at the bottom of the
-V by the older right arm, which sends a merge record that renames the linked piece.
+V by the older right arm, which sends a merge record that renames the linked piece. A second V has arms
+that cross boundaries 3 and 4 and meet inside stripe 4, so that its merge record there names two pieces
+already in different groups, which it joins. In stripes 1, 3 and 5, on noise-free ground, a diagonal
+stroke meets the two-row top edge of a bright block: the pixel pair below the stroke's end merges at
+both pixels, once with both absorbed entries above the next pair and once absorbing the first
+survivor in the second merge.
 """
 
 
@@ -402,6 +416,11 @@ def r1_boundary():
         return np.clip(distance + 0.5, 0.0, 1.0) * fade
 
     draw.region(image, inside, 60)
+
+    # level lines that meet at boundary 4 across two rows, each way round
+    jog(image, 5 * w, 150, False)
+    jog(image, 5 * w, 250, True)
+
     stream = Stream(config)
     stream.frame(draw.clip8(image), config)
     return stream.beats, """
@@ -409,8 +428,26 @@ Boundary fragments on narrow stripes (W = 16, H = 2,100). A line ends on stripe 
 at row 20 with no partner (a lone fragment, tested at the top); the segments of 36 short bars close in
 the rows after it and must not wait for it. A
 line crosses boundary 2 at row 40 and turns down along frame column 56 in stripe 3 to the last row, so
-the group of its two pieces completes about 2,050 rows after the stripe 2 piece closed.
+the group of its two pieces completes about 2,050 rows after the stripe 2 piece closed. At rows 150 and
+250, two level lines meet at boundary 4, one a row lower than the other, so that they are linked only
+across rows y - 1 and y, each way round, and leave as two merged segments.
 """
+
+
+def jog(image, boundary, row, left_lower, delta=60):
+    """Two level lines that meet at a boundary column across rows row and row + 1: top edges of regions
+    that fade in away from the boundary and fade out downwards."""
+    # the column beside the step that joins the lower row lies on the boundary's other side
+    step = boundary - 1 if left_lower else boundary + 1
+    left_top, right_top = (row + 1.2, row + 0.2) if left_lower else (row + 0.2, row + 1.2)
+
+    def inside(xs, ys):
+        top = np.where(xs < step, left_top, right_top)
+        fade_x = np.clip((xs - boundary + 16) / 10, 0, 1) * np.clip((boundary + 15 - xs) / 10, 0, 1)
+        fade_y = np.clip((row + 40 - ys) / 30, 0, 1)
+        return np.clip(ys - top + 0.5, 0, 1) * fade_x * fade_y
+
+    draw.region(image, inside, delta)
 
 
 @case
@@ -465,6 +502,17 @@ def errors():
         step[:, 6 + k % 2:] += 50
         stream.configure(tall)
         stream.frame(draw.clip8(step), tall, seed=k + 5)
+
+    # frames cut before their first tracked row, so their final row is row 0, then the same image whole:
+    # ten lone boundary fragments close in its final row
+    for k, rows in enumerate(SHORT_ROWS):
+        short = FrameConfig(owned=32, width=192, height=40, tag=0xEA + k)
+        stream.configure(short)
+        beats = frame_beats(lone_fragments(short), short, seed=k + 10)
+        stream.beats += beats[:int(rows * short.beats_per_row)]
+    whole = FrameConfig(owned=32, width=192, height=40, tag=0xED)
+    stream.configure(whole)
+    stream.frame(lone_fragments(whole), whole, seed=13)
     return stream.beats, """
 Errors (W = 600, H = 12). The first frame has a grating of period 4 in stripes 1 and 2, which opens more
 than 256 entries in each, so both partitions leave pixels untracked (table overflow counted twice), and
@@ -475,13 +523,39 @@ grating in stripe 1's first ten rows only, so its partition leaves pixels untrac
 must still report the overflow with the frame's end, ten rows of beats later. Four frames on the
 narrowest stripes (W = 2, FW = 12) with a vertical step follow: heights 523, 1,035 and 2,059, each cut
 short after 24 rows, then a whole frame of height 131. Together they set bits 0, 1, 7, 9, 10 and 11 of
-the height, and a frame that lost its highest bit would end before the next SOF. Malformed beats and
-short frames: 8 in all.
+the height, and a frame that lost its highest bit would end before the next SOF. Three frames (W = 32,
+H = 40) are then cut after half a row, 3 rows and a half, and 4 rows, so that each final row is row 0
+and the frame sends one empty end-of-frame record with the short flag. The same image follows whole: at
+each boundary a vertical edge on the left stripe's last column and a slanted edge that leaves the right
+stripe's first column after row 4 run to the last tracked row, so ten lone boundary fragments close in
+the final row, under the run's burst back-pressure. Malformed beats and short frames: 11 in all.
 """
 
 
 TALL_HEIGHTS = (0x20B, 0x40B, 0x80B, 0x083)
 TALL_ROWS = 24
+SHORT_ROWS = (0.5, 3.5, 4)
+
+
+def lone_fragments(config):
+    """At each boundary, a vertical edge on the left stripe's last column from row 10 down, and a slanted edge
+    that leaves the right stripe's first column after row 4; all run to the frame's last row."""
+    w = config.owned
+    image = draw.canvas(config.height, config.width, level=90, seed=0, amplitude=0)
+    for b in range(5):
+        boundary = (b + 1) * w
+
+        def left(xs, ys, boundary=boundary):
+            across = np.clip(boundary - 0.5 - xs, 0, 1) * (xs >= boundary - 7)
+            return across * np.clip((ys - 8) / 6, 0, 1)
+
+        def right(xs, ys, boundary=boundary):
+            edge = boundary + (ys - 4) / 4
+            return np.clip(xs - edge + 0.5, 0, 1) * np.clip(edge + 7 - xs + 0.5, 0, 1)
+
+        draw.region(image, left, 60)
+        draw.region(image, right, 60)
+    return draw.clip8(image)
 
 
 
@@ -575,6 +649,37 @@ def narrow_steps(config, seed):
     return draw.clip8(image)
 
 
+def junction(image, x, y, start, end, width, dark=()):
+    """A bright block whose top edge is two rows thick (rows y + 15 and y + 16), met from above by a bright
+    diagonal stroke from start to end, relative to (x, y); dark pixels as (column, row, amount)."""
+    image[y + 16:y + 28, x + 3:x + 29] += 50
+    draw.stroke(image, x + start[0], y + start[1], x + end[0], y + end[1], 30, width=width)
+    for column, row, amount in dark:
+        image[y + row, x + column] -= amount
+
+
+# stroke start, end, width and dark pixels: the row under the stroke's end merges twice in one pair, the
+# second time absorbing the first survivor (chain), or with both absorbed entries above the next pair
+JUNCTIONS = {
+    "window": ((7.5, 11.5), (16.5, 14), 3.5, ((13, 15, 8), (17, 16, 6))),
+    "chain": ((6, 8), (16, 14.5), 2, ()),
+    "plain": ((6, 8), (15.5, 14), 2.5, ()),
+    "chain_left": ((6, 9), (15, 15), 2.5, ()),
+}
+
+
+def junctions(config):
+    """Four junctions in every stripe, in two bands of two, each stripe starting one further in the list."""
+    w = config.owned
+    names = list(JUNCTIONS)
+    image = draw.canvas(config.height, config.width, level=90, seed=0, amplitude=0)
+    for s in range(6):
+        for cell in range(4):
+            name = names[(s + cell) % 4]
+            junction(image, s * w + 4 + 38 * (cell % 2), 34 * (cell // 2), *JUNCTIONS[name])
+    return draw.clip8(image)
+
+
 @case
 def r9_merges():
     scene_config = FrameConfig(owned=50, width=300, height=180, tag=0x91)
@@ -593,6 +698,11 @@ def r9_merges():
     rough[4:, :] += draw.texture(68, 300, 402, 100)
     stream.configure(last)
     stream.frame(draw.clip8(rough), last, seed=4)
+
+    # two merges in one pixel pair
+    pairs = FrameConfig(owned=80, width=480, height=72, tag=0x95)
+    stream.configure(pairs)
+    stream.frame(junctions(pairs), pairs, seed=5)
     return stream.beats, """
 Merges in every stripe (run with pix_tvalid high, so that the tracker's pipeline is full). The first
 frame (W = 50, H = 180) holds a V-shaped edge in each stripe, short lines across every boundary at four
@@ -604,7 +714,10 @@ and many segments pass and close in the same row, in entry order. The third fram
 stripes of the case (W = 8): steps with gaps across the whole width, whose merges absorb pieces that
 touch a boundary, and thin diagonal bands across every boundary. In the fourth frame, rough texture
 (W = 50, H = 72), stripe 4 merges away entry 255, the last of the free list's first pass, and later
-pixels reach it through their upper labels.
+pixels reach it through their upper labels. The fifth frame (W = 80, H = 72) holds four junctions in
+each stripe, each a diagonal stroke ending on the two-row top edge of a bright block: in every stripe,
+the pixel pair below a stroke's end merges at both pixels, in one junction with both absorbed entries
+in the next pair's upper window, and in two others with the second merge absorbing the first survivor.
 """
 
 # what each case is drawn to reach, checked on every generation
@@ -643,6 +756,14 @@ def _(block):
     assert gap_merges and stale, "the step edge does not merge at its gap"
     assert counts["chain2"] >= 1 and counts["chain3"] >= 1, counts
     assert counts["renamed_pieces"] >= 1, counts
+    assert counts["double_chains"] >= 1 and counts["double_windows"] >= 1, counts
+
+    # the V's arms are linked across boundaries 3 and 4, and the merge record in stripe 4 joins their groups
+    merge = block.frames[0].merge
+    across_3 = {r for _, b, _, _, r in merge.links if b == 3}
+    across_4 = {l for _, b, _, l, _ in merge.links if b == 4}
+    assert any(s == 4 and joined and {a, v} & across_3 and {a, v} & across_4
+               for s, a, v, joined in merge.renames), merge.renames
 
 
 @check("r3_slopes")
@@ -690,13 +811,21 @@ def _(block):
     assert lone and len(output) - lone[0] - 1 > 16, "no lone fragment followed by more than 16 records"
     assert any(s.merged and abs(s.y1 - s.y0) >= 2000 for s in output)
 
+    # level lines that meet at boundary 4, linked only across rows y - 1 and y, each way round
+    orders = {}
+    for y, b, order, _, _ in block.frames[0].merge.links:
+        if b == 4:
+            orders.setdefault(y, set()).add(order)
+    assert {1} in orders.values() and {2} in orders.values(), orders
+    assert sum(1 for s in output if s.merged and min(s.y0, s.y1) >= 150) == 2
+
 
 @check("errors")
 def _(block):
     first = block.frames[0]
     assert first.trackers[1].overflow and first.trackers[2].overflow
     assert block.frames[1].short and block.frames[1].output[-1].short
-    assert block.status >> 28 == 8
+    assert block.status >> 28 == 11
     burst = block.frames[3].trackers[1]
     untracked = {e[1] for e in burst.events if e[0] == "untracked"}
     assert burst.overflow and untracked and max(untracked) < block.frames[3].config.height - 8
@@ -713,10 +842,18 @@ def _(block):
         bits |= frame.config.height
     assert bits & 0xE83 == 0xE83
 
+    # short frames whose final row is row 0
+    for frame, rows in zip(block.frames[8:11], SHORT_ROWS):
+        assert frame.short and frame.complete_rows == int(rows) < 5
+        assert all(r[0] >> 113 & 0xFFF == 0 for t in frame.trackers for r in t.records)
+        assert len(frame.output) == 1 and frame.output[0].empty and frame.output[0].short
+    lone = Counter(y for y, _, _, passed in block.frames[11].merge.lone if passed)
+    assert max(lone.values()) > 8, lone
+
 
 @check("r9_merges")
 def _(block):
-    scene, bars, narrow, last = block.frames
+    scene, bars, narrow, last, pairs = block.frames
     for tracker in scene.trackers:
         # an absorbed entry still met through the upper row nine or more columns after its merge
         merges = {(e[1], e[2]) for e in tracker.events if e[0] == "merge" and e[1] in (71, 97)}
@@ -737,6 +874,10 @@ def _(block):
     absorbed = [e for e in tracker.events if e[0] == "merge" and e[2] == ENTRIES - 1]
     assert absorbed and any(e[0] == "redirect" and e[3] == ENTRIES - 1 and e[4] == absorbed[0][3]
                             for e in tracker.events[tracker.events.index(absorbed[0]):])
+    for tracker in pairs.trackers:
+        doubles = double_merges(tracker)
+        assert len(doubles) == 4, (tracker.stripe, doubles)
+        assert any(chain for *_, chain, _ in doubles) and any(window for *_, window in doubles), doubles
 
 
 @check("reset_base")
