@@ -91,6 +91,33 @@ module seg_free_list
     refill1 = read_pointer[0] ? even_word : odd_word;
   end
 
+  // the pointer, the visible count and the written flags after each step of 0, 1 or 2 entries, formed in
+  // parallel; a position counts as written from the cycle after its append
+  logic [ENTRY_BITS-1:0] pointer_by_step [3];
+  logic [ENTRY_BITS-2:0] even_by_step [3];
+  logic [ENTRY_BITS-2:0] odd_by_step [3];
+  logic [ENTRY_BITS:0] visible_by_step [3];
+  logic [ENTRY_BITS:0] row_end_by_step [3];
+  logic [2:0] even_written_by_step;
+  logic [2:0] odd_written_by_step;
+
+  always_comb begin
+    even_by_step = '{even_pointer, odd_address + 7'd1, even_pointer + 7'd1};
+    odd_by_step = '{odd_address, even_pointer, odd_address + 7'd1};
+    for (int d = 0; d < 3; d++) begin
+      pointer_by_step[d] = read_pointer + 8'(d);
+      visible_by_step[d] = visible_count - 9'(d);
+      row_end_by_step[d] = visible_count + hidden_count - 9'(d);
+      if (append_valid) begin
+        even_written_by_step[d] = wrapped || write_pointer == '1 || {even_by_step[d], 1'b0} <= write_pointer;
+        odd_written_by_step[d] = wrapped || write_pointer == '1 || {odd_by_step[d], 1'b1} <= write_pointer;
+      end else begin
+        even_written_by_step[d] = wrapped || {even_by_step[d], 1'b0} < write_pointer;
+        odd_written_by_step[d] = wrapped || {odd_by_step[d], 1'b1} < write_pointer;
+      end
+    end
+  end
+
   // the outcome of every take count is formed from registers, and the loop's take only selects among them
   logic [ENTRY_BITS-1:0] head_by_take [3][HEAD_SLOTS];
   logic [2:0] count_by_take [3];
@@ -98,11 +125,11 @@ module seg_free_list
   logic [ENTRY_BITS-1:0] pointer_by_take [3];
   logic [ENTRY_BITS-2:0] even_by_take [3];
   logic [ENTRY_BITS:0] visible_by_take [3];
-  logic [ENTRY_BITS:0] visible_at_row_end;
-  logic [ENTRY_BITS-1:0] write_next;
-  logic wrapped_next;
+  logic [2:0] any_by_take;
   logic [2:0] even_written_by_take;
   logic [2:0] odd_written_by_take;
+  logic [ENTRY_BITS:0] visible_at_row_end;
+  logic any_at_row_end;
 
   always_comb begin
     for (int t = 0; t < 3; t++) begin
@@ -133,20 +160,21 @@ module seg_free_list
         end
       end
       count_by_take[t] = kept_t + {1'b0, moved_by_take[t]};
-      pointer_by_take[t] = read_pointer + {6'd0, moved_by_take[t]};
-      even_by_take[t] = pointer_by_take[t][ENTRY_BITS-1:1] + (ENTRY_BITS-1)'(pointer_by_take[t][0]);
-      visible_by_take[t] = visible_count - {7'd0, moved_by_take[t]};
-      even_written_by_take[t] = wrapped_next || {even_by_take[t], 1'b0} < write_next;
-      odd_written_by_take[t] = wrapped_next || {pointer_by_take[t][ENTRY_BITS-1:1], 1'b1} < write_next;
+      pointer_by_take[t] = pointer_by_step[moved_by_take[t]];
+      even_by_take[t] = even_by_step[moved_by_take[t]];
+      visible_by_take[t] = visible_by_step[moved_by_take[t]];
+      any_by_take[t] = visible_count != 9'(moved_by_take[t]);
+      even_written_by_take[t] = even_written_by_step[moved_by_take[t]];
+      odd_written_by_take[t] = odd_written_by_step[moved_by_take[t]];
     end
     head_next = head_by_take[take == 2'd3 ? 2 : take];
   end
 
   // the loop takes no entry in a row end step
-  assign visible_at_row_end = visible_count + hidden_count - {7'd0, moved_by_take[0]};
-
-  assign write_next = write_pointer + ENTRY_BITS'(append_valid);
-  assign wrapped_next = wrapped || (append_valid && write_pointer == '1);
+  always_comb begin
+    visible_at_row_end = row_end_by_step[moved_by_take[0]];
+    any_at_row_end = visible_at_row_end != '0;
+  end
 
   // ascending scan of the entries to append, one a cycle
   logic [15:0] group_bits;
@@ -231,14 +259,14 @@ module seg_free_list
       end
       if (row_end) begin
         visible_count <= visible_at_row_end;
-        visible_any <= visible_at_row_end != '0;
+        visible_any <= any_at_row_end;
         hidden_count <= '0;
         append_pending <= next_release;
         append_set <= next_release;
         group <= '0;
       end else begin
         visible_count <= visible_by_take[take == 2'd3 ? 2 : take];
-        visible_any <= visible_by_take[take == 2'd3 ? 2 : take] != '0;
+        visible_any <= any_by_take[take == 2'd3 ? 2 : take];
         hidden_count <= hidden_count + {8'd0, append_valid};
       end
     end
