@@ -17,7 +17,8 @@ synthesize = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(THREADS) LSD_BLACKBOX=$
 	$(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 || (tail -40 $(2)/synth.log; exit 1)
 
 # $(call layout,DESIGN,SCRIPT,LOG,EXTRA_ENV)
-layout = FLOW_DESIGN=$(1) FLOW_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(THREADS) $(4) \
+layout = FLOW_DESIGN=$(1) FLOW_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(THREADS) \
+	FLOW_HOOKS=tools/layout_hooks.tcl $(4) \
 	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
 	|| (tail -40 $(BUILD)/$(1)/$(3).log; exit 1)
 
