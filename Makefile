@@ -104,20 +104,23 @@ $(BUILD)/$(1)/4_1_global.odb: $(BUILD)/$(1)/3_scan.odb flow/global_place.tcl flo
 $(BUILD)/$(1)/4_2_stitch.odb: $(BUILD)/$(1)/4_1_global.odb flow/scan_stitch.tcl
 	$$(call layout,$(1),flow/scan_stitch.tcl,4_2_stitch)
 
-$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_2_stitch.odb flow/detail_place.tcl flow/report.tcl
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_2_stitch.odb flow/detail_place.tcl flow/report.tcl tools/layout_hooks.tcl
 	$$(call layout,$(1),flow/detail_place.tcl,4_place)
 
-$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/4_place.odb flow/cts.tcl flow/report.tcl flow/settings/$(1).tcl flow/libraries.tcl
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/4_place.odb flow/cts.tcl flow/report.tcl tools/layout_hooks.tcl flow/settings/$(1).tcl flow/libraries.tcl
 	$$(call layout,$(1),flow/cts.tcl,5_cts)
 
-$(BUILD)/$(1)/6_1_global_route.odb: $(BUILD)/$(1)/5_cts.odb flow/global_route.tcl flow/report.tcl
+$(BUILD)/$(1)/6_1_global_route.odb: $(BUILD)/$(1)/5_cts.odb flow/global_route.tcl flow/report.tcl tools/layout_hooks.tcl
 	$$(call layout,$(1),flow/global_route.tcl,6_1_global_route)
 
-$(BUILD)/$(1)/6_2_detail_route.odb: $(BUILD)/$(1)/6_1_global_route.odb flow/detail_route.tcl flow/report.tcl \
+$(BUILD)/$(1)/6_2_detail_route.odb: $(BUILD)/$(1)/6_1_global_route.odb flow/detail_route.tcl flow/report.tcl tools/layout_hooks.tcl \
 	flow/settings/$(1).tcl
 	$$(call layout,$(1),flow/detail_route.tcl,6_2_detail_route)
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/6_2_detail_route.odb flow/finish.tcl flow/report.tcl
+$(BUILD)/$(1)/6_3_eco.odb: $(BUILD)/$(1)/6_2_detail_route.odb flow/route_eco.tcl flow/report.tcl tools/layout_hooks.tcl
+	$$(call layout,$(1),flow/route_eco.tcl,6_3_eco)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/6_3_eco.odb flow/finish.tcl flow/report.tcl
 	$$(call layout,$(1),flow/finish.tcl,6_3_finish)
 endef
 $(eval $(call shared_stages,lsd_stripe))

@@ -2,13 +2,15 @@ source flow/settings/$::env(FLOW_DESIGN).tcl
 set corners $timing_corners
 source flow/libraries.tcl
 source flow/report.tcl
+source $::env(FLOW_HOOKS)
 set_thread_count $::env(FLOW_THREADS)
 read_db $flow_dir/4_place.odb
 read_sdc $sdc_func
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
-set_opt_config -keep_sizing_vt 1
+set_opt_config -keep_sizing_vt $keep_threshold
+repair_settings
 
 # clock wires priced as they will be routed, on M5, not at the platform's average
 set_wire_rc -clock -layer $clock_wire_layer

@@ -1,5 +1,6 @@
 source flow/settings/$::env(FLOW_DESIGN).tcl
 source flow/libraries.tcl
+source $::env(FLOW_HOOKS)
 set_thread_count $::env(FLOW_THREADS)
 read_db $flow_dir/4_2_stitch.odb
 read_sdc $sdc_func
@@ -7,8 +8,8 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
-# synthesis sets the threshold mix; repair keeps each cell's threshold so that SLVT stays under its share
-set_opt_config -keep_sizing_vt 1
+set_opt_config -keep_sizing_vt $keep_threshold
+repair_settings
 
 # port buffers, electrical repair and setup repair at the slow corner, ideal clocks
 estimate_parasitics -placement

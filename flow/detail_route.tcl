@@ -2,6 +2,7 @@ source flow/settings/$::env(FLOW_DESIGN).tcl
 set corners $timing_corners
 source flow/libraries.tcl
 source flow/report.tcl
+source $::env(FLOW_HOOKS)
 set_thread_count $::env(FLOW_THREADS)
 read_db $flow_dir/6_1_global_route.odb
 set ::clock_tree_built 1
@@ -9,7 +10,8 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
-set_opt_config -keep_sizing_vt 1
+set_opt_config -keep_sizing_vt $keep_threshold
+repair_settings
 
 # markers left by a route, as its report lists them
 proc route_markers {file} {

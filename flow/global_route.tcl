@@ -2,6 +2,7 @@ source flow/settings/$::env(FLOW_DESIGN).tcl
 set corners $timing_corners
 source flow/libraries.tcl
 source flow/report.tcl
+source $::env(FLOW_HOOKS)
 set_thread_count $::env(FLOW_THREADS)
 read_db $flow_dir/5_cts.odb
 set ::clock_tree_built 1
@@ -10,7 +11,8 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
-set_opt_config -keep_sizing_vt 1
+set_opt_config -keep_sizing_vt $keep_threshold
+repair_settings
 
 # a route that overflows stops here, ahead of the detailed route
 global_route -congestion_report_file $flow_dir/6_1_congestion.rpt -verbose

@@ -45,6 +45,8 @@ set synchronizer_stages {}
 
 # placement; the output registers are left to the placer
 set port_registers {}
+# repair may change a cell's threshold, since SLVT stays far under its share of 25%
+set keep_threshold 0
 set place_density 0.70
 set dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
 

@@ -44,6 +44,8 @@ set synchronizer_stages {sync_stage1 sync_stage2 {rst_sync_n[0]} {rst_sync_n[1]}
 # placement: the status outputs' registers stand beside the north pins, since the placer kept them in the
 # spine; fixed at their pins too, the stream outputs' registers pulled the reset tree apart (-250 ps)
 set port_registers {vc_*}
+# repair may change a cell's threshold, since SLVT stays far under its share of 25%
+set keep_threshold 0
 set place_density 0.60
 set dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
 
