@@ -1,5 +1,6 @@
 include = "signoff/lsd_stripe.limits.toml"
 design = "designs/lsd_stripe.json"
+patience = 3
 
 [files]
 synth = "build/flow/lsd_stripe/synth.v"
@@ -43,3 +44,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# the configuration registers hold no bit above 26 (Interface specification, Configuration registers)
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
+reason = "no configuration register has a bit above 26, and bits not listed are ignored"

@@ -1,5 +1,6 @@
 include = "signoff/lsd_top.limits.toml"
 design = "designs/lsd_top.json"
+patience = 3
 
 [files]
 synth = "build/flow/lsd_top/synth.v"
