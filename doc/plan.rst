@@ -76,6 +76,32 @@ Entry e lies in bank e[1:0] at word e[7:2]. Each bank has an update unit beside 
 between a bank and its own unit. The read-modify-write forwards the sums of an entry still in its pipeline, and
 consecutive updates of one entry are combined before the read, so each single-port bank sees at most one access a cycle.
 
+Pipelining for 714 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+Paths that missed the clock at placement were cut in the RTL. The changes that shape the units are listed here. None of
+them changes a record or the order of records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - structure
+   * - tracker, alias lookup
+     - two cycles. The table is read by one-hot nibbles decoded a cycle ahead, the raw read is registered with the
+       merges that the table has not yet taken, and those merges are applied with the next cycle's in parallel compares.
+   * - tracker, free list
+     - the pointer, the visible count and the written flags are formed for each step of 0, 1 or 2 entries in parallel,
+       and the take count only selects among them.
+   * - tracker, command queue
+     - slot selects are formed for each issue count, and the slot is chosen by the count.
+   * - closure
+     - 10 cycles in each partition and 13 in the top's merge, whose stage 6 reduces the four products of the
+       determinant to one carry-save pair over two cycles.
+   * - record sender
+     - the stripe's column origin takes two register stages (partial products, then their sum), because the partition
+       sees its stripe_id only as a port.
+
 Clocks, resets and modes
 ------------------------
 
@@ -96,7 +122,7 @@ Clocks, resets and modes
      - read side of the output FIFO and the East port
 
 In mode ``func`` scan_en and scan_mode are 0 by case analysis. In mode ``shift`` both clocks run at 10 ns, scan_mode is 1
-by case analysis and scan_en is a timed input.
+by case analysis and scan_en is a timed input. At the top scan_en is timed from clk_noc at the clk_noc chain and from clk_core at every other register, and the other clock's arrival through the port is a false path, because the tester holds scan_en for many cycles of both clocks around each capture.
 
 Each reset passes ``lsd_reset_sync``: two synchronizer stages and a distribution register, with no asynchronous reset on
 any flop, because the ASAP7 scan flops have none. The partitions' rst_n is a registered copy of the core reset, and each
@@ -127,7 +153,7 @@ Scan
 Scan is full. Flops are swapped for SDFH cells after the floorplan and stitched by location after global placement. SDFH
 has QN only, so the chains invert. No chain holds more than 1,600 flops. The first synthesis gave about 22,400 flops in
 the partition and, after the closure's longer pipeline, 21,100 on clk_core at the top, so each partition has 16 chains
-(about 1,400 flops each, with room for growth) and the top has 15 on clk_core and 1 on clk_noc. The plan's 8 chains a partition had assumed about 11,500 flops. No chain mixes clocks or ends on a synchronizer's first stage. The top's scan ports carry the
+(about 1,400 flops each, with room for growth) and the top has 15 on clk_core and 1 on clk_noc. The plan's 8 chains a partition had assumed about 11,500 flops. No chain mixes clocks or ends on a synchronizer's first stage. scan_mode is a port of both levels for the test controller but selects nothing, because no flop has an asynchronous reset and no clock has a test mux. The top's scan ports carry the
 partitions' chains directly.
 
 Floorplan

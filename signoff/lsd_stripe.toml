@@ -50,3 +50,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "unread_input"
 names = ["cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
 reason = "no configuration register has a bit above 26, and bits not listed are ignored"
+
+# test mode selects nothing in this design: no flop has an asynchronous reset and no clock has a test mux
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "declared for the test controller and held by case analysis; every flop resets synchronously and scan_en drives the clock gates' test enables, so there is nothing for it to bypass"
