@@ -17,7 +17,7 @@ VIEWS := $(ABSTRACT) $(foreach view,v spef sdc,$(STRIPE)/abstract/lsd_stripe.$(v
 .PHONY: all synth-stripe floorplan-stripe place-stripe cts-stripe route-stripe gds-stripe views abstract \
 	synth-top floorplan-top place-top cts-top route-top gds-top revb cts global-route route gds \
 	global-route-stripe global-route-top pictures pictures-stripe pictures-top \
-	stripe top ci power-activity idle-power physical-checks flat-timing clock-tree flat-timing-missing-spef check-floorplan early-stripe early-top bench-stripe bench-top sim-long sim-four-state clean-flow
+	stripe top ci power-activity idle-power physical-checks flat-timing clock-tree flat-timing-missing-spef check-floorplan early-stripe early-top bench-stripe bench-top sim-long sim-four-state clean-flow signoff integrity integrity-bad
 .DELETE_ON_ERROR:
 
 all: gds-stripe views gds-top revb pictures
@@ -122,6 +122,10 @@ $(BUILD)/$(1)/6_3_eco.odb: $(BUILD)/$(1)/6_2_detail_route.odb flow/route_eco.tcl
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/6_3_eco.odb flow/finish.tcl flow/report.tcl
 	$$(call layout,$(1),flow/finish.tcl,6_3_finish)
+
+$(BUILD)/$(1)/6_4_integrity.rpt: $(BUILD)/$(1)/final.odb flow/integrity.tcl flow/settings/$(1).tcl flow/libraries.tcl \
+	constraints/$(1).func.sdc constraints/$(1).shift.sdc
+	$$(call layout,$(1),flow/integrity.tcl,6_4_integrity)
 endef
 $(eval $(call shared_stages,lsd_stripe))
 $(eval $(call shared_stages,lsd_top))
@@ -148,6 +152,12 @@ runs/lsd_top_routed.png: $(TOP)/final.odb $(ABSTRACT) flow/picture.tcl
 	$(call picture,$(TOP)/final.def,$@,$(STRIPE)/abstract/lsd_stripe.lef)
 
 # checks
+integrity: $(STRIPE)/6_4_integrity.rpt $(TOP)/6_4_integrity.rpt
+
+# each level with a fault of each kind, for the routed check's bad-input run
+integrity-bad: $(STRIPE)/final.odb $(TOP)/final.odb $(ABSTRACT) flow/integrity.tcl
+	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/check_routed --bad --threads 4 $(BUILD) build/ci_bad_integrity
+
 check-floorplan: $(STRIPE)/4_place.odb $(TOP)/4_place.odb
 	scripts/check_floorplan lsd_stripe $(STRIPE)/4_place.def
 	scripts/check_floorplan lsd_top $(TOP)/4_place.def
@@ -201,6 +211,10 @@ flat-timing-missing-spef: $(TOP)/final.odb $(VIEWS)
 
 ci:
 	scripts/ci_checks
+
+# every level from a clean checkout to GDS, then the sign-off command at each level and the project's own checks
+signoff: all
+	THREADS=$(THREADS) scripts/signoff_checks
 
 clean-flow:
 	rm -rf $(BUILD)
