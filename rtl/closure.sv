@@ -677,8 +677,9 @@ module closure #(
   assign out_cxy_negative = result[CLOSURE_LATENCY][0];
   assign out_side = side[CLOSURE_LATENCY];
 
-  // the gate must be open for every test that enters
-  gate_open : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~in_valid | gate_enable);
+  // the gate must be open for every test that enters; in_wake comes a cycle ahead of in_valid, so the check
+  // starts on the second cycle out of reset, when the gate register holds a value of its own logic
+  gate_open : assert property (@(posedge clk) disable iff (rst !== 1'b0) ##1 (~in_valid | gate_enable));
   latency_bound : assert property (@(posedge clk) EXTRA_STAGES >= 0);
 
 endmodule

@@ -1225,18 +1225,23 @@ module frag_merge
     end
   end
 
+  // return_state only ever holds one of three states that have no decode, and from any such value the decodes
+  // agree with the state a cycle later, also from the random state before the first reset
   state_decode : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                                  (at_clear == (state == MERGE_CLEAR) && at_frag_beat == (state == MERGE_FRAG_BEAT)
-                                      && at_frag_act == (state == MERGE_FRAG_ACT)
-                                      && at_rename_look == (state == MERGE_RENAME_LOOK)
-                                      && at_rename_act == (state == MERGE_RENAME_ACT)
-                                      && at_link_act == (state == MERGE_LINK_ACT)
-                                      && at_link_open == (state == MERGE_LINK_OPEN)
-                                      && at_join_load == (state == MERGE_JOIN_LOAD)
-                                      && at_acc_write == (state == MERGE_ACC_WRITE)
-                                      && at_group_issue == (state == MERGE_GROUP_ISSUE)));
+                                  return_state inside {MERGE_IDLE, MERGE_LINK_SELECT, MERGE_LINK_DONE}
+                                  |=> (at_clear == (state == MERGE_CLEAR) && at_frag_beat == (state == MERGE_FRAG_BEAT)
+                                          && at_frag_act == (state == MERGE_FRAG_ACT)
+                                          && at_rename_look == (state == MERGE_RENAME_LOOK)
+                                          && at_rename_act == (state == MERGE_RENAME_ACT)
+                                          && at_link_act == (state == MERGE_LINK_ACT)
+                                          && at_link_open == (state == MERGE_LINK_OPEN)
+                                          && at_join_load == (state == MERGE_JOIN_LOAD)
+                                          && at_acc_write == (state == MERGE_ACC_WRITE)
+                                          && at_group_issue == (state == MERGE_GROUP_ISSUE)));
 
-  word_read_after_write : assert property (@(posedge clk) disable iff (rst !== 1'b0) !read_pending || (read_select & write_select) == '0);
+  // read_pending and write_select load every cycle, so the check starts on the second cycle out of reset
+  word_read_after_write : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                           ##1 (read_pending -> (read_select & write_select) == '0));
 
   // piece writes: a new group's second piece takes its key in MERGE_LINK_OPEN, and a piece becomes valid when its
   // key is written

@@ -260,9 +260,14 @@ module frag_tx
     end
   end
 
-  fifo_bound : assert property (@(posedge clk) disable iff (rst !== 1'b0) (count_next <= FILL_BITS'(DEPTH)));
-  result_expected : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~result_valid | (tested[result_slot] & ~resolved[result_slot]));
-  request_kind : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~req_valid
-    | (req.kind == REC_ROW) | (req.kind == REC_MERGE) | (req.kind == REC_SEG) | (req.kind == REC_END));
+  // The fill is checked from any count in range, the random start included. The others are checked from the
+  // sixth cycle out of reset, since the stripe's reset acts from edge 6 of the first reset (Interface
+  // specification, Resets) and no request or result comes sooner.
+  fifo_bound : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                count <= FILL_BITS'(DEPTH) |-> count_next <= FILL_BITS'(DEPTH));
+  result_expected : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                     ##5 (~result_valid | (tested[result_slot] & ~resolved[result_slot])));
+  request_kind : assert property (@(posedge clk) disable iff (rst !== 1'b0) ##5 (~req_valid
+    | (req.kind == REC_ROW) | (req.kind == REC_MERGE) | (req.kind == REC_SEG) | (req.kind == REC_END)));
 
 endmodule

@@ -322,6 +322,9 @@ module lsd_stripe
     end
   end
 
-  queue_bound : assert property (@(posedge clk_core) disable iff (rst !== 1'b0) (queue_count_next <= QUEUE_COUNT_BITS'(QUEUE_DEPTH)));
+  // checked from the sixth cycle out of reset, past the random start, since the reset acts from edge 6 of the
+  // first reset (Interface specification, Resets) and the queue cannot fill sooner
+  queue_bound : assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
+                                 ##5 (queue_count_next <= QUEUE_COUNT_BITS'(QUEUE_DEPTH)));
 
 endmodule

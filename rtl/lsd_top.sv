@@ -150,9 +150,10 @@ module lsd_top
     stripe_cfg_data <= {STRIPES{cfg_data}};
   end
 
-  // a partition's frame end falls inside a frame of the top
+  // a partition's frame end falls inside a frame of the top; rst_core_n is low from the first edge on, while the
+  // synchronizer may still hold its random start
   always_ff @(posedge clk_core) begin
-    if (!rst_core) begin
+    if (rst_core_n && !rst_core) begin
       assert ((stripe_frame_done & ~stripe_busy) == '0 || vc_status[0]);
     end
   end

@@ -114,6 +114,9 @@ module seg_alias
     end
   end
 
-  held_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0) held_valid |-> !cast.valid0 && !cast.valid1);
+  // the loop fires no pair in a cycle of repoint_wait, so the check holds from the second cycle out of reset,
+  // when held_valid and cast both come from a cycle of logic
+  held_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                               ##1 (held_valid -> ~cast.valid0 && ~cast.valid1));
 
 endmodule

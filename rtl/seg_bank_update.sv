@@ -435,18 +435,14 @@ module seg_bank_update
   assign busy = queue_count != '0 || fetch_valid || product_valid || pending_valid || flight1_valid || flight2_valid
                 || write_valid || read_out_valid;
 
+  // The checks start on the sixth cycle out of reset, past the random start, since the stripe's reset acts from
+  // edge 6 of the first reset (Interface specification, Resets), and no command comes sooner.
+
   // queue never overflows: the tracker keeps RESERVE slots free for side commands
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (5'(queue_count) + 5'(pushes) - 5'(pop) <= 5'(DEPTH));
-    end
-  end
+  queue_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                ##5 (5'(queue_count) + 5'(pushes) - 5'(pop) <= 5'(DEPTH)));
 
   // an entry is opened only after everything queued for it before has been read out
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(combine && delta_op.open));
-    end
-  end
+  open_after_reads: assert property (@(posedge clk) disable iff (rst !== 1'b0) ##5 (combine -> ~delta_op.open));
 
 endmodule

@@ -273,11 +273,9 @@ module seg_close
     end
   end
 
-  // the event queue never overflows
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (5'(event_count) + 5'(event_pushes) <= 5'(EVENT_DEPTH) + 5'(event_pop));
-    end
-  end
+  // the event queue never overflows; checked from the sixth cycle out of reset, past the random start, since the
+  // stripe's reset acts from edge 6 of the first reset (Interface specification, Resets) and no event comes sooner
+  event_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                ##5 (5'(event_count) + 5'(event_pushes) <= 5'(EVENT_DEPTH) + 5'(event_pop)));
 
 endmodule

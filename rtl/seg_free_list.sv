@@ -292,11 +292,14 @@ module seg_free_list
     end
   end
 
+  // checked from the sixth cycle out of reset, past the random start, since the stripe's reset acts from edge 6
+  // of the first reset (Interface specification, Resets) and the list takes no entry sooner
   pointers_agree: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                                  !clear |-> 8'(even_pointer) == 8'((read_pointer + 8'd1) >> 1)
-                                             && visible_any == (visible_count != '0)
-                                             && even_written == (wrapped || {even_pointer, 1'b0} < write_pointer)
-                                             && odd_written == (wrapped || {read_pointer[ENTRY_BITS-1:1], 1'b1} < write_pointer));
+                                  ##5 (~clear -> 8'(even_pointer) == 8'((read_pointer + 8'd1) >> 1)
+                                                 && visible_any == (visible_count != '0)
+                                                 && even_written == (wrapped || {even_pointer, 1'b0} < write_pointer)
+                                                 && odd_written == (wrapped || {read_pointer[ENTRY_BITS-1:1], 1'b1}
+                                                                    < write_pointer)));
   row_end_without_take: assert property (@(posedge clk) disable iff (rst !== 1'b0) row_end |-> take == '0);
 
 endmodule

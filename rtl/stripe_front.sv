@@ -251,11 +251,10 @@ module stripe_front
   assign edge_valid = count != 3'd0;
   assign {edge_end, edge_short, edge_row_last, edge_row, edge_col, edge_bin, edge_flag} = queue[read_pointer];
 
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(push && count == 3'(QUEUE_DEPTH) && !pop));
-      assert (!(emit_valid && end_push));
-    end
-  end
+  // checked from the sixth cycle out of reset, past the random start, since the stripe's reset acts from edge 6
+  // of the first reset (Interface specification, Resets) and no beat comes sooner
+  queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                               ##5 (push && count == 3'(QUEUE_DEPTH) -> pop));
+  end_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0) ##5 (emit_valid -> ~end_push));
 
 endmodule

@@ -978,49 +978,42 @@ module tracker
     end
   end
 
-  // no entry is on the free list twice: every entry is free, open, absorbed in this row, or opened by the pair
-  // in the post stage, once. The final row's closing entries are out of every set until the frame start, and
-  // before the first reset every count may be zero.
-  always_ff @(posedge clk) begin
-    if (!rst && list_ready && !frame_wait) begin
-      assert ((32'(list_count) + $countones(list_pending) + $countones(open_set) + $countones(absorbed)
-               + 32'(post_first && post0.opened) + 32'(post_first && post1.opened)) inside {0, ENTRIES});
-    end
-    if (!rst && list_append) begin
-      assert (!open_set[list_entry] && !absorbed[list_entry]);
-    end
-  end
+  // The checks below start on the sixth cycle out of reset, past the random start, since the stripe's reset
+  // acts from edge 6 of the first reset (Interface specification, Resets), and no pair reaches the loop sooner.
 
-  same_right: assert property (@(posedge clk) disable iff (rst !== 1'b0) k2_valid |-> k2_right == k2_upper[0]);
+  // no entry is on the free list twice: every entry is free, open, absorbed in this row, or opened by the pair
+  // in the post stage, once. The final row's closing entries are out of every set until the frame start.
+  list_whole: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                               ##5 (list_ready && ~frame_wait
+                                    -> 32'(list_count) + $countones(list_pending) + $countones(open_set)
+                                       + $countones(absorbed) + 32'(post_first && post0.opened)
+                                       + 32'(post_first && post1.opened) == ENTRIES));
+  append_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                ##5 (list_append -> ~open_set[list_entry] && ~absorbed[list_entry]));
+
+  same_right: assert property (@(posedge clk) disable iff (rst !== 1'b0) ##5 (k2_valid -> k2_right == k2_upper[0]));
 
   // a resolved upper label names an entry opened in an earlier row and still open once this cycle's merges
   // are applied: a merge lost between the alias read and its use would leave it on an absorbed entry
   for (genvar k = 0; k < 2; k++) begin : g_resolved
     read_one_hot: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                                   a1_move |-> $onehot(a1_low[k][0]) && $onehot(a1_high[k])
-                                               && a1_low[k][1] == a1_low[k][0] && a1_low[k][2] == a1_low[k][0]
-                                               && a1_low[k][3] == a1_low[k][0]);
+                                   ##5 (a1_move -> $onehot(a1_low[k][0]) && $onehot(a1_high[k])
+                                                   && a1_low[k][1] == a1_low[k][0] && a1_low[k][2] == a1_low[k][0]
+                                                   && a1_low[k][3] == a1_low[k][0]));
     resolved_a2: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                                  a2_move && a2_label[k].tracked |-> open_set[a2_entry[k]]);
+                                  ##5 (a2_move && a2_label[k].tracked -> open_set[a2_entry[k]]));
     resolved_k2: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                                  k2_move && k2_upper[k].tracked |-> open_set[follow_entry(k2_upper[k].entry, cast)]);
+                                  ##5 (k2_move && k2_upper[k].tracked
+                                       -> open_set[follow_entry(k2_upper[k].entry, cast)]));
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst && post_first) begin
-      if (post0.merged) begin
-        assert (open_set[post0.absorbed] && open_set[post0.entry]);
-      end
-      if (post0.tracked) begin
-        assert (open_set[post0.entry] != post0.opened);
-      end
-      if (post1.merged) begin
-        assert (open_mid[post1.absorbed] && open_mid[post1.entry]);
-      end
-      if (post1.tracked) begin
-        assert (open_mid[post1.entry] != post1.opened);
-      end
-    end
-  end
+  merged_open0: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                 ##5 (post_first && post0.merged -> open_set[post0.absorbed] && open_set[post0.entry]));
+  tracked_open0: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                  ##5 (post_first && post0.tracked -> open_set[post0.entry] != post0.opened));
+  merged_open1: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                 ##5 (post_first && post1.merged -> open_mid[post1.absorbed] && open_mid[post1.entry]));
+  tracked_open1: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                  ##5 (post_first && post1.tracked -> open_mid[post1.entry] != post1.opened));
 
 endmodule
