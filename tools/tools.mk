@@ -50,3 +50,31 @@ activity = mkdir -p $(1) && $(SIM_TOOL) verilate --binary --timing --trace-saif 
 	|| (tail -20 $(1)/build.log; exit 1); $(1)/V$(2) $(4) +dump=$(5) +period_ns=0.714 > $(1)/sim.log 2>&1; \
 	status=$$?; grep -E '^(FIGURE|lsd_)' $(1)/sim.log | tail -4; \
 	[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(1)/sim.log && ! grep -q 'BENCH FAIL' $(1)/sim.log
+
+# equivalence of each level's last netlist with its RTL, the synthesis stages as hints
+EQUIV_THREADS ?= 3
+EQUIV_OUT ?= build/equivalence
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+# $(call equivalence,LEVEL,OUT_DIR,OPTIONS)
+equivalence = tools/equivalence $(1) $(BUILD)/$(1)/final.v $(BUILD)/$(1)/stages $(2) --synth-tool $(SYNTH_TOOL) \
+	--equiv-tool $(EQUIV_TOOL) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) $(3)
+
+.PHONY: equivalence-stripe equivalence-top equivalence-rejects-bad-netlist
+
+equivalence-stripe:
+	$(call equivalence,lsd_stripe,$(EQUIV_OUT)/lsd_stripe)
+
+# the hardened partition is a box on both sides, its instances paired by name and compared at the pins of its
+# Liberty view, through which the synthesis stages are read as well
+equivalence-top:
+	$(call equivalence,lsd_top,$(EQUIV_OUT)/lsd_top,--box lsd_stripe $(BUILD)/lsd_stripe/abstract/lsd_stripe_SS.lib)
+
+# one AND2 of the partition's netlist turned OR2 must be reported as a difference, not merely left unproved
+equivalence-rejects-bad-netlist:
+	$(call equivalence,lsd_stripe,$(EQUIV_OUT)/lsd_stripe_bad_gate,--bad-gate); test $$? -eq 3
+
+# the Makefile's first target stays the default
+.DEFAULT_GOAL :=
