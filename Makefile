@@ -17,7 +17,7 @@ VIEWS := $(ABSTRACT) $(foreach view,v spef sdc,$(STRIPE)/abstract/lsd_stripe.$(v
 .PHONY: all synth-stripe floorplan-stripe place-stripe cts-stripe route-stripe gds-stripe views abstract \
 	synth-top floorplan-top place-top cts-top route-top gds-top revb cts global-route route gds \
 	global-route-stripe global-route-top pictures pictures-stripe pictures-top \
-	stripe top ci power-activity idle-power physical-checks flat-timing clock-tree flat-timing-missing-spef check-floorplan early-stripe early-top bench-stripe bench-top sim-long sim-four-state clean-flow signoff integrity integrity-bad
+	stripe top ci power-activity idle-power physical-checks flat-timing clock-tree flat-timing-missing-spef check-floorplan early-stripe early-top bench-stripe bench-top sim-long sim-four-state clean-flow signoff integrity integrity-bad scan-shift
 .DELETE_ON_ERROR:
 
 all: gds-stripe views gds-top revb pictures
@@ -205,6 +205,15 @@ flat-timing: $(TOP)/final.odb $(VIEWS) flow/flat_timing.tcl flow/report.tcl
 
 clock-tree: flat-timing
 	scripts/clock_tree build/flat_timing
+
+# scan shift through every chain of both routed levels; SCAN_SHIFT_FLAGS=--bad ties one scan input low
+SCAN_SHIFT ?= build/scan_shift
+SCAN_SHIFT_FLAGS ?=
+scan_shift = SIM_TOOL="$(SIM_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_shift --threads $(SIM_THREADS) \
+	$(SCAN_SHIFT_FLAGS) $(1) $(BUILD) $(SCAN_SHIFT)/$(1)
+
+scan-shift:
+	$(call scan_shift,lsd_stripe); stripe=$$?; $(call scan_shift,lsd_top) && [ $$stripe -eq 0 ]
 
 flat-timing-missing-spef: $(TOP)/final.odb $(VIEWS)
 	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing --threads 4 $(BUILD) build/ci_flat_missing_spef --only func_SS --leave-out u_stripe3
