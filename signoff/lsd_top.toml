@@ -57,3 +57,14 @@ reason = "Gray pointers of the output FIFO and the flush request and acknowledge
 scheme = "qualified"
 from = ["u_egress.storage"]
 reason = "FIFO words, read on clk_noc only at entries that the synchronized write pointer has passed"
+
+# bits that the record and status formats fix at 0 (Interface specification, Segment records and Status)
+[[allow]]
+what = "constant_output"
+names = ["seg_tdata[81]", "seg_tdata[82]", "seg_tdata[83]", "seg_tdata[84]", "seg_tdata[85]", "seg_tdata[86]", "seg_tdata[87]", "seg_tdata[88]", "seg_tdata[89]", "seg_tdata[90]", "seg_tdata[91]", "seg_tdata[92]", "seg_tdata[93]", "seg_tdata[94]", "seg_tdata[95]", "seg_tdata[96]", "seg_tdata[97]", "seg_tdata[98]", "seg_tdata[99]", "seg_tdata[100]", "seg_tdata[101]", "seg_tdata[102]", "seg_tdata[103]", "seg_tdata[104]", "seg_tdata[105]", "seg_tdata[106]", "seg_tdata[107]", "seg_tdata[108]", "seg_tdata[109]", "seg_tdata[110]", "seg_tdata[111]", "seg_tdata[112]", "seg_tdata[113]", "seg_tdata[114]", "seg_tdata[115]", "seg_tdata[116]", "seg_tdata[117]", "seg_tdata[118]", "seg_tdata[119]", "seg_tdata[120]", "seg_tdata[121]", "seg_tdata[122]", "seg_tdata[123]", "seg_tdata[124]", "seg_tdata[125]", "seg_tdata[126]", "seg_tdata[127]"]
+reason = "record bits 127 to 81 are 0 in every record; the 128-bit beat is the NoC's width"
+
+[[allow]]
+what = "constant_output"
+names = ["vc_status[2]", "vc_status[3]", "vc_status[4]", "vc_status[5]", "vc_status[6]", "vc_status[7]"]
+reason = "status bits 7 to 2 are reserved and read 0"
