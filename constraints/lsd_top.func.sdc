@@ -49,7 +49,7 @@ set_output_delay {*}$noc -min 0 [get_ports {seg_tdata* seg_tlast seg_tvalid}]
 set_output_delay {*}$core -max 360 [get_ports {vc_irq* vc_status*}]
 set_output_delay {*}$core -min 0 [get_ports {vc_irq* vc_status*}]
 
-# south: scan chains 0 to 57 run on clk_core and chain 58 on clk_noc
+# south: scan chains 0 to 110 run on clk_core and chain 111 on clk_noc
 set core_scan {}
 for {set chain 0} {$chain < 111} {incr chain} { lappend core_scan $chain }
 set_input_delay {*}$core -max 360 [get_ports [lmap chain $core_scan { format {scan_in[%d]} $chain }]]

@@ -68,16 +68,21 @@ foreach {clock first count} $scan_chains {
     set down [lsort -integer -decreasing -index 2 [lrange $slice $half end]]
     set order [lmap entry [concat $up $down] { lindex $entry 0 }]
 
-    # a synchronizer's first stage is followed by its own second stage, so that no chain ends on it
+    # a synchronizer's first stage is followed by its own second stage where both are in this chain, and never
+    # ends a chain; names are compared as plain text, since stage names such as rst_sync_n[0] hold brackets
     foreach {first_stage second_stage} $synchronizer_stages {
       foreach inst $order {
         set name [$inst getName]
-        if {![string match *$first_stage* $name]} continue
+        if {[string first $first_stage $name] < 0} continue
         set partner [$block findInst [string map [list $first_stage $second_stage] $name]]
-        if {$partner eq "NULL"} continue
+        if {$partner eq "NULL" || [lsearch -exact $order $partner] < 0} continue
         set rest [lsearch -all -inline -not -exact $order $partner]
         set at [lsearch -exact $rest $inst]
         set order [linsert $rest [expr {$at + 1}] $partner]
+      }
+      set last [lindex $order end]
+      if {[string first $first_stage [$last getName]] >= 0} {
+        set order [linsert [lrange $order 0 end-2] end $last [lindex $order end-1]]
       }
     }
 

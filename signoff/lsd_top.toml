@@ -47,6 +47,14 @@ from = ["rst_core_n", "rst_noc_n"]
 modes = ["shift"]
 reason = "in shift the synchronizer stages are scan flops; the reset is held inactive by the tester"
 
+# scan inputs into the partitions, false in func like the top's own scan inputs
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_stripe*.scan_in"]
+modes = ["func"]
+reason = "in func scan_en is 0 in every partition, so no flop takes its scan input; the chains are timed in shift"
+
 # output FIFO between clk_core and clk_noc
 [[crossing]]
 scheme = "synchroniser"
