@@ -513,6 +513,10 @@ def errors():
     whole = FrameConfig(owned=32, width=192, height=40, tag=0xED)
     stream.configure(whole)
     stream.frame(lone_fragments(whole), whole, seed=13)
+
+    refill = FrameConfig(owned=w, width=6 * w, height=22, tag=0xE9)
+    stream.configure(refill)
+    stream.frame(full_release(refill), refill, seed=14)
     return stream.beats, """
 Errors (W = 600, H = 12). The first frame has a grating of period 4 in stripes 1 and 2, which opens more
 than 256 entries in each, so both partitions leave pixels untracked (table overflow counted twice), and
@@ -529,12 +533,46 @@ and the frame sends one empty end-of-frame record with the short flag. The same 
 each boundary a vertical edge on the left stripe's last column and a slanted edge that leaves the right
 stripe's first column after row 4 run to the last tracked row, so ten lone boundary fragments close in
 the final row, under the run's burst back-pressure. Malformed beats and short frames: 11 in all.
+
+The last frame (W = 600, H = 22) empties and refills the free list. In each stripe a grating in rows 0
+to 5 opens and closes 235 entries, and a second one in rows 8 to 12 takes every entry and leaves pixels
+untracked. Its entries all close in one row, so that the whole table returns at once to an empty list
+whose next entry to hand out sits where the next append would write (position 235). The first two
+entries opened after it, two level lines in rows 15 and 16, pass and close in one row in entry order.
+In stripe 2 the first grating spans the stripe, so that its list runs out on beats that open two
+entries each; two vertical lines to its left, opened before it, pass at the frame's end.
 """
 
 
 TALL_HEIGHTS = (0x20B, 0x40B, 0x80B, 0x083)
+REFILL_POSITION = 235
+REFILL_WIDE_STRIPE = 2
 TALL_ROWS = 24
 SHORT_ROWS = (0.5, 3.5, 4)
+
+
+def full_release(config):
+    """Gratings that release 235 entries and then the whole table at once, and two level lines after them."""
+    w = config.owned
+    image = draw.canvas(config.height, config.width, level=90, seed=0, amplitude=0)
+    grating = ((np.arange(w) % 4) < 2) * 60
+    for s in range(6):
+        x = s * w
+        first_end = w - 12 if s == REFILL_WIDE_STRIPE else 475
+        image[0:6, x + 12:x + first_end] += grating[12:first_end]
+        # the step beside the second grating gives its first edge the rows of the others
+        image[8:13, x + 10:x + 12] += 30
+        image[8:13, x + 12:x + w - 12] += grating[12:w - 12]
+        if s == REFILL_WIDE_STRIPE:
+            image[:, x + 4:x + 6] += 60
+        for start in (x + 100, x + 300):
+
+            def inside(xs, ys, start=start):
+                across = np.clip((xs - start) / 8, 0, 1) * np.clip((start + 40 - xs) / 8, 0, 1)
+                return across * (ys >= 16) * (ys < 19)
+
+            draw.region(image, inside, 60)
+    return draw.clip8(image)
 
 
 def lone_fragments(config):
@@ -849,6 +887,38 @@ def _(block):
         assert len(frame.output) == 1 and frame.output[0].empty and frame.output[0].short
     lone = Counter(y for y, _, _, passed in block.frames[11].merge.lone if passed)
     assert max(lone.values()) > 8, lone
+
+    # the whole table released into an empty free list at position 235, then the next two entries
+    refill = block.frames[12]
+    assert refill.config.tag == 0xE9
+    for tracker in refill.trackers:
+        if tracker.stripe == REFILL_WIDE_STRIPE:
+            continue
+        releases = [e for e in tracker.events if e[0] == "release"]
+        full = [k for k, e in enumerate(releases) if e[2] == 0 and len(e[3]) == ENTRIES]
+        assert len(full) == 1, tracker.stripe
+        before = sum(len(e[3]) for e in releases[:full[0]])
+        assert before % ENTRIES == REFILL_POSITION, (tracker.stripe, before)
+        after = tracker.events.index(releases[full[0]])
+        opened = [e for e in tracker.events[after:] if e[0] == "open"][:2]
+        closes = {e[2]: e for e in tracker.events[after:] if e[0] == "close"}
+        assert [e[3] for e in opened] == [0, 1]
+        assert all(closes[e[3]][3] for e in opened) and closes[0][1] == closes[1][1], tracker.stripe
+
+    # stripe 2's list runs out on a beat that opens two entries
+    tracker = refill.trackers[REFILL_WIDE_STRIPE]
+    free = ENTRIES
+    free_before = {}
+    for e in tracker.events:
+        if e[0] == "open":
+            free_before[e[1], e[2]] = free
+            free -= 1
+        elif e[0] == "release":
+            free += len(e[3])
+    assert any(i % 2 == 0 and (y, i + 1) in free_before and free_before[y, i] <= 5 for y, i in free_before)
+    assert any(e[0] == "untracked" for e in tracker.events)
+    closes = {e[2]: e for e in tracker.events if e[0] == "close"}
+    assert closes[0][3] and closes[1][3]
 
 
 @check("r9_merges")

@@ -190,7 +190,9 @@ class Tracker:
                 self.log_pair(y, i - 1, pair_start)
 
         # releases of the previous row
-        for entry in sorted(self.closed_before + self.absorbed_before):
+        released = sorted(self.closed_before + self.absorbed_before)
+        self.events.append(("release", y, len(self.free), tuple(released)))
+        for entry in released:
             self.free.append(entry)
             self.alias[entry] = entry
 
