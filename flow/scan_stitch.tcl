@@ -69,19 +69,25 @@ foreach {clock first count} $scan_chains {
     set order [lmap entry [concat $up $down] { lindex $entry 0 }]
 
     # a synchronizer's first stage is followed by its own second stage where both are in this chain, and never
-    # ends a chain; names are compared as plain text, since stage names such as rst_sync_n[0] hold brackets
+    # ends a chain; the database escapes the brackets of bus bits in register names, and a glob pattern would
+    # take them as a character set, so names are compared as plain text without the escapes
     foreach {first_stage second_stage} $synchronizer_stages {
       foreach inst $order {
-        set name [$inst getName]
+        set name [string map {\\ {}} [$inst getName]]
         if {[string first $first_stage $name] < 0} continue
-        set partner [$block findInst [string map [list $first_stage $second_stage] $name]]
-        if {$partner eq "NULL" || [lsearch -exact $order $partner] < 0} continue
+        set partner {}
+        foreach candidate $order {
+          if {[string map {\\ {}} [$candidate getName]] eq [string map [list $first_stage $second_stage] $name]} {
+            set partner $candidate
+          }
+        }
+        if {$partner eq {}} continue
         set rest [lsearch -all -inline -not -exact $order $partner]
         set at [lsearch -exact $rest $inst]
         set order [linsert $rest [expr {$at + 1}] $partner]
       }
       set last [lindex $order end]
-      if {[string first $first_stage [$last getName]] >= 0} {
+      if {[string first $first_stage [string map {\\ {}} [$last getName]]] >= 0} {
         set order [linsert [lrange $order 0 end-2] end $last [lindex $order end-1]]
       }
     }
