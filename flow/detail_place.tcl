@@ -14,6 +14,11 @@ repair_settings
 # port buffers, electrical repair and setup repair at the slow corner, ideal clocks
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# ports that func holds by case analysis get no buffer above, yet scan_en reaches every scan flop
+foreach port $case_ports {
+  insert_buffer -buffer_cell $case_port_buffer -net [get_nets $port] -buffer_name ${port}_port
+}
 repair_design
 repair_timing -setup
 

@@ -37,6 +37,7 @@ set pin_layer_vertical M5
 
 # constraints
 set sdc_func constraints/lsd_stripe.func.sdc
+set sdc_shift constraints/lsd_stripe.shift.sdc
 
 # scan: clock, first chain, chains
 set scan_chains {clk_core 0 16}
@@ -45,6 +46,10 @@ set synchronizer_stages {}
 
 # placement; the output registers are left to the placer
 set port_registers {}
+# ports held by case analysis in func, buffered at their pins by hand
+set case_ports {scan_en}
+set case_port_buffer BUFx4_ASAP7_75t_R
+
 # repair may change a cell's threshold, since SLVT stays far under its share of 25%
 set keep_threshold 0
 set place_density 0.70

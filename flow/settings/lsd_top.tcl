@@ -35,6 +35,7 @@ set pin_layer_vertical M5
 
 # constraints
 set sdc_func constraints/lsd_top.func.sdc
+set sdc_shift constraints/lsd_top.shift.sdc
 
 # scan: clock, first chain, chains; the partitions' chains 0 to 95 pass straight through
 set scan_chains {clk_core 96 15 clk_noc 111 1}
@@ -44,6 +45,11 @@ set synchronizer_stages {sync_stage1 sync_stage2 {rst_sync_n[0]} {rst_sync_n[1]}
 # placement: the status outputs' registers stand beside the north pins, since the placer kept them in the
 # spine; fixed at their pins too, the stream outputs' registers pulled the reset tree apart (-250 ps)
 set port_registers {vc_*}
+
+# ports held by case analysis in func, buffered at their pins by hand
+set case_ports {scan_en scan_mode}
+set case_port_buffer BUFx4_ASAP7_75t_R
+
 # repair may change a cell's threshold, since SLVT stays far under its share of 25%
 set keep_threshold 0
 set place_density 0.60

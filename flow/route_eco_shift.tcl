@@ -1,0 +1,27 @@
+source flow/settings/$::env(FLOW_DESIGN).tcl
+set corners $timing_corners
+source flow/libraries.tcl
+source flow/report.tcl
+source $::env(FLOW_HOOKS)
+set_thread_count $::env(FLOW_THREADS)
+read_db $flow_dir/6_3_eco.odb
+set ::clock_tree_built 1
+read_sdc $sdc_shift
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_opt_config -keep_sizing_vt $keep_threshold
+repair_settings
+
+# hold of the shift paths, which the func constraints leave untimed because scan_en is 0 there: scan_en
+# reaches scan flops near the clock root sooner than their late branch of the tree
+read_extraction $platform/rcx_patterns.rules $flow_dir/6_3_before_shift.spef
+report_stage $flow_dir/6_3_before_shift.rpt
+lassign [split $signal_layers -] bottom_layer top_layer
+routed_repair $platform/rcx_patterns.rules $bottom_layer $top_layer $hold_margin
+check_placement
+
+write_db $flow_dir/6_3_eco_shift.odb
+write_def $flow_dir/6_3_eco_shift.def
+read_extraction $platform/rcx_patterns.rules $flow_dir/6_3_eco_shift.spef
+report_stage $flow_dir/6_3_eco_shift.rpt
