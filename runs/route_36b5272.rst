@@ -137,7 +137,55 @@ The project's own checks on this build
    * - plain channels
      - 9.984 um against at most 12 um
 
-The top was built again at commit 92d4bce, whose scan stitch no longer ends chain 97 on the reset synchronizer's first stage. Only the order of two flops in that chain changed, and every figure above stayed as it was.
+The top was built again at commit 0e0e00b, whose scan stitch no longer ends chain 97 on the reset synchronizer's
+first stage (the stitch of 92d4bce still missed it, since the database escapes the brackets in the stage's name). With
+the new chain order the top's placement, tree and repairs took another course, and that build is the one signed off:
 
-The top's hold repair still adds about 17,200 buffers, most of them at the fragment merge's store, as in the
-previous runs.
+.. list-table::
+   :header-rows: 1
+
+   * - lsd_top at 0e0e00b, stage
+     - cells
+     - hold buffers
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - utilization
+   * - placement
+     - 70,191
+     - 0
+     - +29.1
+     - 0
+     - not timed
+     - 82.47%
+   * - clock tree
+     - 74,992
+     - 3,549
+     - +0.1
+     - 0
+     - +1.9
+     - 82.66%
+   * - global route
+     - 79,704
+     - 7,920
+     - -2.9
+     - -0.003
+     - +1.8
+     - 82.78%
+   * - detailed route
+     - 79,704
+     - 7,920
+     - -9.0
+     - -0.11
+     - +2.5
+     - 82.78%
+   * - after the ECO stage
+     - 82,860
+     - 11,076
+     - +0.5
+     - 0
+     - +6.2
+     - 82.84%
+
+Its route leaves no marker and its integrity report is clean, as before. The top's hold repair adds about 11,100
+buffers in this build, most of them at the fragment merge's store, as in the previous runs.

@@ -102,6 +102,46 @@ um².
      - 0
      - 15,855
      - ``route_d5284d8.rst``
+   * - 5
+     - lsd_stripe
+     - routed, GDS and views
+     - -20.0
+     - -2.17
+     - +7.9 ps
+     - 0
+     - 0
+     - 19,753
+     - ``route_6942a1b.rst``
+   * - 5
+     - lsd_top
+     - global route
+     - +2.4 at global route
+     - 0 at global route
+     - +4.0 ps at global route
+     - 0
+     - not routed
+     - 14,907
+     - ``route_6942a1b.rst``
+   * - 6
+     - lsd_stripe
+     - routed, GDS and views
+     - +11.7
+     - 0
+     - +6.3 ps
+     - 0
+     - 0
+     - 19,260
+     - ``route_36b5272.rst``
+   * - 6
+     - lsd_top
+     - routed and GDS, revision B to global route (no overflow)
+     - +0.6
+     - 0
+     - +7.9 ps
+     - 0
+     - 0
+     - 14,921
+     - ``route_36b5272.rst``
 
 The CI run of commit b0f1809 from a clean clone (14 steps passed, 0 failed, 54 minutes on six threads, the mutant
 checks included) rebuilt both levels to GDS and gave the figures of run 4 again: partition -75.6 ps and top -7.0 ps
