@@ -117,14 +117,14 @@ $(BUILD)/$(1)/6_2_detail_route.odb: $(BUILD)/$(1)/6_1_global_route.odb flow/deta
 	flow/settings/$(1).tcl
 	$$(call layout,$(1),flow/detail_route.tcl,6_2_detail_route)
 
-$(BUILD)/$(1)/6_3_eco.odb: $(BUILD)/$(1)/6_2_detail_route.odb flow/route_eco.tcl flow/report.tcl tools/layout_hooks.tcl
-	$$(call layout,$(1),flow/route_eco.tcl,6_3_eco)
-
-$(BUILD)/$(1)/6_3_eco_shift.odb: $(BUILD)/$(1)/6_3_eco.odb flow/route_eco_shift.tcl flow/report.tcl tools/layout_hooks.tcl \
-	constraints/$(1).shift.sdc
+$(BUILD)/$(1)/6_3_eco_shift.odb: $(BUILD)/$(1)/6_2_detail_route.odb flow/route_eco_shift.tcl flow/report.tcl \
+	tools/layout_hooks.tcl constraints/$(1).shift.sdc
 	$$(call layout,$(1),flow/route_eco_shift.tcl,6_3_eco_shift)
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/6_3_eco_shift.odb flow/finish.tcl flow/report.tcl
+$(BUILD)/$(1)/6_3_eco.odb: $(BUILD)/$(1)/6_3_eco_shift.odb flow/route_eco.tcl flow/report.tcl tools/layout_hooks.tcl
+	$$(call layout,$(1),flow/route_eco.tcl,6_3_eco)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/6_3_eco.odb flow/finish.tcl flow/report.tcl
 	$$(call layout,$(1),flow/finish.tcl,6_3_finish)
 
 $(BUILD)/$(1)/6_4_integrity.rpt: $(BUILD)/$(1)/final.odb flow/integrity.tcl flow/settings/$(1).tcl flow/libraries.tcl \

@@ -3,7 +3,7 @@ set corners $timing_corners
 source flow/libraries.tcl
 source flow/report.tcl
 set_thread_count $::env(FLOW_THREADS)
-read_db $flow_dir/6_3_eco_shift.odb
+read_db $flow_dir/6_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]

@@ -4,7 +4,7 @@ source flow/libraries.tcl
 source flow/report.tcl
 source $::env(FLOW_HOOKS)
 set_thread_count $::env(FLOW_THREADS)
-read_db $flow_dir/6_2_detail_route.odb
+read_db $flow_dir/6_3_eco_shift.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
@@ -13,7 +13,8 @@ set_dont_use $dont_use
 set_opt_config -keep_sizing_vt $keep_threshold
 repair_settings
 
-# the last setup and hold misses, repaired on extracted wires at both corners with the changed nets routed again
+# the last setup and hold misses, repaired on extracted wires at both corners with the changed nets routed again;
+# this comes after the shift stage, whose rerouting can cost func a few picoseconds
 read_extraction $platform/rcx_patterns.rules $flow_dir/6_3_before_eco.spef
 report_stage $flow_dir/6_3_before_eco.rpt
 lassign [split $signal_layers -] bottom_layer top_layer

@@ -4,7 +4,7 @@ source flow/libraries.tcl
 source flow/report.tcl
 source $::env(FLOW_HOOKS)
 set_thread_count $::env(FLOW_THREADS)
-read_db $flow_dir/6_3_eco.odb
+read_db $flow_dir/6_2_detail_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_shift
 set_propagated_clock [all_clocks]
