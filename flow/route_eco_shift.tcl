@@ -18,7 +18,7 @@ repair_settings
 read_extraction $platform/rcx_patterns.rules $flow_dir/6_3_before_shift.spef
 report_stage $flow_dir/6_3_before_shift.rpt
 lassign [split $signal_layers -] bottom_layer top_layer
-routed_repair $platform/rcx_patterns.rules $bottom_layer $top_layer $hold_margin
+routed_repair $platform/rcx_patterns.rules $bottom_layer $top_layer $hold_margin 0
 check_placement
 
 write_db $flow_dir/6_3_eco_shift.odb

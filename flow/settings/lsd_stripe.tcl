@@ -64,6 +64,9 @@ set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set sram_buffer_offset 3.0
 set hold_margin 6
 
+# setup slack that the routed ECO stage keeps in hand for the sign-off extraction
+set eco_setup_margin 0
+
 # detailed route and fill
 set route_iterations 64
 set hold_rounds 3

@@ -65,6 +65,10 @@ set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set sram_buffer_offset 3.0
 set hold_margin 2
 
+# setup slack that the routed ECO stage keeps in hand, since the sign-off extraction read the West input
+# paths 3.9 ps slower than the flow's own (-3.5 ps against +0.4 ps at 4601314)
+set eco_setup_margin 10
+
 # detailed route and fill
 set route_iterations 64
 set hold_rounds 3
