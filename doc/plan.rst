@@ -217,29 +217,29 @@ The plan estimated 48,000 cells in each partition and 30,000 at the top, about 3
 synthesis at two pixels a clock gave about 157,000 cells in the partition, most of them in the tracker's tables, which
 the plan had not costed: an alias table and a free list of 256 entries each, an age key for every entry, and four bank
 update units with their combiners and forwarding. The age key gave way to the survivor rule of design review D1, and
-the tables and update units were built leaner. The run at commit d5284d8 has 111,993 synthesized and 117,893 placed
-cells in the partition (22,781 flops) and 70,771 placed at the top (21,442 flops), so about 778,000 cells as placed,
-two and a half times the estimate. The count is what the specified function costs at this clock; nothing was added or
+the tables and update units were built leaner, and the pipelining for 714 ps added some back. The run at commit
+4601314, on the frozen RTL, has 115,108 synthesized and 120,389 placed cells in the partition (23,069 flops) and 70,550
+placed at the top (21,419 flops), so about 793,000 cells as placed, two and a half times the estimate. The count is what the specified function costs at this clock; nothing was added or
 left out to move it. At one pixel a clock the throughput goal cannot be met, so the count was not taken at P = 1.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, run at d5284d8
+   * - figure, run at 4601314
      - lsd_stripe
      - lsd_top
    * - core or die
-     - 213.408 × 213.840 um core
-     - 668.224 × 513.000 um die
+     - 213.840 × 216.000 um core
+     - 669.520 × 526.500 um die (0.3525 mm²)
    * - utilization at placement
-     - 63.4%
-     - 83.9%, partitions included
+     - 62.8% (61.7% at the floorplan)
+     - 82.5%, partitions included
    * - spine before and after the strip change
      -
-     - 77.32 um and 46.54 um
+     - 86.50 um and 54.91 um
    * - strip given away
      -
-     - 30.78 um (114 rows)
+     - 31.59 um (117 rows)
 
 Pins and abstracts
 ~~~~~~~~~~~~~~~~~~

@@ -142,7 +142,29 @@ um².
      - 0
      - 14,921
      - ``route_36b5272.rst``
+   * - 7
+     - lsd_stripe
+     - routed, GDS, views; whole sign-off run
+     - +3.6 (sign-off +4.2)
+     - 0
+     - +8.2 ps (sign-off +8.0)
+     - 0
+     - 0
+     - 19,047
+     - ``route_4601314.rst``, ``signoff_4601314.rst``
+   * - 7
+     - lsd_top
+     - routed, GDS, revision B to global route (no overflow); whole sign-off run
+     - +0.4 (sign-off -3.5)
+     - 0 (sign-off -0.03)
+     - +7.4 ps
+     - 0
+     - 0
+     - 14,687
+     - ``route_4601314.rst``, ``signoff_4601314.rst``
 
-The CI run of commit b0f1809 from a clean clone (14 steps passed, 0 failed, 54 minutes on six threads, the mutant
-checks included) rebuilt both levels to GDS and gave the figures of run 4 again: partition -75.6 ps and top -7.0 ps
-after routing, both listed in ``signoff/pending``.
+The CI run of commit a05e2b6 from a clean clone (69 minutes on six threads, with sign-off runs beside it) rebuilt both
+levels to GDS with the figures of run 7 exactly, the top's routed DEF byte for byte, and passed 29 of its 31 steps: the
+early run of the top and the flat timing failed on the items that ``signoff/pending`` has listed since (the top's
+shift-mode scan_en exceptions and the West input paths in flat timing), and both steps passed again on that clone
+with the later pending list.
