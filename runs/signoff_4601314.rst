@@ -90,7 +90,8 @@ Top
 ---
 
 The top's run was started with ``--record`` while the partition's was in its last hour. At the time of this record it
-had reached the checks below, and DRC, routing, levels and record were still running. Power and IR drop stopped at
+had reached the checks below, and DRC, levels and record were still running; its DRC had covered about 225 of
+the windows that it had cut from the die. Power and IR drop stopped at
 once, because the top's locked limits give powers for the two SRAMs, which are not macros of the top's layout but lie
 inside the partition; ``signoff/pending`` lists both.
 
@@ -124,6 +125,7 @@ inside the partition; ``signoff/pending`` lists both.
     PASS  sdc          23 of 23 items passed, 5612 s
     ERROR power        0 of 1 items passed, 6222 s
     ERROR ir           0 of 1 items passed, 6222 s
+    PASS  routing      6 of 6 items passed, 7010 s
 
 The one timing miss is setup at SS on the West input paths, which the flow had read 3.9 ps better:
 

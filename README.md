@@ -54,7 +54,7 @@ by the flow). Bench figures are from the sign-off bench at commit 96ae85b.
 | idle power | at most 15% of the workload's | 6.8% in the partition (19.47 of 286.20 mW), 10.4% for the block (31.96 of 306.15 mW) |
 | coverage | 90% of lines and branches | 99.62% of lines and 99.01% of branches in the partition, 99.57% and 98.76% at the top (sign-off bench in CI) |
 | mutants | 26 of 30, and 14 of 20 in control logic | partition 26 of 30 and 17 of 20; top 24 of 30 and 16 of 20 |
-| sign-off | SIGNOFF PASS at every level | partition SIGNOFF FAIL on `record` alone (27 checks passed); top: no verdict at the hand-off, its whole run still in DRC; of the checks reached, 19 passed, slack failed on setup at SS (-3.5 ps, mended at aca6dfb), exceptions and constrained on the shift-mode scan_en items (pending), power and IR drop stopped on the locked SRAM powers (pending), mutants open (pending) |
+| sign-off | SIGNOFF PASS at every level | partition SIGNOFF FAIL on `record` alone (27 checks passed); top: no verdict at the hand-off, its whole run still in DRC; of the checks reached, 20 passed, slack failed on setup at SS (-3.5 ps, mended at aca6dfb), exceptions and constrained on the shift-mode scan_en items (pending), power and IR drop stopped on the locked SRAM powers (pending), mutants open (pending) |
 
 ## What is closed and what is open
 
