@@ -17,7 +17,7 @@ VIEWS := $(ABSTRACT) $(foreach view,v spef sdc,$(STRIPE)/abstract/lsd_stripe.$(v
 .PHONY: all synth-stripe floorplan-stripe place-stripe cts-stripe route-stripe gds-stripe views abstract \
 	synth-top floorplan-top place-top cts-top route-top gds-top revb cts global-route route gds \
 	global-route-stripe global-route-top pictures pictures-stripe pictures-top \
-	stripe top ci power-activity idle-power physical-checks flat-timing clock-tree flat-timing-missing-spef check-floorplan early-stripe early-top bench-stripe bench-top sim-long sim-four-state clean-flow signoff integrity integrity-bad scan-shift
+	stripe top ci power-activity idle-power physical-checks flat-timing clock-tree flat-timing-missing-spef top-ir top-ir-bad check-floorplan early-stripe early-top bench-stripe bench-top sim-long sim-four-state clean-flow signoff integrity integrity-bad scan-shift
 .DELETE_ON_ERROR:
 
 all: gds-stripe views gds-top revb pictures
@@ -202,6 +202,18 @@ idle-power:
 
 physical-checks:
 	PLATFORM_DIR=$(PLATFORM_DIR) scripts/physical_checks $(BUILD)
+
+# static drop of the top's grid on the workload, each partition copy drawing its own sign-off run's power;
+# top-ir-bad runs it on a copy whose M8 straps are taken out
+PARTITION_REPORT ?= build/signoff/lsd_stripe/report.json
+
+top-ir:
+	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/top_ir $(BUILD) $(ACTIVITY)/report/workload_top.saif \
+	$(PARTITION_REPORT) build/top_ir $(PENDING)
+
+top-ir-bad:
+	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/top_ir --bad no-m8 $(BUILD) \
+	$(ACTIVITY)/report/workload_top.saif $(PARTITION_REPORT) build/top_ir_bad; [ $$? -eq 1 ]
 
 # flat timing of the whole chip on both levels' routed netlists and parasitics, and its clock figures
 flat-timing: $(TOP)/final.odb $(VIEWS) flow/flat_timing.tcl flow/report.tcl
