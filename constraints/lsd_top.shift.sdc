@@ -5,10 +5,9 @@ set_clock_uncertainty -setup 20 [get_clocks clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_noc]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_noc}]
 
-# the clocks stay asynchronous in shift and no chain mixes them; the functional crossings keep their
-# bound of one core period and drop their hold check
-set_max_delay -ignore_clock_latency 714 -from [get_clocks clk_core] -to [get_clocks clk_noc]
-set_max_delay -ignore_clock_latency 714 -from [get_clocks clk_noc] -to [get_clocks clk_core]
+# in shift the tester drives both clocks from one timing generator, in phase at the shift rate, so they are
+# timed together; no chain mixes them, and the functional crossings, which only capture uses, drop their
+# hold check between the clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_noc]
 set_false_path -hold -from [get_clocks clk_noc] -to [get_clocks clk_core]
 
@@ -36,12 +35,9 @@ set noc [at_mean_arrival clk_noc]
 set_input_delay {*}$core -max 3000 [get_ports {scan_en pix_tdata* pix_tuser* pix_tlast pix_tvalid}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en pix_tdata* pix_tuser* pix_tlast pix_tvalid}]
 
-# the tester settles the scan enable against each clock's own shift edge, so it is timed from clk_noc at
-# the clk_noc chain and from clk_core everywhere else; neither arrival is a crossing
+# the tester settles the scan enable against both clocks' shift edge
 set_input_delay {*}$noc -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$noc -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_noc]
-set_false_path -from [get_clocks clk_noc] -through [get_ports scan_en] -to [get_clocks clk_core]
 set_output_delay {*}$core -max 3000 [get_ports {pix_tready vc_irq* vc_status*}]
 set_output_delay {*}$core -min 0 [get_ports {pix_tready vc_irq* vc_status*}]
 

@@ -28,6 +28,8 @@ There are 112 scan chains, each at most 1,600 flops, all shifting on the rising 
 scan_en at 1. Chains 0 to 95 belong to the partitions (16 each, partition s on chains 16s to 16s + 15), chains 96 to 110
 to the top's clk_core logic and chain 111 to its clk_noc logic. The scan flops have an inverting output, so data shifted
 through a chain of an odd number of flops comes out inverted. Clock gates are transparent while scan_en is 1.
+clk_core and clk_noc must be driven in phase from one timing generator in shift, and scan_en must be valid 3 ns after
+their common edge, because the shift constraints time scan_en and the paths between the clocks on that edge.
 
 Floorplan and pins
 ------------------

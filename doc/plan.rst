@@ -121,8 +121,10 @@ Clocks, resets and modes
      - 30 ps, 8 ps
      - read side of the output FIFO and the East port
 
-In mode ``func`` scan_en and scan_mode are 0 by case analysis. In mode ``shift`` both clocks run at 10 ns, scan_mode is 1
-by case analysis and scan_en is a timed input. At the top scan_en is timed from clk_noc at the clk_noc chain and from clk_core at every other register, and the other clock's arrival through the port is a false path, because the tester holds scan_en for many cycles of both clocks around each capture.
+In mode ``func`` scan_en and scan_mode are 0 by case analysis. In mode ``shift`` both clocks run at 10 ns from one tester
+timing generator, in phase, so they are timed together. scan_mode is 1 by case analysis and scan_en is a timed input,
+given against both clocks, so that its paths into the registers of either clock keep the 10 ns bound. The paths between
+the clocks drop only their hold check, because only capture uses the output FIFO's crossings.
 
 Each reset passes ``lsd_reset_sync``: two synchronizer stages and a distribution register, with no asynchronous reset on
 any flop, because the ASAP7 scan flops have none. The partitions' rst_n is a registered copy of the core reset, and each
