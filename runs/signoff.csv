@@ -1,0 +1,16 @@
+name,figure,value
+lsd_stripe,bench_cycles,29201
+lsd_stripe,bench_px_per_clock,11.753
+lsd_stripe,bench_stall_pct,2.051
+lsd_stripe,cell_area_um2,19046.7
+lsd_stripe,core_area_um2,46189.4
+lsd_stripe,die_area_um2,46189.4
+lsd_stripe,excepted_endpoints,0
+lsd_stripe,exceptions,3
+lsd_stripe,hold_slack_ns,0.007985
+lsd_stripe,period_ns,0.714
+lsd_stripe,power_mw,103.591
+lsd_stripe,setup_slack_ns,0.004199
+lsd_stripe,synth_cells,115098
+lsd_stripe,timed_endpoints,118016
+lsd_stripe,wire_length_um,778638
