@@ -687,6 +687,16 @@ def narrow_steps(config, seed):
     return draw.clip8(image)
 
 
+def close_steps(config):
+    """Steps every ten rows whose upper edge row has a gap every nine columns, so that each lower row merges
+    a piece every four or five pairs."""
+    image = draw.canvas(config.height, config.width, level=90, seed=0, amplitude=0)
+    for k, row in enumerate(range(8, config.height - 12, 10)):
+        gaps = [x for x in range(4, config.width - 4) if (x + k) % 9 == 2]
+        gapped_step(image, 0, config.width, row, gaps, 40, 5)
+    return draw.clip8(image)
+
+
 def junction(image, x, y, start, end, width, dark=()):
     """A bright block whose top edge is two rows thick (rows y + 15 and y + 16), met from above by a bright
     diagonal stroke from start to end, relative to (x, y); dark pixels as (column, row, amount)."""
@@ -741,6 +751,11 @@ def r9_merges():
     pairs = FrameConfig(owned=80, width=480, height=72, tag=0x95)
     stream.configure(pairs)
     stream.frame(junctions(pairs), pairs, seed=5)
+
+    # merges close together, the last ones absorbing entries 32 and above
+    steps = FrameConfig(owned=50, width=300, height=64, tag=0x96)
+    stream.configure(steps)
+    stream.frame(close_steps(steps), steps, seed=6)
     return stream.beats, """
 Merges in every stripe (run with pix_tvalid high, so that the tracker's pipeline is full). The first
 frame (W = 50, H = 180) holds a V-shaped edge in each stripe, short lines across every boundary at four
@@ -756,6 +771,11 @@ pixels reach it through their upper labels. The fifth frame (W = 80, H = 72) hol
 each stripe, each a diagonal stroke ending on the two-row top edge of a bright block: in every stripe,
 the pixel pair below a stroke's end merges at both pixels, in one junction with both absorbed entries
 in the next pair's upper window, and in two others with the second merge absorbing the first survivor.
+The sixth frame (W = 50, H = 64) holds five steps, ten rows apart, whose upper edge row has a gap every
+nine columns. Each lower row merges a piece every four or five pairs, often enough that the tracker
+waits for its bank commands right after a merge, while the pair after the next holds upper labels of
+the absorbed piece. By the fifth step the pieces of stripe 0 have entries of 32 and above, and the one
+absorbed at column 44 of row 49 is entry 33.
 """
 
 # what each case is drawn to reach, checked on every generation
@@ -923,7 +943,7 @@ def _(block):
 
 @check("r9_merges")
 def _(block):
-    scene, bars, narrow, last, pairs = block.frames
+    scene, bars, narrow, last, pairs, steps = block.frames
     for tracker in scene.trackers:
         # an absorbed entry still met through the upper row nine or more columns after its merge
         merges = {(e[1], e[2]) for e in tracker.events if e[0] == "merge" and e[1] in (71, 97)}
@@ -948,6 +968,14 @@ def _(block):
         doubles = double_merges(tracker)
         assert len(doubles) == 4, (tracker.stripe, doubles)
         assert any(chain for *_, chain, _ in doubles) and any(window for *_, window in doubles), doubles
+
+    # stripe 0 merges away an entry with bit 5 set, then pixels i + 4 and i + 5 meet it through their upper labels
+    tracker = steps.trackers[0]
+    met = {(e[1], e[2], e[3]) for e in tracker.events if e[0] == "redirect"}
+    merged = [e[1:] for e in tracker.events if e[0] == "pair"]
+    absorbed = [(y, i, merges[0][0]) for y, i, merges in merged
+                if merges[0][0] & 32 and {(y, i + 4, merges[0][0]), (y, i + 5, merges[0][0])} <= met]
+    assert (49, 44, 33) in absorbed, absorbed
 
 
 @check("reset_base")
