@@ -46,6 +46,10 @@ The block has one supply and one ground. The static IR-drop limit of 2.5% per ra
 partition and 1.5% in the top grid, so the chip's own grid must not add to the block's share. The SRAMs are modeled at
 1.6 mW per 256 x 64 macro and 3.0 mW per 64 x 256 macro for IR analysis.
 
+On the sustained workload the block draws about 642 mW at the typical corner, of which 103.6 mW in each partition. Fed
+along its M9 pins every 10.8 um, the top grid drops 0.80% on VDD and 0.76% on VSS. Sparser bumps raise these figures, so
+the chip's bump map must be checked against the top's 1.5%.
+
 Strip change
 ------------
 

@@ -162,6 +162,29 @@ um².
      - 0
      - 14,687
      - ``route_4601314.rst``, ``signoff_4601314.rst``
+   * - 8
+     - lsd_stripe
+     - routed, GDS, views; whole sign-off run with its record
+     - +3.6 (sign-off +4.2)
+     - 0
+     - +8.2 ps (sign-off +8.0)
+     - 0
+     - 0
+     - 19,047
+     - ``signoff_7c38139.rst``
+   * - 8
+     - lsd_top
+     - routed with 10 ps of setup in hand, GDS; whole sign-off run with its record
+     - +3.4 (sign-off +1.1)
+     - 0
+     - +7.4 ps (sign-off +7.2)
+     - 0
+     - 0
+     - 14,689
+     - ``signoff_7c38139.rst``
+
+Run 8 rebuilt both levels from an empty build folder at commit 61f71f5, and the top's last stages again at 7c38139 for
+its shift constraints, which left its routed DEF unchanged. The partition is run 7's, byte for byte in its DEF.
 
 The CI run of commit a05e2b6 from a clean clone (69 minutes on six threads, with sign-off runs beside it) rebuilt both
 levels to GDS with the figures of run 7 exactly, the top's routed DEF byte for byte, and passed 29 of its 31 steps: the
