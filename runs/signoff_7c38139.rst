@@ -172,8 +172,14 @@ The West input paths that failed setup there now meet by 1.1 ps.
    * - cells
      - 64,722 synthesized, 87,093 placed with the tree and repairs, 21,419 registers; 751,573 at all levels
 
-After this run the r9_merges case gained a frame that reaches the survivor ``track_pkg.sv:131`` (commit 7b2e2fa),
-which the run above did not have.
+After this run the r9_merges case gained a frame that reaches the survivor ``track_pkg.sv:131`` (commit 7b2e2fa). A
+mutants run of the top at that commit (``signoff run --only mutants``, same draw) caught it, and reached 25 of 30:
+
+::
+
+    OPEN  mutants      1 of 2 items passed, 1560 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivors were not tried for differences that no output uses: the design is too large
 
 The project's own checks
 ------------------------

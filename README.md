@@ -55,7 +55,7 @@ power and top IR drop figures from the project's own checks on it.
 | static IR drop | 2.5% a rail (1.0% partition, 1.5% top) | partition 0.75% (sign-off); top 0.80% on VDD and 0.76% on VSS by the project's own check (`make top-ir`), which sign-off could not judge at the top (pending) |
 | idle power | at most 15% of the workload's | 6.8% in the partition (19.47 of 286.20 mW), 10.4% for the block (31.98 of 306.21 mW) |
 | coverage | 90% of lines and branches | 99.62% of lines and 99.01% of branches in the partition, 99.57% and 98.76% at the top (sign-off bench) |
-| mutants | 26 of 30, and 14 of 20 in control logic | partition 26 of 30 and 17 of 20; top 24 of 30 (pending) and 16 of 20 |
+| mutants | 26 of 30, and 14 of 20 in control logic | partition 26 of 30 and 17 of 20; top 24 of 30 in the whole run and 25 of 30 at 7b2e2fa (pending), 16 of 20 |
 | sign-off | SIGNOFF PASS at every level | partition SIGNOFF FAIL on `record` alone (27 checks passed); top SIGNOFF OPEN (25 checks passed; mutants, power, IR drop and levels open) |
 
 ## What is closed and what is open
@@ -82,10 +82,10 @@ Open (each is listed in `signoff/pending` or in the run records):
 - Flat timing at SS reads -4.1 ps on the West input paths, because the flat netlist's mean clock arrival, taken over
   the partitions' registers too, falls 7.5 ps later than the top's own (572.5 against 565.0 ps); the top alone meets
   them by 1.1 ps in sign-off, and paths inside the partitions and across their edge meet.
-- Mutants at the top: 24 of 30, against 26. The sign-off command could not try the survivors for differences that no
-  output uses, since the design is too large for it; that row of `signoff/pending` starts with `tool:`, and the
-  survivors were read by hand instead (each is named there). One of them, `track_pkg.sv:131`, is a real difference:
-  the r9_merges case reaches it since commit 7b2e2fa, after the top's whole run.
+- Mutants at the top: 24 of 30 in the whole run, against 26, and 25 of 30 in a mutants run at 7b2e2fa, where the
+  r9_merges case reaches the survivor `track_pkg.sv:131`. The sign-off command could not try the other five survivors
+  for differences that no output uses, since the design is too large for it; that row of `signoff/pending` starts with
+  `tool:`, and the five were read by hand instead (each is named there).
 - The bench's twelve runs took 82 s together in the partition's sign-off run and 66 s in the top's, on a machine
   loaded with other runs. The sign-off command notes that over 40 s slows its gate-level and mutant runs; about 34 s was
   measured on an idle machine before the errors case grew by a frame, and the figure on an idle machine is still to be
