@@ -164,7 +164,7 @@ um².
      - ``route_4601314.rst``, ``signoff_4601314.rst``
    * - 8
      - lsd_stripe
-     - routed, GDS, views; whole sign-off run with its record
+     - routed, GDS, views; whole sign-off runs, the second SIGNOFF PASS
      - +3.6 (sign-off +4.2)
      - 0
      - +8.2 ps (sign-off +8.0)

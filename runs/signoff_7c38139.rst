@@ -88,6 +88,24 @@ applicable, and every figure equals that of the run on the build of 4601314.
    * - cells
      - 115,098 synthesized, 125,983 placed with the tree and repairs, 23,069 registers
 
+Partition, second run
+---------------------
+
+With its figures committed (972153e) and the r9_merges case of 7b2e2fa in the bench, the partition was run whole again
+on the same build, with ``-j 8`` and without ``--record``. It passed every check, ``record`` included, in 49 minutes:
+
+::
+
+    PASS  bench        15 of 15 items passed, 120 s
+            note: the runs took 73 s in all; over 40 s makes gatesim and mutants slow
+    PASS  slack        36 of 36 items passed, 1233 s
+    PASS  drc          3 of 3 items passed, 2362 s
+    PASS  mutants      2 of 2 items passed, 2614 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lsd_stripe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its figures equal those of the first run.
+
 Top
 ---
 

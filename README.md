@@ -13,12 +13,11 @@ The specification is [doc/interface.rst](doc/interface.rst), the plan with its f
 [doc/plan.rst](doc/plan.rst), the review of the plan [doc/design_review.rst](doc/design_review.rst) and the notes for chip
 integration [doc/integration.rst](doc/integration.rst). Run records are in [runs/](runs/runs.rst).
 
-**The design is not signed off.** In the whole sign-off runs on the build of 7c38139 (runs/signoff_7c38139.rst) the
-partition passes every check but `record`, which failed only on a pending row that its own first recording left with
-nothing under it; its figures are now in `runs/signoff.csv`. The top's whole run ended SIGNOFF OPEN, with
-25 checks passed: open are mutants (24 of 30 against 26, on a `tool:` row), power and IR drop (stopped on the locked
-SRAM powers; the project's own check reads the top's drop as 0.80% against 1.5%) and `levels` (the partition's run
-said FAIL).
+**The design is not signed off.** The partition is: its second whole sign-off run on the build of 7c38139 gave
+SIGNOFF PASS (runs/signoff_7c38139.rst). The top's whole run on that build ended SIGNOFF OPEN, with 25 checks passed:
+open are mutants (24 of 30 against 26, 25 of 30 since 7b2e2fa, on a `tool:` row), power and IR drop (stopped on the
+locked SRAM powers; the project's own check reads the top's drop as 0.80% against 1.5%) and `levels`, since that run
+read the partition's first run, which had failed `record` on its own pending row.
 
 ## RTL freeze
 
@@ -56,7 +55,7 @@ power and top IR drop figures from the project's own checks on it.
 | idle power | at most 15% of the workload's | 6.8% in the partition (19.47 of 286.20 mW), 10.4% for the block (31.98 of 306.21 mW) |
 | coverage | 90% of lines and branches | 99.62% of lines and 99.01% of branches in the partition, 99.57% and 98.76% at the top (sign-off bench) |
 | mutants | 26 of 30, and 14 of 20 in control logic | partition 26 of 30 and 17 of 20; top 24 of 30 in the whole run and 25 of 30 at 7b2e2fa (pending), 16 of 20 |
-| sign-off | SIGNOFF PASS at every level | partition SIGNOFF FAIL on `record` alone (27 checks passed); top SIGNOFF OPEN (25 checks passed; mutants, power, IR drop and levels open) |
+| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks passed); top SIGNOFF OPEN (25 checks passed; mutants, power, IR drop and levels open) |
 
 ## What is closed and what is open
 
@@ -66,15 +65,16 @@ both modes, with the test clocking of shift (both clocks in phase from one timin
 doc/integration.rst; the flow of both levels from synthesis to routed databases, GDS, the partition's views for each
 corner (one session a corner, from constraints without driving cells) and revision B's placement and global route;
 scan chains stitched by location and shifted through in simulation at both levels; the equivalence proof of each
-level's routed netlist against its RTL; a whole sign-off run of each level with its figures in `runs/signoff.csv`; the
+level's routed netlist against its RTL; a whole sign-off run of each level with its figures in `runs/signoff.csv`, and
+SIGNOFF PASS for the partition; the
 project's own checks (flat timing, clock tree, idle power, the top's IR drop, SLVT share, utilization and channels,
 routed integrity, scan shift), each seen to fail on a bad input.
 
 Open (each is listed in `signoff/pending` or in the run records):
 
-- The partition's verdict: its whole run failed `record` only, on a pending row that its first recording left with
-  nothing under it. Its figures are now committed, so its next whole run compares them; until that run says PASS, the
-  top's `levels` check cannot pass.
+- The top's `levels` check: the top's whole run read the partition's first run, which failed `record` on a pending row
+  that its first recording left with nothing under it. The partition's second run passes, so the top's next whole run
+  judges `levels` on it.
 - Power and IR drop of the top in sign-off: the locked limits of the top give powers for the two SRAMs, which lie
   inside the partition and are not macros of the top's layout, so sign-off stops on both checks. The limit misstates
   the top level; both items stand in `signoff/pending`. The project's own check of the top's drop, with each partition
@@ -86,8 +86,8 @@ Open (each is listed in `signoff/pending` or in the run records):
   r9_merges case reaches the survivor `track_pkg.sv:131`. The sign-off command could not try the other five survivors
   for differences that no output uses, since the design is too large for it; that row of `signoff/pending` starts with
   `tool:`, and the five were read by hand instead (each is named there).
-- The bench's twelve runs took 82 s together in the partition's sign-off run and 66 s in the top's, on a machine
-  loaded with other runs. The sign-off command notes that over 40 s slows its gate-level and mutant runs; about 34 s was
+- The bench's twelve runs took 66 to 82 s together in the sign-off runs of this build, on a machine loaded with other
+  runs. The sign-off command notes that over 40 s slows its gate-level and mutant runs; about 34 s was
   measured on an idle machine before the errors case grew by a frame, and the figure on an idle machine is still to be
   taken.
 - Size: about 793,000 cells as placed against the requirement's 320,000. The partition, at 115,098 synthesized cells, is
