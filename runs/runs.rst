@@ -174,7 +174,7 @@ um².
      - ``signoff_7c38139.rst``
    * - 8
      - lsd_top
-     - routed with 10 ps of setup in hand, GDS; whole sign-off run with its record
+     - routed with 10 ps of setup in hand, GDS; whole sign-off runs, the second SIGNOFF OPEN on pending rows
      - +3.4 (sign-off +1.1)
      - 0
      - +7.4 ps (sign-off +7.2)

@@ -254,3 +254,24 @@ report of the top alone, and the flat report, for pix_tdata[100]:
           1163.8   data arrival time
           1159.7   data required time
             -4.1   slack (VIOLATED)
+
+Top, second run
+---------------
+
+With the partition's second run saying PASS and the bench of 7b2e2fa, the top was run whole again on the same build,
+with ``-j 10`` and without ``--record``. It ended SIGNOFF OPEN with 27 checks passed: ``levels`` and ``record`` now pass,
+and what is open is all on ``signoff/pending``. Its figures equal those of the first run, and mutants read 25 of 30:
+
+::
+
+    OPEN  mutants      1 of 2 items passed, 996 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  slack        36 of 36 items passed, 3060 s
+    PASS  drc          3 of 3 items passed, 3489 s
+    PASS  exceptions   3 of 3 items passed, 4347 s
+    PASS  constrained  19 of 19 items passed, 4348 s
+    PASS  routing      6 of 6 items passed, 4610 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN lsd_top (not signed off): 27 passed; open: mutants, power, ir; not applicable: frozen, antenna,
+    rebuilt, faults

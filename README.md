@@ -14,10 +14,9 @@ The specification is [doc/interface.rst](doc/interface.rst), the plan with its f
 integration [doc/integration.rst](doc/integration.rst). Run records are in [runs/](runs/runs.rst).
 
 **The design is not signed off.** The partition is: its second whole sign-off run on the build of 7c38139 gave
-SIGNOFF PASS (runs/signoff_7c38139.rst). The top's whole run on that build ended SIGNOFF OPEN, with 25 checks passed:
-open are mutants (24 of 30 against 26, 25 of 30 since 7b2e2fa, on a `tool:` row), power and IR drop (stopped on the
-locked SRAM powers; the project's own check reads the top's drop as 0.80% against 1.5%) and `levels`, since that run
-read the partition's first run, which had failed `record` on its own pending row.
+SIGNOFF PASS (runs/signoff_7c38139.rst). The top's second whole run on that build ended SIGNOFF OPEN, with 27 checks
+passed: open are mutants (25 of 30 against 26, on a `tool:` row) and power and IR drop (stopped on the locked SRAM
+powers; the project's own check reads the top's drop as 0.80% against 1.5%), all listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -55,7 +54,7 @@ power and top IR drop figures from the project's own checks on it.
 | idle power | at most 15% of the workload's | 6.8% in the partition (19.47 of 286.20 mW), 10.4% for the block (31.98 of 306.21 mW) |
 | coverage | 90% of lines and branches | 99.62% of lines and 99.01% of branches in the partition, 99.57% and 98.76% at the top (sign-off bench) |
 | mutants | 26 of 30, and 14 of 20 in control logic | partition 26 of 30 and 17 of 20; top 24 of 30 in the whole run and 25 of 30 at 7b2e2fa (pending), 16 of 20 |
-| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks passed); top SIGNOFF OPEN (25 checks passed; mutants, power, IR drop and levels open) |
+| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks passed); top SIGNOFF OPEN (27 checks passed; mutants, power and IR drop open, all pending) |
 
 ## What is closed and what is open
 
@@ -66,15 +65,12 @@ doc/integration.rst; the flow of both levels from synthesis to routed databases,
 corner (one session a corner, from constraints without driving cells) and revision B's placement and global route;
 scan chains stitched by location and shifted through in simulation at both levels; the equivalence proof of each
 level's routed netlist against its RTL; a whole sign-off run of each level with its figures in `runs/signoff.csv`, and
-SIGNOFF PASS for the partition; the
+SIGNOFF PASS for the partition and SIGNOFF OPEN for the top; the
 project's own checks (flat timing, clock tree, idle power, the top's IR drop, SLVT share, utilization and channels,
 routed integrity, scan shift), each seen to fail on a bad input.
 
 Open (each is listed in `signoff/pending` or in the run records):
 
-- The top's `levels` check: the top's whole run read the partition's first run, which failed `record` on a pending row
-  that its first recording left with nothing under it. The partition's second run passes, so the top's next whole run
-  judges `levels` on it.
 - Power and IR drop of the top in sign-off: the locked limits of the top give powers for the two SRAMs, which lie
   inside the partition and are not macros of the top's layout, so sign-off stops on both checks. The limit misstates
   the top level; both items stand in `signoff/pending`. The project's own check of the top's drop, with each partition
