@@ -28,3 +28,8 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram_256x64 = 1.6
 fakeram7_64x256 = 3.0
+
+# outline at the freeze: 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 46200

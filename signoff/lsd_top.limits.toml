@@ -84,10 +84,6 @@ ir_drop_pct = 1.5
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power.macro_mw]
-fakeram_256x64 = 1.6
-fakeram7_64x256 = 3.0
-
 # throughput on the sustained workload at 2 pixels a clock per stripe
 [[goal]]
 figure = "bench_px_per_clock"
@@ -96,3 +92,8 @@ min = 11.64
 [[goal]]
 figure = "bench_stall_pct"
 max = 3.0
+
+# outline at the freeze: six partitions at 62% starting utilization, 10 um channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 352600
