@@ -219,10 +219,188 @@ The plan estimated 48,000 cells in each partition and 30,000 at the top, about 3
 synthesis at two pixels a clock gave about 157,000 cells in the partition, most of them in the tracker's tables, which
 the plan had not costed: an alias table and a free list of 256 entries each, an age key for every entry, and four bank
 update units with their combiners and forwarding. The age key gave way to the survivor rule of design review D1, and
-the tables and update units were built leaner, and the pipelining for 714 ps added some back. The run at commit
-4601314, on the frozen RTL, has 115,108 synthesized and 120,389 placed cells in the partition (23,069 flops) and 70,550
-placed at the top (21,419 flops), so about 793,000 cells as placed, two and a half times the estimate. The count is what the specified function costs at this clock; nothing was added or
-left out to move it. At one pixel a clock the throughput goal cannot be met, so the count was not taken at P = 1.
+the tables and update units were built leaner, and the pipelining for 714 ps added some back.
+
+The build of 7c38139 (run 8), synthesized from the frozen RTL, has 115,098 standard cells and ten SRAMs in the
+partition, with 23,069 registers, and 64,722 standard cells at the top, with 21,419 registers. Placed before the clock
+tree, the partition holds 120,389 cells and the top 70,550, so the block holds 792,884 cells as placed, two and a half
+times the estimate. The routed layouts, with their clock trees and repairs, hold 125,983 and 87,093. The partition's
+layout is that of run 7 (4601314), byte for byte. The count is what the specified function costs at this clock, and
+nothing was added or left out to move it.
+
+The tables below divide the synthesized netlists of that build by unit. Registers and clock gates carry their instance
+path in the netlist, and the other cells do not, so each of those is shared equally among the units whose registers,
+SRAMs or ports it drives. The totals are exact counts and the unit figures are an attribution. Clock gates and SRAM
+wrappers count with the unit that holds them, and a row leaves out the instances inside it that have rows of their
+own. The last column tells how a unit follows ``PIXELS_PER_CLOCK``: "yes" for the per-pixel datapath, which has one
+copy for each pixel of a beat, "in part" for units whose storage is fixed by the segment table but whose ports take
+two pixels, entries or commands a cycle, and "no" for the others, which work per row, per segment or per record, or
+hold configuration.
+
+.. list-table:: lsd_stripe, build of 7c38139
+   :header-rows: 1
+
+   * - instance
+     - module
+     - cells
+     - registers
+     - scales with pixels a clock
+   * - u_front.u_rx
+     - stripe_rx
+     - 1,281
+     - 340
+     - no
+   * - u_front.u_smooth
+     - smooth3
+     - 783
+     - 266
+     - yes
+   * - u_front.u_sobel
+     - sobel
+     - 934
+     - 339
+     - yes
+   * - u_front.u_orient
+     - grad_orient
+     - 1,048
+     - 294
+     - yes
+   * - u_front.u_nms
+     - nms
+     - 1,348
+     - 513
+     - yes
+   * - u_front.u_hysteresis
+     - hysteresis
+     - 638
+     - 213
+     - yes
+   * - u_front
+     - stripe_front, edge queue
+     - 552
+     - 148
+     - in part
+   * - u_track.u_tracker
+     - tracker with track_pair
+     - 17,238
+     - 2,688
+     - yes
+   * - u_track.u_tracker.u_alias
+     - seg_alias
+     - 9,804
+     - 2,066
+     - in part
+   * - u_track.u_tracker.u_free
+     - seg_free_list
+     - 11,800
+     - 2,645
+     - in part
+   * - u_track.u_table.g_bank[0:3].u_update
+     - seg_bank_update, four units
+     - 33,779
+     - 7,368
+     - in part
+   * - u_track.u_table
+     - seg_table, merge slots and side ports
+     - 4,240
+     - 1,052
+     - no
+   * - u_track.u_close
+     - seg_close
+     - 6,285
+     - 1,040
+     - no
+   * - u_track
+     - stripe_track
+     - 88
+     - 1
+     - no
+   * - u_tx
+     - frag_tx
+     - 4,733
+     - 1,140
+     - no
+   * - u_tx.u_closure
+     - closure
+     - 15,543
+     - 2,296
+     - no
+   * - lsd_stripe
+     - port registers and inbound queue
+     - 5,004
+     - 660
+     - no
+   * - total
+     -
+     - 115,098
+     - 23,069
+     -
+
+.. list-table:: lsd_top, build of 7c38139
+   :header-rows: 1
+
+   * - instance
+     - module
+     - cells
+     - registers
+     - scales with pixels a clock
+   * - u_ingress
+     - pix_ingress
+     - 5,793
+     - 1,594
+     - in part
+   * - u_order
+     - seg_order
+     - 3,916
+     - 1,164
+     - no
+   * - u_merge
+     - frag_merge
+     - 26,385
+     - 12,346
+     - no
+   * - u_merge.u_closure
+     - closure
+     - 21,517
+     - 4,330
+     - no
+   * - u_egress
+     - seg_egress
+     - 5,875
+     - 1,636
+     - no
+   * - u_status
+     - vc_status
+     - 232
+     - 85
+     - no
+   * - lsd_top
+     - partition port registers and reset synchronizers
+     - 1,004
+     - 264
+     - no
+   * - total
+     -
+     - 64,722
+     - 21,419
+     -
+
+Of the partition's cells, 21,989 are in units that scale and 55,935 in units that scale in part, 4,096 of whose
+registers are the alias table and the free list. At the top only the lane stores and lane outputs of the ingress
+scale, 960 of its registers.
+
+Six partitions at two pixels a clock take at most twelve pixels a clock, and the bench reaches 11.753 against the goal
+of 11.64. At one pixel a clock six partitions take at most six, so the goal would need twelve partitions. The
+following figures are an estimate from the tables, because no synthesis at one pixel a clock was run. A partition at
+one pixel a clock would lose half of the units that scale, about 11,000 cells and 2,200 registers, and at most half of
+the units that scale in part outside the two tables, about 25,900 cells and 4,100 registers more. It would still hold
+at least 78,000 cells (between 68% and 90% of today's), so twelve of them would hold at least 938,000 cells and twelve
+segment tables, against 690,588 cells and six tables in the six partitions at two pixels a clock. Two pixels a clock
+is therefore the smaller way to meet the goal. With six partitions at one pixel a clock the top would lose about 430
+registers of its lane stores and lane outputs (about 1,600 cells at the ingress's ratio of cells to registers), but
+that block could not meet the throughput goal.
+
+The outline of run 7 is below, and run 8 has the same.
 
 .. list-table::
    :header-rows: 1
