@@ -155,6 +155,60 @@ runs/lsd_top_routed.png: $(TOP)/final.odb $(ABSTRACT) flow/picture.tcl
 	mkdir -p runs
 	$(call picture,$(TOP)/final.def,$@,$(STRIPE)/abstract/lsd_stripe.lef)
 
+# hand-off views of each level under build/handoff: the partition, and the top in both revisions; revision B's
+# routed database and GDS are taken from build/flow/lsd_top/revb
+HANDOFF := build/handoff
+REVB := $(TOP)/revb
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+handoff_views = $(addprefix $(HANDOFF)/$(1)/$(2),.gds .lef .v $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+
+.PHONY: handoff handoff-stripe handoff-top handoff-revb
+handoff: handoff-stripe handoff-top handoff-revb
+handoff-stripe: $(HANDOFF)/lsd_stripe/sha256.txt
+handoff-top: $(HANDOFF)/lsd_top/sha256.txt
+handoff-revb: $(HANDOFF)/lsd_top_revb/sha256.txt
+
+# the top's views are the whole block as one cell, written as the partition's are, one corner a session
+define top_views
+$(1)/abstract/lsd_top.lef $(1)/abstract/lsd_top_SS.lib $(1)/abstract/lsd_top.v &: $(1)/final.odb $(ABSTRACT) \
+	flow/views.tcl flow/report.tcl $(TOP_SETTINGS) constraints/lsd_top.func.sdc
+	$$(call layout,lsd_top,flow/views.tcl,$(2)7_views_SS,FLOW_CORNER=SS FLOW_STAGE_DIR=$(1))
+
+$(1)/abstract/lsd_top_%.lib: $(1)/final.odb $(ABSTRACT) flow/views.tcl flow/report.tcl $(TOP_SETTINGS) \
+	constraints/lsd_top.func.sdc
+	$$(call layout,lsd_top,flow/views.tcl,$(2)7_views_$$*,FLOW_CORNER=$$* FLOW_STAGE_DIR=$(1))
+endef
+$(eval $(call top_views,$(TOP),))
+$(eval $(call top_views,$(REVB),revb/))
+
+# $(call handoff_level,LEVEL,DESIGN,STAGE_DIR,LOG_PREFIX,LIBRARIES)
+define handoff_level
+$(3)/abstract/$(2).%.sdc: $(3)/final.odb $(3)/abstract/$(2)_SS.lib flow/mode_sdc.tcl flow/settings/$(2).tcl \
+	constraints/$(2).%.sdc $(5)
+	$$(call layout,$(2),flow/mode_sdc.tcl,$(4)7_sdc_$$*,FLOW_MODE=$$* FLOW_STAGE_DIR=$(3))
+
+$(HANDOFF)/$(1)/$(2).gds: $(3)/final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(filter-out %.gds %.spef,$(call handoff_views,$(1),$(2))): $(HANDOFF)/$(1)/%: $(3)/abstract/%
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# each corner's parasitics come from the session that wrote its Liberty
+$(filter %.spef,$(call handoff_views,$(1),$(2))): $(HANDOFF)/$(1)/$(2)_%.spef: $(3)/abstract/$(2)_%.lib
+	mkdir -p $$(@D)
+	cp $(3)/abstract/views_$$*.spef $$@
+
+$(HANDOFF)/$(1)/sha256.txt: $(call handoff_views,$(1),$(2))
+	cd $$(@D) && sha256sum $$(notdir $$^) > $$(@F)
+endef
+$(eval $(call handoff_level,lsd_stripe,lsd_stripe,$(STRIPE),,$(LIBRARY_SCRIPTS)))
+$(eval $(call handoff_level,lsd_top,lsd_top,$(TOP),,$(LIBRARY_SCRIPTS) $(ABSTRACT)))
+$(eval $(call handoff_level,lsd_top_revb,lsd_top,$(REVB),revb/,$(LIBRARY_SCRIPTS) $(ABSTRACT)))
+
 # checks
 integrity: $(STRIPE)/6_4_integrity.rpt $(TOP)/6_4_integrity.rpt
 

@@ -2,8 +2,10 @@ source flow/settings/$::env(FLOW_DESIGN).tcl
 source flow/libraries.tcl
 source flow/report.tcl
 set_thread_count $::env(FLOW_THREADS)
-read_db $flow_dir/final.odb
-file mkdir $flow_dir/abstract
+set stage_dir [expr {[info exists ::env(FLOW_STAGE_DIR)] ? $::env(FLOW_STAGE_DIR) : $flow_dir}]
+set views_dir $stage_dir/abstract
+read_db $stage_dir/final.odb
+file mkdir $views_dir
 
 # constraints without the driving cells, which the model would count into every arc
 set kept {}
@@ -12,7 +14,7 @@ foreach line [split [read $sdc] \n] {
   if {![string match set_driving_cell* $line]} { lappend kept $line }
 }
 close $sdc
-set views_sdc $flow_dir/abstract/views_$corner.sdc
+set views_sdc $views_dir/views_$corner.sdc
 set out [open $views_sdc w]
 puts $out [join $kept \n]
 close $out
@@ -22,18 +24,18 @@ set ::clock_tree_built 1
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-read_extraction $platform/rcx_patterns.rules $flow_dir/abstract/views_$corner.spef
+read_extraction $platform/rcx_patterns.rules $views_dir/views_$corner.spef
 
 # one corner a session, so that each view keeps its own clock-to-output
-write_timing_model -library_name lsd_stripe_$corner $flow_dir/abstract/lsd_stripe_$corner.lib
+write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
 
 # layout, netlist, parasitics and constraints once, with the slow view
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $flow_dir/abstract/lsd_stripe_cover.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/${design}_cover.lef
 
-  # the cover obstruction hid the signal pins and reached past the edge, so the top's router found no legal
-  # way into any pin; each pin gets a corridor through it from the edge, as wide as the spacing to wide metal
-  # on either side and that spacing plus a wire deeper than the pin, since the cover counts as wide metal
+  # the cover obstruction hid the signal pins and reached past the edge, so the router of the level above found
+  # no legal way into any pin; each pin gets a corridor through it from the edge, as wide as the spacing to wide
+  # metal on either side and that spacing plus a wire deeper than the pin, since the cover counts as wide metal
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -90,10 +92,10 @@ if {$corner eq "SS"} {
     return $rects
   }
 
-  set in [open $flow_dir/abstract/lsd_stripe_cover.lef]
+  set in [open $views_dir/${design}_cover.lef]
   set lines [split [read $in] \n]
   close $in
-  set out [open $flow_dir/abstract/lsd_stripe.lef w]
+  set out [open $views_dir/$design.lef w]
   set obstruction 0
   set layer ""
   foreach line $lines {
@@ -110,7 +112,7 @@ if {$corner eq "SS"} {
   close $out
   puts "abstract: [dict size $corridors] pin layers given corridors, [llength [concat {*}[dict values $corridors]]] pins"
 
-  write_verilog $flow_dir/abstract/lsd_stripe.v
-  write_spef $flow_dir/abstract/lsd_stripe.spef
-  write_sdc $flow_dir/abstract/lsd_stripe.sdc
+  write_verilog $views_dir/$design.v
+  write_spef $views_dir/$design.spef
+  write_sdc $views_dir/$design.sdc
 }
