@@ -1,25 +1,114 @@
 Integration notes
 =================
 
-``lsd_top`` is delivered as a hardened block with its GDS, LEF, Liberty for the SS, TT and FF corners, netlist, SPEF and
-SDC. Its ports and their behaviour are in the Alonissos-LSD interface specification; this page gives what chip
-integration needs beyond them.
+``lsd_top`` is delivered as a hardened block in two revisions. Revision A is the block as built at the RTL freeze, and
+revision B gives the north 6% of its height to the tile to the north (Revisions). Its ports and their behaviour are in
+the Alonissos-LSD interface specification, and this page gives what chip integration needs beyond them. Layout figures are
+from run 8, the build of commit 7c38139, and sign-off figures from the record "Whole sign-off runs on the build of
+commit 7c38139", unless a figure names another run.
 
-Clocks and resets
------------------
+Pins
+----
 
-clk_core (714 ps) and clk_noc (1,000 ps) are independent and may come from unrelated sources. The port budgets count from
-the mean clock arrival at the port registers, so the chip's clock tree must be balanced to the block's insertion delay,
-which the run records give for each level and corner. rst_core_n and rst_noc_n are asynchronous, active low, and must be held for at least 4 cycles of
-their own clock; either may be applied alone while the other domain runs.
+Every data port is registered inside the block beside its pin. The budgets outside the block are the interface
+specification's, counted from the mean clock arrival at the port registers, with a BUFx4 driver and 10 fF of load
+assumed. The minimum delay outside is 0 on every port. Positions are pin centres in revision A's routed top, in um from
+the lower left corner of the block.
 
-Ports
------
+.. list-table::
+   :header-rows: 1
 
-Every data port is registered inside the block beside its pin. The outside budgets are the specification's: 320 ps on
-the West pixel port, 500 ps on the East record port (clk_noc) and 360 ps on the North port, counted from the mean clock
-arrival at the port registers, with a BUFx4 driver and 10 fF of load assumed. seg_tdata bits 127:81 are always 0 and may
-be left unconnected at the router.
+   * - side
+     - ports
+     - layer
+     - pin centres
+     - clock
+     - budget outside, func
+   * - West
+     - pix_tdata[159:0], pix_tuser[1:0], pix_tlast, pix_tvalid (in), pix_tready (out)
+     - M4
+     - x 0.042, y 250.188 to 264.492
+     - clk_core
+     - 320 ps
+   * - East
+     - seg_tdata[127:0], seg_tlast, seg_tvalid (out), seg_tready (in)
+     - M4
+     - x 669.478, y 242.268 to 264.492
+     - clk_noc
+     - 500 ps
+   * - North
+     - vc_irq[1:0], vc_status[31:0] (out)
+     - M5
+     - y 526.458, x 224.940 to 446.604
+     - clk_core
+     - 360 ps
+   * - South
+     - clk_core, clk_noc, rst_core_n, rst_noc_n, scan_en, scan_mode, scan_in[111:0], scan_out[111:0]
+     - M5
+     - y 0.042, x 218.364 to 451.068
+     - chains 0 to 110 on clk_core, chain 111 on clk_noc
+     - 714 ps on the resets, none on the scan ports, which func does not time
+
+In shift every port has 3,000 ps of the 10 ns period outside. seg_tdata bits 127:81 are always 0 and may be left
+unconnected at the router. The supply pins are the M9 straps (Power).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in func
+     - period in shift
+     - uncertainty, setup and hold
+   * - clk_core
+     - 714 ps at SS, 0.63 V, 100 C
+     - 10 ns
+     - 20 ps, 8 ps
+   * - clk_noc
+     - 1,000 ps, asynchronous to clk_core
+     - 10 ns, in phase with clk_core
+     - 30 ps, 8 ps
+
+In func the two clocks are independent and may come from unrelated sources. The only paths between them are the output
+FIFO's Gray pointers and its flush request and acknowledge, each through a two-stage synchronizer and bounded to 714 ps.
+
+The chip's clock tree must be balanced to the block's insertion delay. The Liberty views give it as the minimum and
+maximum clock tree path from each clock pin, which span early and late timing over the level's registers. The figures
+below are for a rising edge with an ideal transition at the pin, read from the views that ``make handoff`` wrote at
+commit 05b88e7 from the build of 7c38139.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - lsd_top, clk_core
+     - lsd_top, clk_noc
+     - lsd_stripe, clk_core
+   * - SS
+     - 480.9 to 559.8 ps
+     - 155.9 to 168.3 ps
+     - 238.9 to 286.7 ps
+   * - TT
+     - 369.8 to 430.8 ps
+     - 121.3 to 130.7 ps
+     - 178.2 to 214.4 ps
+   * - FF
+     - 306.3 to 359.1 ps
+     - 102.2 to 109.8 ps
+     - 144.0 to 174.8 ps
+
+Sign-off read the latency of clk_core at SS as 547.2 ps with 49.7 ps of skew over the top's own registers, and that of
+clk_noc as 180.1 ps. Flat timing of the whole block put clk_core's registers at 536.3 to 598.6 ps at SS.
+
+Resets
+------
+
+rst_core_n and rst_noc_n are asynchronous and active low, and each must be held for at least 4 cycles of its own clock.
+Either may be applied alone while the other domain runs. Both edges of each reset pass two synchronizer stages and a
+distribution register in its own domain, and no flop has an asynchronous reset, so each clock must run while its reset is
+low. The wire from each reset pin to its first stage is bounded to 714 ps, and its hold check is dropped.
 
 Scan
 ----
@@ -28,31 +117,178 @@ There are 112 scan chains, each at most 1,600 flops, all shifting on the rising 
 scan_en at 1. Chains 0 to 95 belong to the partitions (16 each, partition s on chains 16s to 16s + 15), chains 96 to 110
 to the top's clk_core logic and chain 111 to its clk_noc logic. The scan flops have an inverting output, so data shifted
 through a chain of an odd number of flops comes out inverted. Clock gates are transparent while scan_en is 1.
-clk_core and clk_noc must be driven in phase from one timing generator in shift, and scan_en must be valid 3 ns after
-their common edge, because the shift constraints time scan_en and the paths between the clocks on that edge.
 
-Floorplan and pins
-------------------
+In shift, clk_core and clk_noc must be driven in phase from one timing generator, and scan_mode held at 1 for the whole
+of shift and capture. scan_en must be valid 3 ns after the common edge of the two clocks, because the shift constraints
+time it against both. The Liberty views describe func only, so shift timing at the chip level uses the netlist, the SPEF
+and the shift SDC.
 
-The block is a rectangle with two rows of three partitions and a west-to-east spine between them. Pixel pins lie on the
-west edge and record pins on the east edge, both inside the part of the spine that the strip change keeps. North pins
-sit above the two north-row channels, and clock, reset and scan pins below the two south-row channels. Signals use M1 to
-M7; M8 and M9 carry power and ground and must be reached at the bump sites of the top grid.
+Floorplan
+---------
+
+The block is a rectangle with two rows of three partitions and a west-to-east spine between them. The north row holds
+u_stripe0 to u_stripe2 and the south row u_stripe3 to u_stripe5, the latter mirrored so that all partition pins face the
+spine. Pixel pins lie on the west edge and record pins on the east edge, both inside the part of the spine that the strip
+change keeps. North pins sit above the two north-row channels, and clock, reset and scan pins below the two south-row
+channels. Signals use M1 to M7, and M8 and M9 carry power and ground.
 
 Power
 -----
 
-The block has one supply and one ground. The static IR-drop limit of 2.5% per rail is shared as 1.0% inside each
-partition and 1.5% in the top grid, so the chip's own grid must not add to the block's share. The SRAMs are modeled at
-1.6 mW per 256 x 64 macro and 3.0 mW per 64 x 256 macro for IR analysis.
+The block has one supply (VDD) and one ground (VSS), at 0.63 V at SS, 0.70 V at TT and 0.77 V at FF.
 
-On the sustained workload the block draws about 642 mW at the typical corner, of which 103.6 mW in each partition. Fed
-along its M9 pins every 10.8 um, the top grid drops 0.80% on VDD and 0.76% on VSS. Sparser bumps raise these figures, so
-the chip's bump map must be checked against the top's 1.5%.
+.. list-table::
+   :header-rows: 1
 
-Strip change
-------------
+   * - layer
+     - top grid
+     - partition grid
+   * - M1, M2
+     - rails and followpins
+     - rails and followpins
+   * - M5
+     - 0.12 um straps at a 5.4 um pitch
+     - 0.12 um straps at a 5.4 um pitch
+   * - M6
+     - 0.288 um straps at a 5.4 um pitch
+     - 0.288 um straps at a 5.4 um pitch, which are the partition's supply pins
+   * - M7
+     - 0.544 um straps at a 10.8 um pitch, landing on the partitions' M6 pins
+     -
+   * - M8
+     - 1.6 um straps at a 21.6 um pitch
+     -
+   * - M9
+     - 1.6 um straps at a 21.6 um pitch, which are the block's supply pins
+     -
 
-Revision B gives the north 6% of the block's height to the tile to the north. The partitions are moved whole and the top
-is placed and routed again; west, east and south pins keep their positions and the north pins keep their order and x
-positions on the new north edge. A pin-position comparison between the revisions is part of the hand-off.
+The M9 straps run the full height of the block. Each net has 31 of them, in pairs of VSS and VDD 1.6 um apart. The
+static IR-drop limit of 2.5% a rail is shared as 1.0% inside each partition, fed at its M6 pins, and 1.5% in the top grid,
+fed at bump sites on M9, so the chip's own grid must not add to the block's share. The drops below were computed with
+the top grid fed along each M9 strap every 10.8 um. Sparser bumps raise them, so the chip's bump map must be checked
+against the top's 1.5%.
+
+The SRAMs have a typical Liberty view only. Their power comes from that view and from the figures of 1.6 mW per 256 x 64
+macro and 3.0 mW per 64 x 256 macro in the Alonissos-LSD plan (Power), so every figure in the next table that includes
+them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, sustained workload at TT
+     - value
+     - source
+   * - partition power
+     - 103.6 mW, of which the SRAMs 57.5 mW (estimate)
+     - sign-off
+   * - block power
+     - 642 mW, with about 20 mW in the top's own logic (estimate)
+     - the top's IR-drop check, each partition copy drawing the partition's sign-off power
+   * - IR drop inside a partition
+     - 5.27 mV, 0.75% against 1.0% (estimate)
+     - sign-off
+   * - IR drop in the top grid
+     - 5.61 mV (0.80%) on VDD and 5.34 mV (0.76%) on VSS against 1.5% (estimate)
+     - the top's IR-drop check
+   * - idle power of the standard cells
+     - 31.98 mW against 306.21 mW on the workload (10.4%)
+     - the idle power check
+
+The idle figure counts the standard cells alone, so it does not rest on the SRAM models. Timing paths into and out of the
+SRAMs use the same typical view, derated by 0.90 and 1.10 at every corner, so their slack at SS and FF is an estimate
+too. Every data port of both levels is registered, so no port's timing passes through an SRAM.
+
+Views
+-----
+
+Each level's views are written from its routed database into one folder, ``lsd_stripe`` for the partition, ``lsd_top``
+for revision A of the top and ``lsd_top_revb`` for revision B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - corners and modes
+   * - <design>.gds
+     - layout, the top's with the layout of each partition copy
+     -
+   * - <design>.lef
+     - abstract with pins and an obstruction over every layer in use, less a corridor from the edge into each signal pin
+     -
+   * - <design>_SS.lib, _TT.lib, _FF.lib
+     - the level as one cell, with port checks, clock-to-output arcs and clock tree paths
+     - SS, TT and FF, func
+   * - <design>.v
+     - gate-level netlist
+     -
+   * - <design>_SS.spef, _TT.spef, _FF.spef
+     - parasitics of the level's own nets
+     - SS, TT and FF
+   * - <design>.func.sdc, <design>.shift.sdc
+     - constraints
+     - func and shift
+   * - sha256.txt
+     - checksums of the files above
+     -
+
+Each Liberty view is written in a layout session of its own, with only its corner's libraries loaded, because with
+several corners loaded a fast view takes the slow corner's clock-to-output and hides hold misses at the level above. The
+views are written from the func constraints without their driving cells, which the model would otherwise count into
+every arc. The model leaves out exceptions given with ``-through`` or ``-to``, so the top's scan_out ports keep
+clock-to-output arcs that the func constraints declare false. The scan_in, scan_en and scan_mode ports have no arcs in func.
+
+The kit has one extraction deck, so the three SPEF files of a level hold the same parasitics, to the rounding of their
+last digit. The top's netlist and SPEF cover the top's own cells and nets and instantiate ``lsd_stripe`` six times.
+Flat timing of the block reads the partition's netlist and SPEF for each copy.
+
+The SDC of each mode is the mode's constraints written out whole. Where the project's constraints place each port
+budget at the mean clock arrival, the written SDC names the register of each clock whose arrival at SS on extracted
+wires lies nearest that mean, and the budgets count from its arrival at every corner.
+
+The views of the partition and of revision A were written by ``make handoff`` at commit 05b88e7 from the build of
+7c38139. The partition's LEF, Liberty, netlist and SPEF there are byte for byte the partition views of that build.
+Revision B's views are written the same way once its routed database exists.
+
+Revisions
+---------
+
+Revision B gives the north 6% of the block's height to the tile to the north. The partitions are moved whole and the
+top is placed and routed again from revision A's netlist, so its netlist is revision A's with the buffers and cell sizes
+that its own placement and repair give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - block
+     - 669.520 x 526.500 um, 0.3525 mm²
+     - 669.520 x 494.910 um, 0.3314 mm²
+   * - spine between the partition rows
+     - 86.50 um
+     - 54.91 um
+   * - north-row partitions, lower edge
+     - y 306.500 um
+     - y 274.910 um, 31.59 um lower
+   * - south-row partitions, lower edge
+     - y 4.000 um
+     - unchanged
+   * - west, east and south pins
+     - as in Pins
+     - unchanged
+   * - north pins
+     - centres at y 526.458 um
+     - centres at y 494.868 um, same x positions and order
+   * - M9 supply straps
+     - 31 for each net, full height
+     - 31 for each net, full height of the new outline
+   * - state at run 8
+     - routed, GDS and sign-off as recorded
+     - placed and globally routed
+
+In revision B's placement of run 8, every west, east and south pin has revision A's position and shape, and every north
+pin keeps its x position and shape 31.59 um lower, as compared pin by pin with revision A's routed top. The same
+comparison on revision B's routed database is part of its hand-off. Its timing, power, IR drop and sign-off figures do
+not exist yet and must not be taken from revision A.

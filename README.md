@@ -117,6 +117,26 @@ bad-input run, and ends with a line `N passed, N failed`.
 
 `build/` may be a link to a cache folder; every result is rebuilt from committed files.
 
+## Hand-off views
+
+`make handoff` writes the views of each level from its routed database into `build/handoff/<level>/`: `lsd_stripe` for
+the partition, `lsd_top` for revision A of the top and `lsd_top_revb` for revision B. `make handoff-stripe`,
+`make handoff-top` and `make handoff-revb` write one level each, and revision B's views need its routed database and GDS
+in `build/flow/lsd_top/revb`.
+
+| file | view |
+|---|---|
+| `<design>.gds` | layout, the top's with each partition copy's layout merged in |
+| `<design>.lef` | abstract, with a corridor from the edge into each signal pin |
+| `<design>_SS.lib`, `_TT.lib`, `_FF.lib` | the level as one cell, each corner written in a layout session of its own (`flow/views.tcl`) |
+| `<design>.v` | gate-level netlist |
+| `<design>_SS.spef`, `_TT.spef`, `_FF.spef` | parasitics, from the session of the corner's Liberty |
+| `<design>.func.sdc`, `<design>.shift.sdc` | constraints of each mode written out whole (`flow/mode_sdc.tcl`) |
+| `sha256.txt` | checksums |
+
+What the views contain and what chip integration needs besides them is in the
+[integration notes](doc/integration.rst), under Views.
+
 ## Tools
 
 The project needs the sign-off command `signoff` (version 1.6d), the synthesis, layout, simulation and equivalence tools
