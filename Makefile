@@ -65,7 +65,6 @@ cts-top: $(TOP)/5_cts.odb
 global-route-top: $(TOP)/6_1_global_route.odb
 route-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
-revb: $(TOP)/revb/5_global_route.odb
 cts: cts-stripe cts-top
 global-route: global-route-stripe global-route-top
 route: route-stripe route-top
@@ -81,13 +80,49 @@ $(TOP)/1_floorplan.odb: $(TOP)/synth.v flow/floorplan_top.tcl $(TOP_SETTINGS) $(
 $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/pdn_top.tcl flow/grid_top.tcl
 	$(call layout,lsd_top,flow/pdn_top.tcl,2_pdn)
 
-# revision B: the north strip given away, north row moved down whole, the top placed again
-$(TOP)/revb/4_place.odb: $(TOP)/4_place.odb flow/revb_place.tcl flow/grid_top.tcl
-	mkdir -p $(TOP)/revb
-	$(call layout,lsd_top,flow/revb_place.tcl,revb/4_place)
+# revision B, an ECO on revision A's routed top: the north strip is given away and the north row moved down whole.
+# After the placement the stages are revision A's own scripts, run in the revision B folder
+REVB := $(TOP)/revb
+revb_layout = $(call layout,lsd_top,$(1),revb/$(2),FLOW_DIR=$(REVB) PARTITION_DIR=$(STRIPE))
 
-$(TOP)/revb/5_global_route.odb: $(TOP)/revb/4_place.odb flow/congestion.tcl
-	$(call layout,lsd_top,flow/congestion.tcl,revb/5_global_route,FLOW_STAGE_DIR=$(TOP)/revb)
+revb: $(REVB)/final.gds $(REVB)/6_4_integrity.rpt
+pictures-top: runs/lsd_top_revb_routed.png
+
+$(REVB)/4_place.odb: $(TOP)/final.odb flow/revb_place.tcl flow/grid_top.tcl flow/report.tcl tools/layout_hooks.tcl \
+	$(TOP_SETTINGS)
+	mkdir -p $(REVB)
+	$(call revb_layout,flow/revb_place.tcl,4_place)
+
+$(REVB)/5_cts.odb: $(REVB)/4_place.odb flow/cts.tcl flow/report.tcl tools/layout_hooks.tcl $(TOP_SETTINGS)
+	$(call revb_layout,flow/cts.tcl,5_cts)
+
+$(REVB)/6_1_global_route.odb: $(REVB)/5_cts.odb flow/global_route.tcl flow/report.tcl tools/layout_hooks.tcl
+	$(call revb_layout,flow/global_route.tcl,6_1_global_route)
+
+$(REVB)/6_2_detail_route.odb: $(REVB)/6_1_global_route.odb flow/detail_route.tcl flow/report.tcl tools/layout_hooks.tcl \
+	$(TOP_SETTINGS)
+	$(call revb_layout,flow/detail_route.tcl,6_2_detail_route)
+
+$(REVB)/6_3_eco_shift.odb: $(REVB)/6_2_detail_route.odb flow/route_eco_shift.tcl flow/report.tcl tools/layout_hooks.tcl \
+	constraints/lsd_top.shift.sdc
+	$(call revb_layout,flow/route_eco_shift.tcl,6_3_eco_shift)
+
+$(REVB)/6_3_eco.odb: $(REVB)/6_3_eco_shift.odb flow/route_eco.tcl flow/report.tcl tools/layout_hooks.tcl
+	$(call revb_layout,flow/route_eco.tcl,6_3_eco)
+
+$(REVB)/final.odb: $(REVB)/6_3_eco.odb flow/finish.tcl flow/report.tcl
+	$(call revb_layout,flow/finish.tcl,6_3_finish)
+
+$(REVB)/6_4_integrity.rpt: $(REVB)/final.odb flow/integrity.tcl $(TOP_SETTINGS) constraints/lsd_top.func.sdc \
+	constraints/lsd_top.shift.sdc
+	$(call revb_layout,flow/integrity.tcl,6_4_integrity)
+
+$(REVB)/final.gds: $(REVB)/final.odb $(STRIPE)/final.gds flow/gds_merge.py
+	$(call merge,$(REVB)/final.def,$@,$(STRIPE)/final.gds $(CELL_GDS),$(STRIPE)/abstract/lsd_stripe.lef)
+
+runs/lsd_top_revb_routed.png: $(REVB)/final.odb $(ABSTRACT) flow/picture.tcl
+	mkdir -p runs
+	$(call picture,$(REVB)/final.def,$@,$(STRIPE)/abstract/lsd_stripe.lef)
 
 # the partition's own layout under each copy
 $(TOP)/final.gds: $(TOP)/final.odb $(STRIPE)/final.gds flow/gds_merge.py
