@@ -182,9 +182,22 @@ um².
      - 0
      - 14,689
      - ``signoff_7c38139.rst``
+   * - 9
+     - lsd_top, revision B
+     - routed ECO on run 8's routed top, GDS and integrity report
+     - +12.9
+     - 0
+     - +5.6 ps
+     - 0
+     - 0
+     - 15,489
+     - ``revb_83a1c6e.rst``
 
 Run 8 rebuilt both levels from an empty build folder at commit 61f71f5, and the top's last stages again at 7c38139 for
 its shift constraints, which left its routed DEF unchanged. The partition is run 7's, byte for byte in its DEF.
+
+Run 9 is revision B alone, built as an ECO on run 8's routed top at commit 83a1c6e without synthesis, and its
+hold buffers number 22,041 against run 8's 14,976.
 
 The CI run of commit a05e2b6 from a clean clone (69 minutes on six threads, with sign-off runs beside it) rebuilt both
 levels to GDS with the figures of run 7 exactly, the top's routed DEF byte for byte, and passed 29 of its 31 steps: the
