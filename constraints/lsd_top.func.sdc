@@ -5,12 +5,17 @@ set_clock_uncertainty -setup 20 [get_clocks clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_noc]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_noc}]
 
-# the clocks are asynchronous: the output FIFO's Gray pointers and the flush handshake cross through
-# lsd_sync, so each crossing is bounded to one core period of wire and logic and its hold check dropped
-set_max_delay -ignore_clock_latency 714 -from [get_clocks clk_core] -to [get_clocks clk_noc]
-set_max_delay -ignore_clock_latency 714 -from [get_clocks clk_noc] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_noc]
-set_false_path -hold -from [get_clocks clk_noc] -to [get_clocks clk_core]
+# the clocks are asynchronous: the output FIFO's Gray pointers and the flush handshake enter the first stage
+# of an lsd_sync, so each path into a first stage is bounded to one core period and its hold check dropped
+set sync_inputs [get_pins {u_egress.u_sync_*.sync_stage1*/D}]
+set_max_delay -ignore_clock_latency 714 -to $sync_inputs
+set_false_path -hold -to $sync_inputs
+
+# the NoC side reads a FIFO word only after the synchronized write pointer has passed its entry, so the word
+# has stood for two NoC cycles; its read path is bounded like a crossing
+set fifo_words [get_cells {u_egress.storage*}]
+set_max_delay -ignore_clock_latency 714 -from $fifo_words -to [get_clocks clk_noc]
+set_false_path -hold -from $fifo_words -to [get_clocks clk_noc]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay

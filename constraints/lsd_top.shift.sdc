@@ -6,10 +6,10 @@ set_clock_uncertainty -setup 30 [get_clocks clk_noc]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_noc}]
 
 # in shift the tester drives both clocks from one timing generator, in phase at the shift rate, so they are
-# timed together; no chain mixes them, and the functional crossings, which only capture uses, drop their
-# hold check between the clocks
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_noc]
-set_false_path -hold -from [get_clocks clk_noc] -to [get_clocks clk_core]
+# timed together and no chain mixes them. The NoC tree is the shorter, so a path from clk_noc into the
+# synchronizers' first stages misses hold by most of the difference; only capture uses these crossings, and
+# their captured values are masked, so their hold check is dropped
+set_false_path -hold -from [get_clocks clk_noc] -to [get_pins {u_egress.u_sync_*.sync_stage1*/D}]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
@@ -35,9 +35,8 @@ set noc [at_mean_arrival clk_noc]
 set_input_delay {*}$core -max 3000 [get_ports {scan_en pix_tdata* pix_tuser* pix_tlast pix_tvalid}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en pix_tdata* pix_tuser* pix_tlast pix_tvalid}]
 
-# the tester settles the scan enable against both clocks' shift edge
+# the tester settles the scan enable against both clocks' shift edge, and holds it past clk_core's, the later
 set_input_delay {*}$noc -max 3000 -add_delay [get_ports scan_en]
-set_input_delay {*}$noc -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$core -max 3000 [get_ports {pix_tready vc_irq* vc_status*}]
 set_output_delay {*}$core -min 0 [get_ports {pix_tready vc_irq* vc_status*}]
 
