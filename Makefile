@@ -93,7 +93,7 @@ $(REVB)/4_place.odb: $(TOP)/final.odb flow/revb_place.tcl flow/grid_top.tcl flow
 	mkdir -p $(REVB)
 	$(call revb_layout,flow/revb_place.tcl,4_place)
 
-$(REVB)/5_cts.odb: $(REVB)/4_place.odb flow/cts.tcl flow/report.tcl tools/layout_hooks.tcl $(TOP_SETTINGS)
+$(REVB)/5_cts.odb: $(REVB)/4_place.odb flow/cts.tcl flow/port_registers.tcl flow/scan_order.tcl flow/report.tcl tools/layout_hooks.tcl $(TOP_SETTINGS)
 	$(call revb_layout,flow/cts.tcl,5_cts)
 
 $(REVB)/6_1_global_route.odb: $(REVB)/5_cts.odb flow/global_route.tcl flow/report.tcl tools/layout_hooks.tcl
@@ -142,7 +142,7 @@ $(BUILD)/$(1)/4_2_stitch.odb: $(BUILD)/$(1)/4_1_global.odb flow/scan_stitch.tcl
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_2_stitch.odb flow/detail_place.tcl flow/report.tcl tools/layout_hooks.tcl
 	$$(call layout,$(1),flow/detail_place.tcl,4_place)
 
-$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/4_place.odb flow/cts.tcl flow/report.tcl tools/layout_hooks.tcl flow/settings/$(1).tcl flow/libraries.tcl
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/4_place.odb flow/cts.tcl flow/port_registers.tcl flow/scan_order.tcl flow/report.tcl tools/layout_hooks.tcl flow/settings/$(1).tcl flow/libraries.tcl
 	$$(call layout,$(1),flow/cts.tcl,5_cts)
 
 $(BUILD)/$(1)/6_1_global_route.odb: $(BUILD)/$(1)/5_cts.odb flow/global_route.tcl flow/report.tcl tools/layout_hooks.tcl

@@ -122,9 +122,34 @@ Clocks, resets and modes
      - read side of the output FIFO and the East port
 
 In mode ``func`` scan_en and scan_mode are 0 by case analysis. In mode ``shift`` both clocks run at 10 ns from one tester
-timing generator, in phase, so they are timed together. scan_mode is 1 by case analysis and scan_en is a timed input,
-given against both clocks, so that its paths into the registers of either clock keep the 10 ns bound. The paths between
-the clocks drop only their hold check, because only capture uses the output FIFO's crossings.
+timing generator, in phase, so they are timed together. scan_mode is 1 by case analysis and scan_en is a timed input. Its
+setup is given against both clocks, and its hold against clk_core, whose registers see the shift edge later than those
+of clk_noc. The paths from clk_noc into the synchronizers' first stages drop their hold check in shift, because the NoC
+tree is the shorter one and only capture uses these crossings.
+
+Each exception of the top covers only the paths that its reason names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - exception
+     - paths
+   * - func
+     - 714 ps bound without clock latency, hold dropped
+     - into the first stage of each ``lsd_sync`` (Gray pointers, flush request and status)
+   * - func
+     - 714 ps bound without clock latency, hold dropped
+     - from the output FIFO's words to clk_noc, read only behind the synchronized write pointer
+   * - func, shift
+     - 714 ps bound, hold dropped
+     - from rst_core_n and rst_noc_n into the reset synchronizers
+   * - func
+     - false path
+     - from scan_in and to scan_out, which carry no defined value while scan_en is 0
+   * - shift
+     - hold dropped
+     - from clk_noc into the synchronizers' first stages
 
 Each reset passes ``lsd_reset_sync``: two synchronizer stages and a distribution register, with no asynchronous reset on
 any flop, because the ASAP7 scan flops have none. The partitions' rst_n is a registered copy of the core reset, and each
@@ -149,11 +174,29 @@ Clock gates are ICG cells behind ``lsd_clock_gate`` with SE tied to scan_en. Eac
 whose enable comes from a flop clocked from the gate's own input net and computed one cycle ahead, so the enable path runs
 from an early clock to an early clock and settles ahead of the whole tree.
 
+Clock tree of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's tree balances its registers against the partitions' clock pins, whose views carry about 300 ps of insertion,
+so it is about 560 ps deep at SS. Its skew is bounded at 20 ps, because a tree that skews registers on purpose left
+short hops (Q to SI, and the merge store's gated branches) to hold repair. Hold repair aims at its 2 ps margin alone,
+without the padding for coupling that the repair would otherwise add beyond it.
+
+The West pixel inputs have a minimum delay of 0 from the mean clock arrival. With the 5% derates on a 560 ps tree, such a
+path misses hold by about 40 ps at FF even when its register is clocked at the mean. The registers that take these
+inputs (skid and head beat registers of pix_ingress) are therefore clocked 50 ps ahead of the mean at FF: after the tree
+is built, each cluster of 16 gets a buffer of its own, fed from the nearest tree net that arrives early enough. The
+setup of these paths keeps the port budget of 320 ps and about 200 ps besides. The sign-off configuration lists them as
+registers clocked apart for pin timing.
+
 Scan
 ~~~~
 
 Scan is full. Flops are swapped for SDFH cells after the floorplan and stitched by location after global placement. SDFH
-has QN only, so the chains invert. No chain holds more than 1,600 flops. The first synthesis gave about 22,400 flops in
+has QN only, so the chains invert. At the top the chains are ordered again once the clock tree stands: each chain keeps
+its flops, and within each stretch of 64 flops along it the flops of one clock net stay together, the latest net first,
+so that a shift hop into another branch launches no earlier than it captures. Hops between gated branches of the merge
+store had needed most of the top's 15,000 hold cells. No chain holds more than 1,600 flops. The first synthesis gave about 22,400 flops in
 the partition and, after the closure's longer pipeline, 21,100 on clk_core at the top, so each partition has 16 chains
 (about 1,400 flops each, with room for growth) and the top has 15 on clk_core and 1 on clk_noc. The plan's 8 chains a partition had assumed about 11,500 flops. No chain mixes clocks or ends on a synchronizer's first stage. scan_mode is a port of both levels for the test controller but selects nothing, because no flop has an asynchronous reset and no clock has a test mux. The top's scan ports carry the
 partitions' chains directly.

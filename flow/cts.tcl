@@ -27,8 +27,10 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+# tree; a bound on skew keeps the tree from skewing registers on purpose, which later repair pays for in hold cells
+set tree_options {}
+if {[info exists clock_max_skew]} { lappend tree_options -max_skew $clock_max_skew }
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 report_cts -out_file $flow_dir/5_cts_tree.rpt
 
 # each clock gate must drive a tree of its own, not its registers straight
@@ -100,10 +102,24 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree $flow_dir/5_cts_clock.rpt
 
+# port registers ahead of the tree, and scan chains in the order of the tree
+if {[info exists port_register_lead]} {
+  source flow/port_registers.tcl
+  read_sdc $sdc_func
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+if {[info exists scan_order_bin]} {
+  source flow/scan_order.tcl
+  estimate_parasitics -placement
+}
+
 # setup and hold on the tree, hold at both corners
+set hold_options {}
+if {[info exists hold_padding] && !$hold_padding} { lappend hold_options -hold_missed_only }
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 check_placement
 

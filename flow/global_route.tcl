@@ -23,7 +23,9 @@ report_stage $flow_dir/6_1_before_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+set hold_options {}
+if {[info exists hold_padding] && !$hold_padding} { lappend hold_options -hold_missed_only }
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/6_1_congestion.rpt
 

@@ -100,7 +100,7 @@ foreach inst [$block getInsts] {
   if {![is_buffer $inst]} continue
   set name [$inst getName]
   set output [[$inst findITerm Y] getNet]
-  if {[regexp {^clkbuf_|_leaf\d*$|_clock\d*$} $name] && $output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+  if {[regexp {^clkbuf_|^port_clock_|_leaf\d*$|_clock\d*$} $name] && $output ne "NULL" && [$output getSigType] eq "CLOCK"} {
     lappend clock_buffers $inst
   } elseif {[regexp {^hold\d+$} $name]} {
     lappend hold_buffers $inst

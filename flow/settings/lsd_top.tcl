@@ -63,7 +63,22 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set sram_buffer_offset 3.0
+set clock_max_skew 20
 set hold_margin 2
+
+# hold repair aims at the margin alone: the padding that the repair adds for coupling beyond it, which no
+# limit asks for, took some 7,000 cells at global route
+set hold_padding 0
+
+# the west port registers take their inputs at a minimum delay of 0 from the mean clock arrival, which the
+# derates of a 560 ps tree leave some 40 ps short of hold at the fast corner; they are clocked this far ahead
+# of the mean at that corner instead of behind 200 ps of hold cells
+set port_register_inputs {pix_tdata* pix_tuser* pix_tlast pix_tvalid}
+set port_register_lead 60
+set port_register_reach 150
+
+# scan chains ordered again after the tree, in stretches of this many flops
+set scan_order_bin 64
 
 # setup slack that the routed ECO stage keeps in hand, since the sign-off extraction read the West input
 # paths 3.9 ps slower than the flow's own (-3.5 ps against +0.4 ps at 4601314)
