@@ -8,7 +8,7 @@ proc repair_settings {} {
 
 # setup and hold repair on extracted wires of the routed database, each round routed and extracted again and
 # taken back if it made timing worse
-proc routed_repair {rules bottom_layer top_layer hold_margin setup_margin} {
-  repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin \
+proc routed_repair {rules bottom_layer top_layer hold_margin setup_margin {hold_options {}}} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin -hold_args $hold_options \
     -setup_margin $setup_margin -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
