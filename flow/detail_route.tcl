@@ -33,13 +33,15 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # meets hold; setup is left to the stages before. A route with markers left cannot be extracted, and stops
 # at its checkpoint
 set markers [route_markers $drc_report]
+set hold_options {}
+if {[info exists hold_padding] && !$hold_padding} { lappend hold_options -hold_missed_only }
 for {set round 1} {$round <= $hold_rounds && $markers <= $route_markers_allowed} {incr round} {
   read_extraction $platform/rcx_patterns.rules $flow_dir/6_2_route.spef
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "hold round %d: worst hold %.1f ps on extracted wires" $round $hold]
   if {$hold >= 0} break
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \

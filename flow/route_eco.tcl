@@ -18,7 +18,9 @@ repair_settings
 read_extraction $platform/rcx_patterns.rules $flow_dir/6_3_before_eco.spef
 report_stage $flow_dir/6_3_before_eco.rpt
 lassign [split $signal_layers -] bottom_layer top_layer
-routed_repair $platform/rcx_patterns.rules $bottom_layer $top_layer $hold_margin $eco_setup_margin
+set hold_options {}
+if {[info exists hold_padding] && !$hold_padding} { lappend hold_options -hold_missed_only }
+routed_repair $platform/rcx_patterns.rules $bottom_layer $top_layer $hold_margin $eco_setup_margin $hold_options
 check_placement
 
 write_db $flow_dir/6_3_eco.odb
