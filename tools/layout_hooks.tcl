@@ -4,6 +4,7 @@
 # it stopped with 14,400 um2 free and the partition 27 ps short at placement
 proc repair_settings {} {
   set_opt_config -area_per_period 20
+  if {[info exists ::keep_logic] && $::keep_logic} { set_opt_config -keep_logic 1 }
 }
 
 # setup and hold repair on extracted wires of the routed database, each round routed and extracted again and
