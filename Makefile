@@ -83,7 +83,7 @@ $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/pdn_top.tcl flow/grid_top.tcl
 # revision B, an ECO on revision A's routed top: the north strip is given away and the north row moved down whole.
 # After the placement the stages are revision A's own scripts, run in the revision B folder
 REVB := $(TOP)/revb
-revb_layout = $(call layout,lsd_top,$(1),revb/$(2),FLOW_DIR=$(REVB) PARTITION_DIR=$(STRIPE))
+revb_layout = $(call layout,lsd_top,$(1),revb/$(2),FLOW_DIR=$(REVB) PARTITION_DIR=$(STRIPE) FLOW_ECO=1)
 
 revb: $(REVB)/final.gds $(REVB)/6_4_integrity.rpt
 pictures-top: runs/lsd_top_revb_routed.png

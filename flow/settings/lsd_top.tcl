@@ -80,6 +80,11 @@ set port_register_reach 150
 # scan chains ordered again after the tree, in stretches of this many flops
 set scan_order_bin 64
 
+# revision B, an ECO on revision A's netlist, keeps its logic: the chains keep revision A's order, and repair
+# sizes and buffers only
+set keep_logic [info exists ::env(FLOW_ECO)]
+if {$keep_logic} { unset scan_order_bin }
+
 # setup slack that the routed ECO stage keeps in hand, since the sign-off extraction read the West input
 # paths 3.9 ps slower than the flow's own (-3.5 ps against +0.4 ps at 4601314)
 set eco_setup_margin 10
