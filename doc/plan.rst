@@ -184,10 +184,12 @@ without the padding for coupling that the repair would otherwise add beyond it.
 
 The West pixel inputs have a minimum delay of 0 from the mean clock arrival. With the 5% derates on a 560 ps tree, such a
 path misses hold by about 40 ps at FF even when its register is clocked at the mean. The registers that take these
-inputs (skid and head beat registers of pix_ingress) are therefore clocked 50 ps ahead of the mean at FF: after the tree
-is built, each cluster of 16 gets a buffer of its own, fed from the nearest tree net that arrives early enough. The
-setup of these paths keeps the port budget of 320 ps and about 200 ps besides. The sign-off configuration lists them as
-registers clocked apart for pin timing.
+inputs (the skid and head beat registers of pix_ingress) are therefore moved ahead of the tree once it is built: each
+cluster of 16 gets a buffer of its own, fed from the tree net within 150 um whose arrival brings the cluster nearest to
+60 ps ahead of the mean at FF. Nets that early lie near the West edge for only part of the clusters, so the clusters
+reach between 63 ps ahead of the mean and 16 ps behind it; hold repair covers the rest. The setup of these paths keeps
+the port budget of 320 ps with room to spare. The sign-off configuration lists the registers as clocked apart for pin
+timing.
 
 Scan
 ~~~~
