@@ -1,15 +1,6 @@
-# registers that take the west inputs, unless they also launch to an output port
-set launching {}
-foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set start [get_property $path startpoint]
-  if {![$start is_top_level_port]} { dict set launching [get_full_name [$start instance]] 1 }
-}
+# the beat registers that take the west inputs straight from their pins
 set captures {}
-foreach path [find_timing_paths -from [get_ports $port_register_inputs] -path_delay min -group_path_count 100000 \
-  -endpoint_path_count 1 -slack_max 0] {
-  set name [get_full_name [[get_property $path endpoint] instance]]
-  if {![dict exists $launching $name]} { dict set captures $name 1 }
-}
+foreach cell [get_cells $port_registers_ahead] { dict set captures [get_full_name $cell] 1 }
 
 # aim at the fast corner, where hold binds: the early arrival of the registers' mean less the lead
 set arrivals {}

@@ -118,15 +118,22 @@ foreach kind {clock hold} {
 }
 puts "removed from revision A: $removed"
 
-# the top's own cells leave revision A's places
+# the spine between the partition rows, before the north row moves
+set middle [expr {[$die yMin] + [$die dy] / 2}]
+set spine_bottom [$die yMin]
+set spine_top [$die yMax]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus NONE
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "lsd_stripe"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] < $middle} {
+    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+  } else {
+    set spine_top [expr {min($spine_top, [$box yMin])}]
   }
 }
+set squeeze [expr {double($spine_top - $spine_bottom - $shift) / ($spine_top - $spine_bottom)}]
 
 # north-row partitions move down whole, and the north pins with the edge, keeping x, layer and shape
-set middle [expr {[$die yMin] + [$die dy] / 2}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   lassign [$inst getLocation] x y
@@ -159,46 +166,20 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
-source flow/grid_top.tcl
 
-# the top's own cells placed again; the status outputs' registers stand beside their north pins, as in
-# revision A's global placement
-proc driver {net} {
-  foreach term [$net getITerms] { if {[$term isOutputSignal]} { return [$term getInst] } }
-  return ""
-}
-proc inputs {inst} {
-  lmap term [$inst getITerms] { expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? $term : [continue]} }
-}
-set core [$block getCoreArea]
-set at_pins {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
-  if {![llength [lmap pattern $port_registers { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
-  set cells {}
-  set inst [driver [$bterm getNet]]
-  while {$inst ne "" && ![[$inst getMaster] isSequential] && [llength [inputs $inst]] == 1} {
-    lappend cells $inst
-    set inst [driver [[lindex [inputs $inst] 0] getNet]]
-  }
-  if {$inst eq "" || ![[$inst getMaster] isSequential]} continue
-  lappend cells $inst
-  set pin [$bterm getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  foreach inst $cells {
-    set width [[$inst getMaster] getWidth]
-    set cell_height [[$inst getMaster] getHeight]
-    $inst setLocation [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}] \
-      [expr {min(max($y - $cell_height / 2, [$core yMin]), [$core yMax] - $cell_height)}]
-    $inst setPlacementStatus FIRM
-    lappend at_pins $inst
+# the top's own cells keep revision A's places: those north of the spine move down with the north row, those in
+# the spine move in proportion to its new height, and all are legalized again
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [$inst getLocation] x y
+  if {$y >= $spine_top} {
+    $inst setLocation $x [expr {$y - $shift}]
+  } elseif {$y > $spine_bottom} {
+    $inst setLocation $x [expr {$spine_bottom + round(($y - $spine_bottom) * $squeeze)}]
   }
 }
-puts "output registers: [llength $at_pins] cells fixed beside their pins for global placement"
-global_placement -timing_driven -skip_io -density $place_density
-foreach inst $at_pins { $inst setPlacementStatus PLACED }
+detailed_placement
+source flow/grid_top.tcl
 
 # electrical and setup repair with ideal clocks, then legalized, as revision A's detailed placement
 estimate_parasitics -placement

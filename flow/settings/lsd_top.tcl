@@ -64,7 +64,7 @@ set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set sram_buffer_offset 3.0
 set clock_max_skew 20
-set hold_margin 2
+set hold_margin 4
 
 # hold repair aims at the margin alone: the padding that the repair adds for coupling beyond it, which no
 # limit asks for, took some 7,000 cells at global route
@@ -73,7 +73,7 @@ set hold_padding 0
 # the west port registers take their inputs at a minimum delay of 0 from the mean clock arrival, which the
 # derates of a 560 ps tree leave some 40 ps short of hold at the fast corner; they are clocked this far ahead
 # of the mean at that corner instead of behind 200 ps of hold cells
-set port_register_inputs {pix_tdata* pix_tuser* pix_tlast pix_tvalid}
+set port_registers_ahead {u_ingress.skid_beat* u_ingress.head_beat*}
 set port_register_lead 60
 set port_register_reach 150
 
