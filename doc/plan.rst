@@ -187,7 +187,7 @@ path misses hold by about 40 ps at FF even when its register is clocked at the m
 inputs (the skid and head beat registers of pix_ingress) are therefore moved ahead of the tree once it is built: each
 cluster of 16 gets a buffer of its own, fed from the tree net within 150 um whose arrival brings the cluster nearest to
 60 ps ahead of the mean at FF. Nets that early lie near the West edge for only part of the clusters, so the clusters
-reach between 63 ps ahead of the mean and 16 ps behind it; hold repair covers the rest. The setup of these paths keeps
+reach between 63 ps ahead of the mean and 11 ps behind it (run 10); hold repair covers the rest. The setup of these paths keeps
 the port budget of 320 ps with room to spare. The sign-off configuration lists the registers as clocked apart for pin
 timing.
 
@@ -493,3 +493,9 @@ netlists, layouts and pins and the top's RTL are frozen. The north-row partition
 stays, and the spine loses 0.06 H. The top is re-placed and re-routed from its revision A netlist by an ECO script with its
 own sign-off configuration. West, east and south pins keep their exact positions, and north pins keep their order and x
 positions on the new edge.
+
+The ECO starts from revision A's routed top. It takes out the fillers, taps, wires, grid, clock-tree buffers and hold
+buffers, moves the north row and the north pins down, and keeps every other cell of the top at revision A's place: cells
+north of the spine move down with the north row, cells in the spine move in proportion to its new height, and all are
+legalized again. The clock tree, repair, routing and the routed ECO stages then run as in revision A, except that the scan
+chains keep revision A's order and repair only sizes and buffers, so that revision B's logic is revision A's.
