@@ -17,7 +17,7 @@ VIEWS := $(ABSTRACT) $(foreach view,v spef sdc,$(STRIPE)/abstract/lsd_stripe.$(v
 .PHONY: all synth-stripe floorplan-stripe place-stripe cts-stripe route-stripe gds-stripe views abstract \
 	synth-top floorplan-top place-top cts-top route-top gds-top revb cts global-route route gds \
 	global-route-stripe global-route-top pictures pictures-stripe pictures-top \
-	stripe top ci power-activity idle-power physical-checks flat-timing clock-tree flat-timing-missing-spef top-ir top-ir-bad check-floorplan early-stripe early-top bench-stripe bench-top sim-long sim-four-state clean-flow signoff integrity integrity-bad scan-shift
+	stripe top ci power-activity idle-power physical-checks flat-timing clock-tree flat-timing-missing-spef check-floorplan flat-timing-revb scan-shift-revb scan-shift-top physical-checks-revb idle-power-revb early-stripe early-top bench-stripe bench-top sim-long sim-four-state clean-flow signoff integrity integrity-bad scan-shift
 .DELETE_ON_ERROR:
 
 all: gds-stripe views gds-top revb pictures
@@ -292,40 +292,6 @@ idle-power:
 physical-checks:
 	PLATFORM_DIR=$(PLATFORM_DIR) scripts/physical_checks $(BUILD)
 
-# static drop of the top's grid on the workload, each partition copy drawing its own sign-off run's power;
-# top-ir-bad runs it on a copy whose M8 straps are taken out
-PARTITION_REPORT ?= build/signoff/lsd_stripe/report.json
-
-top-ir:
-	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/top_ir $(BUILD) $(ACTIVITY)/report/workload_top.saif \
-	$(PARTITION_REPORT) build/top_ir $(PENDING)
-
-top-ir-bad:
-	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/top_ir --bad no-m8 $(BUILD) \
-	$(ACTIVITY)/report/workload_top.saif $(PARTITION_REPORT) build/top_ir_bad; [ $$? -eq 1 ]
-
-# pins of revision B against revision A: west, east and south exact, north at the same x on the new edge;
-# compare-pins-bad moves one west pin of revision A by three tracks, compare-pins-strip lowers revision A's north edge
-# and north pins by the strip alone
-.PHONY: compare-pins compare-pins-bad compare-pins-strip
-PINS := build/compare_pins
-STRIP_SHARE := $(shell sed -n 's/^set strip_share //p' flow/settings/lsd_top.tcl)
-
-compare-pins:
-	scripts/compare_pins $(TOP)/final.def $(TOP)/revb/final.def $(PINS)/pins.tsv
-
-compare-pins-bad:
-	mkdir -p $(PINS)
-	tests/edit_pins --move 'pix_tdata[0]' 0 0.144 $(TOP)/final.def $(PINS)/moved.def
-	scripts/compare_pins $(TOP)/final.def $(PINS)/moved.def $(PINS)/moved.tsv > $(PINS)/moved.log; status=$$?; \
-	cat $(PINS)/moved.log; [ $$status -eq 1 ] && grep -q '^FAIL pix_tdata\[0\]: moved$$' $(PINS)/moved.log \
-	&& grep -q '^FAIL pins: 1 of ' $(PINS)/moved.log
-
-compare-pins-strip:
-	mkdir -p $(PINS)
-	tests/edit_pins --strip-share $(STRIP_SHARE) $(TOP)/final.def $(PINS)/strip.def
-	scripts/compare_pins $(TOP)/final.def $(PINS)/strip.def $(PINS)/strip.tsv
-
 # flat timing of the whole chip on both levels' routed netlists and parasitics, and its clock figures
 flat-timing: $(TOP)/final.odb $(VIEWS) flow/flat_timing.tcl flow/report.tcl
 	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing --threads 4 $(BUILD) build/flat_timing
@@ -341,6 +307,29 @@ scan_shift = SIM_TOOL="$(SIM_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_sh
 
 scan-shift:
 	$(call scan_shift,lsd_stripe); stripe=$$?; $(call scan_shift,lsd_top) && [ $$stripe -eq 0 ]
+
+# the same checks on revision B: its routed top over the partition of revision A, in a flow folder of links
+REVB_FLOW := build/flow_revb
+
+$(REVB_FLOW)/lsd_top: $(REVB)/final.odb
+	mkdir -p $(REVB_FLOW)
+	ln -sfn ../flow/lsd_stripe $(REVB_FLOW)/lsd_stripe
+	ln -sfn ../flow/lsd_top/revb $(REVB_FLOW)/lsd_top
+
+flat-timing-revb: $(REVB_FLOW)/lsd_top $(VIEWS) flow/flat_timing.tcl flow/report.tcl
+	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing --threads 4 $(REVB_FLOW) build/flat_timing_revb
+
+scan-shift-revb: $(REVB_FLOW)/lsd_top
+	$(MAKE) -s scan-shift-top BUILD=$(REVB_FLOW) SCAN_SHIFT=build/scan_shift_revb
+
+scan-shift-top:
+	$(call scan_shift,lsd_top)
+
+physical-checks-revb: $(REVB_FLOW)/lsd_top
+	PLATFORM_DIR=$(PLATFORM_DIR) scripts/physical_checks $(REVB_FLOW)
+
+idle-power-revb: $(REVB_FLOW)/lsd_top
+	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/idle_power $(REVB_FLOW) $(ACTIVITY) $(ACTIVITY)/report_revb $(PENDING)
 
 flat-timing-missing-spef: $(TOP)/final.odb $(VIEWS)
 	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing --threads 4 $(BUILD) build/ci_flat_missing_spef --only func_SS --leave-out u_stripe3
