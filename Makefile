@@ -292,6 +292,28 @@ idle-power:
 physical-checks:
 	PLATFORM_DIR=$(PLATFORM_DIR) scripts/physical_checks $(BUILD)
 
+# pins of revision B against revision A: west, east and south exact, north at the same x on the new edge;
+# compare-pins-bad moves one west pin of revision A by three tracks, compare-pins-strip lowers revision A's north edge
+# and north pins by the strip alone
+.PHONY: compare-pins compare-pins-bad compare-pins-strip
+PINS := build/compare_pins
+STRIP_SHARE := $(shell sed -n 's/^set strip_share //p' flow/settings/lsd_top.tcl)
+
+compare-pins:
+	scripts/compare_pins $(TOP)/final.def $(TOP)/revb/final.def $(PINS)/pins.tsv
+
+compare-pins-bad:
+	mkdir -p $(PINS)
+	tests/edit_pins --move 'pix_tdata[0]' 0 0.144 $(TOP)/final.def $(PINS)/moved.def
+	scripts/compare_pins $(TOP)/final.def $(PINS)/moved.def $(PINS)/moved.tsv > $(PINS)/moved.log; status=$$?; \
+	cat $(PINS)/moved.log; [ $$status -eq 1 ] && grep -q '^FAIL pix_tdata\[0\]: moved$$' $(PINS)/moved.log \
+	&& grep -q '^FAIL pins: 1 of ' $(PINS)/moved.log
+
+compare-pins-strip:
+	mkdir -p $(PINS)
+	tests/edit_pins --strip-share $(STRIP_SHARE) $(TOP)/final.def $(PINS)/strip.def
+	scripts/compare_pins $(TOP)/final.def $(PINS)/strip.def $(PINS)/strip.tsv
+
 # flat timing of the whole chip on both levels' routed netlists and parasitics, and its clock figures
 flat-timing: $(TOP)/final.odb $(VIEWS) flow/flat_timing.tcl flow/report.tcl
 	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing --threads 4 $(BUILD) build/flat_timing
