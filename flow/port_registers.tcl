@@ -7,12 +7,24 @@ set arrivals {}
 foreach pin [all_registers -clock clk_core -clock_pins] { lappend arrivals [get_property $pin arrival_min_rise] }
 set aim [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $port_register_lead}]
 
-# nets of the tree that a buffer beside each cluster can take the clock from
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# only nets of clk_core's ungated tree: a net behind a clock gate would gate the registers too
+proc ungated_core {inst} {
+  while {1} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { return [expr {"clk_core" in [lmap port [$net getBTerms] { $port getName }]}] }
+    if {![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set inst $driver
+  }
+}
 set taps {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
+  if {![string match clkbuf_* [$inst getName]] || ![ungated_core $inst]} continue
   lassign [$inst getLocation] x y
   lappend taps [list [[$inst findITerm Y] getNet] $x $y [get_property [get_pins [$inst getName]/Y] arrival_min_rise]]
 }
