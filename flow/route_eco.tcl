@@ -20,7 +20,8 @@ report_stage $flow_dir/6_3_before_eco.rpt
 lassign [split $signal_layers -] bottom_layer top_layer
 set hold_options {}
 if {[info exists hold_padding] && !$hold_padding} { lappend hold_options -hold_missed_only }
-routed_repair $platform/rcx_patterns.rules $bottom_layer $top_layer $hold_margin $eco_setup_margin $hold_options
+set margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
+routed_repair $platform/rcx_patterns.rules $bottom_layer $top_layer $margin $eco_setup_margin $hold_options
 check_placement
 
 write_db $flow_dir/6_3_eco.odb

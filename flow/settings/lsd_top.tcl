@@ -85,6 +85,10 @@ set scan_order_bin 64
 set keep_logic [info exists ::env(FLOW_ECO)]
 if {$keep_logic} { unset scan_order_bin }
 
+# its routed repair may spend 2 ps of the hold margin: with sizing and buffers alone, the rounds that closed setup
+# took a little hold and were undone at 4 ps
+if {$keep_logic} { set eco_hold_margin 2 }
+
 # setup slack that the routed ECO stage keeps in hand, since the sign-off extraction read the West input
 # paths 3.9 ps slower than the flow's own (-3.5 ps against +0.4 ps at 4601314)
 set eco_setup_margin 10
