@@ -333,10 +333,13 @@ scan-shift:
 # the same checks on revision B: its routed top over the partition of revision A, in a flow folder of links
 REVB_FLOW := build/flow_revb
 
+# revision B's chains are revision A's, so its stitch report stands beside revision B's files
 $(REVB_FLOW)/lsd_top: $(REVB)/final.odb
-	mkdir -p $(REVB_FLOW)
+	rm -rf $(REVB_FLOW)
+	mkdir -p $(REVB_FLOW)/lsd_top
 	ln -sfn ../flow/lsd_stripe $(REVB_FLOW)/lsd_stripe
-	ln -sfn ../flow/lsd_top/revb $(REVB_FLOW)/lsd_top
+	for file in $(REVB)/*; do ln -sfn ../../flow/lsd_top/revb/$$(basename $$file) $(REVB_FLOW)/lsd_top/; done
+	ln -sfn ../../flow/lsd_top/4_2_stitch.log $(REVB_FLOW)/lsd_top/4_2_stitch.log
 
 flat-timing-revb: $(REVB_FLOW)/lsd_top $(VIEWS) flow/flat_timing.tcl flow/report.tcl
 	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing --threads 4 $(REVB_FLOW) build/flat_timing_revb
