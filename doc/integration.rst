@@ -119,8 +119,9 @@ to the top's clk_core logic and chain 111 to its clk_noc logic. The scan flops h
 through a chain of an odd number of flops comes out inverted. Clock gates are transparent while scan_en is 1.
 
 In shift, clk_core and clk_noc must be driven in phase from one timing generator, and scan_mode held at 1 for the whole
-of shift and capture. scan_en must be valid 3 ns after the common edge of the two clocks, because the shift constraints
-time it against both. The Liberty views describe func only, so shift timing at the chip level uses the netlist, the SPEF
+of shift and capture. scan_en must be valid 3 ns after the common edge of the two clocks, and must not change before the
+mean clock arrival of clk_core's registers, because the shift constraints give its setup against both clocks and its hold
+against clk_core. The Liberty views describe func only, so shift timing at the chip level uses the netlist, the SPEF
 and the shift SDC.
 
 Floorplan
@@ -156,16 +157,16 @@ The block has one supply (VDD) and one ground (VSS), at 0.63 V at SS, 0.70 V at 
      - 0.544 um straps at a 10.8 um pitch, landing on the partitions' M6 pins
      -
    * - M8
-     - 1.6 um straps at a 21.6 um pitch
+     - 1.6 um straps at a 10.8 um pitch
      -
    * - M9
-     - 1.6 um straps at a 21.6 um pitch, which are the block's supply pins
+     - 1.6 um straps at a 10.8 um pitch, which are the block's supply pins
      -
 
-The M9 straps run the full height of the block. Each net has 31 of them, in pairs of VSS and VDD 1.6 um apart. The
+The M9 straps run the full height of the block. Each net has 62 of them, in pairs of VSS and VDD 1.6 um apart. The
 static IR-drop limit of 2.5% a rail is shared as 1.0% inside each partition, fed at its M6 pins, and 1.5% in the top grid,
 fed at bump sites on M9, so the chip's own grid must not add to the block's share. The drops below were computed with
-the top grid fed along each M9 strap every 10.8 um. Sparser bumps raise them, so the chip's bump map must be checked
+the top grid fed along the whole of each M9 strap, as sign-off feeds it. Sparser bumps raise them, so the chip's bump map must be checked
 against the top's 1.5%.
 
 The SRAMs have a typical Liberty view only. Their power comes from that view and from the figures of 1.6 mW per 256 x 64
@@ -182,16 +183,16 @@ them is an estimate.
      - 103.6 mW, of which the SRAMs 57.5 mW (estimate)
      - sign-off
    * - block power
-     - 642 mW, with about 20 mW in the top's own logic (estimate)
-     - the top's IR-drop check, each partition copy drawing the partition's sign-off power
+     - 639.4 mW, with 17.8 mW in the top's own logic (estimate)
+     - sign-off of the top, each partition copy drawing the partition's sign-off power
    * - IR drop inside a partition
      - 5.27 mV, 0.75% against 1.0% (estimate)
      - sign-off
    * - IR drop in the top grid
-     - 5.61 mV (0.80%) on VDD and 5.34 mV (0.76%) on VSS against 1.5% (estimate)
-     - the top's IR-drop check
+     - 8.79 mV (1.26%) on VDD and 8.01 mV (1.14%) on VSS against 1.5% (estimate)
+     - sign-off of the top
    * - idle power of the standard cells
-     - 31.98 mW against 306.21 mW on the workload (10.4%)
+     - 32.44 mW against 306.16 mW on the workload (10.6%)
      - the idle power check
 
 The idle figure counts the standard cells alone, so it does not rest on the SRAM models. Timing paths into and out of the
@@ -254,8 +255,9 @@ Revisions
 ---------
 
 Revision B gives the north 6% of the block's height to the tile to the north. The partitions are moved whole and the
-top is placed and routed again from revision A's netlist, so its netlist is revision A's with the buffers and cell sizes
-that its own placement and repair give.
+top is placed and routed again from revision A's routed netlist: its cells keep revision A's places, moved down with the
+north row or in proportion to the narrower spine, its scan chains keep revision A's order, and repair only sizes and
+buffers, so its logic is revision A's (the sign-off check of frozen logic compares the two routed netlists).
 
 .. list-table::
    :header-rows: 1
@@ -282,8 +284,8 @@ that its own placement and repair give.
      - centres at y 526.458 um
      - centres at y 494.868 um, same x positions and order
    * - M9 supply straps
-     - 31 for each net, full height
-     - 31 for each net, full height of the new outline
+     - 62 for each net, full height
+     - 62 for each net, full height of the new outline
    * - state at run 8
      - routed, GDS and sign-off as recorded
      - placed and globally routed

@@ -192,12 +192,45 @@ um².
      - 0
      - 15,489
      - ``revb_83a1c6e.rst``
+   * - 10
+     - lsd_stripe
+     - run 8's database; whole sign-off run with the die-area goal
+     - +3.6 (sign-off +4.2)
+     - 0
+     - +8.2 ps (sign-off +8.0)
+     - 0
+     - 0
+     - 19,047
+     - ``closure_8604db4.rst``
+   * - 10
+     - lsd_top
+     - skew bound, West port registers ahead of the tree, chains ordered after the tree, no hold padding, 10.8 um upper grid; routed, GDS, whole sign-off run
+     - +15.9 (sign-off +4.0)
+     - 0
+     - +4.1 ps (sign-off +3.1 ps)
+     - 0
+     - 0
+     - 13,794
+     - ``closure_8604db4.rst``
+   * - 10
+     - lsd_top, revision B
+     - ECO on run 10's routed top keeping its places and logic; routed, GDS, whole sign-off run
+     - +3.4 (sign-off @@REVBSETUP@@)
+     - 0
+     - +4.1 ps (sign-off @@REVBHOLD@@)
+     - 0
+     - 0
+     - 13,800
+     - ``closure_8604db4.rst``
 
 Run 8 rebuilt both levels from an empty build folder at commit 61f71f5, and the top's last stages again at 7c38139 for
 its shift constraints, which left its routed DEF unchanged. The partition is run 7's, byte for byte in its DEF.
 
 Run 9 is revision B alone, built as an ECO on run 8's routed top at commit 83a1c6e without synthesis, and its
 hold buffers number 22,041 against run 8's 14,976.
+
+Run 10 keeps run 8's partition byte for byte and rebuilds the top of revision A at 8604db4 and revision B from it at
+58c40ad, with 2,894 and 3,476 hold cells.
 
 The CI run of commit a05e2b6 from a clean clone (69 minutes on six threads, with sign-off runs beside it) rebuilt both
 levels to GDS with the figures of run 7 exactly, the top's routed DEF byte for byte, and passed 29 of its 31 steps: the

@@ -17,15 +17,16 @@ lsd_stripe,wire_length_um,778638
 lsd_top,bench_cycles,29201
 lsd_top,bench_px_per_clock,11.753
 lsd_top,bench_stall_pct,2.051
-lsd_top,cell_area_um2,14689.3
+lsd_top,cell_area_um2,13793.6
 lsd_top,core_area_um2,352488
 lsd_top,die_area_um2,352502
-lsd_top,excepted_endpoints,22388
-lsd_top,exceptions,15
-lsd_top,hold_slack_ns,0.007188
+lsd_top,excepted_endpoints,599
+lsd_top,exceptions,14
+lsd_top,hold_slack_ns,0.003097
 lsd_top,max_delays_ns,0.714
 lsd_top,period_ns,0.714
-lsd_top,setup_slack_ns,0.001098
-lsd_top,synth_cells,64722
+lsd_top,power_mw,639.355
+lsd_top,setup_slack_ns,0.00405
+lsd_top,synth_cells,64543
 lsd_top,timed_endpoints,108311
-lsd_top,wire_length_um,771048
+lsd_top,wire_length_um,772552

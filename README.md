@@ -13,16 +13,17 @@ The specification is [doc/interface.rst](doc/interface.rst), the plan with its f
 [doc/plan.rst](doc/plan.rst), the review of the plan [doc/design_review.rst](doc/design_review.rst) and the notes for chip
 integration [doc/integration.rst](doc/integration.rst). Run records are in [runs/](runs/runs.rst).
 
-**The design is not signed off.** The partition is: its second whole sign-off run on the build of 7c38139 gave
-SIGNOFF PASS (runs/signoff_7c38139.rst). The top's second whole run on that build ended SIGNOFF OPEN, with 27 checks
-passed: open are mutants (25 of 30 against 26, on a `tool:` row) and power and IR drop (stopped on the locked SRAM
-powers; the project's own check reads the top's drop as 0.80% against 1.5%), all listed in `signoff/pending`.
+**Version 1.0 candidate; the design is not signed off.** It would be signed off only if one run gave SIGNOFF PASS at every
+level of both revisions. In run 10 the partition gives SIGNOFF PASS (29 checks passed). The top of revision A ends
+SIGNOFF OPEN with 28 checks passed: only its mutants check is open, at 25 of 30 caught against 26, on a `tool:` row
+of `signoff/pending`, because the five survivors cannot change an output and the command does not try survivors at this
+size. Revision B's top: its whole sign-off run had not ended when these figures were written; its frozen-logic, pin-order and port checks against revision A pass (`--only frozen`), and so do its pin comparison and the project's own checks.
 
 ## RTL freeze
 
 The RTL is frozen at commit 96ae85b. Every later change to `rtl/` names its reason (a report, a review finding or a
 failing test) in its commit message. The floorplan derives the outline from 62% starting utilization of the partition
-and the spine plan (doc/plan.rst, Floorplan):
+and the spine plan (doc/plan.rst, Floorplan); both outlines are goals of the sign-off configurations.
 
 | figure | revision A | revision B |
 |---|---|---|
@@ -32,65 +33,62 @@ and the spine plan (doc/plan.rst, Floorplan):
 
 ## Targets and results
 
-Layout figures are from run 8 (runs/runs.rst), built from an empty build folder at commit 61f71f5 with the RTL of the
-freeze, and at 7c38139 for the top's shift constraints, which left its layout unchanged; the partition is that of run 7
-(runs/route_4601314.rst) byte for byte. Flow slack is the flow's own, at the slow corner on its extraction. Sign-off
-figures are from the whole `signoff run` of each level on that build (runs/signoff_7c38139.rst), and flat, clock, idle
-power and top IR drop figures from the project's own checks on it.
+Figures are from run 10 (runs/runs.rst, runs/closure_8604db4.rst): the partition of run 8, byte for byte, with the top
+of revision A rebuilt at 8604db4 and revision B built from it as its ECO at 58c40ad. Flow slack is the flow's own, at
+the slow corner on its extraction. Sign-off figures are from the whole `signoff run` of each level on that build
+(runs/closure_8604db4.rst, Sign-off runs), and flat, clock and idle power figures from the project's own checks on it.
 
 | target | specification | result |
 |---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 714 ps, setup uncertainty 20 ps, hold 8 ps | sign-off: partition +4.2 ps setup at SS and +8.0 ps hold at FF, top +1.1 ps and +7.2 ps; flow: partition +3.6 ps and +8.2 ps, top +3.4 ps and +7.4 ps; flat: -4.1 ps setup at SS on West input ports alone (pending), +17.7 ps hold at SS and +7.4 ps at FF |
+| clk_core at SS, 0.63 V, 100 C | 714 ps, setup uncertainty 20 ps, hold 8 ps | sign-off: partition +4.2 ps setup at SS and +8.0 ps hold at FF, top +4.0 ps setup at SS and +3.1 ps hold at FF, revision B not yet judged; flow: partition +3.6 ps and +8.2 ps, top +15.9 ps and +4.1 ps, revision B +3.4 ps and +4.1 ps; flat: +11.7 ps setup and +11.5 ps hold at SS, +4.1 ps hold at FF (revision B +10.2, +5.4 and +4.1 ps) |
 | clk_noc | 1,000 ps, asynchronous | met at the top (sign-off and flat timing) |
+| West input paths | budget 320 ps, minimum 0 | skid and head beat registers clocked ahead of the tree (doc/plan.rst, Clock tree of the top); setup +4.0 ps on pix_tvalid to u_ingress.ready, through four gates and two hold cells (below the 10 ps aimed at), +14.7 ps to pix_tready's register and +21.0 ps or more to the beat registers at SS in sign-off |
 | throughput, pixels a clock | at least 11.64 (97% of 12) | 11.753 |
 | stalled cycles | under 3% | 2.05% |
-| cells as placed | about 320,000 (48,000 a partition, 30,000 top) | 792,884: 120,389 in each partition and 70,550 at the top (doc/plan.rst, Size) |
+| cells as placed | about 320,000 (48,000 a partition, 30,000 top) | 792,524: 120,389 in each partition and 70,190 at the top; routed, the top holds 74,959 cells, 2,894 of them hold cells (run 8: 87,093 and 14,976). The planned size by unit, and what one pixel a clock would save, are in doc/plan.rst, Size |
 | SRAMs as placed | 60 | 60 (ten in each partition, none at the top) |
 | partition utilization at the start | 62% | 61.74% at the floorplan, 62.77% placed, 64.18% routed |
-| plain channels between partitions | at most 12 um | 9.984 um |
+| outline | partition at most 46,200 um², top at most 352,600 um² (revision B 331,353 um²) | 46,189, 352,500 and 331,352 um² (sign-off goals) |
+| plain channels between partitions | at most 12 um | 9.984 um, both revisions |
 | routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | as built |
-| SLVT share at each level | at most 25% | 13.51% in the partition, 6.95% at the top, routed |
-| static IR drop | 2.5% a rail (1.0% partition, 1.5% top) | partition 0.75% (sign-off); top 0.80% on VDD and 0.76% on VSS by the project's own check (`make top-ir`), which sign-off could not judge at the top (pending) |
-| idle power | at most 15% of the workload's | 6.8% in the partition (19.47 of 286.20 mW), 10.4% for the block (31.98 of 306.21 mW) |
+| SLVT share at each level | at most 25% | 13.51% in the partition, 9.91% at the top, 10.98% in revision B's top, routed |
+| static IR drop | 2.5% a rail (1.0% partition, 1.5% top) | partition 0.75%; top 1.26% on VDD and 1.14% on VSS (revision B not yet judged) (sign-off, each partition copy at its run's 103.6 mW) |
+| idle power | at most 15% of the workload's | the six partitions together 6.8% (19.47 of 286.20 mW, 3.24 mW idle in each copy), the block 10.6% (32.44 of 306.16 mW), standard cells only; the top's own cells 12.98 of 19.96 mW (65%, runs/idle_top_7c38139.rst) |
 | coverage | 90% of lines and branches | 99.62% of lines and 99.01% of branches in the partition, 99.57% and 98.76% at the top (sign-off bench) |
-| mutants | 26 of 30, and 14 of 20 in control logic | partition 26 of 30 and 17 of 20; top 24 of 30 in the whole run and 25 of 30 at 7b2e2fa (pending), 16 of 20 |
-| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS (28 checks passed); top SIGNOFF OPEN (27 checks passed; mutants, power and IR drop open, all pending) |
+| mutants | 26 of 30, and 14 of 20 in control logic | partition 26 of 30 and 17 of 20; top 25 of 30 and 16 of 20 in the whole run, the five survivors unable to change an output (pending, `tool:`) |
+| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS (29 checks passed); top SIGNOFF OPEN (28 checks passed; mutants open on a `tool:` row); revision B not yet judged |
 
 ## What is closed and what is open
 
 Closed: the specification and its review; a bit-exact reference model with its tests; the whole RTL at full size,
 frozen; a self-checking testbench of twelve runs, which passes in the sign-off bench at both levels; constraints for
-both modes, with the test clocking of shift (both clocks in phase from one timing generator) stated in
-doc/integration.rst; the flow of both levels from synthesis to routed databases, GDS, the partition's views for each
-corner (one session a corner, from constraints without driving cells) and revision B's placement and global route;
-scan chains stitched by location and shifted through in simulation at both levels; the equivalence proof of each
-level's routed netlist against its RTL; a whole sign-off run of each level with its figures in `runs/signoff.csv`, and
-SIGNOFF PASS for the partition and SIGNOFF OPEN for the top; the
-project's own checks (flat timing, clock tree, idle power, the top's IR drop, SLVT share, utilization and channels,
-routed integrity, scan shift), each seen to fail on a bad input.
+both modes, each exception covering only what its reason names (doc/plan.rst, Clocks, resets and modes), with the test
+clocking of shift stated in doc/integration.rst; the flow of both levels from synthesis to routed databases, GDS and
+views, which a clean build reproduces byte for byte; the top's clock tree with a bound on skew, the West port
+registers ahead of it and the scan chains ordered after it, which took the top's hold cells from 14,976 to 2,894;
+revision B as a scripted ECO on revision A's routed top, with the same logic, its pins compared pin by pin, and its own
+sign-off configuration; the hand-off views of every level (`make handoff`); scan chains shifted through in simulation at
+every level; the equivalence proof of each level's routed netlist against its RTL; whole sign-off runs of every level with their figures in `runs/signoff.csv`, SIGNOFF PASS for the partition; the project's own
+checks (flat timing, clock tree, idle power, SLVT share, utilization and channels, routed integrity, scan shift, pin
+comparison) on both revisions, each seen to fail on a bad input.
 
 Open (each is listed in `signoff/pending` or in the run records):
 
-- Power and IR drop of the top in sign-off: the locked limits of the top give powers for the two SRAMs, which lie
-  inside the partition and are not macros of the top's layout, so sign-off stops on both checks. The limit misstates
-  the top level; both items stand in `signoff/pending`. The project's own check of the top's drop, with each partition
-  copy drawing the 103.6 mW of the partition's own run, reads 0.80% on VDD against 1.5% (642 mW for the whole block).
-- Flat timing at SS reads -4.1 ps on the West input paths, because the flat netlist's mean clock arrival, taken over
-  the partitions' registers too, falls 7.5 ps later than the top's own (572.5 against 565.0 ps); the top alone meets
-  them by 1.1 ps in sign-off, and paths inside the partitions and across their edge meet.
-- Mutants at the top: 24 of 30 in the whole run, against 26, and 25 of 30 in a mutants run at 7b2e2fa, where the
-  r9_merges case reaches the survivor `track_pkg.sv:131`. The sign-off command could not try the other five survivors
-  for differences that no output uses, since the design is too large for it; that row of `signoff/pending` starts with
-  `tool:`, and the five were read by hand instead (each is named there).
-- The bench's twelve runs took 66 to 82 s together in the sign-off runs of this build, on a machine loaded with other
-  runs. The sign-off command notes that over 40 s slows its gate-level and mutant runs; about 34 s was
-  measured on an idle machine before the errors case grew by a frame, and the figure on an idle machine is still to be
-  taken.
-- Size: about 793,000 cells as placed against the requirement's 320,000. The partition, at 115,098 synthesized cells, is
-  also above the 110,000 that one whole sign-off run of a level is known to fit on this machine; its run fitted with
-  four jobs.
-- The top's hold repair adds about 15,000 buffers, most of them at the fragment merge's store.
-- Revision B is placed and routed globally only, without its ECO flow and sign-off.
+- Mutants at the top: 25 of 30 against 26. The five survivors (track_pair.sv:236, seg_close.sv:72, stripe_track.sv:82,
+  lsd_sram_64x256.sv:10, lsd_top.sv:148) cannot change an output, as `signoff/pending` states for each, and the command
+  does not try survivors for such differences at this size. The row starts with `tool:`.
+- The top's West input path from pix_tvalid into `u_ingress.ready` keeps +4.0 ps of setup at SS in sign-off, below the
+  10 ps aimed at; the beat registers, clocked ahead of the tree, keep 21.0 ps or more.
+- Idle power of the top's own cells: 12.98 of 19.96 mW (65%), because seg_order has no clock gate and pix_ingress,
+  frag_merge and seg_egress gate only their stores, against the plan's root gate for each unit with an idle state
+  (runs/idle_top_7c38139.rst). The block meets its limit at 10.6%; the RTL is frozen and no gate was added.
+- `signoff run --release` was not run at any level; each is a whole run, and one whole run at a time fits the machine.
+- `make signoff` was not run in one piece from a clean checkout. Its parts were: a build of 6c1fc1d from an empty
+  folder reproduced every level's routed DEF byte for byte, and the whole sign-off runs and the project's own checks of
+  run 10 ran on the build of the same scripts.
+- Size: about 793,000 cells as placed against the requirement's 320,000 (doc/plan.rst, Size, gives the count by unit
+  and what one pixel a clock would save; no synthesis at one pixel a clock was run).
+- The bench's twelve runs took 66 to 78 s in the sign-off runs, on a loaded machine, against the command's note of 40 s.
 - The testbench sees the second clause of the merge survivor rule only where the two entries' bins differ, and it
   cannot reproduce a skew between the output FIFO's pointer and flush synchronizers; both are covered by the model's
   tests and by the structure of the flush handshake.
@@ -101,17 +99,22 @@ Open (each is listed in `signoff/pending` or in the run records):
 
 The test command is `bash .ci/run`, which CI runs on every landing. It installs what it needs, runs the model's tests,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the project's own simulations, the flow of both
-levels at full size through detailed routing and GDS, the equivalence proofs, the scan shift, `signoff run --early` at
-both levels, the floorplan and scan check, the routed integrity check and the project's other checks, each with its
-bad-input run, and ends with a line `N passed, N failed`.
+levels and of revision B at full size through detailed routing and GDS, the pin comparison of the two revisions, the
+equivalence proofs, the scan shift, `signoff run --early` at both levels, the floorplan and scan check, the routed
+integrity check of every level and the project's other checks, each with its bad-input run, and ends with a line
+`N passed, N failed`.
 
 | command | what it does |
 |---|---|
-| `make all` | both levels from RTL to their routed databases, GDS, partition views, revision B and pictures, in `build/flow` |
-| `make signoff` | `make all`, then a whole `signoff run` of the partition and then of the top, and the project's own checks |
+| `make all` | both levels from RTL to their routed databases, GDS, partition views, revision B's ECO and pictures, in `build/flow` |
+| `make signoff` | `make all`, then a whole `signoff run` of the partition, the top and revision B, and the project's own checks |
+| `make revb` | revision B from revision A's routed top: its ECO stages, GDS and integrity report, in `build/flow/lsd_top/revb` |
+| `make compare-pins` | every pin of revision B against revision A (`make compare-pins-bad` and `compare-pins-strip` try it) |
 | `make bench-top`, `make bench-stripe` | the sign-off bench, coverage and mutants at each level |
 | `make sim-long`, `make sim-four-state` | the long regression and the four-state run of the bench |
-| `make scan-shift`, `make flat-timing`, `make idle-power`, `make top-ir`, `make physical-checks`, `make integrity` | the project's own checks on the routed levels (`make top-ir` needs the partition's whole sign-off run) |
+| `make scan-shift`, `make flat-timing`, `make idle-power`, `make physical-checks`, `make integrity` | the project's own checks on the routed levels of revision A |
+| `make scan-shift-revb`, `make flat-timing-revb`, `make idle-power-revb`, `make physical-checks-revb` | the same on revision B |
+| `make handoff` | the hand-off views of every level (below) |
 | `python3 -m pytest -q model/tests` | the reference model's tests |
 | `python3 -m model.gen_cases` | writes the test cases in `tests/cases` again |
 
