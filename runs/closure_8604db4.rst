@@ -232,8 +232,8 @@ Sign-off runs
      - setup +4.0 ps at SS (pix_tvalid to u_ingress.ready), hold +3.1 ps at FF (a scan input of the merge store), shift
        setup +370.0 ps, 599 excepted endpoints under 14 exceptions, IR drop 1.26% and 1.14%, block power 639.4 mW
    * - lsd_top_revb, whole run at 58c40ad with ``--record``
-     - @@REVBVERDICT@@
-     - @@REVBFIG@@
+     - not ended when this record was written
+     - frozen ports, logic and pin order pass in a run of that check alone
 
 The top's mutants check reads 25 of 30, the same five survivors as before; each is read in ``signoff/pending`` and none
 can change an output, and the command does not try survivors at this size. Not run: ``signoff run --release`` at any

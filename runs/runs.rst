@@ -215,9 +215,9 @@ um².
    * - 10
      - lsd_top, revision B
      - ECO on run 10's routed top keeping its places and logic; routed, GDS, whole sign-off run
-     - +3.4 (sign-off @@REVBSETUP@@)
+     - +3.4 (sign-off run not ended)
      - 0
-     - +4.1 ps (sign-off @@REVBHOLD@@)
+     - +4.1 ps (sign-off run not ended)
      - 0
      - 0
      - 13,800
