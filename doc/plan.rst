@@ -179,7 +179,7 @@ Clock tree of the top
 
 The top's tree balances its registers against the partitions' clock pins, whose views carry about 300 ps of insertion,
 so it is about 560 ps deep at SS. Its skew is bounded at 20 ps, because a tree that skews registers on purpose left
-short hops (Q to SI, and the merge store's gated branches) to hold repair. Hold repair aims at its 2 ps margin alone,
+short hops (Q to SI, and the merge store's gated branches) to hold repair. Hold repair aims at its 4 ps margin alone,
 without the padding for coupling that the repair would otherwise add beyond it.
 
 The West pixel inputs have a minimum delay of 0 from the mean clock arrival. With the 5% derates on a 560 ps tree, such a

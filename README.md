@@ -13,7 +13,7 @@ The specification is [doc/interface.rst](doc/interface.rst), the plan with its f
 [doc/plan.rst](doc/plan.rst), the review of the plan [doc/design_review.rst](doc/design_review.rst) and the notes for chip
 integration [doc/integration.rst](doc/integration.rst). Run records are in [runs/](runs/runs.rst).
 
-**Version 1.0 candidate; the design is not signed off.** It would be signed off only if one run gave SIGNOFF PASS at every
+This is version 1.0 of the block. **The design is not signed off:** it would be only if one run gave SIGNOFF PASS at every
 level of both revisions. In run 10 the partition gives SIGNOFF PASS (29 checks passed). The top of revision A ends
 SIGNOFF OPEN with 28 checks passed: only its mutants check is open, at 25 of 30 caught against 26, on a `tool:` row
 of `signoff/pending`, because the five survivors cannot change an output and the command does not try survivors at this
@@ -53,7 +53,7 @@ the slow corner on its extraction. Sign-off figures are from the whole `signoff 
 | routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | as built |
 | SLVT share at each level | at most 25% | 13.51% in the partition, 9.91% at the top, 10.98% in revision B's top, routed |
 | static IR drop | 2.5% a rail (1.0% partition, 1.5% top) | partition 0.75%; top 1.26% on VDD and 1.14% on VSS (revision B not yet judged) (sign-off, each partition copy at its run's 103.6 mW) |
-| idle power | at most 15% of the workload's | the six partitions together 6.8% (19.47 of 286.20 mW, 3.24 mW idle in each copy), the block 10.6% (32.44 of 306.16 mW), standard cells only; the top's own cells 12.98 of 19.96 mW (65%, runs/idle_top_7c38139.rst) |
+| idle power | at most 15% of the workload's | the six partitions together 6.8% (19.47 of 286.20 mW, 3.24 mW idle in each copy), the block 10.6% (32.44 of 306.16 mW), standard cells only; the top's own cells 12.98 of 19.96 mW (65%; where it goes: runs/idle_top_7c38139.rst) |
 | coverage | 90% of lines and branches | 99.62% of lines and 99.01% of branches in the partition, 99.57% and 98.76% at the top (sign-off bench) |
 | mutants | 26 of 30, and 14 of 20 in control logic | partition 26 of 30 and 17 of 20; top 25 of 30 and 16 of 20 in the whole run, the five survivors unable to change an output (pending, `tool:`) |
 | sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS (29 checks passed); top SIGNOFF OPEN (28 checks passed; mutants open on a `tool:` row); revision B not yet judged |
