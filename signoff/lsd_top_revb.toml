@@ -29,12 +29,6 @@ name = "fakeram_256x64"
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
-# the registers that take the pixel inputs are clocked ahead of the tree's mean, since the derates of a 560 ps tree
-# leave a zero-delay input short of hold at the mean
-[[timing.offset]]
-name = ["u_ingress.skid_beat*", "u_ingress.head_beat*"]
-reason = "West port registers clocked 50 ps ahead of the mean at FF on buffers of their own, instead of hold cells on the pixel inputs"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

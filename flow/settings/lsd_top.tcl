@@ -85,6 +85,10 @@ set scan_order_bin 64
 set keep_logic [info exists ::env(FLOW_ECO)]
 if {$keep_logic} { unset scan_order_bin }
 
+# its West port registers stay on the tree: in the narrower spine the early nets lie far from the West edge, and
+# clusters fed from them came out 108 ps ahead of the mean at SS, which cost the beat registers' setup (-3.1 ps)
+if {$keep_logic} { unset port_register_lead }
+
 # its routed repair may spend 2 ps of the hold margin: with sizing and buffers alone, the rounds that closed setup
 # took a little hold and were undone at 4 ps
 if {$keep_logic} { set eco_hold_margin 2 }
