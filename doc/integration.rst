@@ -286,11 +286,19 @@ buffers, so its logic is revision A's (the sign-off check of frozen logic compar
    * - M9 supply straps
      - 62 for each net, full height
      - 62 for each net, full height of the new outline
-   * - state at run 8
-     - routed, GDS and sign-off as recorded
-     - placed and globally routed
+   * - state at run 10
+     - routed, GDS, views and whole sign-off run (SIGNOFF OPEN, mutants on a tool row)
+     - routed as an ECO on revision A, GDS, views and whole sign-off run
+   * - top's cells, hold cells
+     - 74,959, 2,894
+     - 75,388, 3,270
+   * - West port registers
+     - skid and head beat registers ahead of the tree
+     - on the tree
+   * - flow setup and hold
+     - +15.9 ps at SS, +4.1 ps
+     - +12.2 ps at SS, +4.0 ps
 
-In revision B's placement of run 8, every west, east and south pin has revision A's position and shape, and every north
-pin keeps its x position and shape 31.59 um lower, as compared pin by pin with revision A's routed top. The same
-comparison on revision B's routed database is part of its hand-off. Its timing, power, IR drop and sign-off figures do
-not exist yet and must not be taken from revision A.
+In revision B's routed database of run 10, every west, east and south pin has revision A's position and shape, and
+every north pin keeps its x position, layer and shape 31.59 um lower (``make compare-pins``, 560 signal pins). Revision
+B's timing, power and IR drop are its own and must not be taken from revision A: its whole sign-off run had not ended when these notes were written.

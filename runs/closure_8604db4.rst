@@ -2,8 +2,8 @@ Closure of revision A's top: hold, West inputs, exceptions and grid
 ====================================================================
 
 Run 10 rebuilt the top of revision A with the scripts of commit 8604db4 on the partition of run 8 (its database byte
-for byte), and revision B from it as its ECO with those of 58c40ad. A build of 6c1fc1d from an empty folder gave the
-same routed DEF at every level, byte for byte. This record gives the diagnosis of the top's hold repair, the fix of the West input
+for byte), and revision B from it as its ECO with those of 2846f6a. A build of 6c1fc1d from an empty folder gave the same
+routed DEF at every level, byte for byte (revision B as of that commit). This record gives the diagnosis of the top's hold repair, the fix of the West input
 paths, the narrowed exceptions and the top grid, with figures before (run 8) and after (run 10).
 
 Hold repair at the top
@@ -156,6 +156,13 @@ store's clock gate, which the frozen-logic check found as 16 changed registers; 
 clk_core's ungated tree only (revision A's 21 clusters all did). Its routed repair may spend 2 ps of the 4 ps hold
 margin, since its rounds that closed setup took a little hold; at 4 ps they were undone and left -12.9 ps.
 
+Revision B's first whole sign-off run (at 58c40ad) failed its slack check: setup at SS read -3.1 ps from
+``pix_tdata[0]`` into ``u_ingress.head_beat[0]``, 2 endpoints missing by 4.4 ps in all. In the narrower spine the tree
+nets early enough for the port registers lie far from the West edge, so their clusters came out 108 ps ahead of the
+mean at SS while they stayed later than aimed at FF, and the path carried 150 ps of hold cells too. Revision B now
+leaves these registers on the tree (2846f6a): its routed top ends at +12.2 ps setup and +4.0 ps hold in the flow, with
+75,388 cells and 3,270 hold cells, and flat timing reads +11.7 ps setup at SS and +4.0 ps hold at FF.
+
 Global route of revision B has no overflow (7.66% of the routing resources used, against 6.64% in revision A), and
 detailed routing leaves no marker. The pin comparison passes (``make compare-pins``), excerpt:
 
@@ -231,8 +238,11 @@ Sign-off runs
      - SIGNOFF OPEN, 28 checks passed; open: mutants (25 of 30 against 26, on its ``tool:`` row)
      - setup +4.0 ps at SS (pix_tvalid to u_ingress.ready), hold +3.1 ps at FF (a scan input of the merge store), shift
        setup +370.0 ps, 599 excepted endpoints under 14 exceptions, IR drop 1.26% and 1.14%, block power 639.4 mW
-   * - lsd_top_revb, whole run at 58c40ad with ``--record``
-     - not ended when this record was written
+   * - lsd_top_revb, whole run at 58c40ad
+     - stopped after its slack check failed (setup -3.1 ps at SS, above)
+     - frozen ports, logic and pin order passed
+   * - lsd_top_revb, whole run at 2846f6a with ``--record``
+     - running when this record was written
      - frozen ports, logic and pin order pass in a run of that check alone
 
 The top's mutants check reads 25 of 30, the same five survivors as before; each is read in ``signoff/pending`` and none

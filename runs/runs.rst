@@ -214,13 +214,13 @@ um².
      - ``closure_8604db4.rst``
    * - 10
      - lsd_top, revision B
-     - ECO on run 10's routed top keeping its places and logic; routed, GDS, whole sign-off run
-     - +3.4 (sign-off run not ended)
+     - ECO on run 10's routed top keeping its places and logic, West port registers on the tree; routed, GDS, whole sign-off run
+     - +12.2 (sign-off run not ended)
      - 0
-     - +4.1 ps (sign-off run not ended)
+     - +4.0 ps (sign-off run not ended)
      - 0
      - 0
-     - 13,800
+     - 13,771
      - ``closure_8604db4.rst``
 
 Run 8 rebuilt both levels from an empty build folder at commit 61f71f5, and the top's last stages again at 7c38139 for
@@ -230,7 +230,7 @@ Run 9 is revision B alone, built as an ECO on run 8's routed top at commit 83a1c
 hold buffers number 22,041 against run 8's 14,976.
 
 Run 10 keeps run 8's partition byte for byte and rebuilds the top of revision A at 8604db4 and revision B from it at
-58c40ad, with 2,894 and 3,476 hold cells.
+2846f6a, with 2,894 and 3,270 hold cells.
 
 The CI run of commit a05e2b6 from a clean clone (69 minutes on six threads, with sign-off runs beside it) rebuilt both
 levels to GDS with the figures of run 7 exactly, the top's routed DEF byte for byte, and passed 29 of its 31 steps: the

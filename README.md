@@ -34,13 +34,13 @@ and the spine plan (doc/plan.rst, Floorplan); both outlines are goals of the sig
 ## Targets and results
 
 Figures are from run 10 (runs/runs.rst, runs/closure_8604db4.rst): the partition of run 8, byte for byte, with the top
-of revision A rebuilt at 8604db4 and revision B built from it as its ECO at 58c40ad. Flow slack is the flow's own, at
+of revision A rebuilt at 8604db4 and revision B built from it as its ECO at 2846f6a. Flow slack is the flow's own, at
 the slow corner on its extraction. Sign-off figures are from the whole `signoff run` of each level on that build
 (runs/closure_8604db4.rst, Sign-off runs), and flat, clock and idle power figures from the project's own checks on it.
 
 | target | specification | result |
 |---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 714 ps, setup uncertainty 20 ps, hold 8 ps | sign-off: partition +4.2 ps setup at SS and +8.0 ps hold at FF, top +4.0 ps setup at SS and +3.1 ps hold at FF, revision B not yet judged; flow: partition +3.6 ps and +8.2 ps, top +15.9 ps and +4.1 ps, revision B +3.4 ps and +4.1 ps; flat: +11.7 ps setup and +11.5 ps hold at SS, +4.1 ps hold at FF (revision B +10.2, +5.4 and +4.1 ps) |
+| clk_core at SS, 0.63 V, 100 C | 714 ps, setup uncertainty 20 ps, hold 8 ps | sign-off: partition +4.2 ps setup at SS and +8.0 ps hold at FF, top +4.0 ps setup at SS and +3.1 ps hold at FF, revision B not yet judged; flow: partition +3.6 ps and +8.2 ps, top +15.9 ps and +4.1 ps, revision B +12.2 ps and +4.0 ps; flat: +11.7 ps setup and +11.5 ps hold at SS, +4.1 ps hold at FF (revision B +11.7, +8.7 and +4.0 ps) |
 | clk_noc | 1,000 ps, asynchronous | met at the top (sign-off and flat timing) |
 | West input paths | budget 320 ps, minimum 0 | skid and head beat registers clocked ahead of the tree (doc/plan.rst, Clock tree of the top); setup +4.0 ps on pix_tvalid to u_ingress.ready, through four gates and two hold cells (below the 10 ps aimed at), +14.7 ps to pix_tready's register and +21.0 ps or more to the beat registers at SS in sign-off |
 | throughput, pixels a clock | at least 11.64 (97% of 12) | 11.753 |
@@ -51,7 +51,7 @@ the slow corner on its extraction. Sign-off figures are from the whole `signoff 
 | outline | partition at most 46,200 um², top at most 352,600 um² (revision B 331,353 um²) | 46,189, 352,500 and 331,352 um² (sign-off goals) |
 | plain channels between partitions | at most 12 um | 9.984 um, both revisions |
 | routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | as built |
-| SLVT share at each level | at most 25% | 13.51% in the partition, 9.91% at the top, 10.98% in revision B's top, routed |
+| SLVT share at each level | at most 25% | 13.51% in the partition, 9.91% at the top, 11.21% in revision B's top, routed |
 | static IR drop | 2.5% a rail (1.0% partition, 1.5% top) | partition 0.75%; top 1.26% on VDD and 1.14% on VSS (revision B not yet judged) (sign-off, each partition copy at its run's 103.6 mW) |
 | idle power | at most 15% of the workload's | the six partitions together 6.8% (19.47 of 286.20 mW, 3.24 mW idle in each copy), the block 10.6% (32.44 of 306.16 mW), standard cells only; the top's own cells 12.98 of 19.96 mW (65%; where it goes: runs/idle_top_7c38139.rst) |
 | coverage | 90% of lines and branches | 99.62% of lines and 99.01% of branches in the partition, 99.57% and 98.76% at the top (sign-off bench) |
