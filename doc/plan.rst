@@ -498,4 +498,6 @@ The ECO starts from revision A's routed top. It takes out the fillers, taps, wir
 buffers, moves the north row and the north pins down, and keeps every other cell of the top at revision A's place: cells
 north of the spine move down with the north row, cells in the spine move in proportion to its new height, and all are
 legalized again. The clock tree, repair, routing and the routed ECO stages then run as in revision A, except that the scan
-chains keep revision A's order and repair only sizes and buffers, so that revision B's logic is revision A's.
+chains keep revision A's order and repair only sizes and buffers, so that revision B's logic is revision A's. Its West
+port registers stay on the tree, because in the narrower spine the tree nets early enough for them lie far from the
+West edge, and clusters fed from them came out over 100 ps ahead of the mean at SS.
