@@ -288,7 +288,7 @@ buffers, so its logic is revision A's (the sign-off check of frozen logic compar
      - 62 for each net, full height of the new outline
    * - state at run 10
      - routed, GDS, views and whole sign-off run (SIGNOFF OPEN, mutants on a tool row)
-     - routed as an ECO on revision A, GDS, views and whole sign-off run
+     - routed as an ECO on revision A, GDS, views and whole sign-off run (SIGNOFF FAIL, mutants alone)
    * - top's cells, hold cells
      - 74,959, 2,894
      - 75,388, 3,270
@@ -301,4 +301,5 @@ buffers, so its logic is revision A's (the sign-off check of frozen logic compar
 
 In revision B's routed database of run 10, every west, east and south pin has revision A's position and shape, and
 every north pin keeps its x position, layer and shape 31.59 um lower (``make compare-pins``, 560 signal pins). Revision
-B's timing, power and IR drop are its own and must not be taken from revision A: its whole sign-off run had not ended when these notes were written.
+B's timing, power and IR drop are its own and must not be taken from revision A: in its whole sign-off run setup is +13.7 ps at SS and hold +2.6 ps at FF, the drop in the top grid
+1.26% on VDD and 1.13% on VSS, and the block draws 639.0 mW against revision A's 639.4 mW.

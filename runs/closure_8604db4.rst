@@ -242,8 +242,10 @@ Sign-off runs
      - stopped after its slack check failed (setup -3.1 ps at SS, above)
      - frozen ports, logic and pin order passed
    * - lsd_top_revb, whole run at 2846f6a with ``--record``
-     - running when this record was written
-     - frozen ports, logic and pin order pass in a run of that check alone
+     - SIGNOFF FAIL, 29 checks passed; failed: mutants
+     - setup +13.7 ps at SS (pix_tdata[117] into u_ingress.head_beat[117]), hold +2.6 ps at FF, shift setup
+       +403.2 ps, IR drop 1.26% and 1.13%, frozen ports, logic and pin order pass; mutants 25 of 30, the top's five
+       survivors, failed for want of the pending row that the top has, now added
 
 The top's mutants check reads 25 of 30, the same five survivors as before; each is read in ``signoff/pending`` and none
 can change an output, and the command does not try survivors at this size. Not run: ``signoff run --release`` at any

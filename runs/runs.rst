@@ -214,10 +214,10 @@ um².
      - ``closure_8604db4.rst``
    * - 10
      - lsd_top, revision B
-     - ECO on run 10's routed top keeping its places and logic, West port registers on the tree; routed, GDS, whole sign-off run
-     - +12.2 (sign-off run not ended)
+     - ECO on run 10's routed top keeping its places and logic, West port registers on the tree; routed, GDS, whole sign-off run, SIGNOFF FAIL on mutants alone
+     - +12.2 (sign-off +13.7)
      - 0
-     - +4.0 ps (sign-off run not ended)
+     - +4.0 ps (sign-off +2.6)
      - 0
      - 0
      - 13,771

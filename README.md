@@ -17,7 +17,7 @@ This is version 1.0 of the block. **The design is not signed off:** it would be 
 level of both revisions. In run 10 the partition gives SIGNOFF PASS (29 checks passed). The top of revision A ends
 SIGNOFF OPEN with 28 checks passed: only its mutants check is open, at 25 of 30 caught against 26, on a `tool:` row
 of `signoff/pending`, because the five survivors cannot change an output and the command does not try survivors at this
-size. Revision B's top: its whole sign-off run had not ended when these figures were written; its frozen-logic, pin-order and port checks against revision A pass (`--only frozen`), and so do its pin comparison and the project's own checks.
+size. Revision B's top ends SIGNOFF FAIL (29 checks passed): every check but mutants passes, frozen logic, pins and pin order against revision A among them, and its mutants check reads the same 25 of 30 as revision A's, failed rather than open only because its pending row was added after the run started.
 
 ## RTL freeze
 
@@ -40,7 +40,7 @@ the slow corner on its extraction. Sign-off figures are from the whole `signoff 
 
 | target | specification | result |
 |---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 714 ps, setup uncertainty 20 ps, hold 8 ps | sign-off: partition +4.2 ps setup at SS and +8.0 ps hold at FF, top +4.0 ps setup at SS and +3.1 ps hold at FF, revision B not yet judged; flow: partition +3.6 ps and +8.2 ps, top +15.9 ps and +4.1 ps, revision B +12.2 ps and +4.0 ps; flat: +11.7 ps setup and +11.5 ps hold at SS, +4.1 ps hold at FF (revision B +11.7, +8.7 and +4.0 ps) |
+| clk_core at SS, 0.63 V, 100 C | 714 ps, setup uncertainty 20 ps, hold 8 ps | sign-off: partition +4.2 ps setup at SS and +8.0 ps hold at FF, top +4.0 ps setup at SS and +3.1 ps hold at FF, revision B +13.7 ps and +2.6 ps; flow: partition +3.6 ps and +8.2 ps, top +15.9 ps and +4.1 ps, revision B +12.2 ps and +4.0 ps; flat: +11.7 ps setup and +11.5 ps hold at SS, +4.1 ps hold at FF (revision B +11.7, +8.7 and +4.0 ps) |
 | clk_noc | 1,000 ps, asynchronous | met at the top (sign-off and flat timing) |
 | West input paths | budget 320 ps, minimum 0 | skid and head beat registers clocked ahead of the tree (doc/plan.rst, Clock tree of the top); setup +4.0 ps on pix_tvalid to u_ingress.ready, through four gates and two hold cells (below the 10 ps aimed at), +14.7 ps to pix_tready's register and +21.0 ps or more to the beat registers at SS in sign-off |
 | throughput, pixels a clock | at least 11.64 (97% of 12) | 11.753 |
@@ -52,11 +52,11 @@ the slow corner on its extraction. Sign-off figures are from the whole `signoff 
 | plain channels between partitions | at most 12 um | 9.984 um, both revisions |
 | routing layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | as built |
 | SLVT share at each level | at most 25% | 13.51% in the partition, 9.91% at the top, 11.21% in revision B's top, routed |
-| static IR drop | 2.5% a rail (1.0% partition, 1.5% top) | partition 0.75%; top 1.26% on VDD and 1.14% on VSS (revision B not yet judged) (sign-off, each partition copy at its run's 103.6 mW) |
+| static IR drop | 2.5% a rail (1.0% partition, 1.5% top) | partition 0.75%; top 1.26% on VDD and 1.14% on VSS, revision B 1.26% and 1.13% (sign-off, each partition copy at its run's 103.6 mW) |
 | idle power | at most 15% of the workload's | the six partitions together 6.8% (19.47 of 286.20 mW, 3.24 mW idle in each copy), the block 10.6% (32.44 of 306.16 mW), standard cells only; the top's own cells 12.98 of 19.96 mW (65%; where it goes: runs/idle_top_7c38139.rst) |
 | coverage | 90% of lines and branches | 99.62% of lines and 99.01% of branches in the partition, 99.57% and 98.76% at the top (sign-off bench) |
 | mutants | 26 of 30, and 14 of 20 in control logic | partition 26 of 30 and 17 of 20; top 25 of 30 and 16 of 20 in the whole run, the five survivors unable to change an output (pending, `tool:`) |
-| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS (29 checks passed); top SIGNOFF OPEN (28 checks passed; mutants open on a `tool:` row); revision B not yet judged |
+| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS (29 checks passed); top SIGNOFF OPEN (28 checks passed; mutants open on a `tool:` row); revision B SIGNOFF FAIL (29 checks passed) (mutants alone, 25 of 30) |
 
 ## What is closed and what is open
 
@@ -74,9 +74,10 @@ comparison) on both revisions, each seen to fail on a bad input.
 
 Open (each is listed in `signoff/pending` or in the run records):
 
-- Mutants at the top: 25 of 30 against 26. The five survivors (track_pair.sv:236, seg_close.sv:72, stripe_track.sv:82,
+- Mutants at the top, in both revisions: 25 of 30 against 26. The five survivors (track_pair.sv:236, seg_close.sv:72, stripe_track.sv:82,
   lsd_sram_64x256.sv:10, lsd_top.sv:148) cannot change an output, as `signoff/pending` states for each, and the command
-  does not try survivors for such differences at this size. The row starts with `tool:`.
+  does not try survivors for such differences at this size. The rows start with `tool:`; revision B's was added after
+  its whole run started, so that run reads FAIL where revision A's reads OPEN.
 - The top's West input path from pix_tvalid into `u_ingress.ready` keeps +4.0 ps of setup at SS in sign-off, below the
   10 ps aimed at; the beat registers, clocked ahead of the tree, keep 21.0 ps or more.
 - Idle power of the top's own cells: 12.98 of 19.96 mW (65%), because seg_order has no clock gate and pix_ingress,
@@ -84,7 +85,7 @@ Open (each is listed in `signoff/pending` or in the run records):
   (runs/idle_top_7c38139.rst). The block meets its limit at 10.6%; the RTL is frozen and no gate was added.
 - `signoff run --release` was not run at any level; each is a whole run, and one whole run at a time fits the machine.
 - `make signoff` was not run in one piece from a clean checkout. Its parts were: a build of 6c1fc1d from an empty
-  folder reproduced every level's routed DEF byte for byte, and the whole sign-off runs and the project's own checks of
+  folder reproduced every level's routed DEF byte for byte (revision B as it stood then), and the whole sign-off runs and the project's own checks of
   run 10 ran on the build of the same scripts.
 - Size: about 793,000 cells as placed against the requirement's 320,000 (doc/plan.rst, Size, gives the count by unit
   and what one pixel a clock would save; no synthesis at one pixel a clock was run).
