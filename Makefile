@@ -364,7 +364,7 @@ ci:
 
 # every level from a clean checkout to GDS, then the sign-off command at each level and the project's own checks
 signoff: all
-	THREADS=$(THREADS) scripts/signoff_checks
+	THREADS=$(THREADS) RELEASE=$(RELEASE) RECORD=$(RECORD) scripts/signoff_checks
 
 clean-flow:
 	rm -rf $(BUILD)
