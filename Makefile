@@ -104,13 +104,13 @@ $(REVB)/6_2_detail_route.odb: $(REVB)/6_1_global_route.odb flow/detail_route.tcl
 	$(call revb_layout,flow/detail_route.tcl,6_2_detail_route)
 
 $(REVB)/6_3_eco_shift.odb: $(REVB)/6_2_detail_route.odb flow/route_eco_shift.tcl flow/report.tcl tools/layout_hooks.tcl \
-	constraints/lsd_top.shift.sdc
+	constraints/lsd_top.shift.sdc flow/port_budgets.tcl
 	$(call revb_layout,flow/route_eco_shift.tcl,6_3_eco_shift)
 
-$(REVB)/6_3_eco.odb: $(REVB)/6_3_eco_shift.odb flow/route_eco.tcl flow/report.tcl tools/layout_hooks.tcl
+$(REVB)/6_3_eco.odb: $(REVB)/6_3_eco_shift.odb flow/route_eco.tcl flow/report.tcl tools/layout_hooks.tcl flow/port_budgets.tcl
 	$(call revb_layout,flow/route_eco.tcl,6_3_eco)
 
-$(REVB)/final.odb: $(REVB)/6_3_eco.odb flow/finish.tcl flow/report.tcl
+$(REVB)/final.odb: $(REVB)/6_3_eco.odb flow/finish.tcl flow/report.tcl flow/port_budgets.tcl
 	$(call revb_layout,flow/finish.tcl,6_3_finish)
 
 $(REVB)/6_4_integrity.rpt: $(REVB)/final.odb flow/integrity.tcl $(TOP_SETTINGS) constraints/lsd_top.func.sdc \
@@ -153,13 +153,14 @@ $(BUILD)/$(1)/6_2_detail_route.odb: $(BUILD)/$(1)/6_1_global_route.odb flow/deta
 	$$(call layout,$(1),flow/detail_route.tcl,6_2_detail_route)
 
 $(BUILD)/$(1)/6_3_eco_shift.odb: $(BUILD)/$(1)/6_2_detail_route.odb flow/route_eco_shift.tcl flow/report.tcl \
-	tools/layout_hooks.tcl constraints/$(1).shift.sdc
+	tools/layout_hooks.tcl constraints/$(1).shift.sdc flow/port_budgets.tcl
 	$$(call layout,$(1),flow/route_eco_shift.tcl,6_3_eco_shift)
 
-$(BUILD)/$(1)/6_3_eco.odb: $(BUILD)/$(1)/6_3_eco_shift.odb flow/route_eco.tcl flow/report.tcl tools/layout_hooks.tcl
+$(BUILD)/$(1)/6_3_eco.odb: $(BUILD)/$(1)/6_3_eco_shift.odb flow/route_eco.tcl flow/report.tcl tools/layout_hooks.tcl \
+	flow/port_budgets.tcl
 	$$(call layout,$(1),flow/route_eco.tcl,6_3_eco)
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/6_3_eco.odb flow/finish.tcl flow/report.tcl
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/6_3_eco.odb flow/finish.tcl flow/report.tcl flow/port_budgets.tcl
 	$$(call layout,$(1),flow/finish.tcl,6_3_finish)
 
 $(BUILD)/$(1)/6_4_integrity.rpt: $(BUILD)/$(1)/final.odb flow/integrity.tcl flow/settings/$(1).tcl flow/libraries.tcl \

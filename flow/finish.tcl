@@ -22,6 +22,10 @@ write_verilog $flow_dir/final.v
 
 # figures on extracted wires
 read_extraction $platform/rcx_patterns.rules $flow_dir/final.spef
+if {[info exists port_budgets_at_corner_means] && $port_budgets_at_corner_means} {
+  source flow/port_budgets.tcl
+  port_budgets_at_corner_means $sdc_func {*}$timing_corners
+}
 drt::check_drc -output_file $flow_dir/6_3_drc.rpt
 report_clock_tree $flow_dir/6_3_clock.rpt
 report_stage $flow_dir/6_3_final.rpt

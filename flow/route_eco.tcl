@@ -16,6 +16,10 @@ repair_settings
 # the last setup and hold misses, repaired on extracted wires at both corners with the changed nets routed again;
 # this comes after the shift stage, whose rerouting can cost func a few picoseconds
 read_extraction $platform/rcx_patterns.rules $flow_dir/6_3_before_eco.spef
+if {[info exists port_budgets_at_corner_means] && $port_budgets_at_corner_means} {
+  source flow/port_budgets.tcl
+  port_budgets_at_corner_means $sdc_func {*}$timing_corners
+}
 report_stage $flow_dir/6_3_before_eco.rpt
 lassign [split $signal_layers -] bottom_layer top_layer
 set hold_options {}

@@ -16,6 +16,10 @@ repair_settings
 # hold of the shift paths, which the func constraints leave untimed because scan_en is 0 there: scan_en
 # reaches scan flops near the clock root sooner than their late branch of the tree
 read_extraction $platform/rcx_patterns.rules $flow_dir/6_3_before_shift.spef
+if {[info exists port_budgets_at_corner_means] && $port_budgets_at_corner_means} {
+  source flow/port_budgets.tcl
+  port_budgets_at_corner_means $sdc_shift {*}$timing_corners
+}
 report_stage $flow_dir/6_3_before_shift.rpt
 lassign [split $signal_layers -] bottom_layer top_layer
 set hold_options {}

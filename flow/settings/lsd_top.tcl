@@ -97,6 +97,11 @@ if {$keep_logic} { set eco_hold_margin 2 }
 # paths 3.9 ps slower than the flow's own (-3.5 ps against +0.4 ps at 4601314)
 set eco_setup_margin 10
 
+# the routed ECO stages and the final report time each port from the mean clock arrival of the corner at hand,
+# as sign-off does, not from the one reference register that the SDC shares between the corners
+# (flow/port_budgets.tcl); the partition signed off without this and keeps its layout
+set port_budgets_at_corner_means 1
+
 # detailed route and fill
 set route_iterations 64
 set hold_rounds 3
