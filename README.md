@@ -108,7 +108,7 @@ integrity check of every level and the project's other checks, each with its bad
 | command | what it does |
 |---|---|
 | `make all` | both levels from RTL to their routed databases, GDS, partition views, revision B's ECO and pictures, in `build/flow` |
-| `make signoff` | `make all`, then a whole `signoff run` of the partition, the top and revision B, and the project's own checks |
+| `make signoff` | `make all`, then a whole `signoff run` of the partition, the top and revision B, and the project's own checks; `RECORD=1` writes each level's figures to `runs/signoff.csv`, and `RELEASE=1` runs each level with `--release`, which compares them with that committed record (the two go in runs of their own) |
 | `make revb` | revision B from revision A's routed top: its ECO stages, GDS and integrity report, in `build/flow/lsd_top/revb` |
 | `make compare-pins` | every pin of revision B against revision A (`make compare-pins-bad` and `compare-pins-strip` try it) |
 | `make bench-top`, `make bench-stripe` | the sign-off bench, coverage and mutants at each level |
