@@ -296,7 +296,7 @@ physical-checks:
 # pins of revision B against revision A: west, east and south exact, north at the same x on the new edge;
 # compare-pins-bad moves one west pin of revision A by three tracks, compare-pins-strip lowers revision A's north edge
 # and north pins by the strip alone
-.PHONY: compare-pins compare-pins-bad compare-pins-strip
+.PHONY: compare-pins compare-pins-bad compare-pins-strip sync-paths sync-paths-revb sync-paths-bad
 PINS := build/compare_pins
 STRIP_SHARE := $(shell sed -n 's/^set strip_share //p' flow/settings/lsd_top.tcl)
 
@@ -356,6 +356,23 @@ physical-checks-revb: $(REVB_FLOW)/lsd_top
 
 idle-power-revb: $(REVB_FLOW)/lsd_top
 	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/idle_power $(REVB_FLOW) $(ACTIVITY) $(ACTIVITY)/report_revb $(PENDING)
+
+# the in-clock paths that the exceptions into the synchronizers' first stages reach, timed without them
+sync-paths: $(TOP)/final.odb $(VIEWS) flow/sync_paths.tcl flow/report.tcl scripts/sync_paths
+	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/sync_paths $(BUILD) build/sync_paths
+
+sync-paths-revb: $(REVB_FLOW)/lsd_top $(VIEWS) flow/sync_paths.tcl flow/report.tcl scripts/sync_paths
+	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/sync_paths $(REVB_FLOW) build/sync_paths_revb
+
+# the bad input: the func constraints with clk_core cut to 100 ps, under which the in-clock paths miss setup; it
+# must fail on a timed miss, not on a crash
+sync-paths-bad: $(TOP)/final.odb $(VIEWS) flow/sync_paths.tcl flow/report.tcl scripts/sync_paths
+	mkdir -p build/sync_paths_bad
+	sed 's/-name clk_core -period 714/-name clk_core -period 100/' constraints/lsd_top.func.sdc > build/sync_paths_bad/cut.sdc
+	grep -q 'clk_core -period 100 ' build/sync_paths_bad/cut.sdc
+	! LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/sync_paths $(BUILD) build/sync_paths_bad \
+		func:build/sync_paths_bad/cut.sdc
+	grep -q 'failed [1-9]' build/sync_paths_bad/func_SS.rpt
 
 flat-timing-missing-spef: $(TOP)/final.odb $(VIEWS)
 	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/flat_timing --threads 4 $(BUILD) build/ci_flat_missing_spef --only func_SS --leave-out u_stripe3

@@ -151,6 +151,14 @@ Each exception of the top covers only the paths that its reason names:
      - hold dropped
      - from clk_noc into the synchronizers' first stages
 
+The exceptions into the first stages name their pins, not the launching clock, so they also reach the paths that
+the capturing clock launches itself: each synchronizer's own synchronous reset, from the reset distribution register
+of its clock. ``make sync-paths`` (``flow/sync_paths.tcl``) is their proof: it reads each mode's constraints without
+every exception that names the first stages and times these in-clock paths at SS and FF on the routed top, and fails
+if any misses setup or hold. In run 11 all 13 first stages have such a path, and each meets both checks in both modes
+and revisions (at least +198.2 ps setup at SS and +75.5 ps hold at FF, in func), so the exceptions take away only the
+checks of the crossings. ``make sync-paths-bad`` shows it failing on the func constraints with clk_core cut to 100 ps.
+
 Each reset passes ``lsd_reset_sync``: two synchronizer stages and a distribution register, with no asynchronous reset on
 any flop, because the ASAP7 scan flops have none. The partitions' rst_n is a registered copy of the core reset, and each
 partition registers it once more. The only paths between the clocks are the output FIFO's Gray pointers and the flush
