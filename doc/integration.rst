@@ -286,20 +286,20 @@ buffers, so its logic is revision A's (the sign-off check of frozen logic compar
    * - M9 supply straps
      - 62 for each net, full height
      - 62 for each net, full height of the new outline
-   * - state at run 10
-     - routed, GDS, views and whole sign-off run (SIGNOFF OPEN, mutants on a tool row)
-     - routed as an ECO on revision A, GDS, views and whole sign-off run (SIGNOFF FAIL, mutants alone)
+   * - state at run 11
+     - routed, GDS, views and whole release run (SIGNOFF FAIL on mutants alone, whose tool row a release does not take)
+     - routed as an ECO on revision A, GDS, views and whole release run (SIGNOFF FAIL on mutants alone, as revision A)
    * - top's cells, hold cells
      - 74,959, 2,894
-     - 75,388, 3,270
+     - 74,991, 2,858
    * - West port registers
      - skid and head beat registers ahead of the tree
      - on the tree
    * - flow setup and hold
-     - +15.9 ps at SS, +4.1 ps
-     - +12.2 ps at SS, +4.0 ps
+     - +13.5 ps at SS, +4.1 ps
+     - +11.7 ps at SS, +3.3 ps
 
-In revision B's routed database of run 10, every west, east and south pin has revision A's position and shape, and
+In revision B's routed database of run 11, every west, east and south pin has revision A's position and shape, and
 every north pin keeps its x position, layer and shape 31.59 um lower (``make compare-pins``, 560 signal pins). Revision
-B's timing, power and IR drop are its own and must not be taken from revision A: in its whole sign-off run setup is +13.7 ps at SS and hold +2.6 ps at FF, the drop in the top grid
-1.26% on VDD and 1.13% on VSS, and the block draws 639.0 mW against revision A's 639.4 mW.
+B's timing, power and IR drop are its own and must not be taken from revision A: in its whole release run setup is +20.1 ps at SS and hold +2.5 ps at FF, the drop in the top grid 1.26% on VDD and 1.13%
+on VSS, and the block draws 640.2 mW, against revision A's +12.5 ps, +3.1 ps, 1.26%, 1.14% and 639.4 mW.

@@ -222,6 +222,36 @@ um².
      - 0
      - 13,771
      - ``closure_8604db4.rst``
+   * - 11
+     - lsd_stripe
+     - run 10's layout, rebuilt from an empty folder (DEF byte for byte); whole release run, SIGNOFF PASS
+     - +3.6 (sign-off +4.2)
+     - 0
+     - +8.2 ps (sign-off +8.0)
+     - 0
+     - 0
+     - 19,047
+     - ``west_budgets_63321fd.rst``
+   * - 11
+     - lsd_top
+     - port budgets at each corner's own mean clock arrival in the routed repair; rebuilt from an empty folder, whole release run, SIGNOFF FAIL on mutants alone
+     - +13.5 (sign-off +12.5)
+     - 0
+     - +4.1 ps (sign-off +3.1 ps)
+     - 0
+     - 0
+     - 13,794
+     - ``west_budgets_63321fd.rst``
+   * - 11
+     - lsd_top, revision B
+     - ECO on run 11's routed top; whole release run, SIGNOFF FAIL on mutants alone
+     - +11.7 (sign-off +20.1)
+     - 0
+     - +3.3 ps (sign-off +2.5 ps)
+     - 0
+     - 0
+     - 13,823
+     - ``west_budgets_63321fd.rst``
 
 Run 8 rebuilt both levels from an empty build folder at commit 61f71f5, and the top's last stages again at 7c38139 for
 its shift constraints, which left its routed DEF unchanged. The partition is run 7's, byte for byte in its DEF.
@@ -237,3 +267,6 @@ levels to GDS with the figures of run 7 exactly, the top's routed DEF byte for b
 early run of the top and the flat timing failed on the items that ``signoff/pending`` has listed since (the top's
 shift-mode scan_en exceptions and the West input paths in flat timing), and both steps passed again on that clone
 with the later pending list.
+
+Run 11 is commit 63321fd built from an empty folder in a clean clone and ``make signoff RELEASE=1 THREADS=8`` on it:
+the release run of every level, one after the other, and the project's own checks.
