@@ -26,7 +26,7 @@ lsd_top,hold_slack_ns,0.003097
 lsd_top,max_delays_ns,0.714
 lsd_top,period_ns,0.714
 lsd_top,power_mw,639.355
-lsd_top,setup_slack_ns,0.00405
+lsd_top,setup_slack_ns,0.012546
 lsd_top,synth_cells,64543
 lsd_top,timed_endpoints,108311
 lsd_top,wire_length_um,772552
@@ -38,11 +38,11 @@ lsd_top_revb,core_area_um2,331338
 lsd_top_revb,die_area_um2,331352
 lsd_top_revb,excepted_endpoints,599
 lsd_top_revb,exceptions,14
-lsd_top_revb,hold_slack_ns,0.002619
+lsd_top_revb,hold_slack_ns,0.002457
 lsd_top_revb,max_delays_ns,0.714
 lsd_top_revb,period_ns,0.714
 lsd_top_revb,power_mw,639.014
-lsd_top_revb,setup_slack_ns,0.013728
+lsd_top_revb,setup_slack_ns,0.020133
 lsd_top_revb,synth_cells,64543
 lsd_top_revb,timed_endpoints,108311
 lsd_top_revb,wire_length_um,732156

@@ -212,7 +212,9 @@ What failed or went unchecked
 
 - Mutants at the top, both revisions: 25 of 30 against 26, on a ``tool:`` row that a release does not take, so the
   release fails at the top and the block is not signed off.
-- No ``--record`` run was made of this layout: a record and a release each take a whole run of every level, about four
-  hours in a row, and one of them fitted. ``runs/signoff.csv`` keeps run 10's figures, which the release compared
-  within its 2%.
+- No whole ``--record`` run was made of this layout: a record and a release each take a whole run of every level, about
+  four hours in a row, and one of them fitted. ``runs/signoff.csv`` keeps run 10's figures, which the release compared
+  within its 2%, except the setup and hold slack of both tops: after the release, ``signoff run --only slack --record``
+  on run 11's build wrote them again (revision A +12.5 ps and +3.1 ps, revision B +20.1 ps and +2.5 ps, SIGNOFF
+  PARTIAL as an --only run is).
 - The top's idle power is unchanged (its own cells at 65% of their workload power), as in run 10.

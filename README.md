@@ -40,7 +40,8 @@ clean clone, the partition's routed DEF byte for byte run 8's, the top of revisi
 Flow slack is the flow's own, at the slow corner on its extraction. Sign-off figures are from the whole
 `signoff run --release` of each level on that build, and flat, clock, idle power and physical figures from the
 project's own checks on it. `runs/signoff.csv` holds run 10's recorded figures (runs/closure_8604db4.rst), with which
-run 11's release compared its own within 2%.
+run 11's release compared its own within 2%, and, after the release, the setup and hold slack of both tops recorded
+again from run 11's build (`signoff run --only slack --record`).
 
 | target | specification | result |
 |---|---|---|
@@ -89,9 +90,10 @@ Open (each is listed in `signoff/pending` or in the run records):
 - Idle power of the top's own cells: 12.98 of 19.96 mW (65%), because seg_order has no clock gate and pix_ingress,
   frag_merge and seg_egress gate only their stores, against the plan's root gate for each unit with an idle state
   (runs/idle_top_7c38139.rst). The block meets its limit at 10.6%; the RTL is frozen and no gate was added.
-- No `--record` run was made of run 11's layout: `runs/signoff.csv` keeps run 10's figures (setup at the top +4.0 ps
-  where run 11 gives +12.5 ps), which run 11's release compared within its 2%. A record and a release each take about
-  four hours of whole runs in a row, and the command takes them in runs of their own.
+- No whole `--record` run was made of run 11's layout: `runs/signoff.csv` keeps run 10's figures, which run 11's
+  release compared within its 2%, except the setup and hold slack of both tops, recorded again from run 11's build with
+  `--only slack`. A whole record and a release each take about four hours of runs in a row, and the command takes
+  them in runs of their own.
 - In run 11, `make signoff` at 63321fd listed the partition's SIGNOFF PASS as a failure in its summary, since it
   matched the verdict line exactly and signoff 1.6 adds the level's name and counts; the summary reads the line since
   994ffef, and the command's own verdict lines are the ones given here.
