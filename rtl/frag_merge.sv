@@ -9,6 +9,7 @@ module frag_merge
   input  logic scan_en,
 
   // frame configuration
+  input  logic frame_wake,
   input  logic frame_begin,
   input  logic [9:0] owned,
   input  logic [2:0] tolerance,
@@ -114,6 +115,11 @@ module frag_merge
     logic [BIN_BITS-1:0] bin;
     logic [ENTRY_BITS-1:0] entry;
   } contact_t;
+
+  // root clock gate
+  logic clock_on;
+  logic merge_clk;
+  logic rec_in_valid;
 
   merge_state_t state;
   merge_state_t return_state;
@@ -346,8 +352,29 @@ module frag_merge
     combine = result;
   endfunction
 
+  // root clock gate: the merge stops between frames once it is idle with no slot taken and no write, decode or
+  // multiply step pending; a record, a frame start, or a frame start due in the next cycle opens it, and a record is
+  // neither seen nor taken while it is closed. The gates of the stores below stay on the root clock beside it, with
+  // their enable registers, so that no register is clocked through two gates in a row.
+  always_ff @(posedge clk) begin
+    clock_on <= rst || frame_wake || frame_begin || rec_valid || (state != MERGE_IDLE) || (slot_write != slot_read)
+                || head_done || store_overflow || table_overflow || at_clear || at_frag_beat || at_frag_act
+                || at_rename_look || at_rename_act || at_link_act || at_link_open || at_join_load || at_acc_write
+                || at_group_issue || issue_valid || (slot_fill != '0) || (key_write != '0) || (group_write != '0)
+                || (write_select != '0) || (done_write != '0) || read_pending || (multiply_step != '0);
+  end
+
+  lsd_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(clock_on),
+    .scan_en(scan_en),
+    .gated_clk(merge_clk)
+  );
+
+  assign rec_in_valid = rec_valid && clock_on;
+
   assign kind = rec_data[127:125];
-  assign row_accept = state == MERGE_IDLE && !frame_begin && rec_valid && kind == REC_ROW;
+  assign row_accept = state == MERGE_IDLE && !frame_begin && rec_in_valid && kind == REC_ROW;
 
   // the pending store runs only while a record is being worked on: the enable is high in every cycle whose state
   // is not idle, and the store is written in no idle cycle
@@ -355,7 +382,7 @@ module frag_merge
     if (rst) begin
       store_enable <= 1'b1;
     end else begin
-      store_enable <= (state != MERGE_IDLE) || frame_begin || rec_valid;
+      store_enable <= (state != MERGE_IDLE) || frame_begin || rec_in_valid;
     end
   end
 
@@ -384,9 +411,9 @@ module frag_merge
   end
 
   // the lookup key is held in copies, each for a quarter of the pieces, to keep its fan-out low
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     for (int c = 0; c < LOOKUP_COPIES; c++) begin
-      if (state == MERGE_IDLE && rec_valid && rec_ready) begin
+      if (state == MERGE_IDLE && rec_in_valid && rec_ready) begin
         lookup_key[c] <= {rec_stripe, kind == REC_MERGE ? rec_data[94:87] : rec_data[112:105]};
       end
       if (state == MERGE_LINK_SELECT) begin
@@ -574,8 +601,8 @@ module frag_merge
 
   // multiplier operands by step: X^2, Sxx + 2X Sx, Sx + n X, Sxy + X Sy, then Sxx + n X^2; a product is ready
   // three steps after its operands, and each field is read as an addend before it takes its product
-  always_ff @(posedge clk) begin
-    if (state == MERGE_FRAG_BEAT && rec_valid) begin
+  always_ff @(posedge merge_clk) begin
+    if (state == MERGE_FRAG_BEAT && rec_in_valid) begin
       multiply_step <= 9'd1;
     end else if (state == MERGE_FRAG_MULTIPLY) begin
       multiply_step <= multiply_step << 1;
@@ -598,7 +625,7 @@ module frag_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     multiply_a <= multiply_a_next;
   end
 
@@ -706,7 +733,7 @@ module frag_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     if (rst) begin
       slot_write <= '0;
       slot_read <= '0;
@@ -722,7 +749,7 @@ module frag_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     slot_pass <= slot_pass_next;
     slot_negative <= slot_negative_next;
     slot_head <= slot_view[slot_read_next[SLOT_BITS-1:0]];
@@ -732,8 +759,11 @@ module frag_merge
 
   // a slot is written in the cycle after it is taken, through its own clock gate; its closure result comes
   // CLOSURE_LATENCY cycles after that
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     slot_entry <= slot_in;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst || !slot_allocate) begin
       slot_fill <= '0;
     end else begin
@@ -776,7 +806,7 @@ module frag_merge
     slot_in.merged = 1'b1;
     case (state)
       MERGE_IDLE: begin
-        if (!frame_begin && rec_valid) begin
+        if (!frame_begin && rec_in_valid) begin
           if (kind == REC_SEG) begin
             rec_ready = slot_free;
             slot_allocate = slot_free;
@@ -825,7 +855,7 @@ module frag_merge
   end
 
   // closure inputs
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     if (rst) begin
       issue_valid <= 1'b0;
     end else begin
@@ -835,7 +865,7 @@ module frag_merge
 
   // the closure takes its inputs only with issue_valid, and the results of untested slots are not used, so the
   // issue registers load in every cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     issue_slot <= slot_write[SLOT_BITS-1:0];
     if (state == MERGE_GROUP_ISSUE) begin
       issue_count <= read_sums.count;
@@ -855,7 +885,7 @@ module frag_merge
   end
 
   // control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     if (rst) begin
       state <= MERGE_CLEAR;
       return_state <= MERGE_IDLE;
@@ -877,7 +907,7 @@ module frag_merge
         MERGE_IDLE: begin
           if (frame_begin) begin
             state <= MERGE_CLEAR;
-          end else if (rec_valid && rec_ready) begin
+          end else if (rec_in_valid && rec_ready) begin
             case (kind)
               REC_ROW: begin
                 if (rec_stripe == 3'(STRIPES - 1)) begin
@@ -914,7 +944,7 @@ module frag_merge
           state <= MERGE_IDLE;
         end
         MERGE_FRAG_BEAT: begin
-          if (rec_valid) begin
+          if (rec_in_valid) begin
             state <= MERGE_FRAG_MULTIPLY;
           end
         end
@@ -1036,7 +1066,7 @@ module frag_merge
   end
 
   // link iteration
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     if (state == MERGE_IDLE) begin
       link_boundary <= '0;
       link_type <= '0;
@@ -1051,8 +1081,8 @@ module frag_merge
   end
 
   // record fields, keys and multiplier results
-  always_ff @(posedge clk) begin
-    if (state == MERGE_IDLE && rec_valid && rec_ready) begin
+  always_ff @(posedge merge_clk) begin
+    if (state == MERGE_IDLE && rec_in_valid && rec_ready) begin
       stripe <= rec_stripe;
       if (kind == REC_MERGE) begin
         key_a <= {rec_stripe, rec_data[107:100]};
@@ -1074,8 +1104,8 @@ module frag_merge
 
   // the operand: a fragment as received and then in frame coordinates, or the first word of a join; it is free
   // in every idle cycle, since the sum goes to the write register
-  always_ff @(posedge clk) begin
-    if (state == MERGE_IDLE && !frame_begin && rec_valid && kind == REC_FRAG) begin
+  always_ff @(posedge merge_clk) begin
+    if (state == MERGE_IDLE && !frame_begin && rec_in_valid && kind == REC_FRAG) begin
       operand.has_closed <= 1'b1;
       operand.stamp <= rec_data[124:105];
       operand.bin <= rec_data[46:43];
@@ -1088,7 +1118,7 @@ module frag_merge
       operand.sx <= {2'd0, rec_data[42:19]};
       operand.sy[18:0] <= rec_data[18:0];
     end
-    if (at_frag_beat && rec_valid) begin
+    if (at_frag_beat && rec_in_valid) begin
       operand.sy[25:19] <= rec_data[127:121];
       operand.sxx <= {4'd0, rec_data[120:87]};
       operand.sxy <= {2'd0, rec_data[86:51]};
@@ -1126,14 +1156,14 @@ module frag_merge
   end
 
   // completed group being read, freed after its test
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     if (state == MERGE_GROUP_SELECT) begin
       read_group <= done_group;
     end
   end
 
   // the lower-numbered group survives a join; the pieces of the other are found while its word is read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     if (state == MERGE_RENAME_ACT || state == MERGE_LINK_ACT) begin
       join_low <= group_a < group_b ? group_a : group_b;
       join_high <= group_a < group_b ? group_b : group_a;
@@ -1148,6 +1178,9 @@ module frag_merge
     end else begin
       done_write <= GROUPS'(1) << done_tail;
     end
+  end
+
+  always_ff @(posedge merge_clk) begin
     done_input <= acc_group;
     done_group <= done_list[done_head];
   end
@@ -1171,7 +1204,7 @@ module frag_merge
   end
 
   // boundary contacts
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     for (int b = 0; b < BOUNDARIES; b++) begin
       if (row_accept && rec_stripe == 3'(b)) begin
         current_left[b] <= '{tracked: rec_data[99], bin: rec_data[98:95], entry: rec_data[94:87]};
@@ -1212,10 +1245,10 @@ module frag_merge
       at_group_issue <= 1'b0;
     end else begin
       at_clear <= state == MERGE_IDLE && frame_begin;
-      at_frag_beat <= (state == MERGE_IDLE && !frame_begin && rec_valid && kind == REC_FRAG && !rec_last)
-                      || (state == MERGE_FRAG_BEAT && !rec_valid);
+      at_frag_beat <= (state == MERGE_IDLE && !frame_begin && rec_in_valid && kind == REC_FRAG && !rec_last)
+                      || (state == MERGE_FRAG_BEAT && !rec_in_valid);
       at_frag_act <= state == MERGE_FRAG_SUM || (state == MERGE_FRAG_ACT && !hit_a && !slot_free);
-      at_rename_look <= state == MERGE_IDLE && !frame_begin && rec_valid && kind == REC_MERGE;
+      at_rename_look <= state == MERGE_IDLE && !frame_begin && rec_in_valid && kind == REC_MERGE;
       at_rename_act <= state == MERGE_RENAME_PAIR;
       at_link_act <= state == MERGE_LINK_PAIR;
       at_link_open <= group_open;
@@ -1272,7 +1305,7 @@ module frag_merge
   end
 
   // the write values are used only in the cycle after they are loaded, so they need no hold
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     write_key <= at_link_act && !hit_a ? key_a : key_b;
     if (at_join_load) begin
       write_group <= join_low;

@@ -81,6 +81,7 @@ module lsd_top
 
   // order and merge
   logic frame_begin;
+  logic frame_wake;
   logic [9:0] owned;
   logic [2:0] tolerance;
   logic [7:0] tau;
@@ -197,6 +198,7 @@ module lsd_top
   ) u_order (
     .clk(clk_core),
     .rst(rst_core),
+    .scan_en(scan_en),
     .frag_data(frag_data),
     .frag_valid(frag_valid),
     .frag_last(frag_last),
@@ -209,6 +211,7 @@ module lsd_top
     .token_lmin(token_lmin),
     .token_tag(token_tag),
     .token_take(token_take),
+    .frame_wake(frame_wake),
     .frame_begin(frame_begin),
     .owned(owned),
     .tolerance(tolerance),
@@ -241,6 +244,7 @@ module lsd_top
     .clk(clk_core),
     .rst(rst_core),
     .scan_en(scan_en),
+    .frame_wake(frame_wake),
     .frame_begin(frame_begin),
     .owned(owned),
     .tolerance(tolerance),

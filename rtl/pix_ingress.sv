@@ -119,6 +119,10 @@ module pix_ingress
   logic lane_clock;
   logic lane_enable;
 
+  // root clock gate of everything behind the West skid
+  logic clock_on;
+  logic ingress_clk;
+
   // west port capture; pix_tready has a twin inside, so that its register drives the pin alone
   assign accept = pix_tvalid && ready;
 
@@ -166,6 +170,21 @@ module pix_ingress
     end
   end
 
+  // root clock gate: the frame counters, configuration engine, shadows and lane fifos stop while no beat is in the skid
+  // or about to enter it and nothing of theirs is pending; the West skid, which takes the port, stays on the root clock
+  always_ff @(posedge clk) begin
+    clock_on <= rst || head_valid_next || head_valid || config_busy || token_valid || frame_start
+                || (input_errors != '0) || cfg_valid || (irq_clear != '0) || count_clear || !lane_room
+                || (guard_count != 3'(GUARD_CYCLES)) || (lane_count != '0) || (lane_valid != '0);
+  end
+
+  lsd_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(clock_on),
+    .scan_en(scan_en),
+    .gated_clk(ingress_clk)
+  );
+
   // beat kind
   assign head_data = head_beat[159:0];
   assign head_user = head_beat[161:160];
@@ -209,7 +228,7 @@ module pix_ingress
   end
 
   // frame and row counters
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (rst) begin
       frame_open <= 1'b0;
       token_valid <= 1'b0;
@@ -236,7 +255,7 @@ module pix_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (push) begin
       beat_index <= row_end ? 9'd0 : beat_index_use + 9'd1;
       row_count <= row_end ? row_count_use + 13'd1 : row_count_use;
@@ -258,7 +277,7 @@ module pix_ingress
   assign write_addr = head_data[40 * config_index + 32 +: 8];
   assign write_data = head_data[40 * config_index +: 32];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (rst) begin
       config_busy <= 1'b0;
       config_index <= '0;
@@ -283,7 +302,7 @@ module pix_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (rst) begin
       shadow_tolerance <= RESET_TOLERANCE;
       shadow_tau <= RESET_TAU;
@@ -331,7 +350,7 @@ module pix_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     cfg_addr <= write_addr;
     cfg_data <= write_data;
   end
@@ -354,7 +373,7 @@ module pix_ingress
 
   // room for a beat in every lane, from the counts of the cycle before: a lane that held at most DEPTH - 2 then
   // holds at most DEPTH - 1 now, so the push decision needs no count of this cycle from across the spine
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (rst) begin
       lane_room <= 1'b0;
     end else begin
@@ -370,7 +389,7 @@ module pix_ingress
     // a beat moves when valid and ready meet at the partition pins, so lane_ready drives only this register's load
     assign lane_pop[s] = !lane_empty[s] && (!lane_valid[s] || lane_ready[s]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ingress_clk) begin
       if (rst) begin
         lane_write_pointer[s] <= '0;
         lane_read_pointer[s] <= '0;
@@ -396,7 +415,7 @@ module pix_ingress
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ingress_clk) begin
       if (lane_pop[s]) begin
         lane_data[s] <= lane_store[s][lane_read_pointer[s]].data;
         lane_sof[s] <= lane_store[s][lane_read_pointer[s]].sof;

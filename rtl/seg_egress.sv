@@ -86,6 +86,10 @@ module seg_egress #(
   logic [PTR_BITS-1:0] read_pointer_next;
   logic [PTR_BITS-1:0] fetch_pointer_next;
 
+  // clock gate of the read side's data registers (the stage and the East port's data)
+  logic noc_on;
+  logic noc_data_clock;
+
   // East port: the port registers drive the pins alone, and twins of valid and last serve the read side
   logic present_valid;
   logic present_last;
@@ -268,7 +272,7 @@ module seg_egress #(
   // takes them from there; the read pointer, which the write side sees, counts the records taken, so that the
   // stage is part of the FIFO. Both pointers are never reset and clear while the write side waits.
   assign read_run = (read_state == READ_RUN) && !flush_request_noc && !rst_noc_early;
-  assign fetch = read_run && (fetch_gray != write_gray_noc) && (staged != 2'd2);
+  assign fetch = read_run && (fetch_gray != write_gray_noc) && (staged != 2'd2) && noc_on;
   assign advance = !present_valid || seg_tready;
   assign take = read_run && advance && (staged != 2'd0);
   assign read_pointer_next = read_pointer + 5'd1;
@@ -300,7 +304,23 @@ module seg_egress #(
     end
   end
 
+  // the stage and the port data load only on a fetch, a take or an abort record. A take needs a staged record, which
+  // a fetch of the cycle before or the stage's count already shows, and an abort record needs the drain, which the
+  // read state or the flush request shows a cycle ahead; a fetch, which follows the synchronized write pointer, waits
+  // for the gate to be open
   always_ff @(posedge clk_noc) begin
+    noc_on <= rst_noc || (fetch_gray != write_gray_noc) || (staged != 2'd0) || (read_state != READ_RUN)
+              || flush_request_noc;
+  end
+
+  lsd_clock_gate u_noc_data_gate (
+    .clk(clk_noc),
+    .enable(noc_on),
+    .scan_en(scan_en),
+    .gated_clk(noc_data_clock)
+  );
+
+  always_ff @(posedge noc_data_clock) begin
     if (fetch) begin
       stage[fetch_pointer[0]] <= storage[fetch_pointer[PTR_BITS-2:0]];
     end
@@ -327,7 +347,7 @@ module seg_egress #(
     end
   end
 
-  always_ff @(posedge clk_noc) begin
+  always_ff @(posedge noc_data_clock) begin
     if (take || abort_load) begin
       seg_tdata[RECORD_BITS-1:0] <= port_data;
     end

@@ -6,6 +6,7 @@ module seg_order
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // partition record ports
   input  logic [STRIPES-1:0][127:0] frag_data,
@@ -22,6 +23,7 @@ module seg_order
   input  logic [9:0] token_lmin,
   input  logic [TAG_BITS-1:0] token_tag,
   output logic token_take,
+  output logic frame_wake,
   output logic frame_begin,
   output logic [9:0] owned,
   output logic [2:0] tolerance,
@@ -65,8 +67,15 @@ module seg_order
     ORDER_FINISH
   } order_state_t;
 
+  // root clock gate
+  logic clock_on;
+  logic order_clk;
+  logic token_present;
+  logic res_present;
+
   // port registers, each holding one beat
   logic [STRIPES-1:0] rx_valid;
+  logic [STRIPES-1:0] rx_free;
   logic [STRIPES-1:0][128:0] rx_head;
   logic [STRIPES-1:0] rx_pop;
   logic [STRIPES-1:0] rx_take;
@@ -93,22 +102,45 @@ module seg_order
   logic output_frame_end;
   logic [TAG_BITS-1:0] output_tag;
 
+  // root clock gate: the unit stops between frames once its port registers, record register, hold-back and output
+  // register are empty; an offered record, a frame token or a merge result opens it for the next cycle, and the unit
+  // takes none of them while it is closed, so every register below holds its value whenever the gate is closed
+  always_ff @(posedge clk) begin
+    clock_on <= rst || (|frag_valid) || token_valid || res_valid || (state != ORDER_IDLE) || (|rx_valid) || rec_valid
+                || held_valid || write_valid || frame_finish || token_take || frame_begin || (stripe != '0)
+                || continuing || frame_end_seen;
+  end
+
+  lsd_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(clock_on),
+    .scan_en(scan_en),
+    .gated_clk(order_clk)
+  );
+
+  assign token_present = token_valid && clock_on;
+
+  // frame_begin of the next cycle, for the merge's clock gate
+  assign frame_wake = (state == ORDER_IDLE) && token_present && !token_take;
+  assign res_present = res_valid && clock_on;
+
   // port registers: a beat is taken only into an empty register, so ready for the next cycle needs the register
-  // empty after this edge
+  // empty after this edge; ready is low while the gate is closed
   for (genvar s = 0; s < STRIPES; s++) begin : g_rx
+    assign frag_ready[s] = rx_free[s] && clock_on;
     assign rx_take[s] = frag_valid[s] && frag_ready[s];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge order_clk) begin
       if (rst) begin
         rx_valid[s] <= 1'b0;
-        frag_ready[s] <= 1'b0;
+        rx_free[s] <= 1'b0;
       end else begin
         rx_valid[s] <= rx_take[s] || (rx_valid[s] && !rx_pop[s]);
-        frag_ready[s] <= !(rx_take[s] || (rx_valid[s] && !rx_pop[s]));
+        rx_free[s] <= !(rx_take[s] || (rx_valid[s] && !rx_pop[s]));
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge order_clk) begin
       if (rx_take[s]) begin
         rx_head[s] <= {frag_last[s], frag_data[s]};
       end
@@ -152,7 +184,7 @@ module seg_order
   // record register toward the merge
   assign record_free = !rec_valid || rec_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge order_clk) begin
     if (rst) begin
       rec_valid <= 1'b0;
     end else if (record_free) begin
@@ -160,7 +192,7 @@ module seg_order
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge order_clk) begin
     if (record_free && head_forward) begin
       rec_data <= head[127:0];
       rec_last <= head[128];
@@ -172,7 +204,7 @@ module seg_order
     assign rx_pop[s] = head_forward && record_free && (stripe == 3'(s));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge order_clk) begin
     if (rst) begin
       state <= ORDER_IDLE;
       stripe <= '0;
@@ -188,7 +220,7 @@ module seg_order
           stripe <= '0;
           continuing <= 1'b0;
           frame_end_seen <= 1'b0;
-          if (token_valid && !token_take) begin
+          if (token_present && !token_take) begin
             token_take <= 1'b1;
             frame_begin <= 1'b1;
             state <= ORDER_PASS_ONE;
@@ -225,8 +257,8 @@ module seg_order
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == ORDER_IDLE && token_valid && !token_take) begin
+  always_ff @(posedge order_clk) begin
+    if (state == ORDER_IDLE && token_present && !token_take) begin
       owned <= token_owned;
       tolerance <= token_tolerance;
       tau <= token_tau;
@@ -240,7 +272,7 @@ module seg_order
   always_comb begin
     result_write = 1'b0;
     result_data = {1'b0, held_record};
-    if (res_valid) begin
+    if (res_present) begin
       if (res_marker) begin
         result_write = 1'b1;
         if (held_valid) begin
@@ -257,16 +289,16 @@ module seg_order
 
   assign output_free = !write_valid || write_ready;
   assign write_wake = output_free ? result_write : write_valid;
-  assign res_ready = !result_write || output_free;
+  assign res_ready = (!result_write || output_free) && clock_on;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge order_clk) begin
     if (rst) begin
       held_valid <= 1'b0;
       write_valid <= 1'b0;
       output_frame_end <= 1'b0;
       frame_finish <= 1'b0;
     end else begin
-      if (res_valid && res_ready) begin
+      if (res_present && res_ready) begin
         if (res_marker) begin
           held_valid <= 1'b0;
         end else if (res_pass) begin
@@ -281,8 +313,8 @@ module seg_order
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (res_valid && res_ready && !res_marker && res_pass) begin
+  always_ff @(posedge order_clk) begin
+    if (res_present && res_ready && !res_marker && res_pass) begin
       held_record <= res_record;
     end
     if (output_free && result_write) begin
