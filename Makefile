@@ -287,11 +287,24 @@ power-activity:
 	$(call activity,$(POWER)/workload,lsd_trace_tb,$(call bench_files) $(SIM_MODELS) tb/lsd_trace_tb.sv,+test=workload +case=workload +phase_ps=0,$(POWER)/workload.saif)
 	$(call activity,$(POWER)/idle,lsd_idle_tb,$(TOP_FILES) tb/models/fakeram7_64x256.sv $(SIM_MODELS) tb/lsd_idle_tb.sv,,$(POWER)/idle.saif)
 
+# given with power-activity in one make under -j, the check waits for the activity files that it reads
+idle-power idle-power-revb: | $(filter power-activity,$(MAKECMDGOALS))
+
 idle-power:
 	LAYOUT_TOOL="$(LAYOUT_TOOL)" PLATFORM_DIR=$(PLATFORM_DIR) scripts/idle_power $(BUILD) $(ACTIVITY) $(ACTIVITY)/report $(PENDING)
 
 physical-checks:
 	PLATFORM_DIR=$(PLATFORM_DIR) scripts/physical_checks $(BUILD)
+
+# hold cells of each routed level by the register pin that their chain ends at, a report for the run records
+HOLD_ENDPOINTS ?= build/hold_endpoints
+.PHONY: hold-endpoints
+hold-endpoints: $(STRIPE)/final.odb $(TOP)/final.odb $(REVB)/final.odb
+	mkdir -p $(HOLD_ENDPOINTS)
+	$(call layout,lsd_stripe,flow/hold_endpoints.tcl,hold_endpoints,HOLD_DB=$(STRIPE)/final.odb HOLD_OUT=$(HOLD_ENDPOINTS)/lsd_stripe.txt)
+	$(call layout,lsd_top,flow/hold_endpoints.tcl,hold_endpoints,HOLD_DB=$(TOP)/final.odb HOLD_OUT=$(HOLD_ENDPOINTS)/lsd_top.txt)
+	$(call layout,lsd_top,flow/hold_endpoints.tcl,revb/hold_endpoints,HOLD_DB=$(REVB)/final.odb HOLD_OUT=$(HOLD_ENDPOINTS)/lsd_top_revb.txt)
+	cat $(HOLD_ENDPOINTS)/*.txt
 
 # pins of revision B against revision A: west, east and south exact, north at the same x on the new edge;
 # compare-pins-bad moves one west pin of revision A by three tracks, compare-pins-strip lowers revision A's north edge

@@ -72,8 +72,20 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+# the tree net that feeds a net's buffer, or nothing where a clock gate or the root drives the net
+proc tree_net_above {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set above [[[$iterm getInst] findITerm A] getNet]
+      if {$above ne "NULL"} { return $above }
+    }
+  }
+  return ""
+}
+
 # each SRAM gets a buffer of its own beside its clock pin, fed from the net that feeds the nearest leaf
-# of its clock gate's tree, so that it is clocked with the registers and a little ahead of them
+# of its clock gate's tree, or sram_clock_levels levels of buffers above that leaf where buffers drive those
+# nets, so that it is clocked with the registers or ahead of them by those levels
 foreach sram $srams {
   lassign $sram pin root
   lassign [$pin getAvgXY] found x y
@@ -85,6 +97,13 @@ foreach sram $srams {
     if {$best eq "" || $distance < [lindex $best 1]} { set best [list [[$driver findITerm A] getNet] $distance] }
   }
   set net [lindex $best 0]
+  set levels [expr {[info exists sram_clock_levels] ? $sram_clock_levels : 1}]
+  for {set level 1} {$level < $levels} {incr level} {
+    set above [tree_net_above $net]
+    # a clock gate's own output is not tapped: its small cell would drive the SRAM's wire as well
+    if {$above eq "" || [tree_net_above $above] eq ""} break
+    set net $above
+  }
   set name [[$pin getInst] getName]
   $pin connect $net
   set side [expr {[[$pin getInst] getOrient] eq "MY" ? 1 : -1}]

@@ -22,7 +22,11 @@ estimate_parasitics -global_routing
 report_stage $flow_dir/6_1_before_repair.rpt
 global_route -start_incremental
 repair_design
-repair_timing -setup
+# revision B's repair, an ECO, changes cells of the failing paths alone: sizing every cell together closed its
+# setup (+7 ps) but was taken back for the hold slack that it cost, which left -127 ps on the merge's read select
+set setup_options {}
+if {[info exists keep_logic] && $keep_logic} { lappend setup_options -few_cells }
+repair_timing -setup {*}$setup_options
 set hold_options {}
 if {[info exists hold_padding] && !$hold_padding} { lappend hold_options -hold_missed_only }
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options

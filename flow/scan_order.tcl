@@ -1,6 +1,7 @@
 # scan chains ordered again against the built tree: the chain keeps its flops, and within each stretch of
-# scan_order_bin flops along the stitched order the flops of one clock net stay together, the latest net first,
-# so that a shift hop into another branch launches no earlier than it captures
+# scan_order_bin flops along the stitched order the flops behind one clock gate stay together, and within them the
+# flops of one clock net, the latest first at each level, so that a shift hop into another branch launches no
+# earlier than it captures and few hops pass between the separate trees of two gates
 set block [ord::get_db_block]
 set clock_arrival [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -9,10 +10,55 @@ foreach pin [all_registers -clock_pins] {
 
 proc plain_name {inst} { string map {\\ {}} [$inst getName] }
 
-# the next flop of a chain behind a net, through buffers, or the pin that ends the chain
+# the clock gate, or the tree's root, above a clock net: up through the tree's buffers
+set clock_source_of [dict create]
+proc clock_source {net} {
+  global clock_source_of
+  set name [$net getName]
+  if {[dict exists $clock_source_of $name]} { return [dict get $clock_source_of $name] }
+  set source $name
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL"} { set source [clock_source $input] }
+    } else {
+      set source [$inst getName]
+    }
+  }
+  dict set clock_source_of $name $source
+  return $source
+}
+
+# hops of a chain's order that pass between two clock gates and between two clock nets, and their length
+proc hop_counts {order} {
+  set gates 0
+  set nets 0
+  set length 0
+  set last ""
+  foreach inst $order {
+    set net [[$inst findITerm CLK] getNet]
+    lassign [$inst getLocation] x y
+    if {$last ne ""} {
+      lassign $last last_net last_x last_y
+      if {[$net getName] ne [$last_net getName]} { incr nets }
+      if {[clock_source $net] ne [clock_source $last_net]} { incr gates }
+      incr length [expr {abs($x - $last_x) + abs($y - $last_y)}]
+    }
+    set last [list $net $x $y]
+  }
+  return [list $gates $nets $length]
+}
+set hops_before {0 0 0}
+set hops_after {0 0 0}
+proc add_hops {sum counts} { lmap a $sum b $counts { expr {$a + $b} } }
+
+# the next flop of a chain behind a net, through buffers and inverters that repair put on the link, or the pin
+# nearest the scan output that ends the chain, and whether the link inverts
 proc scan_load {net index} {
   foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq "scan_out\[$index\]"} { return [list end $bterm] }
+    if {[$bterm getName] eq "scan_out\[$index\]"} { return [list end $bterm 0 port] }
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -24,15 +70,23 @@ proc scan_load {net index} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    lassign [scan_load [[$inst findITerm Y] getNet] $index] kind object
-    if {$kind eq "flop"} { return [list flop $object] }
-    if {$kind eq "end"} { return [list end $iterm] }
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} continue
+    lassign [scan_load [[$inst findITerm Y] getNet] $index] kind object inverted at
+    if {$inverted eq ""} { set inverted 0 }
+    # whether the cells that the new link passes by invert: all of them up to the next flop, and up to the cell
+    # that drives the port at the end of the chain, which stays
+    set inverted [expr {$inverted ^ [string match INV* $master]}]
+    if {$kind eq "flop"} { return [list flop $object $inverted] }
+    # the chain ends at the input of the cell that drives the port: a buffer or inverter nearer the flop may drive
+    # the flop's function as well, and the new last flop must not take that over
+    if {$kind eq "end" && $at eq "port"} { return [list end $iterm 0 pin] }
+    if {$kind eq "end"} { return [list end $object $inverted pin] }
   }
   return ""
 }
 
-# buffers of the old links that now drive nothing
+# buffers and inverters of the old links that now drive nothing
 proc remove_dangling {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
   set loads 0
@@ -40,11 +94,25 @@ proc remove_dangling {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
   }
-  if {$loads > 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} return
+  if {$loads > 0 || $driver eq ""} return
+  set master [[$driver getMaster] getName]
+  if {![string match BUF* $master] && ![string match INV* $master]} return
   set input [[$driver findITerm A] getNet]
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
   remove_dangling $input
+}
+
+# groups of flops, the latest mean clock arrival first
+proc rank_by_arrival {groups} {
+  global clock_arrival
+  set ranked {}
+  foreach members $groups {
+    set sum 0.0
+    foreach inst $members { set sum [expr {$sum + [dict get $clock_arrival [plain_name $inst]/CLK]}] }
+    lappend ranked [list [expr {$sum / [llength $members]}] $members]
+  }
+  lmap group [lsort -real -decreasing -index 0 $ranked] { lindex $group 1 }
 }
 
 set ordered 0
@@ -54,9 +122,21 @@ foreach {clock first count} $scan_chains {
     set order {}
     set head ""
     while {1} {
-      lassign [scan_load $net $index] kind object
+      lassign [scan_load $net $index] kind object inverted
+      # the new links join a flop's output to the next flop's scan input straight, so a link that inverts
+      # would change what the chain shifts
+      if {$inverted ne "" && $inverted} { error "scan chain $index: the link after [llength $order] flops inverts" }
       if {$kind eq "end"} {
         set tail $object
+        # the chain's end moves to the new last flop: the pin must be the scan output or the input of a cell that
+        # drives that port and nothing else
+        if {![catch {$tail getInst} end_cell]} {
+          set driven [[$end_cell findITerm Y] getNet]
+          set others [expr {[llength [$driven getITerms]] - 1}]
+          if {$others != 0 || [llength [$driven getBTerms]] != 1} {
+            error "scan chain $index ends at [$end_cell getName], which drives more than the scan output"
+          }
+        }
         break
       }
       if {$kind ne "flop"} { error "scan chain $index breaks after [llength $order] flops" }
@@ -74,17 +154,15 @@ foreach {clock first count} $scan_chains {
     set new {}
     foreach part [list $normal $ahead] {
       for {set start 0} {$start < [llength $part]} {incr start $scan_order_bin} {
-        set groups [dict create]
+        set gates [dict create]
         foreach inst [lrange $part $start [expr {$start + $scan_order_bin - 1}]] {
-          dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+          dict lappend gates [clock_source [[$inst findITerm CLK] getNet]] $inst
         }
-        set ranked {}
-        dict for {clock_net members} $groups {
-          set sum 0.0
-          foreach inst $members { set sum [expr {$sum + [dict get $clock_arrival [plain_name $inst]/CLK]}] }
-          lappend ranked [list [expr {$sum / [llength $members]}] $members]
+        foreach gate_group [rank_by_arrival [dict values $gates]] {
+          set nets [dict create]
+          foreach inst $gate_group { dict lappend nets [[[$inst findITerm CLK] getNet] getName] $inst }
+          foreach net_group [rank_by_arrival [dict values $nets]] { lappend new {*}$net_group }
         }
-        foreach group [lsort -real -decreasing -index 0 $ranked] { lappend new {*}[lindex $group 1] }
       }
     }
 
@@ -105,6 +183,8 @@ foreach {clock first count} $scan_chains {
         set new [linsert [lrange $new 0 end-2] end [lindex $new end] [lindex $new end-1]]
       }
     }
+    set hops_before [add_hops $hops_before [hop_counts $order]]
+    set hops_after [add_hops $hops_after [hop_counts $new]]
     if {[llength $new] != [llength $order]} { error "scan chain $index: [llength $order] flops before, [llength $new] after" }
 
     set old_nets {}
@@ -137,3 +217,9 @@ foreach {clock first count} $scan_chains {
   }
 }
 puts "scan chains ordered by clock arrival: $ordered"
+set dbu [$block getDbUnitsPerMicron]
+foreach label {before after} counts [list $hops_before $hops_after] {
+  lassign $counts gates nets length
+  puts [format "scan hops %s ordering: %d between clock gates, %d between clock nets, %.0f um long" $label $gates $nets \
+    [expr {double($length) / $dbu}]]
+}

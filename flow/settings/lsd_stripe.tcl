@@ -43,6 +43,9 @@ set sdc_shift constraints/lsd_stripe.shift.sdc
 set scan_chains {clk_core 0 16}
 set max_chain_length 1600
 set synchronizer_stages {}
+# scan chains ordered again after the tree, in stretches of this many flops, grouped by clock gate and clock net, so
+# that few shift hops pass between the separate branches of two gates
+set scan_order_bin 256
 
 # placement; the output registers are left to the placer
 set port_registers {}
@@ -62,6 +65,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set sram_buffer_offset 3.0
+# each SRAM is clocked two levels of the tree above its nearest leaf, not one: with its 50 ps hold time, about 600 of
+# its input pins fell short of the hold margin at the fast corner before repair (to -16 ps), while its inputs kept
+# 108 ps of setup at the slow corner and its outputs follow 218 ps after its clock
+set sram_clock_levels 2
 set hold_margin 6
 
 # setup slack that the routed ECO stage keeps in hand for the sign-off extraction

@@ -77,8 +77,10 @@ set port_registers_ahead {u_ingress.skid_beat* u_ingress.head_beat*}
 set port_register_lead 60
 set port_register_reach 150
 
-# scan chains ordered again after the tree, in stretches of this many flops
-set scan_order_bin 64
+# scan chains ordered again after the tree, in stretches of this many flops, grouped by clock gate: the merge's word
+# store has 32 gates whose registers lie interleaved, and hops between two gates' trees pass about 100 ps of separate
+# clock path each, whose derates cost hold cells; stretches of 256 leave some 1,900 such hops of 11,400, at about 3.5% more wire
+set scan_order_bin 256
 
 # revision B, an ECO on revision A's netlist, keeps its logic: the chains keep revision A's order, and repair
 # sizes and buffers only
