@@ -76,8 +76,8 @@ FIFO's Gray pointers and its flush request and acknowledge, each through a two-s
 
 The chip's clock tree must be balanced to the block's insertion delay. The Liberty views give it as the minimum and
 maximum clock tree path from each clock pin, which span early and late timing over the level's registers. The figures
-below are for a rising edge with an ideal transition at the pin, read from the views that ``make handoff`` wrote at
-commit 05b88e7 from the build of 7c38139.
+below are for a rising edge with an ideal transition at the pin, read from the views that the hand-off rules wrote
+from the build of commit 21abafd (run 14, the layout of run 13 byte for byte), one corner a session.
 
 .. list-table::
    :header-rows: 1
@@ -87,20 +87,25 @@ commit 05b88e7 from the build of 7c38139.
      - lsd_top, clk_noc
      - lsd_stripe, clk_core
    * - SS
-     - 480.9 to 559.8 ps
-     - 155.9 to 168.3 ps
-     - 238.9 to 286.7 ps
+     - 440.6 to 609.8 ps
+     - 211.0 to 227.4 ps
+     - 223.7 to 300.4 ps
    * - TT
-     - 369.8 to 430.8 ps
-     - 121.3 to 130.7 ps
-     - 178.2 to 214.4 ps
+     - 342.6 to 465.4 ps
+     - 161.9 to 176.0 ps
+     - 166.7 to 226.3 ps
    * - FF
-     - 306.3 to 359.1 ps
-     - 102.2 to 109.8 ps
-     - 144.0 to 174.8 ps
+     - 287.6 to 384.5 ps
+     - 134.2 to 148.3 ps
+     - 135.2 to 186.6 ps
 
-Sign-off read the latency of clk_core at SS as 547.2 ps with 49.7 ps of skew over the top's own registers, and that of
-clk_noc as 180.1 ps. Flat timing of the whole block put clk_core's registers at 536.3 to 598.6 ps at SS.
+The partition's span is wider than in run 12's views (238.9 to 286.7 ps at SS), because its SRAMs are clocked two
+buffer levels above their nearest register leaf (Alonissos-LSD plan, SRAM clocks). In run 14, flat timing of the whole block (``scripts/clock_tree``) put
+clk_core's registers at 491.9 to 651.0 ps at SS, late, with a mean of 632.6 ps at the top's own registers and 589.7 to
+607.5 ps in the partition copies, and clk_noc's at 247.5 to 254.4 ps. The top's own registers lie about 30 ps later
+than the copies', which the flat timing's port budgets, counted from the whole block's mean, do not meet at FF on the
+West inputs (the run record of run 14).
+Revision B's views are written the same way (``make handoff-revb``).
 
 Resets
 ------
@@ -180,20 +185,20 @@ them is an estimate.
      - value
      - source
    * - partition power
-     - 103.6 mW, of which the SRAMs 57.5 mW (estimate)
-     - sign-off
+     - 104.2 mW, of which the SRAMs 57.5 mW (estimate)
+     - sign-off, run 14
    * - block power
-     - 639.4 mW, with 17.8 mW in the top's own logic (estimate)
+     - 640.3 mW (estimate)
      - sign-off of the top, each partition copy drawing the partition's sign-off power
    * - IR drop inside a partition
-     - 5.27 mV, 0.75% against 1.0% (estimate)
-     - sign-off
+     - 5.76 mV (0.82%) on VDD and 6.02 mV (0.86%) on VSS against 1.0% (estimate)
+     - sign-off, run 14
    * - IR drop in the top grid
-     - 8.79 mV (1.26%) on VDD and 8.01 mV (1.14%) on VSS against 1.5% (estimate)
-     - sign-off of the top
+     - 8.84 mV (1.26%) on VDD and 8.06 mV (1.15%) on VSS against 1.5% (estimate)
+     - sign-off of the top, run 14
    * - idle power of the standard cells
-     - 32.44 mW against 306.16 mW on the workload (10.6%)
-     - the idle power check
+     - 26.31 mW against 307.46 mW on the workload (8.6%)
+     - the idle power check, run 14
 
 The idle figure counts the standard cells alone, so it does not rest on the SRAM models. Timing paths into and out of the
 SRAMs use the same typical view, derated by 0.90 and 1.10 at every corner, so their slack at SS and FF is an estimate
@@ -286,20 +291,24 @@ buffers, so its logic is revision A's (the sign-off check of frozen logic compar
    * - M9 supply straps
      - 62 for each net, full height
      - 62 for each net, full height of the new outline
-   * - state at run 11
-     - routed, GDS, views and whole release run (SIGNOFF FAIL on mutants alone, whose tool row a release does not take)
-     - routed as an ECO on revision A, GDS, views and whole release run (SIGNOFF FAIL on mutants alone, as revision A)
+   * - state at run 14
+     - routed, GDS and whole sign-off run with --record: SIGNOFF FAIL on one status register's port skew (36.7 against
+       35.7 ps at SS), with mutants open on the tool row that a release does not take; flat timing misses hold at FF
+       by 4.6 ps on West inputs
+     - routed as an ECO on revision A and GDS; no whole sign-off run in run 14 (run 12's gave SIGNOFF OPEN on the
+       mutants row alone); flat timing misses by up to 30.0 ps on port paths
    * - top's cells, hold cells
-     - 74,959, 2,894
-     - 74,991, 2,858
+     - 73,405, 928
+     - 76,072, 3,335
    * - West port registers
      - skid and head beat registers ahead of the tree
      - on the tree
    * - flow setup and hold
-     - +13.5 ps at SS, +4.1 ps
-     - +11.7 ps at SS, +3.3 ps
+     - +28.0 ps at SS, +4.1 ps
+     - +7.7 ps at SS, +4.1 ps
 
-In revision B's routed database of run 11, every west, east and south pin has revision A's position and shape, and
+In revision B's routed database of run 14, every west, east and south pin has revision A's position and shape, and
 every north pin keeps its x position, layer and shape 31.59 um lower (``make compare-pins``, 560 signal pins). Revision
-B's timing, power and IR drop are its own and must not be taken from revision A: in its whole release run setup is +20.1 ps at SS and hold +2.5 ps at FF, the drop in the top grid 1.26% on VDD and 1.13%
-on VSS, and the block draws 640.2 mW, against revision A's +12.5 ps, +3.1 ps, 1.26%, 1.14% and 639.4 mW.
+B's timing, power and IR drop are its own and must not be taken from revision A: in its last whole sign-off run, of
+run 12's layout, setup was +11.3 ps at SS and hold +2.9 ps at FF, the drop in the top grid 1.26% on VDD and 1.13% on VSS, and the block
+drew 636.4 mW, against run 12's revision A at +23.1 ps, +2.1 ps, 1.26%, 1.14% and 637.7 mW.

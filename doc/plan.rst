@@ -156,8 +156,8 @@ the capturing clock launches itself: each synchronizer's own synchronous reset, 
 of its clock. ``make sync-paths`` (``flow/sync_paths.tcl``) is their proof: it reads each mode's constraints without
 every exception that names the first stages and times these in-clock paths at SS and FF on the routed top, and fails
 if any misses setup or hold. In run 11 all 13 first stages have such a path, and each meets both checks in both modes
-and revisions (at least +198.2 ps setup at SS and +75.5 ps hold at FF, in func), so the exceptions take away only the
-checks of the crossings. ``make sync-paths-bad`` shows it failing on the func constraints with clk_core cut to 100 ps.
+and revisions (at least +198.2 ps setup at SS and +75.5 ps hold at FF, in func), and so again in run 12 after the top's
+root clock gates, so the exceptions take away only the checks of the crossings. ``make sync-paths-bad`` shows it failing on the func constraints with clk_core cut to 100 ps.
 
 Each reset passes ``lsd_reset_sync``: two synchronizer stages and a distribution register, with no asynchronous reset on
 any flop, because the ASAP7 scan flops have none. The partitions' rst_n is a registered copy of the core reset, and each
@@ -182,6 +182,40 @@ Clock gates are ICG cells behind ``lsd_clock_gate`` with SE tied to scan_en. Eac
 whose enable comes from a flop clocked from the gate's own input net and computed one cycle ahead, so the enable path runs
 from an early clock to an early clock and settles ahead of the whole tree.
 
+A root gate's enable register is set in every cycle in which the unit is not at rest or an input offers it work, and
+the unit takes no input while its gate is closed: its ready outputs are ANDed with the enable register, and its valid
+inputs are seen only through it. An offer therefore opens the gate for the next cycle, where it is taken, at the cost
+of one cycle after a rest. At rest, with no input taken, every register behind the gate would keep its value, so that
+closing the gate changes nothing. At the top:
+
+- seg_order gates all its registers. It rests between frames once its port registers, record register, hold-back and
+  output register are empty; a record offered by a partition, a frame token or a merge result opens it. It also tells
+  the merge one cycle ahead that it starts a frame (frame_wake), since the frame start is a single-cycle pulse.
+- pix_ingress gates its frame counters, configuration engine, shadows and lane FIFOs. The West skid (head and skid
+  beats, their valid bits and pix_tready) stays on the root clock, since it takes the port in the very cycle that
+  pix_tvalid arrives and its registers are clocked ahead of the tree for the port's hold; the skid opens the gate one
+  cycle before a beat reaches the head.
+- frag_merge gates its control, operand, lookup, slot and issue registers. It rests between frames and between
+  records once no slot is taken and no write, decode or multiply step is pending; a record, a frame start or frame_wake
+  opens it. The gates of its stores stay on the root clock beside the root gate, each with its enable register, so no
+  register is clocked through two gates in a row.
+- seg_egress gates the stage and the East port's data registers on clk_noc, whose loads need a fetch, which waits for
+  the gate, a staged record or a drain, which the count and the read state show a cycle ahead. Its read-side control,
+  the synchronizers and the write side stay on the root clocks.
+- The enable registers of all gates, the synchronizers and the reset registers run on the root clock, as do the
+  partition port registers of lsd_top and vc_status, which follow the partitions every cycle.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The tree builder would give the SRAMs a tree of their own, clocked well ahead of their registers, so their clock pins
+join the register tree after it is built: each SRAM gets a buffer of its own beside its clock pin, fed from the tree net
+two levels of buffers above its nearest register leaf, or one level where the net above is a clock gate's output, whose
+small cell would otherwise drive the SRAM's wire too. The SRAM is then clocked one buffer level ahead of the registers
+that write it, which its 50 ps hold time needs at the fast corner; its inputs keep about 100 ps of setup at SS, and its
+outputs follow 218 ps after its clock. Fed one level above the leaf, as before, the partition needed 2,561 hold cells
+in the flow, against 1,289 fed two levels above it (trials at adcc010, runs/hold_order_ef2313c.rst).
+
 Clock tree of the top
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -203,10 +237,13 @@ Scan
 ~~~~
 
 Scan is full. Flops are swapped for SDFH cells after the floorplan and stitched by location after global placement. SDFH
-has QN only, so the chains invert. At the top the chains are ordered again once the clock tree stands: each chain keeps
-its flops, and within each stretch of 64 flops along it the flops of one clock net stay together, the latest net first,
-so that a shift hop into another branch launches no earlier than it captures. Hops between gated branches of the merge
-store had needed most of the top's 15,000 hold cells. No chain holds more than 1,600 flops. The first synthesis gave about 22,400 flops in
+has QN only, so the chains invert. At both levels the chains are ordered again once the clock tree stands: each chain
+keeps its flops, and within each stretch of 256 flops along it the flops behind one clock gate stay together, and within
+them the flops of one clock net, the latest first at each level, so that a shift hop into another branch launches no
+earlier than it captures and few hops pass between the separate trees of two gates, whose derates the common-path
+credit does not return. Hops between gated branches of the merge store had needed most of the top's 15,000 hold cells;
+with the gate-grouped order and the SRAM clocks below, the routed top has 928 and each partition 1,255 (runs 13 and 14,
+runs/hold_order_ef2313c.rst). No chain holds more than 1,600 flops. The first synthesis gave about 22,400 flops in
 the partition and, after the closure's longer pipeline, 21,100 on clk_core at the top, so each partition has 16 chains
 (about 1,400 flops each, with room for growth) and the top has 15 on clk_core and 1 on clk_noc. The plan's 8 chains a partition had assumed about 11,500 flops. No chain mixes clocks or ends on a synchronizer's first stage. scan_mode is a port of both levels for the test controller but selects nothing, because no flop has an asynchronous reset and no clock has a test mux. The top's scan ports carry the
 partitions' chains directly.

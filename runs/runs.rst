@@ -252,6 +252,96 @@ um².
      - 0
      - 13,823
      - ``west_budgets_63321fd.rst``
+   * - 12
+     - lsd_stripe
+     - run 11's layout (DEF byte for byte); whole sign-off run with --record, SIGNOFF PASS
+     - +3.6 (sign-off +4.2)
+     - 0
+     - +8.2 ps (sign-off +8.0)
+     - 0
+     - 0
+     - 19,047
+     - ``root_gates_736b239.rst``
+   * - 12
+     - lsd_top
+     - root clock gates of the top's units; routed, GDS, whole sign-off run with --record, SIGNOFF FAIL on levels (the partition's report predated the change) with mutants open
+     - +15.3 (sign-off +23.1)
+     - 0
+     - +4.1 ps (sign-off +2.1 ps)
+     - 0
+     - 0
+     - 14,027
+     - ``root_gates_736b239.rst``
+   * - 12
+     - lsd_top, revision B
+     - ECO on run 12's routed top; whole sign-off run with --record, SIGNOFF OPEN on the mutants row alone
+     - +10.0 (sign-off +11.3)
+     - 0
+     - +4.1 ps (sign-off +2.9 ps)
+     - 0
+     - 0
+     - 14,027
+     - ``root_gates_736b239.rst``
+   * - 13
+     - lsd_stripe
+     - scan chains ordered by clock gate, SRAM clocks two levels above their leaf; routed, GDS, whole sign-off run SIGNOFF PASS (figures not kept: the build was lost)
+     - +12.2
+     - 0
+     - +8.2 ps
+     - 0
+     - 0
+     - 19,016
+     - ``hold_order_ef2313c.rst``
+   * - 13
+     - lsd_top
+     - scan chains ordered by clock gate in stretches of 256; routed, GDS; its whole run was cut off
+     - +28.0
+     - 0
+     - +4.1 ps
+     - 0
+     - 0
+     - 13,796
+     - ``hold_order_ef2313c.rst``
+   * - 13
+     - lsd_top, revision B
+     - ECO on run 13's routed top, repair on the failing paths' cells alone
+     - +7.7
+     - 0
+     - +4.1 ps
+     - 0
+     - 0
+     - 13,895
+     - ``hold_order_ef2313c.rst``
+   * - 14
+     - lsd_stripe
+     - ``make signoff RECORD=1`` from a clean checkout; run 13's DEF byte for byte; SIGNOFF PASS
+     - +12.2 (sign-off +16.0)
+     - 0
+     - +8.2 ps (sign-off +7.9)
+     - 0
+     - 0
+     - 19,016
+     - ``hold_order_ef2313c.rst``
+   * - 14
+     - lsd_top
+     - the same run; run 13's DEF byte for byte; SIGNOFF FAIL on one status register's port skew (36.7 against 35.7 ps), mutants open
+     - +28.0 (sign-off +28.8)
+     - 0
+     - +4.1 ps (sign-off +2.2 ps)
+     - 0
+     - 0
+     - 13,796
+     - ``hold_order_ef2313c.rst``
+   * - 14
+     - lsd_top, revision B
+     - the same run; run 13's flow report line for line; its whole run stopped as it started, for time
+     - +7.7
+     - 0
+     - +4.1 ps
+     - 0
+     - 0
+     - 13,895
+     - ``hold_order_ef2313c.rst``
 
 Run 8 rebuilt both levels from an empty build folder at commit 61f71f5, and the top's last stages again at 7c38139 for
 its shift constraints, which left its routed DEF unchanged. The partition is run 7's, byte for byte in its DEF.
@@ -270,3 +360,17 @@ with the later pending list.
 
 Run 11 is commit 63321fd built from an empty folder in a clean clone and ``make signoff RELEASE=1 THREADS=8`` on it:
 the release run of every level, one after the other, and the project's own checks.
+
+Run 12 is commit 736b239, the top's root clock gates, built at 8 threads on run 11's partition folder: the top of
+revision A synthesized, placed and routed again and revision B rebuilt from it, then ``signoff run --record`` of the
+top, the partition and revision B, one after the other, and the project's own checks. Two trials with frag_merge's store
+gates behind its root gate were placed and routed and not kept; their flow figures are in the record.
+
+Run 13 is commit ef2313c, built at 8 threads in a clean clone (from adcc010, then make on a2bd0e0 and ef2313c): the
+scan chains ordered by clock gate at both levels and the partition's SRAMs clocked two tree levels above their nearest
+register leaf. Its partition gave SIGNOFF PASS; the top's whole run was cut off with the machine, and the build folder
+was lost. A second clean clone reproduced its partition and top byte for byte.
+
+Run 14 is ``make -j3 signoff THREADS=8 RECORD=1`` of commit 21abafd in a clean clone and an empty build folder. Its
+partition and top are run 13's byte for byte in their routed DEFs. Revision B's whole run was stopped as it started, to leave time for the project's own checks, so its
+sign-off figures stay run 12's. The flat timing of both revisions fails on port paths (the record).
