@@ -101,7 +101,7 @@ Stripe s owns frame columns s·W to s·W + W − 1 and receives N = W + 8 column
 column c = 0 .. N − 1. A row is N/2 beats, and a frame is H rows. The fetcher sends columns outside the frame (x < 0 or
 x ≥ FW) with any value. pix_tlast is checked but not needed: the block counts N/2 beats a row itself, and a row whose last
 beat does not carry pix_tlast, or a beat with pix_tlast that is not the last of its row, counts one malformed beat and
-changes nothing else.
+changes nothing else. pix_tlast is ignored on configuration beats and on beats dropped as malformed.
 
 Frames. An SOF beat starts a frame and is its first pixel beat. The frame ends after H rows. A pixel beat without SOF while
 no frame is open is dropped and counted as malformed. An SOF that arrives before H rows are complete ends the open frame at
@@ -173,7 +173,7 @@ Configuration registers
      - interrupt enables; write 1 to clear an interrupt; write 1 to clear the error counters
 
 Bits not listed are ignored. HEIGHT and OWNED outside their ranges are not supported. IRQ_CLEAR and COUNT_CLEAR are actions, not stored bits. An interrupt or counter event in the
-same cycle as a clear wins over the clear.
+same cycle as a clear wins over the clear, and a counter then holds that cycle's count alone.
 
 Edge detection
 --------------
@@ -194,7 +194,8 @@ Gradients, 11 bits signed::
 
 Magnitude, 11 bits: m = |Gx| + |Gy|, and m = 0 where |Gx| + |Gy| < FLOOR.
 
-Orientation, 16 bins of 22.5 degrees over the full circle, with y growing downwards. With ax = |Gx| and ay = |Gy|::
+Orientation, 16 bins over the full circle, each about 22.5 degrees wide and defined exactly by the tests below, with y
+growing downwards. With ax = |Gx| and ay = |Gy|::
 
   t1 = 64·ay < 13·ax        t2 = 64·ay < 43·ax
   t3 = 64·ax < 43·ay        t4 = 64·ax < 13·ay
@@ -389,8 +390,8 @@ closed sums then include the other's. When a link needs a new group or a new ope
 is not made and the merge-store overflow counter counts it.
 
 Merge records. A merge record (s, absorbed a, survivor v) renames piece (s, a) to (s, v), in the groups and in the stored
-contacts of the previous row. When (s, v) is in another group, the two groups join as above; when it is in the same group,
-(s, a) leaves it.
+contacts of the previous row. When (s, v) is in another group, the two groups join as above and (s, a) then leaves the
+joined group. When (s, v) is in the same group, (s, a) leaves it.
 
 Closing pieces. A fragment record of a piece in a group adds the piece's sums, converted to frame coordinates, to the
 group's closed sums, adds its box, adds its count (saturating at 16,383) and removes the piece. The group's bin and first
@@ -440,8 +441,8 @@ seg_tdata carries one record a beat:
 Order. A frame's records leave after all records of the previous frame. Within a frame, row by row: the passing segments of
 stripe 0 in that stripe's closing order (segment records and lone fragments), then those of stripes 1 to 5, then the
 groups completed in that row, in the order in which they completed. seg_tlast is 1 on the last record of a frame. When a
-frame has no passing segment, its only record is an end-of-frame record (count 0, flag 78, tag and short flag set). The
-order depends on the image and configuration alone.
+frame has no passing segment, its only record is an end-of-frame record with flag 78, the tag and the short flag set. Its
+other fields are 0. The order depends on the image and configuration alone.
 
 The East port follows AXI4-Stream: once seg_tvalid is 1, seg_tvalid and seg_tdata hold until seg_tready is 1, except
 while clk_noc's own reset is applied.
@@ -450,7 +451,11 @@ Interrupts and status
 ---------------------
 
 vc_irq[0] is set when a frame's last record is written toward the East port, if IRQ_ENABLE[0]. vc_irq[1] is set by any
-error event, if IRQ_ENABLE[1]. Both stay set until cleared with IRQ_CLEAR.
+event that a counter of bits 31:16 counts, saturated or not, if IRQ_ENABLE[1]. Both stay set until cleared with
+IRQ_CLEAR. Apart from a core reset, vc_irq and vc_status change three clk_core cycles after the edge at which an event or
+a clear takes place (a record is written toward the East port, a beat is found malformed, a write to IRQ_CLEAR or
+COUNT_CLEAR is applied), two cycles after a record is dropped at the FIFO, and status bit 0 four cycles after a frame's
+start or last record.
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +473,7 @@ error event, if IRQ_ENABLE[1]. Both stay set until cleared with IRQ_CLEAR.
    * - 23:20
      - merge-store overflows
    * - 27:24
-     - records dropped during a NoC reset
+     - records that reach the FIFO during a NoC reset's flush
    * - 31:28
      - malformed beats and short frames
    * - 7:2
@@ -491,19 +496,28 @@ The partitions' rst_n is low from edge 4 to edge r + 3, and each partition regis
    * - signal
      - during and after a reset of its domain
    * - pix_tready
-     - 0 after edge 3 until edge r + 10; a beat offered across the reset is accepted at edge r + 11
+     - 0 after edge 3 until edge r + 10 and 1 after it, whether or not a beat is offered, until the block stalls. A
+       beat offered across the reset is accepted at edge r + 11.
+   * - vc_irq, vc_status
+     - 0 from edge 4, bit 1 included, although the flush request stands from then. From edge r + 5 bit 1 shows the
+       flush that follows.
    * - seg_tvalid
      - 0 after edge 3 of clk_noc until the flush has ended
 
 Core reset alone. The partitions, the top's core logic and the write side of the output FIFO clear. The first beat offered after
 pix_tready rises is accepted normally. The write side raises a flush request to the NoC side and writes nothing until the
 flush completes. The NoC side completes the beat it presents, drops the FIFO's contents, and, when a frame was open on the
-East port (records sent since the last seg_tlast), sends one end-of-frame record flagged aborted with seg_tlast = 1, tag 0
-and count 0 (bits 78 and 79 set). Then both pointers clear, and the flush ends.
+East port (records sent since the last seg_tlast), sends one end-of-frame record flagged aborted, with seg_tlast = 1 and
+bits 78 and 79 set. Its other fields are 0, tag and count included. Then both pointers clear, and the flush ends.
 
-NoC reset alone. The read side and the East port clear, and seg_tvalid is 0 during the reset. The write side is held by the
+NoC reset alone. The read side and the East port clear, and seg_tvalid is 0 during the reset. Records in the FIFO and on
+the East port when the NoC reset is applied are lost and not counted, and so are records written to the FIFO before the
+reset reaches the write side through its synchronizer, at most 17 records in all. The write side is then held by the
 flush: records that reach the FIFO meanwhile are dropped and counted, and the pixel pipeline keeps running. Records of a
 frame whose records were partly dropped are not resent.
+
+Resets that overlap. A NoC reset closes any frame open on the East port and drops an aborted record not yet taken, so no
+aborted record leaves after a NoC reset that meets a core reset or its flush.
 
 Both pointers are cleared only while neither side uses them, so no stale or repeated record leaves after either reset.
 
@@ -535,5 +549,5 @@ Requests that meet
      - the configuration waits until earlier pixel beats are taken
    * - interrupt clear and event in one cycle
      - the event wins
-   * - FIFO flush and a write
+   * - NoC reset's flush and a write
      - the write is dropped and counted

@@ -178,9 +178,16 @@ the top and registered at the partition edge like the other inputs.
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates are ICG cells behind ``lsd_clock_gate`` with SE tied to scan_en. Each unit with an idle state has a root gate
-whose enable comes from a flop clocked from the gate's own input net and computed one cycle ahead, so the enable path runs
-from an early clock to an early clock and settles ahead of the whole tree.
+Clock gates are ICG cells behind ``lsd_clock_gate`` with SE tied to scan_en. Every enable is a register on the root
+clock of its domain, computed one cycle ahead, and the clock tree balances these registers with its other sinks. A root
+gate stops the registers of a unit or of its datapath. A store gate stops only the words of a store and opens for the
+cycles that write them.
+
+In the partition, smooth3, sobel, grad_orient, nms and hysteresis each have a root gate that opens for one pipeline step
+a beat, stripe_track has one over the tracker, the segment table and the close sweep, and each closure has one over its
+datapath, whose valid bits stay on the root clock. The inbound queue of lsd_stripe and the record FIFO of frag_tx gate
+only their stores. stripe_rx, the edge queue, the control of both FIFOs and the partition's port registers run on the
+root clock.
 
 A root gate's enable register is set in every cycle in which the unit is not at rest or an input offers it work, and
 the unit takes no input while its gate is closed: its ready outputs are ANDed with the enable register, and its valid
@@ -191,19 +198,20 @@ closing the gate changes nothing. At the top:
 - seg_order gates all its registers. It rests between frames once its port registers, record register, hold-back and
   output register are empty; a record offered by a partition, a frame token or a merge result opens it. It also tells
   the merge one cycle ahead that it starts a frame (frame_wake), since the frame start is a single-cycle pulse.
-- pix_ingress gates its frame counters, configuration engine, shadows and lane FIFOs. The West skid (head and skid
-  beats, their valid bits and pix_tready) stays on the root clock, since it takes the port in the very cycle that
-  pix_tvalid arrives and its registers are clocked ahead of the tree for the port's hold; the skid opens the gate one
-  cycle before a beat reaches the head.
+- pix_ingress gates its frame counters, configuration engine, shadows and lane FIFO control, and its lane stores have
+  a store gate of their own beside the root gate. The West skid (head and skid beats, their valid bits and pix_tready)
+  stays on the root clock, since it takes the port in the very cycle that pix_tvalid arrives and its registers are
+  clocked ahead of the tree for the port's hold; the skid opens the gate one cycle before a beat reaches the head.
 - frag_merge gates its control, operand, lookup, slot and issue registers. It rests between frames and between
   records once no slot is taken and no write, decode or multiply step is pending; a record, a frame start or frame_wake
   opens it. The gates of its stores stay on the root clock beside the root gate, each with its enable register, so no
-  register is clocked through two gates in a row.
-- seg_egress gates the stage and the East port's data registers on clk_noc, whose loads need a fetch, which waits for
-  the gate, a staged record or a drain, which the count and the read state show a cycle ahead. Its read-side control,
-  the synchronizers and the write side stay on the root clocks.
-- The enable registers of all gates, the synchronizers and the reset registers run on the root clock, as do the
-  partition port registers of lsd_top and vc_status, which follow the partitions every cycle.
+  register is clocked through two gates in a row. Its closure gates its datapath as in the partition.
+- seg_egress has no root gate and gates only its stores. On clk_core the FIFO's storage words open for a write that
+  the order unit announces a cycle ahead (write_wake). On clk_noc the stage and the East port's data registers open
+  for their loads, which need a fetch, which waits for the gate, a staged record or a drain, which the count and the
+  read state show a cycle ahead. Its control on both sides stays on the root clocks.
+- The synchronizers and the reset registers run on the root clock, as do the partition port registers of lsd_top and
+  vc_status, which follow the partitions every cycle.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -479,8 +487,10 @@ Of the partition's cells, 21,989 are in units that scale and 55,935 in units tha
 registers are the alias table and the free list. At the top only the lane stores and lane outputs of the ingress
 scale, 960 of its registers.
 
-Six partitions at two pixels a clock take at most twelve pixels a clock, and the bench reaches 11.753 against the goal
-of 11.64. At one pixel a clock six partitions take at most six, so the goal would need twelve partitions. The
+Six partitions at two pixels a clock take at most twelve pixels a clock, counted as the columns that the stripes
+receive, aprons included. On the workload case (two 40-row frames at W = 682, lines over a textured background) the
+bench reaches 11.753 of them, or 11.62 frame pixels a clock (12·W/(W + 8) a beat), against the goal of 11.64. At one
+pixel a clock six partitions take at most six, so the goal would need twelve partitions. The
 following figures are an estimate from the tables, because no synthesis at one pixel a clock was run. A partition at
 one pixel a clock would lose half of the units that scale, about 11,000 cells and 2,200 registers, and at most half of
 the units that scale in part outside the two tables, about 25,900 cells and 4,100 registers more. It would still hold

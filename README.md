@@ -49,8 +49,8 @@ from the project's own checks in it. Revision B's sign-off figures are run 12's,
 | clk_core at SS, 0.63 V, 100 C | 714 ps, setup uncertainty 20 ps, hold 8 ps | sign-off: partition +16.0 ps setup at SS and +7.9 ps hold at FF, top +28.8 ps setup at SS and +2.2 ps hold at FF; flow: partition +12.2 ps and +8.2 ps, top +28.0 ps and +4.1 ps, revision B +7.7 ps and +4.1 ps; flat: +11.3 ps setup and +0.7 ps hold at SS, hold -4.6 ps at FF on 21 West input paths (pending: the block's mean clock arrival, from which flat timing counts the ports, lies 15.1 ps ahead of the top's own at FF); revision B's flat timing fails at -25.5 ps setup on vc_status and -30.0 ps hold on the West inputs at SS (pending; run 12's passed) |
 | clk_noc | 1,000 ps, asynchronous | met at the top (sign-off and flat timing) |
 | West input paths | budget 320 ps, minimum 0 | skid and head beat registers clocked ahead of the tree (doc/plan.rst, Clock tree of the top); each port timed from its own corner's mean clock arrival in the routed repair (runs/west_budgets_63321fd.rst); setup +28.8 ps at SS in sign-off, pix_tvalid to u_ingress.pix_tready, the top's worst setup path (10 ps aimed at; run 12 +29.7 ps) |
-| throughput, pixels a clock | at least 11.64 (97% of 12) | 11.753 |
-| stalled cycles | under 3% | 2.055% |
+| throughput, received pixels a clock (12 for each accepted pixel beat, the columns that the stripes receive, aprons included) | at least 11.64 (97% of 12) | 11.753 on the workload case (two 40-row frames at W = 682, lines over a textured background, pix_tvalid held high), which is 11.62 frame pixels a clock (12·W/(W + 8) a beat) |
+| stalled cycles | under 3% | 2.055% on the workload case. Denser content stalls more |
 | cells as placed | about 320,000 (48,000 a partition, 30,000 top) | 793,320: 120,389 in each partition and 70,986 at the top; routed, the partition holds 123,147 cells, 1,255 of them hold cells, and the top 73,405, 928 of them hold cells (run 12: 4,309 and 3,715; run 8's top: 14,976). The planned size by unit, and what one pixel a clock would save, are in doc/plan.rst, Size |
 | SRAMs as placed | 60 | 60 (ten in each partition, none at the top) |
 | partition utilization at the start | 62% | 61.74% at the floorplan, 62.77% placed, 64.11% routed |
