@@ -17,6 +17,7 @@ module lsd_tb;
   localparam int READY_PATTERN = 0;
   localparam int READY_STOP = 1;
   localparam int READY_GO = 2;
+  localparam int READY_FRAME_END = 3;
 
   // ports
   logic clk_core = 1'b0;
@@ -166,6 +167,8 @@ module lsd_tb;
   int seek_from = 0;
   int continuation = 0;
   logic aborted_seen = 1'b0;
+  logic held_check = 1'b0;
+  logic [128:0] held_record = '0;
   longint records_taken = 0;
   int lost_total = 0;
   int lost_uncounted_max = 0;
@@ -225,6 +228,8 @@ module lsd_tb;
       run_reset_core();
     else if (test_name == "reset_noc")
       run_reset_noc();
+    else if (test_name == "reset_first_record")
+      run_reset_first_record();
     else
       fail($sformatf("unknown test '%s'", test_name));
   end
@@ -388,8 +393,6 @@ module lsd_tb;
   endtask
 
   task automatic core_reset(input int index, input int trigger_percent, input logic fill, input int cycles);
-    int assert_ps;
-    int release_ps;
     int trigger;
     trigger = (record_count * trigger_percent) / 100;
     if (trigger < 1)
@@ -399,20 +402,7 @@ module lsd_tb;
       fill_output();
     if (failed)
       return;
-    assert_ps = random_offset_ps(40, int'(core_period * 1000.0) - 40);
-    release_ps = random_offset_ps(40, int'(core_period * 1000.0) - 40);
-    @(posedge clk_core);
-    #(assert_ps * 0.001);
-    rst_core_n = 1'b0;
-    core_restart = 1'b1;
-    core_reset_notice = 1'b1;
-    note({$sformatf("core reset %0d: asserted %0d ps after a clk_core edge and %0.0f ps after a clk_noc edge, ", index,
-                    assert_ps, ($realtime - last_noc_edge) * 1000.0),
-          $sformatf("for %0d cycles, %0d records taken, beat %0d, east frame ", cycles, ep, sp),
-          east_open ? "open" : "closed", fill ? ", output full" : ""});
-    wait_core(cycles);
-    #(release_ps * 0.001);
-    rst_core_n = 1'b1;
+    pulse_core_reset(index, cycles, fill ? ", output full" : "");
     if (fill) begin
       wait_noc(24);
       ready_mode = READY_GO;
@@ -425,6 +415,25 @@ module lsd_tb;
     ready_watch_off = 1'b0;
   endtask
 
+  task automatic pulse_core_reset(input int index, input int cycles, input string detail);
+    int assert_ps;
+    int release_ps;
+    assert_ps = random_offset_ps(40, int'(core_period * 1000.0) - 40);
+    release_ps = random_offset_ps(40, int'(core_period * 1000.0) - 40);
+    @(posedge clk_core);
+    #(assert_ps * 0.001);
+    rst_core_n = 1'b0;
+    core_restart = 1'b1;
+    core_reset_notice = 1'b1;
+    note({$sformatf("core reset %0d: asserted %0d ps after a clk_core edge and %0.0f ps after a clk_noc edge, ", index,
+                    assert_ps, ($realtime - last_noc_edge) * 1000.0),
+          $sformatf("for %0d cycles, %0d records taken, beat %0d, east frame ", cycles, ep, sp),
+          east_open ? "open" : "closed", detail});
+    wait_core(cycles);
+    #(release_ps * 0.001);
+    rst_core_n = 1'b1;
+  endtask
+
   task automatic run_reset_core();
     int percent [MAX_RESETS] = '{5, 40, 70, 50};
     logic fill [MAX_RESETS] = '{1'b1, 1'b0, 1'b0, 1'b0};
@@ -433,6 +442,43 @@ module lsd_tb;
       core_reset(r, percent[r], fill[r], cycles[r]);
     if (failed)
       return;
+    wait_pass_complete();
+    finish_run(1'b0);
+  endtask
+
+  // core reset while the first record of the next frame waits on the east port
+  task automatic run_reset_first_record();
+    ready_mode = READY_FRAME_END;
+    while (ready_mode != READY_STOP)
+      @(posedge clk_noc);
+    note($sformatf("frame ended on the east port with record %0d, seg_tready held at 0", ep - 1));
+    while (seg_tvalid !== 1'b1)
+      @(posedge clk_noc);
+    fill_output();
+    if (failed)
+      return;
+
+    // setup check
+    held_record = {seg_tlast, seg_tdata};
+    if (east_open || seg_tvalid !== 1'b1 || ep >= record_count || expected[ep][128] !== 1'b0) begin
+      fail($sformatf("no first record of a frame waits on the east port: east frame %s, seg_tvalid=%b, record %0d",
+                     east_open ? "open" : "closed", seg_tvalid, ep));
+      return;
+    end
+    if (held_record !== expected[ep][128:0]) begin
+      fail($sformatf("record %0d of case %s waiting on the east port differs:\n  expected %s\n  got      %s", ep,
+                     case_name, record_text(expected[ep][127:0], expected[ep][128]),
+                     record_text(held_record[127:0], held_record[128])));
+      return;
+    end
+
+    held_check = 1'b1;
+    pulse_core_reset(0, 6, $sformatf(", output full, record %0d waiting", ep));
+
+    // the flush cannot end while the record waits, so the port stays stopped well past the reset
+    wait_core(400);
+    ready_mode = READY_GO;
+    ready_watch_off = 1'b0;
     wait_pass_complete();
     finish_run(1'b0);
   endtask
@@ -750,6 +796,13 @@ module lsd_tb;
         seg_tready <= 1'b0;
       READY_GO:
         seg_tready <= 1'b1;
+      // stopped from the cycle after the last record of a frame is taken, so the next record cannot slip through
+      READY_FRAME_END:
+        if (seg_tvalid === 1'b1 && seg_tready === 1'b1 && seg_tlast === 1'b1) begin
+          seg_tready <= 1'b0;
+          ready_mode = READY_STOP;
+        end else
+          seg_tready <= 1'b1;
       default:
         if (backpressure == "random")
           seg_tready <= int'(random_noc[15:0]) % 100 < ready_percent;
@@ -820,10 +873,16 @@ module lsd_tb;
     if (resend_sof_flag) begin
       resend_sof_flag = 1'b0;
       if (check_mode == CHECK_CONTINUE) begin
-        if (east_open && !aborted_seen)
+        if (held_check && continuation == 0)
+          fail("the record waiting on the east port at the core reset was not sent before the flush ended");
+        else if (held_check && !aborted_seen)
+          fail({"the record waiting on the east port at the core reset left without seg_tlast, ",
+                "but no aborted end-of-frame record followed it before the flush ended"});
+        else if (east_open && !aborted_seen)
           fail({"a frame was open on the east port at the core reset, ",
                 "but no aborted end-of-frame record came before the flush ended"});
         check_mode = CHECK_NORMAL;
+        held_check = 1'b0;
         ep = 0;
       end
     end
@@ -887,7 +946,9 @@ module lsd_tb;
 
   // after a core reset: the rest of the fifo contents, then the aborted end of frame
   task automatic check_continuation(input logic [128:0] got);
-    if (got === {1'b1, ABORT_RECORD}) begin
+    if (held_check)
+      check_held(got);
+    else if (got === {1'b1, ABORT_RECORD}) begin
       if (aborted_seen)
         fail("a second aborted end-of-frame record after the core reset");
       else if (!east_open)
@@ -909,6 +970,31 @@ module lsd_tb;
                       record_text(got[127:0], got[128]), where_expected(got))});
     else
       fail($sformatf("record after the core reset beyond the last expected one: got %s",
+                     record_text(got[127:0], got[128])));
+  endtask
+
+  // after a core reset over a waiting first record, that record and one aborted end of frame
+  task automatic check_held(input logic [128:0] got);
+    if (continuation == 0) begin
+      if (got !== held_record)
+        fail({"first record after the core reset is not the one that waited on the east port:\n",
+              $sformatf("  expected %s\n  got      %s", record_text(held_record[127:0], held_record[128]),
+                        record_text(got[127:0], got[128]))});
+      else begin
+        ep++;
+        continuation++;
+      end
+    end else if (!aborted_seen) begin
+      if (got !== {1'b1, ABORT_RECORD})
+        fail({"no aborted end-of-frame record after the record that waited on the east port at the core reset:\n",
+              $sformatf("  expected %s\n  got      %s\n  %s", record_text(ABORT_RECORD, 1'b1),
+                        record_text(got[127:0], got[128]), where_expected(got))});
+      else begin
+        aborted_seen = 1'b1;
+        note("aborted end-of-frame record after the record that waited on the east port");
+      end
+    end else
+      fail($sformatf("record after the aborted end-of-frame record before the resent stream started: got %s",
                      record_text(got[127:0], got[128])));
   endtask
 
