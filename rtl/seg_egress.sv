@@ -95,6 +95,7 @@ module seg_egress #(
   logic present_last;
   logic advance;
   logic abort_load;
+  logic open_after;
   logic [RECORD_BITS-1:0] port_data;
 
   // crossings
@@ -236,7 +237,7 @@ module seg_egress #(
         end
         READ_DRAIN: begin
           if (advance) begin
-            if (frame_open && !(present_valid && present_last)) begin
+            if (open_after) begin
               read_state <= READ_ABORT;
             end else begin
               clear_count <= 2'(CLEAR_CYCLES);
@@ -327,7 +328,10 @@ module seg_egress #(
   end
 
   // East port, quiet from the third edge of a NoC reset, one before the rest of the read side
-  assign abort_load = (read_state == READ_DRAIN) && advance && frame_open && !(present_valid && present_last);
+  // the frame is open after the drain's last beat when that beat, completed in this cycle, has no last, or with
+  // no beat on offer when it was open before
+  assign open_after = present_valid ? !present_last : frame_open;
+  assign abort_load = (read_state == READ_DRAIN) && advance && open_after;
   assign port_data = take ? stage[read_pointer[0]][RECORD_BITS-1:0] : ABORT_RECORD;
 
   always_ff @(posedge clk_noc) begin
