@@ -80,9 +80,8 @@
       "+test=case +case=r8_ramp +seed=17 +phase_ps=55",
       "+test=case +case=errors +gaps=1 +backpressure=burst +seed=18 +phase_ps=901",
       "+test=case +case=r9_merges +backpressure=random +seed=19 +phase_ps=271",
-      "+test=reset_core +case=reset_base +gaps=1 +backpressure=slow +resets=4 +seed=31 +phase_ps=503",
-      "+test=reset_noc +case=reset_base +backpressure=random +seed=22 +phase_ps=480",
-      "+test=reset_first_record +case=reset_base +seed=33 +phase_ps=389"
+      "+test=reset_core +case=reset_base +gaps=1 +backpressure=slow +resets=4 +seed=31 +phase_ps=503 +first_record=1",
+      "+test=reset_noc +case=reset_base +backpressure=random +seed=22 +phase_ps=480"
     ],
     "timescale": "1ns/1ps"
   },

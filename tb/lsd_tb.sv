@@ -67,6 +67,7 @@ module lsd_tb;
   int seed = 1;
   int phase_ps = 0;
   int resets = 3;
+  int first_record = 0;
   real core_period = 0.714;
   real noc_period = 1.0;
   int watchdog_cycles = 50000;
@@ -187,6 +188,7 @@ module lsd_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("phase_ps=%d", phase_ps));
     void'($value$plusargs("resets=%d", resets));
+    void'($value$plusargs("first_record=%d", first_record));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     void'($value$plusargs("ready_watchdog=%d", ready_watchdog_cycles));
@@ -438,6 +440,12 @@ module lsd_tb;
     int percent [MAX_RESETS] = '{5, 40, 70, 50};
     logic fill [MAX_RESETS] = '{1'b1, 1'b0, 1'b0, 1'b0};
     int cycles [MAX_RESETS] = '{9, 4, 6, 5};
+    if (first_record) begin
+      first_record_reset(resets);
+      if (failed)
+        return;
+      ready_mode = READY_PATTERN;
+    end
     for (int r = 0; r < resets && !failed; r++)
       core_reset(r, percent[r], fill[r], cycles[r]);
     if (failed)
@@ -446,8 +454,9 @@ module lsd_tb;
     finish_run(1'b0);
   endtask
 
-  // core reset while the first record of the next frame waits on the east port
-  task automatic run_reset_first_record();
+  // core reset while the first record of the next frame waits on the east port: the aborted end-of-frame record must
+  // follow the held record, and then the next frame
+  task automatic first_record_reset(input int index);
     ready_mode = READY_FRAME_END;
     while (ready_mode != READY_STOP)
       @(posedge clk_noc);
@@ -473,12 +482,18 @@ module lsd_tb;
     end
 
     held_check = 1'b1;
-    pulse_core_reset(0, 6, $sformatf(", output full, record %0d waiting", ep));
+    pulse_core_reset(index, 6, $sformatf(", output full, record %0d waiting", ep));
 
     // the flush cannot end while the record waits, so the port stays stopped well past the reset
     wait_core(400);
     ready_mode = READY_GO;
     ready_watch_off = 1'b0;
+  endtask
+
+  task automatic run_reset_first_record();
+    first_record_reset(0);
+    if (failed)
+      return;
     wait_pass_complete();
     finish_run(1'b0);
   endtask
