@@ -9,7 +9,7 @@ PICTURE_TOOL ?= openroad
 GDS_TOOL ?= klayout
 
 # threads are pinned so that runs repeat exactly
-THREADS ?= 6
+THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # $(call synthesize,TOP,OUT_DIR,SDC,FILES,BLACKBOX,BLACKBOX_LIB)
