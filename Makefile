@@ -93,7 +93,9 @@ $(REVB)/4_place.odb: $(TOP)/final.odb flow/revb_place.tcl flow/grid_top.tcl flow
 	mkdir -p $(REVB)
 	$(call revb_layout,flow/revb_place.tcl,4_place)
 
-$(REVB)/5_cts.odb: $(REVB)/4_place.odb flow/cts.tcl flow/port_registers.tcl flow/scan_order.tcl flow/report.tcl tools/layout_hooks.tcl $(TOP_SETTINGS)
+$(TOP)/5_cts.odb: flow/port_balance.tcl
+
+$(REVB)/5_cts.odb: $(REVB)/4_place.odb flow/cts.tcl flow/port_registers.tcl flow/port_balance.tcl flow/scan_order.tcl flow/report.tcl tools/layout_hooks.tcl $(TOP_SETTINGS)
 	$(call revb_layout,flow/cts.tcl,5_cts)
 
 $(REVB)/6_1_global_route.odb: $(REVB)/5_cts.odb flow/global_route.tcl flow/report.tcl tools/layout_hooks.tcl

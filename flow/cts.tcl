@@ -128,6 +128,9 @@ if {[info exists port_register_lead]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
+if {[info exists port_skew_aim]} {
+  source flow/port_balance.tcl
+}
 if {[info exists scan_order_bin]} {
   source flow/scan_order.tcl
   estimate_parasitics -placement

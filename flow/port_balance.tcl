@@ -1,21 +1,68 @@
 # registers on the clk_core port paths, less those clocked ahead on purpose
-set ahead {}
-foreach cell [get_cells -quiet $port_registers_ahead] { dict set ahead [get_full_name $cell] 1 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc port_register_names {ahead} {
-  set names {}
-  set pins [concat \
-    [all_fanout -from [get_ports {pix_tdata* pix_tuser* pix_tlast pix_tvalid}] -endpoints_only -flat] \
-    [all_fanin -to [get_ports {pix_tready vc_irq* vc_status*}] -startpoints_only -flat]]
-  foreach pin $pins {
-    if {[catch {get_cells -quiet -of_objects $pin} cells] || [llength $cells] != 1} continue
-    if {![string match {*DFF*} [get_property $cells ref_name]] && ![string match {SDF*} [get_property $cells ref_name]]} continue
-    set cell [get_full_name $cells]
-    if {[dict exists $ahead $cell]} continue
-    dict set names $cell 1
+set ahead {}
+foreach inst [$block getInsts] {
+  foreach pattern $port_registers_ahead {
+    if {[string match $pattern [$inst getName]]} { dict set ahead [$inst getName] 1 }
   }
+}
+
+proc port_flop {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match {*DFF*} $master] || [string match {SDF*} $master]}
+}
+
+# through logic from the data inputs to the registers they reach, and back from the outputs to the registers that
+# drive them, stopping at clock gates and at the partitions
+proc port_register_names {ahead} {
+  set block [ord::get_db_block]
+  set names {}
+  set seen {}
+  set nets {}
+  foreach port [concat [get_ports {pix_tdata* pix_tuser* pix_tlast pix_tvalid}]] {
+    lappend nets [[$block findBTerm [get_full_name $port]] getNet]
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[port_flop $inst]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} { dict set names [$inst getName] 1 }
+      } elseif {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  set seen {}
+  set nets {}
+  foreach port [get_ports {pix_tready vc_irq* vc_status*}] {
+    lappend nets [[$block findBTerm [get_full_name $port]] getNet]
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[port_flop $inst]} {
+        dict set names [$inst getName] 1
+      } elseif {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
+        }
+      }
+    }
+  }
+  foreach cell [dict keys $ahead] { dict unset names $cell }
   return [dict keys $names]
 }
 
@@ -25,26 +72,40 @@ proc slow_arrivals {names} {
   return $arrivals
 }
 
-# a register whose slow-corner clock comes more than port_skew_aim ahead of the mean gets a leaf buffer of its own
-# in front of its clock pin, shared with the others of its clock net; the tree puts the status registers beside
-# their north pins on a short branch some 35 ps ahead, where sign-off allows 5% of the period
+# the mean over every register of the clock, as the port budgets count it, at the slow corner's late side
+proc slow_mean {} {
+  set values {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match {*DFF*} $master] && ![string match {SDF*} $master]} continue
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# a port register whose slow-corner clock comes more than port_skew_aim ahead of that mean gets a leaf buffer in front
+# of its clock pin, shared with the others of its clock net; the tree puts the status registers beside their north
+# pins on a short branch some 35 ps ahead, where sign-off allows 5% of the period
 set names [port_register_names $ahead]
 for {set round 0} {$round < 3} {incr round} {
   set arrivals [slow_arrivals $names]
   set values [dict values $arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set mean [slow_mean]
   set early [dict create]
   dict for {name at} $arrivals {
     if {$at < $mean - $port_skew_aim} {
       dict lappend early [[[$block findInst $name] findITerm CLK] getNet] $name
     }
   }
-  puts [format "port balance round %d: %d registers, mean %.1f ps, %.1f to %.1f ps, %d early on %d nets" $round \
+  puts [format "port balance round %d: %d port registers, registers' mean %.1f ps, %.1f to %.1f ps, %d early on %d nets" $round \
     [llength $names] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
     [llength [concat {*}[dict values $early]]] [dict size $early]]
   if {[dict size $early] == 0} break
 
   dict for {net members} $early {
+    set times [lmap name $members { dict get $arrivals $name }]
+    puts [format "  %d on %s, %.1f to %.1f ps, such as %s" [llength $members] [$net getName] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [lindex $members 0]]
     set x 0.0
     set y 0.0
     foreach name $members {

@@ -77,6 +77,10 @@ set port_registers_ahead {u_ingress.skid_beat* u_ingress.head_beat*}
 set port_register_lead 60
 set port_register_reach 150
 
+# the other port registers are held within this much of their mean at the slow corner, by a buffer in front of
+# those that the tree clocks earlier
+set port_skew_aim 25
+
 # scan chains ordered again after the tree, in stretches of this many flops, grouped by clock gate: the merge's word
 # store has 32 gates whose registers lie interleaved, and hops between two gates' trees pass about 100 ps of separate
 # clock path each, whose derates cost hold cells; stretches of 256 leave some 1,900 such hops of 11,400, at about 3.5% more wire
