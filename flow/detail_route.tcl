@@ -29,6 +29,14 @@ set drc_report $flow_dir/6_2_route_drc.rpt
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1
 
+# a route that stops with markers left goes on from its wires in a further call, up to twice; one that closed is
+# not routed again
+for {set again 1} {$again <= 2 && [route_markers $drc_report] > 0} {incr again} {
+  puts "detailed route: [route_markers $drc_report] markers left, further call $again"
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1
+}
+
 # hold on extracted wires at both corners, each round with the changed nets routed again, until a route
 # meets hold; setup is left to the stages before. A route with markers left cannot be extracted, and stops
 # at its checkpoint
