@@ -25,7 +25,11 @@ lassign [split $signal_layers -] bottom_layer top_layer
 set hold_options {}
 if {[info exists hold_padding] && !$hold_padding} { lappend hold_options -hold_missed_only }
 set margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
-routed_repair $platform/rcx_patterns.rules $bottom_layer $top_layer $margin $eco_setup_margin $hold_options
+set calls [expr {[info exists eco_repair_calls] ? $eco_repair_calls : 1}]
+for {set call 1} {$call <= $calls} {incr call} {
+  puts "routed repair: call $call of $calls"
+  routed_repair $platform/rcx_patterns.rules $bottom_layer $top_layer $margin $eco_setup_margin $hold_options
+}
 check_placement
 
 write_db $flow_dir/6_3_eco.odb

@@ -99,6 +99,11 @@ if {$keep_logic} { unset port_register_lead }
 # took a little hold and were undone at 4 ps
 if {$keep_logic} { set eco_hold_margin 2 }
 
+# revision B's narrower spine packs the merge's cells closer, and there one call of the routed repair ends short of
+# its setup target as the new wires go round the crowding; a second call starts again from the first one's routed
+# result
+if {$keep_logic} { set eco_repair_calls 2 }
+
 # setup slack that the routed ECO stage keeps in hand, since the sign-off extraction read the West input
 # paths 3.9 ps slower than the flow's own (-3.5 ps against +0.4 ps at 4601314)
 set eco_setup_margin 10
