@@ -342,6 +342,36 @@ um².
      - 0
      - 13,895
      - ``hold_order_ef2313c.rst``
+   * - 15
+     - lsd_stripe
+     - the build of c7ae5b9 from an empty folder; run 13's DEF byte for byte; whole sign-off run SIGNOFF PASS
+     - +12.2 (sign-off +16.0)
+     - 0
+     - +8.2 ps (sign-off +7.9)
+     - 0
+     - 0
+     - 19,016
+     - ``seg_egress_c7ae5b9.rst``
+   * - 15
+     - lsd_top
+     - synthesized and laid out again after ef53b22; whole run SIGNOFF FAIL on levels alone (run before the partition's), mutants open; power, ir and levels then passed
+     - +15.9 (sign-off +15.8)
+     - 0
+     - +4.2 ps (sign-off +0.9 ps)
+     - 0
+     - 0
+     - 13,831
+     - ``seg_egress_c7ae5b9.rst``
+   * - 15
+     - lsd_top, revision B
+     - ECO on run 15's routed top, two further detailed-route calls and two routed repair calls; whole sign-off run SIGNOFF FAIL on the port skew of six ingress registers (36.1 against 35.7 ps), mutants open
+     - +11.1 (sign-off +21.1)
+     - 0
+     - +4.1 ps (sign-off +2.2 ps)
+     - 0
+     - 0
+     - 14,032
+     - ``seg_egress_c7ae5b9.rst``
 
 Run 8 rebuilt both levels from an empty build folder at commit 61f71f5, and the top's last stages again at 7c38139 for
 its shift constraints, which left its routed DEF unchanged. The partition is run 7's, byte for byte in its DEF.
@@ -374,3 +404,8 @@ was lost. A second clean clone reproduced its partition and top byte for byte.
 Run 14 is ``make -j3 signoff THREADS=8 RECORD=1`` of commit 21abafd in a clean clone and an empty build folder. Its
 partition and top are run 13's byte for byte in their routed DEFs. Revision B's whole run was stopped as it started, to leave time for the project's own checks, so its
 sign-off figures stay run 12's. The flat timing of both revisions fails on port paths (the record).
+
+Run 15 is the build of commit c7ae5b9 from an empty build folder at 8 threads: the top synthesized and laid out again
+after the seg_egress fix of ef53b22, revision B built again from it, then ``signoff run --record`` of the top, the
+partition, the top again for power, ir and levels, and revision B, one after the other. Its partition is run 13's byte
+for byte in its routed DEF.
