@@ -76,8 +76,9 @@ FIFO's Gray pointers and its flush request and acknowledge, each through a two-s
 
 The chip's clock tree must be balanced to the block's insertion delay. The Liberty views give it as the minimum and
 maximum clock tree path from each clock pin, which span early and late timing over the level's registers. The figures
-below are for a rising edge with an ideal transition at the pin, read from the views that the hand-off rules wrote
-from the build of commit 21abafd (run 14, the layout of run 13 byte for byte), one corner a session.
+below are for a rising edge with an ideal transition at the pin, read from the views that ``make handoff`` wrote from
+the build of commit c7ae5b9 (run 15), one corner a session: the delivered layout of both revisions, and the partition,
+whose layout is run 13's byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -85,27 +86,34 @@ from the build of commit 21abafd (run 14, the layout of run 13 byte for byte), o
    * - corner
      - lsd_top, clk_core
      - lsd_top, clk_noc
+     - revision B, clk_core
+     - revision B, clk_noc
      - lsd_stripe, clk_core
    * - SS
-     - 440.6 to 609.8 ps
-     - 211.0 to 227.4 ps
+     - 429.1 to 607.1 ps
+     - 217.7 to 235.6 ps
+     - 478.6 to 624.5 ps
+     - 197.3 to 213.3 ps
      - 223.7 to 300.4 ps
    * - TT
-     - 342.6 to 465.4 ps
-     - 161.9 to 176.0 ps
+     - 331.8 to 464.1 ps
+     - 167.8 to 183.8 ps
+     - 365.8 to 482.2 ps
+     - 152.4 to 163.8 ps
      - 166.7 to 226.3 ps
    * - FF
-     - 287.6 to 384.5 ps
-     - 134.2 to 148.3 ps
+     - 276.9 to 387.6 ps
+     - 139.5 to 154.7 ps
+     - 303.0 to 403.4 ps
+     - 127.0 to 138.6 ps
      - 135.2 to 186.6 ps
 
-The partition's span is wider than in run 12's views (238.9 to 286.7 ps at SS), because its SRAMs are clocked two
-buffer levels above their nearest register leaf (Alonissos-LSD plan, SRAM clocks). In run 14, flat timing of the whole block (``scripts/clock_tree``) put
-clk_core's registers at 491.9 to 651.0 ps at SS, late, with a mean of 632.6 ps at the top's own registers and 589.7 to
-607.5 ps in the partition copies, and clk_noc's at 247.5 to 254.4 ps. The top's own registers lie about 30 ps later
-than the copies', which the flat timing's port budgets, counted from the whole block's mean, do not meet at FF on the
-West inputs (the run record of run 14).
-Revision B's views are written the same way (``make handoff-revb``).
+The partition's SRAMs are clocked two buffer levels above their nearest register leaf (Alonissos-LSD plan, SRAM
+clocks), which widens its span. In run 15, flat timing of revision A (``scripts/clock_tree``) put clk_core's registers
+at 479.4 to 650.9 ps at SS, late, with a mean of 631.8 ps at the top's own registers and 591.6 to 611.8 ps in the
+partition copies, and clk_noc's at 256.8 to 266.0 ps. The top's own registers lie about 20 to 40 ps later than the
+copies', which the flat timing's port budgets, counted from the whole block's mean, do not meet at FF on two West
+inputs (the run record of run 15).
 
 Resets
 ------
@@ -186,19 +194,19 @@ them is an estimate.
      - source
    * - partition power
      - 104.2 mW, of which the SRAMs 57.5 mW (estimate)
-     - sign-off, run 14
+     - sign-off, run 15
    * - block power
-     - 640.3 mW (estimate)
-     - sign-off of the top, each partition copy drawing the partition's sign-off power
+     - 640.2 mW (estimate)
+     - sign-off of the top, run 15, each partition copy drawing the partition's sign-off power
    * - IR drop inside a partition
      - 5.76 mV (0.82%) on VDD and 6.02 mV (0.86%) on VSS against 1.0% (estimate)
-     - sign-off, run 14
+     - sign-off, run 15
    * - IR drop in the top grid
      - 8.84 mV (1.26%) on VDD and 8.06 mV (1.15%) on VSS against 1.5% (estimate)
-     - sign-off of the top, run 14
+     - sign-off of the top, run 15
    * - idle power of the standard cells
-     - 26.31 mW against 307.46 mW on the workload (8.6%)
-     - the idle power check, run 14
+     - 26.19 mW against 307.31 mW on the workload (8.5%)
+     - the idle power check, run 15
 
 The idle figure counts the standard cells alone, so it does not rest on the SRAM models. Timing paths into and out of the
 SRAMs use the same typical view, derated by 0.90 and 1.10 at every corner, so their slack at SS and FF is an estimate
@@ -252,9 +260,9 @@ The SDC of each mode is the mode's constraints written out whole. Where the proj
 budget at the mean clock arrival, the written SDC names the register of each clock whose arrival at SS on extracted
 wires lies nearest that mean, and the budgets count from its arrival at every corner.
 
-The views of the partition and of revision A were written by ``make handoff`` at commit 05b88e7 from the build of
-7c38139. The partition's LEF, Liberty, netlist and SPEF there are byte for byte the partition views of that build.
-Revision B's views are written the same way once its routed database exists.
+The views of every level were written by ``make handoff`` from the build of commit c7ae5b9 (run 15). The partition's
+LEF, Liberty, netlist and SPEF there are byte for byte the partition views of runs 13 and 14, since its layout did
+not change.
 
 Revisions
 ---------
@@ -291,24 +299,22 @@ buffers, so its logic is revision A's (the sign-off check of frozen logic compar
    * - M9 supply straps
      - 62 for each net, full height
      - 62 for each net, full height of the new outline
-   * - state at run 14
-     - routed, GDS and whole sign-off run with --record: SIGNOFF FAIL on one status register's port skew (36.7 against
-       35.7 ps at SS), with mutants open on the tool row that a release does not take; flat timing misses hold at FF
-       by 4.6 ps on West inputs
-     - routed as an ECO on revision A and GDS; no whole sign-off run in run 14 (run 12's gave SIGNOFF OPEN on the
-       mutants row alone); flat timing misses by up to 30.0 ps on port paths
+   * - state at run 15
+     - routed, GDS and sign-off with --record: every check passed but mutants, open on the tool row that a release
+       does not take (the whole run failed levels, run before the partition's; power, ir and levels then passed with
+       --only); flat timing misses hold at FF by 3.7 ps on two West inputs
+     - routed as an ECO on revision A and GDS; whole sign-off run with --record: SIGNOFF FAIL on the port skew of six ingress registers (36.1 against 35.7 ps at SS), with mutants open; flat timing misses hold by up to 19.5 ps on West inputs
    * - top's cells, hold cells
-     - 73,405, 928
-     - 76,072, 3,335
+     - 73,645, 973
+     - 76,705, 3,813
    * - West port registers
      - skid and head beat registers ahead of the tree
      - on the tree
    * - flow setup and hold
-     - +28.0 ps at SS, +4.1 ps
-     - +7.7 ps at SS, +4.1 ps
+     - +15.9 ps at SS, +4.2 ps
+     - +11.1 ps at SS, +4.1 ps
 
-In revision B's routed database of run 14, every west, east and south pin has revision A's position and shape, and
+In revision B's routed database of run 15, every west, east and south pin has revision A's position and shape, and
 every north pin keeps its x position, layer and shape 31.59 um lower (``make compare-pins``, 560 signal pins). Revision
-B's timing, power and IR drop are its own and must not be taken from revision A: in its last whole sign-off run, of
-run 12's layout, setup was +11.3 ps at SS and hold +2.9 ps at FF, the drop in the top grid 1.26% on VDD and 1.13% on VSS, and the block
-drew 636.4 mW, against run 12's revision A at +23.1 ps, +2.1 ps, 1.26%, 1.14% and 637.7 mW.
+B's timing, power and IR drop are its own and must not be taken from revision A: in its whole sign-off run of run 15,
+setup was +21.1 ps at SS and hold +2.2 ps at FF, the drop in the top grid 1.26% on VDD and 1.14% on VSS, and the block drew 640.0 mW, against revision A's +15.8 ps, +0.9 ps, 1.26%, 1.15% and 640.2 mW.

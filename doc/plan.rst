@@ -241,6 +241,14 @@ reach between 63 ps ahead of the mean and 11 ps behind it (run 10); hold repair 
 the port budget of 320 ps with room to spare. The sign-off configuration lists the registers as clocked apart for pin
 timing.
 
+The top's other port registers, those that take the West port's other inputs or drive pix_tready, vc_irq and
+vc_status, must lie within 5% of the period of a mean clock arrival (the sign-off's port skew check). After the West
+registers are moved, any of them that the tree clocks more than 25 ps ahead of the mean of the top's registers at SS
+gets a leaf buffer in front of its clock pin, shared with the others on its clock net. The tree stage judges this on
+its own estimate of the wires, which is not the sign-off's extraction, so the sign-off's check decides. In run 15
+it added no buffer in either revision; revision A's top passes the sign-off's check, and revision B's misses it on six
+registers, by up to 0.4 ps (the README's open items).
+
 Scan
 ~~~~
 
