@@ -171,7 +171,7 @@ timing and its two bad inputs, the clock tree report and its bad input, the sync
 run, the pin comparison and its two other runs, and revision B's routed check. All passed but
 ``flat-timing-rejects-negative-slack``. That run makes the fast corner's hold -1.0 ps and must fail, but it judged the
 made-up figure against ``signoff/pending``, whose row ``flat/lsd_top/func_ff_hold_ps`` accepted it. The same row stood
-at 5b55b17, whose CI run failed one step without naming it in its excerpt. The run is now judged against no pending
+in the state that 6de7598 holds, whose CI run failed one step without naming it in its excerpt. The run is now judged against no pending
 list (0464792), and it fails as it should ("FAIL lsd_top func_FF hold: WNS -1.0 ps ... not pending"). The model's
 tests (113 passed), both benches with coverage and mutants, the long regression and the four-state run passed too.
 

@@ -127,9 +127,9 @@ Open (each is listed in `signoff/pending` or in the run records):
   tests and by the structure of the flush handshake.
 - The scan shift simulation has no delays, so it checks the chains' connections, order, length, polarity and clocks,
   not shift timing, which the shift mode's timing covers.
-- CI: the last CI run (of 5b55b17) failed one step of 37, which its excerpt does not name. Run on this build with that
-  commit's pending list, the flat timing bad-input run fails the same way: a pending row of the same item accepted its
-  made-up figure. It is now judged against no pending list (0464792). Every CI step but
+- CI: the last CI run, of the state that 6de7598 holds, failed one step of 37, which its excerpt does not name. Run on
+  this build with that state's pending list, the flat timing bad-input run fails: a pending row of the same item
+  accepted its made-up figure. It is now judged against no pending list (0464792). Every CI step but
   the flows ran on run 15's build and passed (runs/seg_egress_c7ae5b9.rst); no rehearsal from a clean clone was made.
 
 ## Running
