@@ -12,6 +12,7 @@ from .config import (CONFIG, ENTRIES, MALFORMED, PIXEL, REG_CLOSE, REG_FLOOR, RE
                      REG_THRESH, SOF, FrameConfig, config_tdata, irq_write, register_writes)
 from .stimulus import config_beats, frame_beats, mix, setup_beats
 from .patterns import double_merges, summary
+from .records import FRAGMENT, ROW
 from .top import run
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -697,6 +698,45 @@ def close_steps(config):
     return draw.clip8(image)
 
 
+# owned width, height, TAU and the image's seed
+BAND_FRAMES = ((138, 63, 9, 129), (138, 63, 16, 156), (138, 63, 24, 107))
+
+
+def boundary_bands(config, seed):
+    """Four 45-degree bands across each boundary over a dark ground, with noise in the middle third of every
+    stripe."""
+    w = config.owned
+    rows = config.height
+    third = w // 3
+    rng = Random(seed)
+    image = np.full((rows, config.width), 40, dtype=np.int64)
+    for s in range(6):
+        x = s * w + third
+        image[:, x:x + third] = draw.texture(rows, third, seed + s + 1, 128) + 128
+
+    # the bands at one boundary are parallel, falling to the right or to the left, and cross it at rows spread
+    # over the frame
+    spacing = (rows - 8) // 4
+    for b in range(1, 6):
+        xb = b * w
+        sign = -1 if rng.integers(0, 2) else 1
+        for k in range(4):
+            length = rng.integers(8, third - 5)
+            cross = 4 + spacing * k + rng.integers(0, spacing // 2 + 1)
+            above = rng.integers(2, length - 1)
+            value = rng.integers(160, 256)
+            y0 = max(1, cross - above)
+            y1 = min(rows - 1, y0 + length)
+            c = xb - sign * cross
+
+            def inside(xs, ys, c=c, sign=sign, y0=y0, y1=y1):
+                along = xs - sign * ys - c
+                return np.clip(along + 2.5, 0, 1) * np.clip(2.5 - along, 0, 1) * (ys >= y0) * (ys < y1)
+
+            draw.region(image, inside, value - 40)
+    return draw.clip8(image)
+
+
 def junction(image, x, y, start, end, width, dark=()):
     """A bright block whose top edge is two rows thick (rows y + 15 and y + 16), met from above by a bright
     diagonal stroke from start to end, relative to (x, y); dark pixels as (column, row, amount)."""
@@ -756,6 +796,13 @@ def r9_merges():
     steps = FrameConfig(owned=50, width=300, height=64, tag=0x96)
     stream.configure(steps)
     stream.frame(close_steps(steps), steps, seed=6)
+
+    # bands across every boundary, with noise in the middle thirds
+    for k, (w, rows, tau, seed) in enumerate(BAND_FRAMES):
+        bands = FrameConfig(owned=w, width=6 * w, height=rows, tag=0x97 + k, low=30, high=60, floor=0, tau=tau,
+                            nmin=4, lmin=4)
+        stream.configure(bands)
+        stream.frame(boundary_bands(bands, seed), bands, seed=7 + k)
     return stream.beats, """
 Merges in every stripe (run with pix_tvalid high, so that the tracker's pipeline is full). The first
 frame (W = 50, H = 180) holds a V-shaped edge in each stripe, short lines across every boundary at four
@@ -776,6 +823,15 @@ nine columns. Each lower row merges a piece every four or five pairs, often enou
 waits for its bank commands right after a merge, while the pair after the next holds upper labels of
 the absorbed piece. By the fifth step the pieces of stripe 0 have entries of 32 and above, and the one
 absorbed at column 44 of row 49 is entry 33.
+
+The last three frames (W = 138, H = 63, T_LOW = 30, T_HIGH = 60, FLOOR = 0, NMIN = 4, LMIN = 4 and
+TAU = 9, 16 and 24, each configured before it is sent) hold four straight bands at 45 degrees across
+each boundary over a ground of 40. The bands are 4 pixels wide, 8 to 40 rows long and of values 160 to
+255. The middle third of every stripe holds random values in every row, so that the partitions end
+their rows at different times. A band's piece in stripe s can then close after stripe s - 1 has sent
+its end record and the merge has gone idle, and the two beats of its record reach the merge in
+consecutive cycles. Each merged segment across a boundary must pass or fail the closure test as it
+does in the model, which tests the sums in frame coordinates.
 """
 
 # what each case is drawn to reach, checked on every generation
@@ -943,7 +999,7 @@ def _(block):
 
 @check("r9_merges")
 def _(block):
-    scene, bars, narrow, last, pairs, steps = block.frames
+    scene, bars, narrow, last, pairs, steps, *bands = block.frames
     for tracker in scene.trackers:
         # an absorbed entry still met through the upper row nine or more columns after its merge
         merges = {(e[1], e[2]) for e in tracker.events if e[0] == "merge" and e[1] in (71, 97)}
@@ -976,6 +1032,25 @@ def _(block):
     absorbed = [(y, i, merges[0][0]) for y, i, merges in merged
                 if merges[0][0] & 32 and {(y, i + 4, merges[0][0]), (y, i + 5, merges[0][0])} <= met]
     assert (49, 44, 33) in absorbed, absorbed
+
+    assert [f.config.tau for f in bands] == [9, 16, 24]
+    for frame in bands:
+        assert not any(t.overflow for t in frame.trackers)
+
+        # merged 45-degree segments across every boundary
+        w = frame.config.owned
+        crossings = Counter()
+        for s in frame.output:
+            if s.merged and abs(abs(s.x1 - s.x0) - abs(s.y1 - s.y0)) <= 2:
+                crossings.update(b for b in range(1, 6) if min(s.x0, s.x1) < b * w <= max(s.x0, s.x1))
+        assert min(crossings[b] for b in range(1, 6)) >= 3, (frame.config.tag, crossings)
+
+        # pieces of stripes 1 to 5 whose records come first among their stripe's closing records of a row
+        leading = 0
+        for tracker in frame.trackers[1:]:
+            kinds = [r[0] >> 125 for r in tracker.records]
+            leading += sum(1 for a, b in zip(kinds, kinds[1:]) if a == ROW and b == FRAGMENT)
+        assert leading >= 40, (frame.config.tag, leading)
 
 
 @check("reset_base")
