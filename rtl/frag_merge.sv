@@ -1084,6 +1084,10 @@ module frag_merge
   always_ff @(posedge merge_clk) begin
     if (state == MERGE_IDLE && rec_in_valid && rec_ready) begin
       stripe <= rec_stripe;
+      // the stripe's origin X = s W is loaded with the record, so that it is ready in the first cycle of the next
+      // state however soon a fragment's second beat follows
+      offset <= (rec_stripe[0] ? {3'd0, owned} : 13'd0) + (rec_stripe[1] ? {2'd0, owned, 1'b0} : 13'd0)
+                + (rec_stripe[2] ? {1'd0, owned, 2'b0} : 13'd0);
       if (kind == REC_MERGE) begin
         key_a <= {rec_stripe, rec_data[107:100]};
         key_b <= {rec_stripe, rec_data[94:87]};
@@ -1091,8 +1095,6 @@ module frag_merge
         key_a <= {rec_stripe, rec_data[112:105]};
       end
     end
-    offset <= (stripe[0] ? {3'd0, owned} : 13'd0) + (stripe[1] ? {2'd0, owned, 1'b0} : 13'd0)
-              + (stripe[2] ? {1'd0, owned, 2'b0} : 13'd0);
     if (state == MERGE_LINK_SELECT) begin
       key_a <= {link_boundary, link_left.entry};
       key_b <= {link_boundary + 3'd1, link_right.entry};
