@@ -11,7 +11,8 @@ TOP_FILES := $(call design_files,lsd_top)
 LIBRARY_SCRIPTS := flow/lef.tcl flow/libraries.tcl
 STRIPE_SETTINGS := flow/settings/lsd_stripe.tcl $(LIBRARY_SCRIPTS)
 TOP_SETTINGS := flow/settings/lsd_top.tcl $(LIBRARY_SCRIPTS)
-ABSTRACT := $(STRIPE)/abstract/lsd_stripe.lef $(foreach corner,SS TT FF,$(STRIPE)/abstract/lsd_stripe_$(corner).lib)
+ABSTRACT := $(STRIPE)/abstract/lsd_stripe.lef $(foreach corner,SS TT FF,$(STRIPE)/abstract/lsd_stripe_$(corner).lib \
+	$(STRIPE)/abstract/lsd_stripe_$(corner).clock)
 VIEWS := $(ABSTRACT) $(foreach view,v spef sdc,$(STRIPE)/abstract/lsd_stripe.$(view))
 
 .PHONY: all synth-stripe floorplan-stripe place-stripe cts-stripe route-stripe gds-stripe views abstract \
@@ -47,11 +48,11 @@ $(STRIPE)/2_pdn.odb: $(STRIPE)/1_floorplan.odb flow/pdn_stripe.tcl
 	$(call layout,lsd_stripe,flow/pdn_stripe.tcl,2_pdn)
 
 # hand-off views of the routed partition, one corner a session
-$(STRIPE)/abstract/lsd_stripe.lef $(STRIPE)/abstract/lsd_stripe_SS.lib $(STRIPE)/abstract/lsd_stripe.v \
-$(STRIPE)/abstract/lsd_stripe.spef $(STRIPE)/abstract/lsd_stripe.sdc &: $(STRIPE)/final.odb flow/views.tcl flow/report.tcl
+$(STRIPE)/abstract/lsd_stripe.lef $(STRIPE)/abstract/lsd_stripe_SS.lib $(STRIPE)/abstract/lsd_stripe_SS.clock \
+$(STRIPE)/abstract/lsd_stripe.v $(STRIPE)/abstract/lsd_stripe.spef $(STRIPE)/abstract/lsd_stripe.sdc &: $(STRIPE)/final.odb flow/views.tcl flow/report.tcl
 	$(call layout,lsd_stripe,flow/views.tcl,7_views_SS,FLOW_CORNER=SS)
 
-$(STRIPE)/abstract/lsd_stripe_%.lib: $(STRIPE)/final.odb flow/views.tcl flow/report.tcl
+$(STRIPE)/abstract/lsd_stripe_%.lib $(STRIPE)/abstract/lsd_stripe_%.clock: $(STRIPE)/final.odb flow/views.tcl flow/report.tcl
 	$(call layout,lsd_stripe,flow/views.tcl,7_views_$*,FLOW_CORNER=$*)
 
 $(STRIPE)/final.gds: $(STRIPE)/final.odb flow/gds_merge.py
@@ -93,9 +94,11 @@ $(REVB)/4_place.odb: $(TOP)/final.odb flow/revb_place.tcl flow/grid_top.tcl flow
 	mkdir -p $(REVB)
 	$(call revb_layout,flow/revb_place.tcl,4_place)
 
-$(TOP)/5_cts.odb: flow/port_balance.tcl
+$(TOP)/5_cts.odb: flow/port_balance.tcl flow/port_budgets.tcl
+$(TOP)/6_3_eco_shift.odb: flow/port_balance.tcl
 
-$(REVB)/5_cts.odb: $(REVB)/4_place.odb flow/cts.tcl flow/port_registers.tcl flow/port_balance.tcl flow/scan_order.tcl flow/report.tcl tools/layout_hooks.tcl $(TOP_SETTINGS)
+$(REVB)/5_cts.odb: $(REVB)/4_place.odb flow/cts.tcl flow/port_registers.tcl flow/port_balance.tcl flow/copy_balance.tcl \
+	flow/port_budgets.tcl flow/scan_order.tcl flow/report.tcl tools/layout_hooks.tcl $(TOP_SETTINGS)
 	$(call revb_layout,flow/cts.tcl,5_cts)
 
 $(REVB)/6_1_global_route.odb: $(REVB)/5_cts.odb flow/global_route.tcl flow/report.tcl tools/layout_hooks.tcl
@@ -106,7 +109,7 @@ $(REVB)/6_2_detail_route.odb: $(REVB)/6_1_global_route.odb flow/detail_route.tcl
 	$(call revb_layout,flow/detail_route.tcl,6_2_detail_route)
 
 $(REVB)/6_3_eco_shift.odb: $(REVB)/6_2_detail_route.odb flow/route_eco_shift.tcl flow/report.tcl tools/layout_hooks.tcl \
-	constraints/lsd_top.shift.sdc flow/port_budgets.tcl
+	constraints/lsd_top.shift.sdc flow/port_budgets.tcl flow/port_balance.tcl
 	$(call revb_layout,flow/route_eco_shift.tcl,6_3_eco_shift)
 
 $(REVB)/6_3_eco.odb: $(REVB)/6_3_eco_shift.odb flow/route_eco.tcl flow/report.tcl tools/layout_hooks.tcl flow/port_budgets.tcl

@@ -128,6 +128,9 @@ if {[info exists port_register_lead]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
+if {[info exists copy_balance_aim]} {
+  source flow/copy_balance.tcl
+}
 if {[info exists port_skew_aim]} {
   source flow/port_balance.tcl
 }

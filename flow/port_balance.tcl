@@ -3,6 +3,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ahead {}
 foreach inst [$block getInsts] {
+  if {![info exists port_register_lead]} break
   foreach pattern $port_registers_ahead {
     if {[string match $pattern [$inst getName]]} { dict set ahead [$inst getName] 1 }
   }
@@ -66,34 +67,40 @@ proc port_register_names {ahead} {
   return [dict keys $names]
 }
 
+# each register's arrival midway between early and late at the slow corner, and the mean over every register of
+# the clock, as the port budgets and sign-off's port skew count them
+source flow/port_budgets.tcl
+set slow_corner [lindex $timing_corners 0]
+
 proc slow_arrivals {names} {
   set arrivals {}
-  foreach name $names { dict set arrivals $name [get_property [get_pins $name/CLK] arrival_max_rise] }
+  foreach name $names {
+    dict set arrivals $name [reference_mid_arrival [get_pins $name/CLK] clk_core $::slow_corner]
+  }
   return $arrivals
 }
 
-# the mean over every register of the clock, as the port budgets count it, at the slow corner's late side
 proc slow_mean {} {
-  set values {}
-  foreach pin [all_registers -clock clk_core -clock_pins] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {![string match {*DFF*} $master] && ![string match {SDF*} $master]} continue
-    lappend values [get_property $pin arrival_max_rise]
-  }
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [mean_clock_arrival clk_core $::slow_corner]
 }
 
-# a port register whose slow-corner clock comes more than port_skew_aim ahead of that mean gets a leaf buffer in front
-# of its clock pin, shared with the others of its clock net; the tree puts the status registers beside their north
-# pins on a short branch some 35 ps ahead, where sign-off allows 5% of the period
+# a port register whose slow-corner clock comes more than the aim ahead of that mean gets a leaf buffer in front of
+# its clock pin, shared with the others of its clock net; the tree puts the status registers beside their north pins
+# on a short branch some 35 ps ahead, where sign-off allows 5% of the period. On a routed design one round is judged
+# on extracted wires, and the caller places and routes the buffers
 set names [port_register_names $ahead]
-for {set round 0} {$round < 3} {incr round} {
+set routed [expr {[info exists port_balance_routed] && $port_balance_routed}]
+set balance_rounds [expr {$routed ? 1 : 3}]
+set balance_prefix [expr {$routed ? "port_balance_routed" : "port_balance"}]
+set aim [expr {$routed && [info exists port_skew_routed_aim] ? $port_skew_routed_aim : $port_skew_aim}]
+set port_balance_nets {}
+for {set round 0} {$round < $balance_rounds} {incr round} {
   set arrivals [slow_arrivals $names]
   set values [dict values $arrivals]
   set mean [slow_mean]
   set early [dict create]
   dict for {name at} $arrivals {
-    if {$at < $mean - $port_skew_aim} {
+    if {$at < $mean - $aim} {
       dict lappend early [[[$block findInst $name] findITerm CLK] getNet] $name
     }
   }
@@ -113,9 +120,12 @@ for {set round 0} {$round < 3} {incr round} {
       set x [expr {$x + $member_x / double([llength $members]) / $dbu}]
       set y [expr {$y + $member_y / double([llength $members]) / $dbu}]
     }
-    set buffer port_balance_${round}_[incr ::port_balance_count]
+    if {$routed && $::port_balance_count == 0} { global_route -start_incremental }
+    set buffer ${balance_prefix}_${round}_[incr ::port_balance_count]
+    lappend port_balance_nets [$net getName]
     insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [lmap name $members { get_pins $name/CLK }] \
       -location [list $x $y] -buffer_name $buffer -net_name $buffer
+    lappend port_balance_nets [[[[$block findInst [lindex $members 0]] findITerm CLK] getNet] getName]
   }
-  estimate_parasitics -placement
+  if {$balance_rounds > 1} { estimate_parasitics -placement }
 }

@@ -16,12 +16,15 @@ repair_settings
 # the last setup and hold misses, repaired on extracted wires at both corners with the changed nets routed again;
 # this comes after the shift stage, whose rerouting can cost func a few picoseconds
 read_extraction $platform/rcx_patterns.rules $flow_dir/6_3_before_eco.spef
+lassign [split $signal_layers -] bottom_layer top_layer
+
+# port budgets from each corner's mean, with the inputs' early values from the flat reading where asked
 if {[info exists port_budgets_at_corner_means] && $port_budgets_at_corner_means} {
   source flow/port_budgets.tcl
-  port_budgets_at_corner_means $sdc_func {*}$timing_corners
+  port_budgets_at_corner_means $sdc_func {*}$timing_corners \
+    [expr {[info exists port_hold_reference] ? $port_hold_reference : "top"}]
 }
 report_stage $flow_dir/6_3_before_eco.rpt
-lassign [split $signal_layers -] bottom_layer top_layer
 set hold_options {}
 if {[info exists hold_padding] && !$hold_padding} { lappend hold_options -hold_missed_only }
 set margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]

@@ -29,6 +29,15 @@ read_extraction $platform/rcx_patterns.rules $views_dir/views_$corner.spef
 # one corner a session, so that each view keeps its own clock-to-output
 write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
 
+# mean clock arrival and register count of each clock from its port, which the level above adds to the arrival at
+# the copy's clock pin where it estimates the whole block's mean
+set out [open $views_dir/${design}_$corner.clock w]
+foreach clock [all_clocks] {
+  set registers [llength [all_registers -clock $clock -clock_pins]]
+  puts $out [format "%s %.3f %d" [get_name $clock] [mean_clock_arrival $clock] $registers]
+}
+close $out
+
 # layout, netlist, parasitics and constraints once, with the slow view
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/${design}_cover.lef

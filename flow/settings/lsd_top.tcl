@@ -81,6 +81,11 @@ set port_register_reach 150
 # those that the tree clocks earlier
 set port_skew_aim 25
 
+# on the routed design the flow's extraction reads the earliest leaves some 9 ps further ahead of the mean than
+# sign-off's (revision B in run 15: u_ingress.lane_enable 45.0 ps ahead against 36.1 ps), so the routed balance
+# buffers the port registers that it reads 36 ps ahead or more
+set port_skew_routed_aim 36
+
 # scan chains ordered again after the tree, in stretches of this many flops, grouped by clock gate: the merge's word
 # store has 32 gates whose registers lie interleaved, and hops between two gates' trees pass about 100 ps of separate
 # clock path each, whose derates cost hold cells; stretches of 256 leave some 1,900 such hops of 11,400, at about 3.5% more wire
@@ -99,6 +104,14 @@ if {$keep_logic} { unset port_register_lead }
 # took a little hold and were undone at 4 ps
 if {$keep_logic} { set eco_hold_margin 2 }
 
+# its tree clocked the partition copies' registers some 50 ps ahead of the top's own at SS (run 15), where revision
+# A's were 24 ps ahead, so that flat timing, which counts the port budgets from the whole block's mean, found the
+# West inputs 20 ps short of hold; its tree stage delays each copy's clock until its registers stand within 10 ps
+if {$keep_logic} {
+  set copy_balance_aim 10
+  set copy_balance_rounds 4
+}
+
 # revision B's narrower spine packs the merge's cells closer, and there one call of the routed repair ends short of
 # its setup target as the new wires go round the crowding; a second call starts again from the first one's routed
 # result
@@ -112,6 +125,11 @@ set eco_setup_margin 10
 # as sign-off does, not from the one reference register that the SDC shares between the corners
 # (flow/port_budgets.tcl); the partition signed off without this and keeps its layout
 set port_budgets_at_corner_means 1
+
+# flat timing of the whole chip counts the port budgets from the whole block's mean clock arrival, which the partition
+# copies' registers hold 10 ps ahead of the top's own at FF (run 15), so the routed ECO stages repair the West inputs'
+# hold from the earlier of the two means
+set port_hold_reference flat
 
 # detailed route and fill
 set route_iterations 64
