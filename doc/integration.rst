@@ -77,7 +77,7 @@ FIFO's Gray pointers and its flush request and acknowledge, each through a two-s
 The chip's clock tree must be balanced to the block's insertion delay. The Liberty views give it as the minimum and
 maximum clock tree path from each clock pin, which span early and late timing over the level's registers. The figures
 below are for a rising edge with an ideal transition at the pin, read from the views that ``make handoff`` wrote from
-the build of commit c7ae5b9 (run 15), one corner a session: the delivered layout of both revisions, and the partition,
+the build of commit 0eca8b9 (run 16), one corner a session: the delivered layout of both revisions, and the partition,
 whose layout is run 13's byte for byte.
 
 .. list-table::
@@ -90,30 +90,30 @@ whose layout is run 13's byte for byte.
      - revision B, clk_noc
      - lsd_stripe, clk_core
    * - SS
-     - 429.1 to 607.1 ps
-     - 217.7 to 235.6 ps
-     - 478.6 to 624.5 ps
-     - 197.3 to 213.3 ps
+     - 433.8 to 620.0 ps
+     - 197.4 to 214.2 ps
+     - 495.3 to 607.2 ps
+     - 187.9 to 204.0 ps
      - 223.7 to 300.4 ps
    * - TT
-     - 331.8 to 464.1 ps
-     - 167.8 to 183.8 ps
-     - 365.8 to 482.2 ps
-     - 152.4 to 163.8 ps
+     - 337.6 to 476.7 ps
+     - 152.2 to 167.7 ps
+     - 377.0 to 463.7 ps
+     - 144.7 to 157.2 ps
      - 166.7 to 226.3 ps
    * - FF
-     - 276.9 to 387.6 ps
-     - 139.5 to 154.7 ps
-     - 303.0 to 403.4 ps
-     - 127.0 to 138.6 ps
+     - 283.1 to 396.7 ps
+     - 126.7 to 141.6 ps
+     - 311.4 to 385.5 ps
+     - 120.4 to 132.3 ps
      - 135.2 to 186.6 ps
 
 The partition's SRAMs are clocked two buffer levels above their nearest register leaf (Alonissos-LSD plan, SRAM
-clocks), which widens its span. In run 15, flat timing of revision A (``scripts/clock_tree``) put clk_core's registers
-at 479.4 to 650.9 ps at SS, late, with a mean of 631.8 ps at the top's own registers and 591.6 to 611.8 ps in the
-partition copies, and clk_noc's at 256.8 to 266.0 ps. The top's own registers lie about 20 to 40 ps later than the
-copies', which the flat timing's port budgets, counted from the whole block's mean, do not meet at FF on two West
-inputs (the run record of run 15).
+clocks), which widens its span. In run 16, flat timing of revision A (``scripts/clock_tree``) put clk_core's registers
+at 483.0 to 661.7 ps at SS, late, with a mean of 635.5 ps at the top's own registers and 612.1 to 622.7 ps in the
+partition copies, and clk_noc's at 242.2 to 246.0 ps. Flat timing counts the port budgets from the whole block's mean,
+which the copies decide, and the top's repair meets the West inputs' hold from that mean as well as from the top's own
+(Alonissos-LSD plan, Clock tree of the top).
 
 Resets
 ------
@@ -194,19 +194,19 @@ them is an estimate.
      - source
    * - partition power
      - 104.2 mW, of which the SRAMs 57.5 mW (estimate)
-     - sign-off, run 15
+     - sign-off, run 16
    * - block power
-     - 640.2 mW (estimate)
-     - sign-off of the top, run 15, each partition copy drawing the partition's sign-off power
+     - 639.8 mW (estimate)
+     - sign-off of the top, run 16, each partition copy drawing the partition's sign-off power
    * - IR drop inside a partition
      - 5.76 mV (0.82%) on VDD and 6.02 mV (0.86%) on VSS against 1.0% (estimate)
-     - sign-off, run 15
+     - sign-off, run 16
    * - IR drop in the top grid
      - 8.84 mV (1.26%) on VDD and 8.06 mV (1.15%) on VSS against 1.5% (estimate)
-     - sign-off of the top, run 15
+     - sign-off of the top, run 16
    * - idle power of the standard cells
-     - 26.19 mW against 307.31 mW on the workload (8.5%)
-     - the idle power check, run 15
+     - 25.99 mW against 306.93 mW on the workload (8.5%)
+     - the idle power check, run 16
 
 The idle figure counts the standard cells alone, so it does not rest on the SRAM models. Timing paths into and out of the
 SRAMs use the same typical view, derated by 0.90 and 1.10 at every corner, so their slack at SS and FF is an estimate
@@ -260,9 +260,8 @@ The SDC of each mode is the mode's constraints written out whole. Where the proj
 budget at the mean clock arrival, the written SDC names the register of each clock whose arrival at SS on extracted
 wires lies nearest that mean, and the budgets count from its arrival at every corner.
 
-The views of every level were written by ``make handoff`` from the build of commit c7ae5b9 (run 15). The partition's
-LEF, Liberty, netlist and SPEF there are byte for byte the partition views of runs 13 and 14, since its layout did
-not change.
+The views of every level were written by ``make handoff`` from the build of commit 0eca8b9 (run 16). The partition's
+LEF, Liberty, netlist and SPEF there are those of run 13's layout, which did not change.
 
 Revisions
 ---------
@@ -299,22 +298,22 @@ buffers, so its logic is revision A's (the sign-off check of frozen logic compar
    * - M9 supply straps
      - 62 for each net, full height
      - 62 for each net, full height of the new outline
-   * - state at run 15
-     - routed, GDS and sign-off with --record: every check passed but mutants, open on the tool row that a release
-       does not take (the whole run failed levels, run before the partition's; power, ir and levels then passed with
-       --only); flat timing misses hold at FF by 3.7 ps on two West inputs
-     - routed as an ECO on revision A and GDS; whole sign-off run with --record: SIGNOFF FAIL on the port skew of six ingress registers (36.1 against 35.7 ps at SS), with mutants open; flat timing misses hold by up to 19.5 ps on West inputs
+   * - state at run 16
+     - routed, GDS and a whole sign-off run with --record: SIGNOFF OPEN, every check passed but mutants, open on the
+       tool row that a release does not take
+     - routed as an ECO on revision A and GDS; whole sign-off run with --record: SIGNOFF OPEN, mutants alone open
    * - top's cells, hold cells
-     - 73,645, 973
-     - 76,705, 3,813
+     - 73,374, 670
+     - 74,866, 2,189
    * - West port registers
      - skid and head beat registers ahead of the tree
-     - on the tree
+     - on the tree, with the partition copies' clocks delayed to the top's mean
    * - flow setup and hold
-     - +15.9 ps at SS, +4.2 ps
-     - +11.1 ps at SS, +4.1 ps
+     - +15.9 ps at SS, +4.1 ps
+     - +10.6 ps at SS, +4.2 ps
 
-In revision B's routed database of run 15, every west, east and south pin has revision A's position and shape, and
+In revision B's routed database of run 16, every west, east and south pin has revision A's position and shape, and
 every north pin keeps its x position, layer and shape 31.59 um lower (``make compare-pins``, 560 signal pins). Revision
-B's timing, power and IR drop are its own and must not be taken from revision A: in its whole sign-off run of run 15,
-setup was +21.1 ps at SS and hold +2.2 ps at FF, the drop in the top grid 1.26% on VDD and 1.14% on VSS, and the block drew 640.0 mW, against revision A's +15.8 ps, +0.9 ps, 1.26%, 1.15% and 640.2 mW.
+B's timing, power and IR drop are its own and must not be taken from revision A: in its whole sign-off run of run 16,
+setup was +9.4 ps at SS and hold +2.8 ps at FF, the drop in the top grid 1.26% on VDD and 1.14% on VSS, and the block drew
+640.0 mW, against revision A's +21.1 ps, +3.4 ps, 1.26% and 1.15%, and 639.8 mW.

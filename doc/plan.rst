@@ -242,12 +242,25 @@ the port budget of 320 ps with room to spare. The sign-off configuration lists t
 timing.
 
 The top's other port registers, those that take the West port's other inputs or drive pix_tready, vc_irq and
-vc_status, must lie within 5% of the period of a mean clock arrival (the sign-off's port skew check). After the West
-registers are moved, any of them that the tree clocks more than 25 ps ahead of the mean of the top's registers at SS
-gets a leaf buffer in front of its clock pin, shared with the others on its clock net. The tree stage judges this on
-its own estimate of the wires, which is not the sign-off's extraction, so the sign-off's check decides. In run 15
-it added no buffer in either revision; revision A's top passes the sign-off's check, and revision B's misses it on six
-registers, by up to 0.4 ps (the README's open items).
+vc_status, must lie within 5% of the period of the mean clock arrival of the top's registers (the sign-off's port skew
+check). In revision B the beat registers stay on the tree and count among them. Each register is judged midway between
+its early and late arrival at SS. After the West registers are moved, any of them that the tree clocks more than 25 ps
+ahead of the mean gets a leaf buffer in front of its clock pin, shared with the others on its clock net. The tree
+stage judges this on its own estimate of the wires, so the balance is judged again on extracted wires in the routed
+shift stage, where the aim is 36 ps: the flow's extraction read revision B's earliest leaf in run 15 9 ps further
+ahead of the mean than sign-off's did. That stage places its buffers with every other cell held and routes their
+clock nets again. In run 16 neither stage added a buffer in either revision, and sign-off's port skew of revision B
+was 17.1 ps at SS against 35.7 ps.
+
+Sign-off times the top with the partitions as their views, so its port budgets count from the top's own registers.
+Flat timing of the whole block counts them from the whole block's mean, which the copies' 138,474 registers decide.
+Where the copies are clocked ahead of the top's registers, the West inputs' minimum delay reaches their registers
+earlier in the flat reading. The routed ECO stages therefore repair the West inputs' hold from the earlier of the two
+means at FF, the whole block's estimated from the arrival at each copy's clock pin and the mean and count of the
+partition's registers that its views give. In revision B's narrower spine the tree put the copies about 50 ps ahead of
+the top's registers at SS (run 15), which no hold repair could take up within the West inputs' setup window. Its tree
+stage therefore delays each copy's clock, one clock buffer a round, until its registers stand within 10 ps of the top's
+mean at SS (13 buffers in run 16).
 
 Scan
 ~~~~

@@ -372,6 +372,36 @@ um².
      - 0
      - 14,032
      - ``seg_egress_c7ae5b9.rst``
+   * - 16
+     - lsd_stripe
+     - run 15's layout (DEF byte for byte run 13's), views written again; whole sign-off run SIGNOFF PASS
+     - +12.2 (sign-off +16.0)
+     - 0
+     - +8.2 ps (sign-off +7.9)
+     - 0
+     - 0
+     - 19,016
+     - ``frag_offset_0eca8b9.rst``
+   * - 16
+     - lsd_top
+     - synthesized and laid out again after 3ac715a, West inputs' hold repaired from the whole block's mean too; whole sign-off run SIGNOFF OPEN, mutants alone open
+     - +15.9 (sign-off +21.1)
+     - 0
+     - +4.1 ps (sign-off +3.4 ps)
+     - 0
+     - 0
+     - 13,624
+     - ``frag_offset_0eca8b9.rst``
+   * - 16
+     - lsd_top, revision B
+     - ECO on run 16's routed top, copies' clocks delayed to the top's mean (13 buffers), two routed repair calls; whole sign-off run SIGNOFF OPEN, mutants alone open
+     - +10.6 (sign-off +9.4)
+     - 0
+     - +4.2 ps (sign-off +2.8 ps)
+     - 0
+     - 0
+     - 13,749
+     - ``frag_offset_0eca8b9.rst``
 
 Run 8 rebuilt both levels from an empty build folder at commit 61f71f5, and the top's last stages again at 7c38139 for
 its shift constraints, which left its routed DEF unchanged. The partition is run 7's, byte for byte in its DEF.
@@ -409,3 +439,8 @@ Run 15 is the build of commit c7ae5b9 from an empty build folder at 8 threads: t
 after the seg_egress fix of ef53b22, revision B built again from it, then ``signoff run --record`` of the top, the
 partition, the top again for power, ir and levels, and revision B, one after the other. Its partition is run 13's byte
 for byte in its routed DEF.
+
+Run 16 is the build of commit 0eca8b9 on run 15's build folder: the top synthesized and laid out again after the
+frag_merge fix of 3ac715a, revision B built again from it, then a whole ``signoff run --record`` of the partition, the
+top and revision B, one after the other. The partition's stage results were marked up to date with ``make -t``, since
+nothing that they read changed in what it does for them, and its routed DEF is run 13's byte for byte.

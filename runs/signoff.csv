@@ -17,32 +17,32 @@ lsd_stripe,wire_length_um,791784
 lsd_top,bench_cycles,29204
 lsd_top,bench_px_per_clock,11.753
 lsd_top,bench_stall_pct,2.055
-lsd_top,cell_area_um2,13830.8
+lsd_top,cell_area_um2,13624
 lsd_top,core_area_um2,352488
 lsd_top,die_area_um2,352502
 lsd_top,excepted_endpoints,599
 lsd_top,exceptions,14
-lsd_top,hold_slack_ns,0.000861
+lsd_top,hold_slack_ns,0.003438
 lsd_top,max_delays_ns,0.714
 lsd_top,period_ns,0.714
-lsd_top,power_mw,640.224
-lsd_top,setup_slack_ns,0.015832
-lsd_top,synth_cells,64956
+lsd_top,power_mw,639.828
+lsd_top,setup_slack_ns,0.021113
+lsd_top,synth_cells,64968
 lsd_top,timed_endpoints,108343
-lsd_top,wire_length_um,814756
+lsd_top,wire_length_um,806272
 lsd_top_revb,bench_cycles,29204
 lsd_top_revb,bench_px_per_clock,11.753
 lsd_top_revb,bench_stall_pct,2.055
-lsd_top_revb,cell_area_um2,14032.2
+lsd_top_revb,cell_area_um2,13749
 lsd_top_revb,core_area_um2,331338
 lsd_top_revb,die_area_um2,331352
 lsd_top_revb,excepted_endpoints,599
 lsd_top_revb,exceptions,14
-lsd_top_revb,hold_slack_ns,0.002185
+lsd_top_revb,hold_slack_ns,0.002758
 lsd_top_revb,max_delays_ns,0.714
 lsd_top_revb,period_ns,0.714
-lsd_top_revb,power_mw,640.012
-lsd_top_revb,setup_slack_ns,0.021062
-lsd_top_revb,synth_cells,64956
+lsd_top_revb,power_mw,640.042
+lsd_top_revb,setup_slack_ns,0.009436
+lsd_top_revb,synth_cells,64968
 lsd_top_revb,timed_endpoints,108343
-lsd_top_revb,wire_length_um,794661
+lsd_top_revb,wire_length_um,761312
