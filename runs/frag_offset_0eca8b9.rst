@@ -214,4 +214,10 @@ What was not checked
   such rows, so a later change of timing could move them away unnoticed.
 - The reading of the gated units rests on two conditions that the RTL does not check: each reset is held for at least
   two cycles, and the closure's gate enable spans exactly its pipeline depth.
-- No CI rehearsal from a clean clone was made before these records were written.
+
+CI rehearsal
+------------
+
+``bash .ci/run`` in a clean clone of bbdc2b8, with an empty HOME and an empty build folder, ended ``38 passed, 0
+failed`` in about 35 minutes. Its routed DEFs equal run 16's byte for byte (partition 12783aad, revision A 86f0441c,
+revision B 283c808d).

@@ -82,7 +82,9 @@ routed netlist against its RTL; `make signoff RELEASE=1` in one piece from a cle
 `signoff run --release` at every level, SIGNOFF PASS for the partition under the release bars, and the figures of
 every level within 2% of those recorded in `runs/signoff.csv`; the project's own checks (flat timing, clock tree, idle
 power, SLVT share, utilization and channels, routed integrity, scan shift, pin comparison, synchronizer paths) on both
-revisions, each seen to fail on a bad input, all passing on run 16's build.
+revisions, each seen to fail on a bad input, all passing on run 16's build. `bash .ci/run` in a clean clone of bbdc2b8 with an
+empty HOME and build folder passed all 38 steps in about 35 minutes, and its routed DEFs of every level equal run 16's
+byte for byte.
 
 Open (each is listed in `signoff/pending` or in the run records):
 
@@ -113,7 +115,6 @@ Open (each is listed in `signoff/pending` or in the run records):
   not shift timing, which the shift mode's timing covers.
 - The gated units rely on two conditions that the RTL does not check: each reset is held for at least two cycles of
   its clock (the interface asks for four), and the closure's gate enable spans exactly its pipeline depth.
-- CI: the steps other than the flows ran on run 16's build and passed; no rehearsal from a clean clone was made.
 
 ## Running
 
