@@ -7,6 +7,7 @@ import numpy as np
 
 from . import draw
 from .apron import check_frame
+from .frontend import orientation, smooth, sobel
 from .casefiles import write_case
 from .config import (CONFIG, ENTRIES, MALFORMED, PIXEL, REG_CLOSE, REG_FLOOR, REG_FRAME, REG_GEOMETRY, REG_LENGTH,
                      REG_THRESH, SOF, FrameConfig, config_tdata, irq_write, register_writes)
@@ -242,6 +243,24 @@ survivor in the second merge.
 """
 
 
+def full_scale(config):
+    """Bands of 255 on a ground of 0, one rising and one falling in every stripe, at slopes 1/2 to 3."""
+    w, rows = config.owned, config.height
+    image = np.zeros((rows, config.width), dtype=np.int64)
+    slopes = (1 / 2, 1, 2, 3, 2 / 3, 3 / 2)
+    for s in range(6):
+        for k, sign in enumerate((1, -1)):
+            slope = sign * slopes[(s + k) % 6]
+            x0 = s * w + 6 + k * (w // 2)
+            x1 = x0 + w // 2 - 12
+            y0 = rows / 2 - slope * (x1 - x0) / 2
+            y1 = rows / 2 + slope * (x1 - x0) / 2
+            if abs(slope) > 3 / 2:
+                y0, y1 = max(4, y0), min(rows - 12, y1)
+            draw.band(image, x0, y0, x1, y1, 255, thickness=6)
+    return draw.clip8(image)
+
+
 @case
 def r3_slopes():
     w = 128
@@ -256,10 +275,21 @@ def r3_slopes():
         draw.band(image, x0, 56, x0 + length * 0.5, 56 + slope * length * 0.5, 60, thickness=5)
     stream = Stream(config)
     stream.frame(draw.clip8(image), config)
+
+    # full-scale gradients
+    full = FrameConfig(owned=64, width=384, height=40, tag=0x34)
+    stream.configure(full)
+    stream.frame(full_scale(full), full, seed=2)
     return stream.beats, """
 Lines rising and falling to the right at slopes 1/2, 1/4, 1/8 and 1/16, drawn as the antialiased top
 edges of bands (W = 128, H = 100). Shallow lines merge a newly opened entry into the entry above in
 most rows, and several cross stripe boundaries. The records carry the sums' results.
+
+The second frame (W = 64, H = 40, tag 0x34) holds bands of 255 on a ground of 0, one rising and one
+falling to the right in every stripe, at slopes 1/2, 2/3, 1, 3/2, 2 and 3. Their edges bring the
+gradients to full scale: each partition has edge pixels with Gx of 512 or more and of -513 or less, the
+values at which bit 9 of the 11-bit Gx differs from its sign, in the second pixel of a pair as well as
+the first, in orientations whose bin follows the sign of Gx.
 """
 
 
@@ -768,6 +798,35 @@ def junctions(config):
     return draw.clip8(image)
 
 
+def bottom_bands(config):
+    """A 45-degree band of 200 on a ground of 40 across each boundary, falling to the left and crossing it at
+    row H - 4, just under the last pixel row."""
+    w, rows = config.owned, config.height
+    image = np.full((rows, config.width), 40, dtype=np.int64)
+    cross = rows - 4
+    for b in range(1, 6):
+        c = b * w + cross
+
+        def inside(xs, ys, c=c):
+            along = xs + ys - c
+            return np.clip(along + 2.5, 0, 1) * np.clip(2.5 - along, 0, 1) * (ys >= cross - 24)
+
+        draw.region(image, inside, 160)
+    return draw.clip8(image)
+
+
+def last_row_orders(frame):
+    """Passed merged groups whose first piece closes in the last pixel row, in a stripe right of another of
+    their pieces that closes at the frame's end, one row later in the records."""
+    final = frame.complete_rows - 4
+    found = []
+    for closings, passed in frame.merge.completed:
+        row, stripe, _ = min(closings)
+        if passed and row == final - 1 and any(r == final and s < stripe for r, s, _ in closings):
+            found.append(sorted(closings))
+    return found
+
+
 @case
 def r9_merges():
     scene_config = FrameConfig(owned=50, width=300, height=180, tag=0x91)
@@ -803,6 +862,11 @@ def r9_merges():
                             nmin=4, lmin=4)
         stream.configure(bands)
         stream.frame(boundary_bands(bands, seed), bands, seed=7 + k)
+
+    # bands that cross each boundary under the last pixel row
+    bottom = FrameConfig(owned=40, width=240, height=40, tag=0x9A, low=30, high=60, floor=0, nmin=4, lmin=4)
+    stream.configure(bottom)
+    stream.frame(bottom_bands(bottom), bottom, seed=10)
     return stream.beats, """
 Merges in every stripe (run with pix_tvalid high, so that the tracker's pipeline is full). The first
 frame (W = 50, H = 180) holds a V-shaped edge in each stripe, short lines across every boundary at four
@@ -832,6 +896,14 @@ their rows at different times. A band's piece in stripe s can then close after s
 its end record and the merge has gone idle, and the two beats of its record reach the merge in
 consecutive cycles. Each merged segment across a boundary must pass or fail the closure test as it
 does in the model, which tests the sums in frame coordinates.
+
+The last frame (W = 40, H = 40, T_LOW = 30, T_HIGH = 60, FLOOR = 0, NMIN = 4, LMIN = 4, tag 0x9A) holds
+a 45-degree band of 200 on a ground of 40 across each boundary b, falling to the left and crossing it
+at row 36, under the last pixel row (35). The piece in stripe b has no pixel in row 35 and closes with
+it, while the piece in stripe b - 1 reaches row 35 and closes at the frame's end, whose records carry
+row 36. A merged segment takes its bin and first stripe from the piece that closed first, the least (row,
+stripe, entry) of its pieces: here stripe b's piece, one row ahead of the piece in the lower stripe.
+The frame has five such segments, one at each boundary.
 """
 
 # what each case is drawn to reach, checked on every generation
@@ -880,10 +952,33 @@ def _(block):
                for s, a, v, joined in merge.renames), merge.renames
 
 
+def full_scale_pixels(frame, stripe):
+    """Edge pixels of a stripe with Gx of 512 or more, or -513 or less, whose bin follows the sign of Gx, as
+    counts by (pixel of the pair, sign)."""
+    window = frame.windows[stripe]
+    gx, gy = sobel(smooth(window))
+    w = frame.config.owned
+    gx = gx[:, 4:4 + w]
+    gy = gy[:, 4:4 + w]
+    edges, _ = frame.edges[stripe]
+    turns = orientation(gx, gy) != orientation(-gx, gy)
+    counts = Counter()
+    for sign, large in ((1, gx >= 512), (-1, gx <= -513)):
+        for pixel in (0, 1):
+            mask = edges & large & turns
+            counts[pixel, sign] = int(mask[:, pixel::2].sum())
+    return counts
+
+
 @check("r3_slopes")
 def _(block):
     assert summary(block)["merges"] >= 50
     assert len(block.output) >= 12
+    full = block.frames[1]
+    assert full.config.tag == 0x34
+    for s in range(6):
+        counts = full_scale_pixels(full, s)
+        assert min(counts[p, sign] for p in (0, 1) for sign in (1, -1)) >= 4, (s, counts)
 
 
 @check("r7_frames")
@@ -999,7 +1094,7 @@ def _(block):
 
 @check("r9_merges")
 def _(block):
-    scene, bars, narrow, last, pairs, steps, *bands = block.frames
+    scene, bars, narrow, last, pairs, steps, *bands, bottom = block.frames
     for tracker in scene.trackers:
         # an absorbed entry still met through the upper row nine or more columns after its merge
         merges = {(e[1], e[2]) for e in tracker.events if e[0] == "merge" and e[1] in (71, 97)}
@@ -1051,6 +1146,10 @@ def _(block):
             kinds = [r[0] >> 125 for r in tracker.records]
             leading += sum(1 for a, b in zip(kinds, kinds[1:]) if a == ROW and b == FRAGMENT)
         assert leading >= 40, (frame.config.tag, leading)
+
+    # first pieces one row ahead of a piece of a lower stripe at the frame's end
+    assert bottom.config.tag == 0x9A
+    assert len(last_row_orders(bottom)) == 5, last_row_orders(bottom)
 
 
 @check("reset_base")

@@ -63,6 +63,8 @@ class Group:
     # first closed piece as (closing row, stripe, entry), with its bin
     first: tuple = None
     bin: int = 0
+    # every closed piece as (closing row, stripe, entry), in the order closed
+    closings: list = field(default_factory=list)
 
 
 def tested_segment(sums, config, bin_, stripe, merged):
@@ -91,6 +93,8 @@ class FragmentMerge:
         self.links = []
         self.renames = []
         self.lone = []
+        # (closings, passed) of each completed group
+        self.completed = []
 
     # pending store
 
@@ -105,6 +109,7 @@ class FragmentMerge:
             self.group_of[piece] = low
         keep.pieces |= gone.pieces
         keep.closed.add(gone.closed)
+        keep.closings += gone.closings
         if gone.first is not None and (keep.first is None or gone.first < keep.first):
             keep.first = gone.first
             keep.bin = gone.bin
@@ -185,6 +190,7 @@ class FragmentMerge:
         group = self.groups[g]
         group.pieces.discard(key)
         group.closed.add(sums)
+        group.closings.append((row, stripe, piece.entry))
         if group.first is None:
             group.first = (row, stripe, piece.entry)
             group.bin = piece.bin
@@ -192,6 +198,7 @@ class FragmentMerge:
             self.groups[g] = None
             segment = tested_segment(group.closed, self.config, group.bin, group.first[1], True)
             self.log.append(("complete", g, bool(segment)))
+            self.completed.append((group.closings, bool(segment)))
             if segment:
                 completed.append(segment)
 
