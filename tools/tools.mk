@@ -34,6 +34,12 @@ simulate = mkdir -p $(1) && $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-thr
 	$(2) $(3) +period_ns=0.714 > $(1)/sim.log 2>&1; status=$$?; tail -4 $(1)/sim.log; \
 	[ $$status -eq 0 ] && [ "$$(tail -1 $(1)/sim.log)" = "BENCH PASS" ]
 
+# $(call simulate_fault,OUT_DIR,FILES,PLUSARGS): the bench on an RTL copy with a fault, which must end on a record
+# that differs from the case's, not on a crash, a time-out or a check of another kind
+simulate_fault = mkdir -p $(1) && $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top lsd_tb \
+	$(2) $(3) +period_ns=0.714 > $(1)/sim.log 2>&1; status=$$?; grep -A3 ' differs:$$' $(1)/sim.log | head -4; \
+	tail -1 $(1)/sim.log; [ $$status -ne 0 ] && grep -q ' differs:$$' $(1)/sim.log && grep -qx 'BENCH FAIL' $(1)/sim.log
+
 # $(call merge,DEF,GDS,CELL_GDS,EXTRA_LEFS)
 PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
