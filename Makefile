@@ -18,7 +18,7 @@ VIEWS := $(ABSTRACT) $(foreach view,v spef sdc,$(STRIPE)/abstract/lsd_stripe.$(v
 .PHONY: all synth-stripe floorplan-stripe place-stripe cts-stripe route-stripe gds-stripe views abstract \
 	synth-top floorplan-top place-top cts-top route-top gds-top revb cts global-route route gds \
 	global-route-stripe global-route-top pictures pictures-stripe pictures-top \
-	stripe top ci power-activity idle-power physical-checks flat-timing clock-tree flat-timing-missing-spef check-floorplan flat-timing-revb scan-shift-revb scan-shift-top physical-checks-revb idle-power-revb early-stripe early-top bench-stripe bench-top sim-long sim-four-state clean-flow signoff integrity integrity-bad scan-shift
+	stripe top ci power-activity idle-power physical-checks flat-timing clock-tree flat-timing-missing-spef check-floorplan flat-timing-revb scan-shift-revb scan-shift-top physical-checks-revb idle-power-revb early-stripe early-top bench-stripe bench-top sim-long sim-four-state fault-runs fault-runs-clean clean-flow signoff integrity integrity-bad scan-shift
 .DELETE_ON_ERROR:
 
 all: gds-stripe views gds-top revb pictures
@@ -282,6 +282,25 @@ sim-long:
 
 sim-four-state:
 	$(call simulate,build/sim/four_state,$(call bench_files) $(SIM_MODELS),+test=case +case=r7_frames +gaps=5 +seed=16 +phase_ps=777)
+
+# the bench against one-line faults of the RTL, each in a copy under build/faults: the run of the case that should
+# catch it must end on a record that differs. Two faults that the bench missed before the full-scale frame of
+# r3_slopes and the last frame of r9_merges: Gx's sign taken from bit 9 in the second pixel of a pair, and the
+# tracker's row register loaded whenever the loop stage holds a column-0 beat
+FAULTS := build/faults
+fault_files = $(patsubst $(1),$(2),$(call bench_files)) $(SIM_MODELS)
+R3_RUN := +test=case +case=r3_slopes +gaps=2 +backpressure=random +seed=14 +phase_ps=612
+R9_RUN := +test=case +case=r9_merges +backpressure=random +seed=19 +phase_ps=271
+
+fault-runs:
+	scripts/apply_fault rtl/grad_orient.sv 79 'in_gx[11*k+10]' 'in_gx[10*k+10]' $(FAULTS)/gx_sign/grad_orient.sv
+	$(call simulate_fault,$(FAULTS)/gx_sign,$(call fault_files,rtl/grad_orient.sv,$(FAULTS)/gx_sign/grad_orient.sv),$(R3_RUN))
+	scripts/apply_fault rtl/tracker.sv 537 "fire && l_beat.col == '0" "fire || l_beat.col == '0" $(FAULTS)/row_end/tracker.sv
+	$(call simulate_fault,$(FAULTS)/row_end,$(call fault_files,rtl/tracker.sv,$(FAULTS)/row_end/tracker.sv),$(R9_RUN))
+
+# the same check on the RTL as written, which must fail since the run passes
+fault-runs-clean:
+	$(call simulate_fault,$(FAULTS)/clean,$(call bench_files) $(SIM_MODELS),$(R3_RUN))
 
 # activity of the workload run and of the idle harness, and the project's own checks on the routed levels
 POWER := build/power

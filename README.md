@@ -19,7 +19,10 @@ of 3ac715a and the top laid out again. The partition gives SIGNOFF PASS (28 chec
 SIGNOFF OPEN with 28 checks passed, and revision B's SIGNOFF OPEN with 29 checks passed. The one open check of each top is mutants, at 25
 of 30 caught against 26, on the `tool:` rows of `signoff/pending`. The five survivors cannot change an output, and the
 command does not try survivors at this size. The project's own checks pass on both revisions, flat timing included. No
-release run was made since run 11 (runs/west_budgets_63321fd.rst).
+release run was made since run 11 (runs/west_budgets_63321fd.rst). Commits ebafeb7 and later add two frames to the test
+cases and the fault runs (runs/fault_cases_ebafeb7.rst); they change no RTL, constraint or flow script, so run 16's
+layout and sign-off figures stand, and the bench's figures of those commits come from `make bench-top` and
+`make bench-stripe`.
 
 ## RTL freeze
 
@@ -63,7 +66,9 @@ figures are from the whole `signoff run --record` runs of run 16 at every level,
 ## What is closed and what is open
 
 Closed: the specification and its review; a bit-exact reference model with its tests; the whole RTL at full size,
-frozen; a self-checking testbench of twelve runs, which passes in the sign-off bench at both levels; constraints for
+frozen; a self-checking testbench of twelve runs, which passes in the sign-off bench at both levels, and whose runs
+of r3_slopes and r9_merges end on a differing record for each of two one-line faults that the bench had missed
+(`make fault-runs`, in CI, with its bad-input run on the RTL as written); constraints for
 both modes, each exception covering only what its reason names (doc/plan.rst, Clocks, resets and modes), with the test
 clocking of shift stated in doc/integration.rst; the flow of both levels from synthesis to routed databases, GDS and
 views, which a clean build reproduces byte for byte; the top's clock tree with a bound on skew, the West port
@@ -99,13 +104,19 @@ Open (each is listed in `signoff/pending` or in the run records):
   u_ingress.skid_beat[98], behind four hold cells, where its beat registers stay on the tree (+9.4 ps in sign-off).
 - Revision B packs the spine's cells in proportion to its narrower height: its routed repair needs two calls, and it
   keeps 2,189 hold cells against revision A's 670. Its placement was not spread.
+- The last frame of r9_merges (0x9A) shows a partition's closing records with the wrong row at the top's ports only
+  where stripe b's last row end waits for its last pair, as it did in every timing tried (gaps of 0 to 5, each kind of
+  back-pressure); the top uses the rows of these records only to order a merged group's pieces, so a fault that moves
+  every row of a partition alike shows at its ports only at a frame's end. A partition's segment, row and end records
+  carry rows that the top does not read: a fault confined to those rows changes no output of `lsd_top`.
 - The directed case of the merge's stripe origin (r9_merges, frames 0x97 to 0x99) depends on the timing of today's
   RTL: it reaches the failing condition, a fragment's two beats taken in consecutive cycles by an idle merge, in eight
   rows, which the bench does not count, so a later timing change could move them away unnoticed.
 - Size: about 793,000 cells as placed against the requirement's 320,000 (doc/plan.rst, Size, gives the count by unit
   and what one pixel a clock would save; no synthesis at one pixel a clock was run).
-- The bench's twelve runs took 58 s (partition), 50 s (top) and 49 s (revision B) in run 16's whole runs,
-  against the command's note of 40 s, over which it calls the gate-level simulation and mutants slow.
+- The bench's twelve runs took 58 s (partition), 50 s (top) and 49 s (revision B) in run 16's whole runs, and with
+  the two frames of ebafeb7 106 s (partition) and 109 s (top) in `make bench-stripe` and `make bench-top`, against
+  the command's note of 40 s, over which it calls the gate-level simulation and mutants slow.
 - The idle power check maps the simulation's activity onto the routed netlist by register name; 864 of the top's
   registers, the ingress lane store, are not in the dump, and their activity is the layout tool's propagation.
 - The testbench sees the second clause of the merge survivor rule only where the two entries' bins differ, and it
@@ -119,7 +130,7 @@ Open (each is listed in `signoff/pending` or in the run records):
 ## Running
 
 The test command is `bash .ci/run`, which CI runs on every landing. It installs what it needs, runs the model's tests,
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, the project's own simulations, the flow of both
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the project's own simulations and fault runs, the flow of both
 levels and of revision B at full size through detailed routing and GDS, the pin comparison of the two revisions, the
 equivalence proofs, the scan shift, `signoff run --early` at both levels, the floorplan and scan check, the routed
 integrity check of every level and the project's other checks, each with its bad-input run, and ends with a line
@@ -133,6 +144,7 @@ integrity check of every level and the project's other checks, each with its bad
 | `make compare-pins` | every pin of revision B against revision A (`make compare-pins-bad` and `compare-pins-strip` try it) |
 | `make bench-top`, `make bench-stripe` | the sign-off bench, coverage and mutants at each level |
 | `make sim-long`, `make sim-four-state` | the long regression and the four-state run of the bench |
+| `make fault-runs` | the bench's runs of r3_slopes and r9_merges on RTL copies with one-line faults, each of which must end on a record that differs (`make fault-runs-clean` tries the check on the RTL as written, where it must fail) |
 | `make scan-shift`, `make flat-timing`, `make idle-power`, `make physical-checks`, `make integrity` | the project's own checks on the routed levels of revision A |
 | `make sync-paths`, `make sync-paths-revb` | the proof of the exceptions into the synchronizers' first stages: the in-clock reset paths that they reach, timed without them (`make sync-paths-bad` tries it on a cut period) |
 | `make scan-shift-revb`, `make flat-timing-revb`, `make idle-power-revb`, `make physical-checks-revb` | the same on revision B |
