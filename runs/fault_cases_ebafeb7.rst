@@ -91,4 +91,9 @@ Sign-off excerpt (``make bench-stripe``)::
   PASS  mutants      2 of 2 items passed, 575 s
   SIGNOFF PARTIAL lsd_stripe (not signed off): 5 passed
 
-Not run: a whole sign-off run, a release run and the layout, none of whose inputs changed.
+CI rehearsal: ``bash .ci/run`` in a clean clone of b70df1e with an empty HOME and build folder passed 40 of 40 steps
+in 32 minutes (fault-runs and fault-runs-rejects-clean-rtl among them; the bench's runs took 84 s at the partition and
+79 s at the top there). Its routed DEFs of the partition, the top and revision B equal run 16's byte for byte (sha256
+12783aad, 86f0441c and 283c808d).
+
+Not run: a whole sign-off run and a release run, since no input of the layout changed.

@@ -87,9 +87,9 @@ routed netlist against its RTL; `make signoff RELEASE=1` in one piece from a cle
 `signoff run --release` at every level, SIGNOFF PASS for the partition under the release bars, and the figures of
 every level within 2% of those recorded in `runs/signoff.csv`; the project's own checks (flat timing, clock tree, idle
 power, SLVT share, utilization and channels, routed integrity, scan shift, pin comparison, synchronizer paths) on both
-revisions, each seen to fail on a bad input, all passing on run 16's build. `bash .ci/run` in a clean clone of bbdc2b8 with an
-empty HOME and build folder passed all 38 steps in about 35 minutes, and its routed DEFs of every level equal run 16's
-byte for byte.
+revisions, each seen to fail on a bad input, all passing on run 16's build. `bash .ci/run` in a clean clone of b70df1e with an
+empty HOME and build folder passed all 40 steps in 32 minutes, and its routed DEFs of every level equal run 16's byte
+for byte.
 
 Open (each is listed in `signoff/pending` or in the run records):
 
@@ -115,7 +115,8 @@ Open (each is listed in `signoff/pending` or in the run records):
 - Size: about 793,000 cells as placed against the requirement's 320,000 (doc/plan.rst, Size, gives the count by unit
   and what one pixel a clock would save; no synthesis at one pixel a clock was run).
 - The bench's twelve runs took 58 s (partition), 50 s (top) and 49 s (revision B) in run 16's whole runs, and with
-  the two frames of ebafeb7 106 s (partition) and 109 s (top) in `make bench-stripe` and `make bench-top`, against
+  the two frames of ebafeb7 106 s (partition) and 109 s (top) in `make bench-stripe` and `make bench-top`, and 84 s
+  and 79 s in the CI rehearsal of b70df1e, against
   the command's note of 40 s, over which it calls the gate-level simulation and mutants slow.
 - The idle power check maps the simulation's activity onto the routed netlist by register name; 864 of the top's
   registers, the ingress lane store, are not in the dump, and their activity is the layout tool's propagation.
